@@ -1,0 +1,142 @@
+=================================
+Pompeianred-MSC interface
+=================================
+
+This document gives what is seen at the ports and registers of ``msc_top``: the signals, the handshakes, the
+encodings, and the outcome wherever requests meet on one slot, chunk or queue. Field layouts, operations, statuses
+and the register map are those of the specification (Pompeianred-MSC specification, sections Segment format,
+Operations and Register map).
+
+Ports
+=====
+
+=================  =====  ======  ========  ===========  ==========================================================
+port               dir    width   edge      clock        use
+=================  =====  ======  ========  ===========  ==========================================================
+clk_core           in     1       south     \-           core clock, 1.176 ns
+rst_core_n         in     1       south     \-           core reset, active low, asynchronous assertion
+clk_reg            in     1       west      \-           register-port clock, 10 ns, asynchronous to clk_core
+rst_reg_n          in     1       west      \-           register-port reset, active low
+ftl_req_valid      in     1       north     clk_core     request offered
+ftl_req_ready      out    1       north     clk_core     request taken when valid and ready are high at an edge
+ftl_req_data       in     96      north     clk_core     request
+ftl_rsp_valid      out    1       north     clk_core     response offered
+ftl_rsp_ready      in     1       north     clk_core     response taken when valid and ready are high at an edge
+ftl_rsp_data       out    48      north     clk_core     response
+fbe_valid          out    1       south     clk_core     translation offered
+fbe_ready          in     1       south     clk_core     translation taken when valid and ready are high at an edge
+fbe_data           out    48      south     clk_core     translation
+reg_req            in     1       west      clk_reg      register access requested (four-phase)
+reg_ack            out    1       west      clk_reg      register access done (four-phase)
+reg_write          in     1       west      clk_reg      1 for a write
+reg_addr           in     8       west      clk_reg      byte address
+reg_wdata          in     32      west      clk_reg      write data
+reg_rdata          out    32      west      clk_reg      read data, valid while reg_ack is high after a read
+scan_en            in     1       west      \-           scan shift enable, 0 in function mode
+scan_in            in     9       west      \-           scan chain inputs, chain 8 for clk_reg
+scan_out           out    9       east      \-           scan chain outputs
+=================  =====  ======  ========  ===========  ==========================================================
+
+Encodings
+=========
+
+===============  ======  ====================================================
+signal           bits    field
+===============  ======  ====================================================
+ftl_req_data     95:93   op: LOOKUP 0, UPDATE 1, INSTALL 2, EVICT 3, 4 to 7 illegal
+                 92:81   id
+                 80:38   lpn: tag 42:16, slot 15:8, partition 7:6, offset 5:0
+                 37:32   len: the update covers offsets offset to offset + len
+                 31:0    ppa
+ftl_rsp_data     47:36   id
+                 35:32   status: OK 0, MISS 1, NOFIT 2, ERR_OP 3, ERR_RANGE 4
+                 31:0    detail, by status and operation
+fbe_data         47:36   id
+                 35:34   partition
+                 33      spill: the delta came from a spill chunk
+                 32      exception: the address carries a delta
+                 31:0    ppa
+===============  ======  ====================================================
+
+The detail of each status is given in the specification (section Responses and translations).
+
+Handshakes
+==========
+
+The three core ports use valid and ready. A transfer happens at each rising edge of ``clk_core`` at which both are
+high. Once raised, a ``valid`` and its data stay unchanged until the transfer, except that ``ftl_rsp_valid`` and
+``fbe_valid`` fall at once when ``rst_core_n`` falls, and the offered item is then lost. The FTL and the flash back
+end may hold their ready low for any time; nothing is dropped or duplicated.
+
+``ftl_req_ready`` is low:
+
+* while ``rst_core_n`` is low, and for at least four edges after it rises;
+* while CONTROL.ENABLE is 0;
+* while the ingress holds two requests and the older cannot move on, because its partition queue is full, or because
+  it is an illegal request (ERR_OP or ERR_RANGE) and the error response buffer is full.
+
+It is high at all other times. One partition alone can take a request in every cycle.
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+#. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It holds all four until
+   ``reg_ack`` is high.
+#. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+#. The host lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
+
+``reg_ack`` is low while either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the
+core reset ends and is then acknowledged, so a read returns the freshly reset value. An access aborted by
+``rst_reg_n`` may or may not have been performed; the host repeats it.
+
+Results and ordering
+====================
+
+Every accepted request gets exactly one answer with its ``id``: a south translation for a LOOKUP that hits, and a
+north response for everything else.
+
+* A LOOKUP answers on the south port when the slot holds the segment of its tag, with the address of its page, and
+  MISS on the north port otherwise.
+* A LOOKUP sees every change of its slot whose response left the block before the lookup was accepted, and no change
+  that was accepted after it. For a change accepted before the lookup whose response had not yet left, the lookup
+  returns the old or the new address; either is correct.
+* Changes (UPDATE, INSTALL, EVICT) of one slot take effect and are answered in request order. Changes of different
+  slots of one partition may complete in any order, as may changes of different partitions.
+* An UPDATE answered NOFIT changes nothing; an UPDATE or EVICT answered MISS changes nothing.
+* South translations of one partition leave in request order, except that a lookup whose exception may lie in a spill
+  chunk (the segment owns a chunk and the offset lies above the second inline exception) can be overtaken by later
+  lookups that need no chunk. Such lookups keep their order among themselves.
+* North responses of one partition's lookups (MISS) leave in request order among themselves.
+* The order between the two ports, across partitions, and between the top's error responses and the partitions'
+  responses is free. The ``id`` matches answers to requests.
+* Two changes that need chunks from an almost full spill area are served in the order in which their allocations
+  reach the spill area, which is free across partitions. A first spill that finds no chunk outside the reserve of
+  eight is answered NOFIT with cause 1; a change that replaces the chunk its slot owns always gets one.
+* Register reads of counters and STATUS see a value sampled at one core edge during the access; events of that edge
+  may or may not be counted.
+
+Timing at the pins
+==================
+
+================  ============  ===================  ====================
+port group        clock         input delay          output delay
+================  ============  ===================  ====================
+ftl_*             clk_core      530 ps               530 ps
+fbe_*             clk_core      470 ps               470 ps
+reg_*             clk_reg       4 ns                 4 ns
+================  ============  ===================  ====================
+
+Delays count from the mean clock arrival at the port registers, at the SS corner (0.63 V, 100 C) with 35 ps of setup
+uncertainty; hold is checked at SS and FF with 8 ps.
+
+Performance
+===========
+
+================================  =========  ================================================================
+figure                            limit      condition
+================================  =========  ================================================================
+lookup latency                    9 cycles   no contention, no spill chunk read, from the accepting edge to
+                                             the edge after which fbe_valid is high (designed: 8)
+lookup accept interval            1 cycle    steady state, one partition alone and all four evenly
+update completion interval        20 cycles  steady state, segments spread evenly over the partitions, N = 2
+================================  =========  ================================================================

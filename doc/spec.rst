@@ -1,0 +1,438 @@
+==========================================
+Pompeianred-MSC specification
+==========================================
+
+Pompeianred-MSC holds the logical-to-physical map of a DRAM-less SSD controller as compressed segments in on-chip
+SRAM. Each segment maps 64 logical pages to 32-bit physical page addresses (PPA) and is stored in one 256-bit slot.
+The block answers lookups at one per cycle and applies updates by decoding, patching and re-encoding a segment.
+
+The block is ``msc_top`` with four copies of one hardened partition, ``msc_part``, placed in a row along the long axis
+of a 5:1 outline between the FTL cluster (north) and the flash back end (south). It is built on ASAP7 at 850 MHz
+(1.176 ns). The ports, registers and ordering rules seen from outside are given in the interface document
+(Pompeianred-MSC interface). This document gives the function, the structure, the clocking and the floorplan.
+
+Segment format
+==============
+
+A logical page number (LPN, 43 bits) is split as follows.
+
+================  ==========  =================================================
+field             LPN bits    use
+================  ==========  =================================================
+offset            5:0         page within the segment
+partition         7:6         one of the four partitions
+slot              15:8        one of the 256 slots of the partition
+tag               42:16       identifies the segment held in the slot
+================  ==========  =================================================
+
+A slot holds one segment in 256 bits. Bits 127:0 are stored in the partition's low slot SRAM and bits 255:128 in the
+high slot SRAM, at the same address.
+
+================  ========  =========================================================
+field             bits      contents
+================  ========  =========================================================
+tag               26:0      LPN bits 42:16
+run_last          28:27     number of runs minus one (1 to 4 runs)
+exc_count         30:29     inline exceptions held (0 to 2)
+spill_valid       31        the segment owns a spill chunk
+spill_ptr         40:32     chunk number, 0 to 511
+run 0 to 3        192:41    38 bits each, run r at 41 + 38r: start (5:0), base (37:6)
+inline exc 0, 1   236:193   22 bits each, exception e at 193 + 22e: offset (5:0), delta (21:6)
+reserved          255:237   zero
+================  ========  =========================================================
+
+Run 0 starts at offset 0. Runs are held in increasing start order. The prediction for offset ``o`` is
+``base[r] + (o - start[r])`` modulo 2^32, where ``r`` is the last run whose start is at most ``o``. An exception at
+offset ``o`` adds its signed 16-bit delta to the prediction. Exceptions are held in increasing offset order: the first
+two inline, the third to seventh in the spill chunk. Unused runs, unused exceptions and reserved bits are written as
+zero, so the encoding of a mapping is unique.
+
+Slot validity is held in 256 flip-flops per partition, cleared by the core reset, so SRAM contents never matter
+after reset.
+
+A spill chunk is 128 bits in the shared spill area at the top. It moves in two 64-bit beats, beat 0 holding bits 63:0.
+
+================  ========  =========================================================
+field             bits      contents
+================  ========  =========================================================
+count             2:0       spilled exceptions, 0 to 5
+partition         4:3       owning partition
+slot              12:5      owning slot
+exc 0 to 4        122:13    22 bits each, exception e at 13 + 22e: offset (5:0), delta (21:6)
+reserved          127:123   zero
+================  ========  =========================================================
+
+A segment owns a chunk exactly when it holds more than two exceptions.
+
+Encoding rule
+=============
+
+The encoder walks offsets 0 to 63 once per pass and decides each entry in one cycle. Let ``v[o]`` be the new address
+of offset ``o`` and ``k[o] = v[o] - o`` modulo 2^32. A pass has a look-ahead ``L``. The continuation flag
+``cont[o]`` is true when ``o + L <= 63`` and ``v[o+j] = v[o] + j`` for every ``j`` from 1 to ``L``. It is therefore
+false at offset 63, and also at offset 62 when ``L = 2``.
+
+Offset 0 opens run 0 with base ``v[0]`` and sets the run key ``K = k[0]``. For each offset ``o`` from 1 to 63, the
+first rule that applies is taken:
+
+#. ``k[o] = K``: the entry follows the current run.
+#. Fewer than four runs are open and ``cont[o]`` is true: a run opens with base ``v[o]`` and start ``o``, and
+   ``K = k[o]``.
+#. Fewer than seven exceptions are held and ``d = k[o] - K``, read as a signed 32-bit number, lies in -32768 to 32767:
+   the exception ``(o, d)`` is recorded.
+#. Fewer than four runs are open: a run opens with base ``v[o]`` and start ``o``, and ``K = k[o]``.
+#. Otherwise the pass overflows at ``o``.
+
+Pass 1 uses ``L = 1``. Only when pass 1 overflows, pass 2 runs over the same entries with ``L = 2``. When pass 2
+overflows too, the update does not fit and is not applied. A result with more than two exceptions needs a spill chunk.
+
+Pass 2 exists because pass 1 opens a run for every pair of consecutive new addresses. Two ordinary two-page writes
+into a one-run segment (pages 10 and 11, then 20 and 21) use all four runs in pass 1, after which the resumed old
+sequence can only take exceptions and overflows at offset 29. Pass 2 records the four written pages as exceptions and
+keeps one run. The two passes do not find every encoding that fits the slot: a segment that needs runs for some short
+bursts and exceptions for others can still be refused while a fitting encoding exists. The reference model's
+exhaustive check counts such cases on the workload's segments (see the verification plan).
+
+Operations
+==========
+
+A request holds ``op`` (3 bits), ``id`` (12), ``lpn`` (43), ``len`` (6) and ``ppa`` (32). The request's partition is
+LPN bits 7:6. Every request gets exactly one answer, a translation on the south port or a response on the north port,
+carrying its ``id``.
+
+=========  ====  ===========================================================================================
+operation  op    effect
+=========  ====  ===========================================================================================
+LOOKUP     0     Translates page ``lpn``. A hit answers on the south port; a miss on the north port.
+UPDATE     1     Pages ``lpn`` to ``lpn + len`` of a held segment get ``ppa``, ``ppa + 1`` and so on.
+INSTALL    2     Makes the slot hold the segment of ``lpn``'s tag as one run: page ``o`` maps to ``ppa + o``.
+EVICT      3     Empties the slot if it holds the segment of ``lpn``'s tag.
+illegal    4-7   Answered by the top alone with ERR_OP.
+=========  ====  ===========================================================================================
+
+An UPDATE whose last page lies past offset 63 (``offset + len > 63``) is answered by the top alone with ERR_RANGE.
+``len`` is ignored by the other operations, and INSTALL also ignores the offset.
+
+A slot hits when it is valid and its tag equals the request's tag. LOOKUP, UPDATE and EVICT of a slot that does not
+hit are answered MISS and change nothing. INSTALL replaces whatever the slot held.
+
+An UPDATE decodes the segment, applies the new addresses, and encodes the result. When the result does not fit, or
+needs a chunk that the spill area cannot give, the update is answered NOFIT and nothing is changed: the slot and its
+chunk keep the old mapping, and lookups go on translating it. The FTL can then read the segment out with lookups and
+EVICT it. No slot is ever stored in an incompressible form, so every valid slot translates all 64 pages.
+
+Responses and translations
+--------------------------
+
+A north response holds ``id`` (12 bits), ``status`` (4) and ``detail`` (32). Bits of ``detail`` not listed are zero.
+
+==========  ======  ==================  ===================================================================
+status      code    sent for            detail
+==========  ======  ==================  ===================================================================
+OK          0       UPDATE applied      [1:0] runs - 1, [4:2] exceptions, [5] chunk used, [14:6] chunk
+                                        (0 when none), [15] encoded by pass 2
+OK          0       INSTALL             [31] slot was valid, [26:0] its previous tag (0 when not valid)
+OK          0       EVICT               [31] 1, [26:0] the evicted tag
+MISS        1       LOOKUP, UPDATE,     [31] slot valid, [26:0] stored tag (0 when not valid)
+                    EVICT
+NOFIT       2       UPDATE not applied  [31] cause (0 format, 1 no chunk), [5:0] offset at which pass 2
+                                        overflowed (cause 0)
+ERR_OP      3       illegal op          [2:0] op
+ERR_RANGE   4       UPDATE past 63      [5:0] offset, [11:6] len
+==========  ======  ==================  ===================================================================
+
+A south translation holds ``id`` (12 bits), the partition (2), ``spill`` (1: the delta came from a spill chunk),
+``exception`` (1: the address carries a delta) and the PPA (32).
+
+Register map
+============
+
+The register port runs on ``clk_reg``. Registers are 32 bits at byte addresses. Unmapped addresses read zero and
+ignore writes, writes to read-only registers are ignored, and every access is acknowledged.
+
+=======  ===============  ======  ============  ======================================================
+address  name             access  reset         contents
+=======  ===============  ======  ============  ======================================================
+0x00     ID               RO      0x4D534301    block identifier and version
+0x04     CONTROL          RW      0x00000001    [0] ENABLE: the ingress accepts requests;
+                                                [1] CLEAR: writing 1 clears the event counters, reads 0
+0x08     STATUS           RO      0             [0] BUSY: a request is held anywhere in the core;
+                                                [25:16] CHUNKS_USED, 0 to 512
+0x10     LOOKUP_HITS      RO      0             lookups answered on the south port
+0x14     LOOKUP_MISSES    RO      0             lookups answered MISS
+0x18     UPDATES_APPLIED  RO      0             UPDATEs answered OK
+0x1C     UPDATES_NOFIT    RO      0             UPDATEs answered NOFIT
+0x20     SPILL_FULL       RO      0             NOFIT answers with cause 1
+0x24     ERRORS           RO      0             ERR_OP and ERR_RANGE answers
+=======  ===============  ======  ============  ======================================================
+
+Counters wrap at 2^32. The core reset clears CONTROL and the counters; the register-port reset clears neither.
+
+Clocks, resets and modes
+========================
+
+================  ===========  =========================  =====================
+clock             port         function mode (func)       scan shift (shift)
+================  ===========  =========================  =====================
+clk_core          clk_core     1.176 ns                   10 ns
+clk_reg           clk_reg      10 ns, asynchronous        10 ns
+================  ===========  =========================  =====================
+
+In ``func`` the scan enable is 0, in ``shift`` it is 1. Every register resets synchronously, because ASAP7's scan
+flops have no asynchronous reset. The only exceptions are the reset synchronisers' first two flops.
+
+Each reset pin enters a reset synchroniser (``msc_reset_sync``). Its first two flops are set at once by the pin and
+release on the clock; their output, the gate, forces the domain's handshake outputs low from the moment the pin falls,
+even from a random power-up state. The gate is sampled by two more flops, and that copy is the domain's synchronous
+reset, so every register of the domain sees the reset assert and release on the same edge. A flop that the pin
+reached part-way through an edge can therefore never start a transfer with half-cleared data. Each partition registers
+the core reset once more at its input.
+
+==================  ==========================================  ====================================================
+reset               handshake outputs forced low at once        cleared
+==================  ==========================================  ====================================================
+rst_core_n          ftl_req_ready, ftl_rsp_valid, fbe_valid,    every clk_core register: queues, pipelines, engines,
+                    reg_ack                                     slot-valid flops (all slots empty), spill bitmap
+                                                                (all chunks free), CONTROL, counters
+rst_reg_n           reg_ack                                     every clk_reg register of the register port
+==================  ==========================================  ====================================================
+
+``reg_ack`` is forced low during a core reset by a third synchroniser on ``clk_reg`` whose pin is ``rst_core_n``.
+An acknowledge in flight when the core reset starts is discarded. The register port keeps its request up, and the core
+performs the pending access after its reset ends and then acknowledges it. A write is thus applied to the freshly
+reset core.
+
+A reset of one domain alone aborts that domain's transfers and leaves the other domain's handshake able to finish.
+After a register-port reset the core side sees the request fall and lowers its acknowledge. The register port starts
+a new access only after the acknowledge it sees is low.
+
+Each reset pin must stay low for at least 40 ns, which is four ``clk_reg`` cycles or 34 ``clk_core`` cycles. The core
+needs four edges to assert its internal reset and one more at each partition, and the register port needs two
+``clk_reg`` edges to see the core's acknowledge fall through its synchroniser. The handshake outputs stay low for at
+least four edges after the pin rises. The first request can be accepted in the first cycle in which ``ftl_req_ready``
+is high, and the first register access in the first cycle after ``reg_ack`` and the reset are low.
+
+Scan
+----
+
+Every flop is a scan flop except the reset synchronisers' set flops. The partition has ``scan_en``, ``scan_in[7:0]``
+and ``scan_out[7:0]`` in its RTL. At the top, core chain ``k`` runs from ``scan_in[k]`` through partitions 0 and 1,
+the top's own core flops, partitions 2 and 3 to ``scan_out[k]``. Chain 8 holds the ``clk_reg`` flops. The eight core
+chains are balanced within 5% of each other, and chain 8 is short. No chain ends on a synchroniser's first stage. The
+chains are stitched in the layout; the RTL ties the scan outputs to zero.
+
+Clock gates are instantiated in the RTL for each register group with a shared enable, with ``scan_en`` on their test
+enable. Every gate's enable includes the synchronous reset, so each group is clocked and cleared during reset. At
+least 70% of the flops sit behind a gate.
+
+Structure
+=========
+
+Partition
+---------
+
+================  ============  ==================================================================================
+unit              instance      role
+================  ============  ==================================================================================
+msc_lookup        u_lookup      lookup pipeline, one translation per cycle, 8-entry side queue for spill reads
+msc_update_queue  u_updq        4 changes; dispatches the oldest one whose slot is free
+msc_engine        u_engine[n]   decodes into its 256x32 scratch SRAM and re-encodes with the change applied
+msc_encoder       (in engine)   the per-entry recurrence
+msc_slot_port     u_slot        two 256x128 slot SRAMs, slot-valid flops, port arbiter
+msc_spill_client  u_spillc      one ordered channel to the spill area
+================  ============  ==================================================================================
+
+The partition's input stage holds four requests. It sends lookups to ``u_lookup`` and changes to ``u_updq`` in
+request order, and stops only when the unit that its oldest request needs cannot take it. A change that waits for its
+slot therefore never holds up lookups or changes of other slots.
+
+``u_updq`` dispatches to an idle engine the oldest change whose slot no engine holds and that no older queued change
+names. An engine holds its slot from dispatch until its response has been taken.
+
+``u_slot`` grants one access per cycle. An engine's request wins over the lookup, which waits one cycle, and engines
+take turns between themselves.
+
+Lookup pipeline
+^^^^^^^^^^^^^^^
+
+=====  ======  ==================================  ===============================================================
+stage  edge    place                               work
+=====  ======  ==================================  ===============================================================
+RQ     E0      top, north centre                   pin register, op and partition decoded
+QU     E1      top, north strip over partition     partition queue, bypassed when empty
+PI     E2      partition, north edge               input register
+SA     E3      partition                           slot-valid read, SRAM address sampled
+SD     E4      partition, between the slot SRAMs   256-bit slot and tag compare registered
+D1     E5      partition                           run select, ``o - start``, inline exception match
+D2     E6      partition                           ``base + (o - start)``, delta select
+PO     E7      partition, south edge               delta added, output register
+SO     E8      top, south centre                   four-way merge register, which is the pin register
+=====  ======  ==================================  ===============================================================
+
+``fbe_valid`` rises eight cycles after the edge that accepts the request, one cycle inside the limit of nine.
+
+A hit whose segment owns a chunk and whose offset lies above the second inline exception's offset may find its
+exception in the chunk. It enters the side queue with its prediction and reads the chunk through the spill channel.
+The spill area answers with a hit flag and the delta, and the translation leaves from the side queue. Such lookups
+keep their order among themselves and may be overtaken by lookups that need no chunk. The side queue holds eight,
+which covers the spill round trip plus two, so a stream of such lookups to one partition still runs at one per cycle.
+
+Update engine
+^^^^^^^^^^^^^
+
+=================================================================  ==========
+step                                                               cycles
+=================================================================  ==========
+dispatch and slot read                                             3
+decode 64 entries into scratch (chunk read overlaps)               64
+encode 64 entries with look-ahead                                  66
+second encode pass, only when the first overflows                  66
+allocate and write a new chunk in two beats, when needed           9
+slot write and response                                            3
+=================================================================  ==========
+
+An update takes about 136 cycles without a chunk and 145 with one. With eight engines in the block and segments
+spread evenly, one update completes every 18.1 cycles at worst, against one every 20 required with N = 2.
+
+For an UPDATE of a slot that owns a chunk, the engine reads the old chunk while it decodes and applies its exceptions
+on the encode pass. A new chunk is allocated and written before the slot is written, and the old chunk is freed
+afterwards. INSTALL and EVICT of a slot that owns a chunk free it after the slot write.
+
+The encoder's loop holds the run and exception counters, the run key, the slot field pointer and the overflow flag,
+and cannot be pipelined. Everything that does not depend on that state is computed one stage ahead (``k[o]``, the
+continuation flags and the patched address). Field writes into the 256-bit slot register use one-hot enables from
+registered counters, one stage after the decision.
+
+Spill area and channel
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each partition has one ordered spill channel carrying lookup reads, engine reads, allocations, writes and frees. The
+spill area at the top serves each partition's channel in order, with a four-way round-robin arbiter between them, and
+answers in the same order.
+
+The spill area holds 512 chunks in two 256x128 SRAMs with a 512-bit free bitmap. The next free chunk is computed from
+the bitmap's next state, so two allocations in successive cycles never get the same chunk. Every allocation is
+answered at once, with a chunk or with none, so an allocation never holds a channel. Eight chunks (4N) are kept in
+reserve, and only an allocation by an engine replacing the chunk that its slot already owns may take one, because that
+engine gives one back. A first spill that finds no chunk outside the reserve is answered NOFIT with cause 1 and
+counted as a spill-full event.
+
+An engine's free of an old chunk enters the channel only after every lookup that read the old slot has issued its
+spill read. Since the channel is served in order, no lookup reads a chunk that has been freed and reused. A lookup's
+spill read returns only the matching exception. Engine reads and writes move a chunk in two 64-bit beats; the spill
+area holds the first beat of a write and writes the row with the second, because the SRAM has no bit mask.
+
+Top
+---
+
+================  ============  ==================================================================================
+unit              instance      role
+================  ============  ==================================================================================
+msc_ingress       u_ingress     north pin registers as a 2-entry skid, op and range check, error responses, a
+                                credit counter for each partition queue
+msc_req_queue     u_reqq[k]     four entries for each partition, in the north strip above it
+msc_rsp_merge     u_rspm        north responses, chained P0 to P1 to centre and P3 to P2 to centre, then
+                                round-robin into a skid buffer at the pins
+msc_xlat_merge    u_xlatm       four translation buses into a round-robin skid buffer at the south pins
+msc_spill         u_spill       spill SRAMs, free bitmap, reserve, arbiter, read-return buses west and east
+msc_regs          u_regs        register port, handshake crossing, control, status and event counters
+msc_reset         u_reset       reset synchronisers for both domains
+msc_part          u_part0..3    the four partitions
+================  ============  ==================================================================================
+
+A credit is taken when a request moves into its partition queue and returns from the queue's output. That loop is
+three cycles against four entries, so one partition alone can take a request every cycle, and ``ftl_req_ready`` comes
+from a flop. Each partition port is registered on both sides of its edge, so each crossing has a whole cycle for
+wire. Every valid-ready crossing between top and partition uses credits, with a receiving buffer as deep as its
+credit loop.
+
+Leaf wrappers keep the kit's cells out of the logic: ``msc_sram_256x128`` (fakeram_256x128), ``msc_sram_256x32``
+(fakeram7_256x32), ``msc_clock_gate`` (the ASAP7 integrated clock gate, test enable on ``scan_en``), ``msc_sync``
+(two-flop synchroniser) and ``msc_reset_sync``.
+
+Number of engines
+-----------------
+
+N is 2: two engines per partition, four SRAMs a partition and eighteen in the block. The first synthesis decides
+whether another value between 1 and 3 comes nearer to both 110,000 cells and 18 macros; the counts are recorded in the
+run record of the first synthesis.
+
+Floorplan
+=========
+
+::
+
+               north edge: ftl_req_* and ftl_rsp_* over the centre
+    +----+--------------------------------------------------------------+
+    |    | north strip: request broadcast, queue above each partition,  |
+    | W  | response chain                                                |
+    | e  +--------+---+--------+------------------+--------+---+--------+
+    | s  |   P0   |ch |   P1   |  centre: spill   |   P2   |ch |   P3   |
+    | t  |        |   |        |  SRAMs, arbiter,  |        |   |        |
+    |    |        |   |        |  ingress, merges  |        |   |        |
+    |    +--------+---+--------+------------------+--------+---+--------+
+    |    | south strip: translation returns, spill channel, clock trunk  |
+    +----+--------------------------------------------------------------+
+          south edge: fbe_* and clk_core, rst_core_n at the centre
+
+ASAP7's M7 runs north-south and the partitions use M1 to M6, so no top wire crosses a partition east-west. All
+east-west traffic runs in the two strips on M2, M4 and M6, with repeaters and the partition queues placed there. Each
+strip is sized from its own wire count at the cut between P1 (or P2) and the centre, with M4 and M6 (36 tracks per um
+together) used to 60%.
+
+=======  =====================================================================================  =======  ======
+strip    buses at the cut                                                                       wires    height
+=======  =====================================================================================  =======  ======
+north    request broadcast with partition valids, credits, response link from P1, control,      200      10 um
+         events
+south    two translation buses, two spill request paths with 64-bit data, 64-bit read return,   350      16 um
+         clock trunk
+=======  =====================================================================================  =======  ======
+
+Channels P0-P1 and P2-P3 are at most 12 um. A column of about 10 um at the west end holds the register-port pins and
+the ``clk_reg`` logic.
+
+The partition is about 92 um tall (84 um SRAM plus halos), and its width follows from its area. The two slot SRAMs sit
+at its west and east edges, mirrored so that both pin edges face inward, with the lookup datapath and the encoder slot
+registers between them. The scratch SRAMs sit beside their engines with their pins toward the logic. No macro pin edge
+faces another macro or the partition edge. Requests and responses enter and leave at the partition's north edge,
+translations and the spill channel at its south edge, and the clock pin is at the middle of the south edge. The four
+copies are placed R0 or MY.
+
+Utilization is standard-cell area over core area less macro area, measured at the first placement: 53% in partitions.
+
+Budgets
+=======
+
+======================  ==================  ==========================================================================
+item                    budget              derivation
+======================  ==================  ==========================================================================
+partition cells         24,000              planned; limit 48,000 (1.5 times is allowed to synthesis)
+top cells               14,000              planned; limit 28,000
+partition macro area    3,511 um2           2 x 1,404.5 + 2 x 351.1
+partition core          about 9,900 um2     3,400 um2 of cells at 53% plus macros
+die                     about 600 x 120 um  5:1; 92 um partitions, 10 and 16 um strips, margins
+north pins to flop      611 ps              1176 - 530 - 35
+south pins to flop      671 ps              1176 - 470 - 35
+register port           5,965 ps            10000 - 4000 - 35, in clk_reg
+partition crossing      one cycle           up to 330 um of strip, registered on both sides
+SRAM read               240 ps              218 ps typical-only view plus 10% derate
+clock insertion         200 ps / 150 ps     partition / top trunk; boundary registers within 30 ps in flat timing
+IR drop                 0.75% / 2.25%       partition / top; drops add, and the top grid carries the block's current
+macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
+lookup latency          8 cycles            limit 9
+lookup interval         1 cycle             limit 1.0, single partition and even spread
+update interval         18.1 cycles         limit 20 with N = 2
+======================  ==================  ==========================================================================
+
+Figures that rest on the fakeram models, which have a typical view only, are estimates.
+
+Technology set-up and flow
+==========================
+
+A script builds the technology set-up from the installed kit into ``build/tech`` at build time. It only restricts:
+routing layers (partition M1 to M6, top M1 to M7, supply M8 and M9), a cell list that keeps SLVT to at most 25% of the
+cells, clock-tree buffers and inverters with balanced rise and fall, buffer and delay cells for hold, per-layer RC for
+placement and global routing, and setup and hold margins for each stage. The RC starts from the kit's abstracts and is
+then fitted to extraction on nets longer than 20 um, because RC fitted on short nets misleads on the long axis.
+The flow library is Tcl, with setup, floorplan, clock and ECO files for each level, driven by make.
