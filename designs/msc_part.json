@@ -1,0 +1,89 @@
+{
+ "top": "msc_part",
+ "files": [
+  "rtl/msc_pkg.sv",
+  "rtl/msc_sram_256x128.sv",
+  "rtl/msc_sram_256x32.sv",
+  "rtl/msc_clock_gate.sv",
+  "rtl/msc_sync.sv",
+  "rtl/msc_reset_sync.sv",
+  "rtl/msc_encoder.sv",
+  "rtl/msc_engine.sv",
+  "rtl/msc_lookup.sv",
+  "rtl/msc_update_queue.sv",
+  "rtl/msc_slot_port.sv",
+  "rtl/msc_spill_client.sv",
+  "rtl/msc_part.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "msc_tb",
+  "files": [
+   "rtl/msc_pkg.sv",
+   "rtl/msc_sram_256x128.sv",
+   "rtl/msc_sram_256x32.sv",
+   "rtl/msc_clock_gate.sv",
+   "rtl/msc_sync.sv",
+   "rtl/msc_reset_sync.sv",
+   "rtl/msc_encoder.sv",
+   "rtl/msc_engine.sv",
+   "rtl/msc_lookup.sv",
+   "rtl/msc_update_queue.sv",
+   "rtl/msc_slot_port.sv",
+   "rtl/msc_spill_client.sv",
+   "rtl/msc_part.sv",
+   "rtl/msc_ingress.sv",
+   "rtl/msc_req_queue.sv",
+   "rtl/msc_rsp_merge.sv",
+   "rtl/msc_xlat_merge.sv",
+   "rtl/msc_spill.sv",
+   "rtl/msc_regs.sv",
+   "rtl/msc_reset.sv",
+   "rtl/msc_top.sv",
+   "tb/msc_model.sv",
+   "tb/msc_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.u_part0"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/msc_model.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/msc_part/setup.tcl",
+  "sdc": [
+   "constraints/msc_part.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

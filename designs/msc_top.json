@@ -1,0 +1,88 @@
+{
+ "top": "msc_top",
+ "files": [
+  "rtl/msc_pkg.sv",
+  "rtl/msc_sram_256x128.sv",
+  "rtl/msc_sram_256x32.sv",
+  "rtl/msc_clock_gate.sv",
+  "rtl/msc_sync.sv",
+  "rtl/msc_reset_sync.sv",
+  "rtl/msc_encoder.sv",
+  "rtl/msc_engine.sv",
+  "rtl/msc_lookup.sv",
+  "rtl/msc_update_queue.sv",
+  "rtl/msc_slot_port.sv",
+  "rtl/msc_spill_client.sv",
+  "rtl/msc_part.sv",
+  "rtl/msc_ingress.sv",
+  "rtl/msc_req_queue.sv",
+  "rtl/msc_rsp_merge.sv",
+  "rtl/msc_xlat_merge.sv",
+  "rtl/msc_spill.sv",
+  "rtl/msc_regs.sv",
+  "rtl/msc_reset.sv",
+  "rtl/msc_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  },
+  {
+   "port": "clk_reg",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_reg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "msc_tb",
+  "files": [
+   "tb/msc_model.sv",
+   "tb/msc_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/msc_model.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x32",
+  "msc_part"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/msc_top/setup.tcl",
+  "sdc": [
+   "constraints/msc_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_update_interval_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

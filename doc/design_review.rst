@@ -1,0 +1,132 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. Each finding was shown with a failing case. A second reading of the plan and the requirements added R14 to
+R18; nothing was run for those findings, and each was checked against the design as it stood. The table gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named
+by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The spill area is full, which is a normal state with 512 chunks for 1,024 slots. An engine that replaces a
+       chunk waits for an allocation that never comes, and its ordered channel blocks lookups, the queue,
+       ``ftl_req_ready`` and then every engine.
+     - serious
+     - Every allocation is answered at once, with a chunk or none. Eight chunks are kept for engines that replace a
+       chunk. A first spill with no free chunk is answered NOFIT with cause 1 and counted.
+     - bench ``spill_full``; chunk model in ``make model``
+   * - R2
+     - 64 back-to-back lookups of one spilled segment in one partition. A 4-entry side queue against a 5 to 6 cycle
+       spill round trip gives at most 4 lookups in 5 cycles.
+     - serious
+     - Side queue of 8. A lookup's spill read returns only the matching exception.
+     - bench ``spill_stream`` (accept interval)
+   * - R3
+     - Update offset 63 of a one-run segment with two exceptions. The continuation flag reads a 65th entry that does
+       not exist.
+     - minor
+     - The continuation flag is false at offset 63 (and at 62 for the look-ahead of two).
+     - directed case in tests/cases/, bench ``cases``
+   * - R4
+     - A lookup miss followed by a hit on one partition: the hit leaves south before the miss leaves north.
+     - minor
+     - Order is stated per port; order between the ports is free.
+     - bench order checker, every run
+   * - R5
+     - Allocations from P0 and P1 granted in successive cycles both get chunk 17 when the next-free pointer comes from
+       the bitmap register.
+     - minor
+     - The pointer is computed from the bitmap's next state.
+     - directed case in tests/cases/, bench ``cases``
+   * - R6
+     - Free bitmap, slot-valid flops and credit counters sit behind clock gates whose enables never fire in reset, so
+       they keep random power-up values.
+     - serious
+     - Every clock gate's enable includes the synchronous reset.
+     - bench ``reset`` from random start states; four-state simulation
+   * - R7
+     - Synchronous reset synchronisers leave the handshake outputs live for two to four cycles after the pin falls,
+       and random at power-up.
+     - serious
+     - The reset synchroniser's gate output forces the handshake outputs low from the pin's fall; the path has a
+       bounded delay with its reason.
+     - bench ``reset``, every handshake output in each cycle
+   * - R8
+     - Two updates of one slot: the second blocks an in-order change queue while an engine idles, the queues fill
+       and ``ftl_req_ready`` stops all partitions for about 136 cycles.
+     - serious
+     - The partition splits lookups from changes at its input; the update queue dispatches the oldest change whose
+       slot is free.
+     - bench ``same_slot``; pipeline model in ``make model``
+   * - R9
+     - A lookup stream to one partition: a 5-cycle credit loop against 4 entries runs at 4 requests in 5 cycles.
+     - serious
+     - The credit is taken when a request moves into its queue, and the ingress holds a 2-entry skid; the loop is 3
+       cycles.
+     - bench ``single_part`` and the workload's ``lookup_interval_cycles``
+   * - R10
+     - The south strip carries about 515 east-west wires into 510 tracks of a 14 um strip, while the north strip uses
+       a quarter of its tracks.
+     - serious
+     - Strips sized apart (north 10 um, south 16 um); chunk data moves in 64-bit beats and lookup reads return only
+       the matching exception.
+     - first top global route: overflow and strip usage in runs/
+   * - R11
+     - An IR split of 1.0% partition and 2.0% top, while the top grid carries the whole block's current.
+     - minor
+     - 0.75% partition, 2.25% top, the top fed at stated points on its M9 straps.
+     - sign-off ir at both levels
+   * - R12
+     - Scan chain 8 holds only the ``clk_reg`` flops, so a 5% balance rule over nine chains fails at once.
+     - minor
+     - The 5% rule applies to the eight core chains; chain 8 is short.
+     - floorplan and scan check script
+   * - R13
+     - A segment overflows at offset 60 and is stored incompressible with partial fields; a later update decodes and
+       writes them, and offsets 61 to 63 return predicted addresses.
+     - serious
+     - Superseded by R15: an update that does not fit is not applied, so no slot is ever incompressible.
+     - bench ``overflow``: overflow, update, lookups of every offset
+   * - R14
+     - INSTALL at PPA 1000, then updates of pages 10-11 and 20-21. The plan's greedy rule opens runs for both pairs,
+       runs out of runs and overflows at offset 29, although one run with four exceptions fits.
+     - serious
+     - A second encode pass with a look-ahead of two runs when the first overflows. Not every fitting segment is
+       found; the remaining gap is measured on the workload's segments.
+     - directed two-writes case, bench ``cases``; encoder unit test
+   * - R15
+     - Only reserved chunks are free and an update creates a third exception. The plan stores the slot as
+       incompressible, losing 63 mappings that exist nowhere else.
+     - serious
+     - An update that does not fit, or gets no chunk, is answered NOFIT and changes nothing.
+     - bench ``spill_full`` and ``overflow``
+   * - R16
+     - The register-port reset falls just before a ``clk_reg`` edge and reaches some address flops but not the
+       request flop, so a half-cleared write crosses into the core.
+     - serious
+     - The asynchronous assertion only gates the outputs. Internal resets come from a copy whose assertion and release
+       both pass through clocked flops; the minimum reset length covers it.
+     - bench ``reset`` (reset in each cycle of a register transfer)
+   * - R17
+     - A counter read is acknowledged with cleared data because the acknowledge leaves its synchroniser one
+       ``clk_reg`` edge before the core's reset state does.
+     - serious
+     - A ``clk_reg`` reset synchroniser set by ``rst_core_n`` holds ``reg_ack`` low; the pending access is performed
+       again after the core reset.
+     - bench ``reset`` (core reset in each cycle of a register transfer)
+   * - R18
+     - The FTL holds ``ftl_rsp_ready`` low and sends illegal requests. They need no partition credit, so the stated
+       ready rule keeps ``ftl_req_ready`` high and a response is lost.
+     - serious
+     - ``ftl_req_ready`` also falls while the held request is an error whose response cannot be buffered.
+     - bench ``backpressure``

@@ -1,0 +1,15 @@
+include = "signoff/msc_part.limits.toml"
+design = "designs/msc_part.json"
+
+[files]
+synth = "build/msc_part/synth/msc_part.v"
+def = "build/msc_part/final.def"
+gds = "build/msc_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msc_part.shift.sdc"]
