@@ -90,8 +90,10 @@ Pass 2 exists because pass 1 opens a run for every pair of consecutive new addre
 into a one-run segment (pages 10 and 11, then 20 and 21) use all four runs in pass 1, after which the resumed old
 sequence can only take exceptions and overflows at offset 29. Pass 2 records the four written pages as exceptions and
 keeps one run. The two passes do not find every encoding that fits the slot: a segment that needs runs for some short
-bursts and exceptions for others can still be refused while a fitting encoding exists. The reference model's
-exhaustive check counts such cases on the workload's segments (see the verification plan).
+bursts and exceptions for others can still be refused while a fitting encoding exists. The script
+``tests/encoder_gap.py`` measures that gap against an exhaustive search over all choices of runs and exceptions. On
+200 segments with twelve short FTL-like writes each (seed 1, run on the committed script), the two passes refused
+1,801 updates, of which 50 had a fitting encoding; pass 1 alone refused 1,814, of which 64 fitted.
 
 Operations
 ==========
