@@ -293,8 +293,11 @@ allocate and write a new chunk in two beats, when needed           9
 slot write and response                                            3
 =================================================================  ==========
 
-An update takes about 136 cycles without a chunk and 145 with one. With eight engines in the block and segments
-spread evenly, one update completes every 18.1 cycles at worst, against one every 20 required with N = 2.
+The plan's budget is 136 cycles without a chunk and 145 with one. The engine as built takes 140 and 149 cycles,
+measured from dispatch to the response in the engine's unit bench with a slot port that grants at once and spill
+answers five cycles after the request; the four extra cycles are pipeline stages around the scratch SRAM. A second
+pass adds the first pass's cycles up to its overflow plus about 71. With eight engines in the block and segments
+spread evenly, one update completes every 17.5 cycles (18.6 with a chunk), against one every 20 required with N = 2.
 
 For an UPDATE of a slot that owns a chunk, the engine reads the old chunk while it decodes and applies its exceptions
 on the encode pass. A new chunk is allocated and written before the slot is written, and the old chunk is freed
@@ -424,7 +427,7 @@ IR drop                 0.75% / 2.25%       partition / top; drops add, and the 
 macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
 lookup latency          8 cycles            limit 9
 lookup interval         1 cycle             limit 1.0, single partition and even spread
-update interval         18.1 cycles         limit 20 with N = 2
+update interval         18.6 cycles         limit 20 with N = 2; 149 cycles over 8 engines
 ======================  ==================  ==========================================================================
 
 Figures that rest on the fakeram models, which have a typical view only, are estimates.

@@ -45,4 +45,675 @@ module msc_engine
   output logic        evt_spill_full
 );
 
+  typedef enum logic [3:0] {
+    S_IDLE    = 4'd0,
+    S_READ    = 4'd1,                    // slot read request
+    S_LOAD    = 4'd2,                    // slot data returns
+    S_CHECK   = 4'd3,
+    S_DECODE  = 4'd4,
+    S_DRAIN   = 4'd5,                    // last write, old chunk
+    S_ENCODE  = 4'd6,                    // scratch reads
+    S_FINISH  = 4'd7,
+    S_ALLOC   = 4'd8,
+    S_CHUNK   = 4'd9,                    // new chunk, two beats
+    S_WRITE   = 4'd10,                   // slot write request
+    S_FREE    = 4'd11,
+    S_RESPOND = 4'd12
+  } state_e;
+
+  state_e state;
+  state_e state_next;
+
+  // Reserved bits, counts and the requester tag are not needed here.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{slot_rdata.reserved, slot_rdata.exc_count, spill_rsp_data.tag,
+                           spill_rsp_data.data[12:10], spill_rsp_data.data[63:59]};
+
+  // REQUEST
+  logic        dispatch;
+  logic        req_clk;
+  logic [1:0]  req_op;
+  logic [11:0] req_id;
+  logic [26:0] req_tag;
+  logic [7:0]  req_slot;
+  logic [5:0]  req_offset;
+  logic [5:0]  req_len;
+  logic [31:0] req_ppa;
+  logic        is_update;
+  logic        is_install;
+  logic        is_evict;
+
+  assign disp_ready = (state == S_IDLE);
+  assign dispatch = disp_valid & disp_ready;
+
+  msc_clock_gate u_gate_req (
+    .clk         (clk),
+    .enable      (dispatch | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (req_clk)
+  );
+
+  // An install patches offset 0 alone with its ppa, so its offset is cleared.
+  always_ff @(posedge req_clk) begin
+    if (!rst_n) begin
+      req_op <= '0;
+      req_id <= '0;
+      req_tag <= '0;
+      req_slot <= '0;
+      req_offset <= '0;
+      req_len <= '0;
+      req_ppa <= '0;
+    end else begin
+      req_op <= disp_data.op;
+      req_id <= disp_data.id;
+      req_tag <= disp_data.tag;
+      req_slot <= disp_data.slot;
+      req_offset <= (disp_data.op == POP_INSTALL) ? 6'd0 : disp_data.offset;
+      req_len <= disp_data.len;
+      req_ppa <= disp_data.ppa;
+    end
+  end
+
+  assign is_update = (req_op == POP_UPDATE);
+  assign is_install = (req_op == POP_INSTALL);
+  assign is_evict = (req_op == POP_EVICT);
+
+  assign hold_valid = (state != S_IDLE);
+  assign hold_slot = req_slot;
+
+  // OLD SLOT
+  logic        load_slot;
+  logic        old_clk;
+  logic        old_valid;
+  logic [26:0] old_tag;
+  logic [1:0]  old_run_last;
+  logic        old_spill_valid;
+  logic [8:0]  old_spill_ptr;
+  run_t [3:0]  old_runs;
+  exc_t [1:0]  old_excs;
+  logic        old_hit;
+  logic        old_owned;                // the slot owns a spill chunk
+
+  assign load_slot = (state == S_LOAD) & slot_rvalid;
+
+  msc_clock_gate u_gate_old (
+    .clk         (clk),
+    .enable      (load_slot | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    if (!rst_n) begin
+      old_valid <= 1'b0;
+      old_tag <= '0;
+      old_run_last <= '0;
+      old_spill_valid <= 1'b0;
+      old_spill_ptr <= '0;
+      old_runs <= '0;
+      old_excs <= '0;
+    end else begin
+      old_valid <= slot_rdata_valid;
+      old_tag <= slot_rdata.tag;
+      old_run_last <= slot_rdata.run_last;
+      old_spill_valid <= slot_rdata.spill_valid;
+      old_spill_ptr <= slot_rdata.spill_ptr;
+      old_runs <= slot_rdata.run;
+      old_excs <= slot_rdata.exc;
+    end
+  end
+
+  assign old_hit = old_valid & (old_tag == req_tag);
+  assign old_owned = old_valid & old_spill_valid;
+
+  // DECODE SELECT
+  logic        decode_active;
+  logic [5:0]  decode_offset;
+  logic [3:1]  covers;                   // run 0 is the default
+  logic [1:0]  run_select;
+  logic [15:0] inline_delta;
+
+  assign decode_active = ((state == S_CHECK) & is_update & old_hit) | (state == S_DECODE);
+
+  for (genvar r = 1; r < MAX_RUNS; r++) begin : g_cover
+    assign covers[r] = (2'(r) <= old_run_last) & (old_runs[r].start <= decode_offset);
+  end
+
+  // last covering run
+  always_comb begin
+    if (covers[3]) begin
+      run_select = 2'd3;
+    end else if (covers[2]) begin
+      run_select = 2'd2;
+    end else if (covers[1]) begin
+      run_select = 2'd1;
+    end else begin
+      run_select = 2'd0;
+    end
+  end
+
+  // Unused exception fields are zero and offset 0 never carries an
+  // exception, so a match on an unused field adds nothing and the counts
+  // need no check.
+  always_comb begin
+    inline_delta = '0;
+    for (int i = 0; i < INLINE_EXC; i++) begin
+      inline_delta = inline_delta | ({16{old_excs[i].offset == decode_offset}} & old_excs[i].delta);
+    end
+  end
+
+  // DECODE REGISTER
+  logic        select_valid;
+  logic [5:0]  select_offset;
+  logic [31:0] select_base;
+  logic [5:0]  select_step;
+  logic [15:0] select_delta;
+  logic        select_clk;
+
+  msc_clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (decode_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      select_offset <= '0;
+      select_base <= '0;
+      select_step <= '0;
+      select_delta <= '0;
+    end else begin
+      select_offset <= decode_offset;
+      select_base <= old_runs[run_select].base;
+      select_step <= decode_offset - old_runs[run_select].start;
+      select_delta <= inline_delta;
+    end
+  end
+
+  // SCRATCH SRAM
+  // Decoded entries are written straight from the adder.
+  logic        fetch;
+  logic [5:0]  fetch_offset;
+  logic [5:0]  fetch_last;
+  logic [31:0] scratch_rdata;
+
+  logic [31:0] decoded;
+
+  assign fetch = (state == S_ENCODE);
+  assign fetch_last = is_install ? 6'd0 : 6'd63;
+  assign decoded = select_base + {26'd0, select_step} + {{16{select_delta[15]}}, select_delta};
+
+  msc_sram_256x32 u_scratch (
+    .clk    (clk),
+    .enable (select_valid | fetch),
+    .write  (select_valid),
+    .addr   ({2'b00, select_valid ? select_offset : fetch_offset}),
+    .wdata  (decoded),
+    .rdata  (scratch_rdata)
+  );
+
+  // OLD CHUNK
+  logic        chunk_wait;               // old chunk beats still to come
+  logic        chunk_beat;
+  logic [109:0] chunk_bits;              // spilled exceptions
+  exc_t [4:0]  chunk_excs;
+  logic        chunk_low_clk;
+  logic        chunk_high_clk;
+
+  assign chunk_beat = spill_rsp_valid & chunk_wait & (spill_rsp_data.kind == SR_EREAD);
+
+  msc_clock_gate u_gate_chunk_low (
+    .clk         (clk),
+    .enable      ((chunk_beat & !spill_rsp_data.beat) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_low_clk)
+  );
+
+  msc_clock_gate u_gate_chunk_high (
+    .clk         (clk),
+    .enable      ((chunk_beat & spill_rsp_data.beat) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_high_clk)
+  );
+
+  // Beat 0 holds chunk bits 63:0, exceptions from bit 13 on.
+  always_ff @(posedge chunk_low_clk) begin
+    if (!rst_n) begin
+      chunk_bits[50:0] <= '0;
+    end else begin
+      chunk_bits[50:0] <= spill_rsp_data.data[63:13];
+    end
+  end
+
+  always_ff @(posedge chunk_high_clk) begin
+    if (!rst_n) begin
+      chunk_bits[109:51] <= '0;
+    end else begin
+      chunk_bits[109:51] <= spill_rsp_data.data[58:0];
+    end
+  end
+
+  assign chunk_excs = chunk_bits;
+
+  // FETCH STAGE
+  // The patch is worked out in the read cycle, so one add and one mux
+  // follow the SRAM output.
+  logic        read_valid;
+  logic        read_last;
+  logic [5:0]  read_offset;
+  logic        read_patch;
+  logic [31:0] read_patch_value;
+  logic        read_clk;
+  logic        restart;                  // pass 1 overflowed, pass 2 begins
+  logic [6:0]  patch_step;
+
+  assign patch_step = {1'b0, fetch_offset} - {1'b0, req_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      read_valid <= fetch & !restart;
+      read_last <= fetch & (fetch_offset == fetch_last);
+    end
+  end
+
+  msc_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (fetch | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_offset <= '0;
+      read_patch <= 1'b0;
+      read_patch_value <= '0;
+    end else begin
+      read_offset <= fetch_offset;
+      read_patch <= !patch_step[6] & (patch_step[5:0] <= req_len);
+      read_patch_value <= req_ppa + {26'd0, patch_step[5:0]};
+    end
+  end
+
+  // SPILLED EXCEPTIONS
+  logic [4:0]  chunk_match;
+  logic [15:0] chunk_delta;
+
+  for (genvar i = 0; i < SPILL_EXC; i++) begin : g_chunk_match
+    assign chunk_match[i] = old_owned & (chunk_excs[i].offset == read_offset);
+  end
+
+  always_comb begin
+    chunk_delta = '0;
+    for (int i = 0; i < SPILL_EXC; i++) begin
+      chunk_delta = chunk_delta | ({16{chunk_match[i]}} & chunk_excs[i].delta);
+    end
+  end
+
+  // ENCODER INPUT STAGE
+  logic        entry_valid;
+  logic        entry_last;
+  logic [5:0]  entry_offset;
+  logic [31:0] entry_value;
+  logic        entry_clk;
+
+  msc_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (read_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      entry_offset <= '0;
+      entry_value <= '0;
+    end else begin
+      entry_offset <= read_offset;
+      entry_value <= read_patch ? read_patch_value : scratch_rdata + {{16{chunk_delta[15]}}, chunk_delta};
+    end
+  end
+
+  // PIPELINE VALIDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      entry_valid <= 1'b0;
+      entry_last <= 1'b0;
+    end else begin
+      select_valid <= decode_active;
+      entry_valid <= read_valid & !restart;
+      entry_last <= read_last;
+    end
+  end
+
+  // ENCODER
+  logic        encode_start;
+  logic        pass_two;
+  logic        encode_done;
+  logic        encode_overflow;
+  logic [5:0]  overflow_offset;
+  logic [1:0]  new_run_last;
+  logic [2:0]  new_exc_total;
+  run_t [3:0]  new_runs;
+  exc_t [6:0]  new_excs;
+  logic        overflow_seen;
+
+  msc_encoder u_encoder (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (encode_start),
+    .lookahead_two   (pass_two),
+    .in_valid        (entry_valid),
+    .in_last         (entry_last),
+    .in_offset       (entry_offset),
+    .in_value        (entry_value),
+    .done            (encode_done),
+    .overflow        (encode_overflow),
+    .overflow_offset (overflow_offset),
+    .run_last        (new_run_last),
+    .exc_total       (new_exc_total),
+    .runs            (new_runs),
+    .excs            (new_excs)
+  );
+
+  // The encoder clears its flag at the end of the start cycle.
+  assign overflow_seen = encode_overflow & !encode_start;
+  assign restart = overflow_seen & !pass_two & ((state == S_ENCODE) | (state == S_FINISH));
+
+  // NEW CHUNK
+  logic        chunk_used;
+  logic [8:0]  new_chunk;
+  chunk_t      new_chunk_data;
+
+  assign chunk_used = (new_exc_total > 3'd2);
+
+  always_comb begin
+    new_chunk_data = '0;
+    new_chunk_data.exc = new_excs[6:2];
+    new_chunk_data.slot = req_slot;
+    new_chunk_data.part = PART;
+    new_chunk_data.count = new_exc_total - 3'd2;
+  end
+
+  // NEW SLOT
+  always_comb begin
+    slot_wdata = '0;
+    slot_wdata.exc = new_excs[1:0];
+    slot_wdata.run = new_runs;
+    slot_wdata.spill_ptr = new_chunk;
+    slot_wdata.spill_valid = chunk_used;
+    slot_wdata.exc_count = chunk_used ? 2'd2 : new_exc_total[1:0];
+    slot_wdata.run_last = new_run_last;
+    slot_wdata.tag = req_tag;
+  end
+
+  assign slot_addr = req_slot;
+  assign slot_wvalid = !is_evict;
+
+  // SPILL REQUEST
+  logic [2:0]  spill_op;
+  logic        spill_beat;
+  logic        alloc_answer;
+  logic        alloc_granted;
+
+  assign alloc_answer = (state == S_ALLOC) & spill_rsp_valid & (spill_rsp_data.kind == SR_ALLOC);
+  assign alloc_granted = spill_rsp_data.data[9];
+
+  always_comb begin
+    spill_req_data = '0;
+    spill_req_data.op = spill_op;
+    spill_req_data.tag = 4'(8 + INDEX);
+    spill_req_data.chunk = (spill_op == SP_WRITE) ? new_chunk : old_spill_ptr;
+    spill_req_data.beat = spill_beat;
+    spill_req_data.reserve = old_owned;
+    spill_req_data.wdata = spill_beat ? new_chunk_data[127:64] : new_chunk_data[63:0];
+  end
+
+  // STATE
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_IDLE: begin
+        if (dispatch) begin
+          state_next = S_READ;
+        end
+      end
+      S_READ: begin
+        if (slot_gnt) begin
+          state_next = S_LOAD;
+        end
+      end
+      S_LOAD: begin
+        if (slot_rvalid) begin
+          state_next = S_CHECK;
+        end
+      end
+      S_CHECK: begin
+        if (is_install) begin
+          state_next = S_ENCODE;
+        end else if (!old_hit) begin
+          state_next = S_RESPOND;
+        end else if (is_update) begin
+          state_next = S_DECODE;
+        end else begin
+          state_next = S_WRITE;
+        end
+      end
+      S_DECODE: begin
+        if (decode_offset == 6'd63) begin
+          state_next = S_DRAIN;
+        end
+      end
+      S_DRAIN: begin
+        if (!chunk_wait) begin
+          state_next = S_ENCODE;
+        end
+      end
+      S_ENCODE: begin
+        if (overflow_seen & pass_two) begin
+          state_next = S_RESPOND;
+        end else if (!restart & (fetch_offset == fetch_last)) begin
+          state_next = S_FINISH;
+        end
+      end
+      S_FINISH: begin
+        if (overflow_seen) begin
+          state_next = pass_two ? S_RESPOND : S_ENCODE;
+        end else if (encode_done) begin
+          state_next = chunk_used ? S_ALLOC : S_WRITE;
+        end
+      end
+      S_ALLOC: begin
+        if (alloc_answer) begin
+          state_next = alloc_granted ? S_CHUNK : S_RESPOND;
+        end
+      end
+      S_CHUNK: begin
+        if (spill_gnt & spill_beat) begin
+          state_next = S_WRITE;
+        end
+      end
+      S_WRITE: begin
+        if (slot_gnt) begin
+          state_next = old_owned ? S_FREE : S_RESPOND;
+        end
+      end
+      S_FREE: begin
+        if (spill_gnt) begin
+          state_next = S_RESPOND;
+        end
+      end
+      S_RESPOND: begin
+        if (rsp_ready) begin
+          state_next = S_IDLE;
+        end
+      end
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // COUNTERS AND CONTROL
+  logic read_chunk;
+  logic enter_encode;
+
+  assign read_chunk = (state == S_CHECK) & is_update & old_hit & old_owned;
+  assign enter_encode = (state_next == S_ENCODE) & ((state != S_ENCODE) | restart);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_offset <= '0;
+      fetch_offset <= '0;
+      encode_start <= 1'b0;
+      pass_two <= 1'b0;
+      chunk_wait <= 1'b0;
+      new_chunk <= '0;
+      slot_req <= 1'b0;
+      slot_write <= 1'b0;
+      spill_req <= 1'b0;
+      spill_op <= '0;
+      spill_beat <= 1'b0;
+    end else begin
+      encode_start <= dispatch | enter_encode;
+
+      // wraps to 0 after offset 63
+      if (decode_active) begin
+        decode_offset <= decode_offset + 6'd1;
+      end
+
+      if (enter_encode) begin
+        fetch_offset <= '0;
+      end else if (fetch) begin
+        fetch_offset <= fetch_offset + 6'd1;
+      end
+
+      if (dispatch) begin
+        pass_two <= 1'b0;
+      end else if (restart) begin
+        pass_two <= 1'b1;
+      end
+
+      if (dispatch) begin
+        new_chunk <= '0;
+      end else if (alloc_answer & alloc_granted) begin
+        new_chunk <= spill_rsp_data.data[8:0];
+      end
+
+      // slot port
+      if (dispatch) begin
+        slot_req <= 1'b1;
+        slot_write <= 1'b0;
+      end else if ((state != S_WRITE) & (state_next == S_WRITE)) begin
+        slot_req <= 1'b1;
+        slot_write <= 1'b1;
+      end else if (slot_gnt) begin
+        slot_req <= 1'b0;
+      end
+
+      // old chunk read
+      if (read_chunk) begin
+        chunk_wait <= 1'b1;
+      end else if (chunk_beat & spill_rsp_data.beat) begin
+        chunk_wait <= 1'b0;
+      end
+
+      // spill port
+      if (read_chunk) begin
+        spill_req <= 1'b1;
+        spill_op <= SP_EREAD;
+      end else if ((state != S_ALLOC) & (state_next == S_ALLOC)) begin
+        spill_req <= 1'b1;
+        spill_op <= SP_ALLOC;
+      end else if (state_next == S_CHUNK) begin
+        spill_req <= 1'b1;
+        spill_op <= SP_WRITE;
+        spill_beat <= (state == S_CHUNK) & (spill_beat | spill_gnt);
+      end else if ((state != S_FREE) & (state_next == S_FREE)) begin
+        spill_req <= 1'b1;
+        spill_op <= SP_FREE;
+      end else if (spill_gnt) begin
+        spill_req <= 1'b0;
+      end
+    end
+  end
+
+  // RESPONSE
+  logic        enter_respond;
+  logic        respond_nofit;
+  logic        respond_full;
+  logic [3:0]  respond_status;
+  logic [31:0] respond_detail;
+  logic [31:0] slot_detail;
+  logic [31:0] update_detail;
+  logic        rsp_clk;
+
+  assign enter_respond = (state != S_RESPOND) & (state_next == S_RESPOND);
+  assign respond_full = (state == S_ALLOC);
+  assign respond_nofit = (state == S_ENCODE) | (state == S_FINISH) | respond_full;
+
+  assign slot_detail = {old_valid, 4'd0, old_valid ? old_tag : 27'd0};
+  assign update_detail = {16'd0, pass_two, new_chunk, chunk_used, new_exc_total, new_run_last};
+
+  // The overflow offset is zero after a pass that fits.
+  always_comb begin
+    if (respond_nofit) begin
+      respond_status = ST_NOFIT;
+      respond_detail = {respond_full, 25'd0, overflow_offset};
+    end else if (state == S_CHECK & !is_install) begin
+      respond_status = ST_MISS;
+      respond_detail = slot_detail;
+    end else begin
+      respond_status = ST_OK;
+      respond_detail = is_update ? update_detail : slot_detail;
+    end
+  end
+
+  msc_clock_gate u_gate_rsp (
+    .clk         (clk),
+    .enable      (enter_respond | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    if (!rst_n) begin
+      rsp_data <= '0;
+    end else begin
+      rsp_data.id <= req_id;
+      rsp_data.status <= respond_status;
+      rsp_data.detail <= respond_detail;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      evt_applied <= 1'b0;
+      evt_nofit <= 1'b0;
+      evt_spill_full <= 1'b0;
+    end else begin
+      rsp_valid <= (state_next == S_RESPOND);
+      evt_applied <= enter_respond & !respond_nofit & is_update & (state != S_CHECK);
+      evt_nofit <= enter_respond & respond_nofit;
+      evt_spill_full <= enter_respond & respond_full;
+    end
+  end
+
 endmodule
