@@ -252,7 +252,9 @@ slot therefore never holds up lookups or changes of other slots.
 names. An engine holds its slot from dispatch until its response has been taken.
 
 ``u_slot`` grants one access per cycle. An engine's request wins over the lookup, which waits one cycle, and engines
-take turns between themselves.
+take turns between themselves. Each change takes one or two slot-port cycles (a read, and a write when it changes the
+slot), so a stream of one request per cycle to one partition that includes changes loses those cycles, and
+``ftl_req_ready`` can fall for them.
 
 Lookup pipeline
 ^^^^^^^^^^^^^^^
@@ -276,7 +278,8 @@ SO     E8      top, south centre                   four-way merge register, whic
 A hit whose segment owns a chunk and whose offset lies above the second inline exception's offset may find its
 exception in the chunk. It enters the side queue with its prediction and reads the chunk through the spill channel.
 The spill area answers with a hit flag and the delta, and the translation leaves from the side queue. Such lookups
-keep their order among themselves and may be overtaken by lookups that need no chunk. The side queue holds eight,
+keep their order among themselves and may be overtaken by lookups that need no chunk, but never pass a lookup that
+needs no chunk and was accepted before them. The side queue holds eight,
 which covers the spill round trip plus two, so a stream of such lookups to one partition still runs at one per cycle.
 
 Update engine
