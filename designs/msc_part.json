@@ -7,6 +7,7 @@
   "rtl/msc_clock_gate.sv",
   "rtl/msc_sync.sv",
   "rtl/msc_reset_sync.sv",
+  "rtl/msc_fifo.sv",
   "rtl/msc_encoder.sv",
   "rtl/msc_engine.sv",
   "rtl/msc_lookup.sv",
@@ -37,6 +38,7 @@
    "rtl/msc_clock_gate.sv",
    "rtl/msc_sync.sv",
    "rtl/msc_reset_sync.sv",
+   "rtl/msc_fifo.sv",
    "rtl/msc_encoder.sv",
    "rtl/msc_engine.sv",
    "rtl/msc_lookup.sv",
