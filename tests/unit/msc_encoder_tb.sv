@@ -163,7 +163,7 @@ module msc_encoder_tb;
     start <= 1'b0;
     in_valid <= 1'b0;
     in_last <= 1'b0;
-    in_offset <= $urandom;
+    in_offset <= 6'($urandom);
     // An idle bus that would continue offset 63 catches a look-ahead past the end.
     in_value <= ($urandom_range(0, 1) == 1) ? seg[63] + 32'd1 : $urandom;
   endtask
@@ -175,7 +175,7 @@ module msc_encoder_tb;
     lookahead_two <= two;
     @(negedge clk);
     idle_inputs();
-    lookahead_two <= $urandom;
+    lookahead_two <= 1'($urandom);
     repeat ($urandom_range(0, 2)) @(negedge clk);
   endtask
 
