@@ -257,7 +257,8 @@ module msc_engine
   // OLD CHUNK
   logic        chunk_wait;               // old chunk beats still to come
   logic        chunk_beat;
-  logic [109:0] chunk_bits;              // spilled exceptions
+  logic [50:0] chunk_low_bits;           // spilled exceptions, beat 0
+  logic [58:0] chunk_high_bits;          // spilled exceptions, beat 1
   exc_t [4:0]  chunk_excs;
   logic        chunk_low_clk;
   logic        chunk_high_clk;
@@ -281,21 +282,21 @@ module msc_engine
   // Beat 0 holds chunk bits 63:0, exceptions from bit 13 on.
   always_ff @(posedge chunk_low_clk) begin
     if (!rst_n) begin
-      chunk_bits[50:0] <= '0;
+      chunk_low_bits <= '0;
     end else begin
-      chunk_bits[50:0] <= spill_rsp_data.data[63:13];
+      chunk_low_bits <= spill_rsp_data.data[63:13];
     end
   end
 
   always_ff @(posedge chunk_high_clk) begin
     if (!rst_n) begin
-      chunk_bits[109:51] <= '0;
+      chunk_high_bits <= '0;
     end else begin
-      chunk_bits[109:51] <= spill_rsp_data.data[58:0];
+      chunk_high_bits <= spill_rsp_data.data[58:0];
     end
   end
 
-  assign chunk_excs = chunk_bits;
+  assign chunk_excs = {chunk_high_bits, chunk_low_bits};
 
   // FETCH STAGE
   // The patch is worked out in the read cycle, so one add and one mux
