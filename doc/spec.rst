@@ -327,8 +327,10 @@ counted as a spill-full event.
 
 An engine's free of an old chunk enters the channel only after every lookup that read the old slot has issued its
 spill read. Since the channel is served in order, no lookup reads a chunk that has been freed and reused. A lookup's
-spill read returns only the matching exception. Engine reads and writes move a chunk in two 64-bit beats; the spill
-area holds the first beat of a write and writes the row with the second, because the SRAM has no bit mask.
+spill read returns only the matching exception. Engine reads and writes move a chunk in two 64-bit beats. The spill
+area holds the first beat of a write and writes the row with the second, because the SRAM has no bit mask. It keeps
+one beat register for each engine of each partition, chosen by the request's tag, because a partition's channel can
+carry the writes of both its engines interleaved.
 
 Top
 ---
@@ -339,14 +341,19 @@ unit              instance      role
 msc_ingress       u_ingress     north pin registers as a 2-entry skid, op and range check, error responses, a
                                 credit counter for each partition queue
 msc_req_queue     u_reqq[k]     four entries for each partition, in the north strip above it
-msc_rsp_merge     u_rspm        north responses, chained P0 to P1 to centre and P3 to P2 to centre, then
-                                round-robin into a skid buffer at the pins
+msc_rsp_merge     u_rspm        north responses, one registered link from each partition to a buffer at the
+                                centre, then round-robin into a skid buffer at the pins
 msc_xlat_merge    u_xlatm       four translation buses into a round-robin skid buffer at the south pins
 msc_spill         u_spill       spill SRAMs, free bitmap, reserve, arbiter, read-return buses west and east
 msc_regs          u_regs        register port, handshake crossing, control, status and event counters
 msc_reset         u_reset       reset synchronisers for both domains
 msc_part          u_part0..3    the four partitions
 ================  ============  ==================================================================================
+
+The north responses do not run as a chain through P1 and P2, as the plan had it. A chain would lengthen the outer
+partitions' credit loops past their four buffer entries, and one partition could then not send a miss every cycle.
+P0's link runs over P1 in the north strip instead, which puts about 211 wires at the cut between P1 and the centre
+against the 200 that sized the strip.
 
 A credit is taken when a request moves into its partition queue and returns from the queue's output. That loop is
 three cycles against four entries, so one partition alone can take a request every cycle, and ``ftl_req_ready`` comes
