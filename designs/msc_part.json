@@ -63,7 +63,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=spill_full +seed=2",
+   "+test=spill_stream +seed=3",
+   "+test=single_part +seed=4",
+   "+test=same_slot +seed=5",
+   "+test=overflow +seed=6",
+   "+test=backpressure +seed=7",
+   "+test=registers +seed=8",
+   "+test=cases +seed=9",
+   "+test=reset +seed=10 +verilator+rand+reset+2"
   ],
   "instance": "dut.u_part0"
  },

@@ -13,3 +13,9 @@ sdc = ["constraints/msc_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/msc_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"

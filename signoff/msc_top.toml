@@ -14,3 +14,9 @@ sdc = ["constraints/msc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/msc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
