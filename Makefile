@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD := build
+KIT := $(FLOW_HOME)/platforms/asap7
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stage runs again when the content of its inputs or its command changes. Its stamp holds their hashes and is
+# rewritten only when they differ, so make sees a new date on the stamp alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); printf '%s\n' '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# TECHNOLOGY SET-UP
+TECH_DIR := $(BUILD)/tech
+TECH_DONE := $(TECH_DIR)/done
+TECH_KIT := $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard $(KIT)/lef/*.lef) \
+            $(wildcard $(KIT)/lib/NLDM/*)
+TECH_CMD := tclsh flow/tech/make_tech.tcl $(TECH_DIR)
+
+.PHONY: tech
+tech: $(TECH_DONE)
+
+$(TECH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,flow/tech/make_tech.tcl $(TECH_KIT),$(TECH_CMD))
+
+$(TECH_DONE): $(TECH_DIR)/inputs.sha
+	$(TECH_CMD)
+	sha256sum $(TECH_KIT) > $(TECH_DIR)/kit.sha
+	touch $@
+
+# SYNTHESIS
+# Each level is synthesized from the RTL files of its design description, under its flow constraints.
+SYNTH_SHARED := $(SYNTH_SCRIPTS) tools/tools.mk /opt/signoff/sdc.tcl $(TECH_DIR)/synthesis.tcl \
+                $(TECH_DIR)/dont_use.synth $(TECH_DIR)/kit.sha
+RTL_msc_part := $(call design_files,msc_part)
+RTL_msc_top := $(call design_files,msc_top)
+synth_cmd = $(call synth_run,$(1),$(BUILD)/$(1)/synth,$(TECH_DIR),constraints/$(1).sdc,$(RTL_$(1)))
+
+PART_NETLIST := $(BUILD)/msc_part/synth/msc_part.v
+TOP_NETLIST := $(BUILD)/msc_top/synth/msc_top.v
+
+.PHONY: synth-part synth-top
+synth-part: $(BUILD)/msc_part/synth/done
+synth-top: $(BUILD)/msc_top/synth/done
+
+$(PART_NETLIST): $(BUILD)/msc_part/synth/done ;
+$(TOP_NETLIST): $(BUILD)/msc_top/synth/done ;
+
+$(BUILD)/%/synth/inputs.sha: FORCE | $(TECH_DONE)
+	$(call stamp,$@,$(RTL_$*) constraints/$*.sdc $(SYNTH_SHARED) $(TECH_DIR)/$*.rc.tcl,$(call synth_cmd,$*))
+
+$(BUILD)/%/synth/done: $(BUILD)/%/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synth_cmd,$*) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	$(SYNTH_LOG_SUMMARY) $(@D)/log.txt
+	cat $(@D)/cells.txt
+	touch $@
+
+# LAYOUT
+-include flow/layout.mk
+
+# EQUIVALENCE
+# The partition's last netlist of the CI flow is proved against its RTL.
+PART_EQUIV_NETLIST = $(or $(PART_PLACED_NETLIST),$(PART_NETLIST))
+PART_EQUIV_DIR := $(BUILD)/msc_part/equiv
+PART_EQUIV_CMD = $(call equiv_run,msc_part,$(PART_EQUIV_NETLIST),$(BUILD)/msc_part/synth/stages,$(PART_EQUIV_DIR),$(TECH_DIR),$(RTL_msc_part))
+PART_EQUIV_INPUTS = $(PART_EQUIV_NETLIST) $(RTL_msc_part) $(EQUIV_SCRIPTS) tools/tools.mk $(TECH_DIR)/synthesis.tcl \
+                    $(BUILD)/msc_part/synth/inputs.sha
+
+.PHONY: equiv-part
+equiv-part: $(PART_EQUIV_DIR)/done
+
+$(PART_EQUIV_DIR)/inputs.sha: FORCE | $(PART_EQUIV_NETLIST) $(BUILD)/msc_part/synth/done
+	$(call stamp,$@,$(PART_EQUIV_INPUTS),$(PART_EQUIV_CMD))
+
+$(PART_EQUIV_DIR)/done: $(PART_EQUIV_DIR)/inputs.sha
+	$(PART_EQUIV_CMD)
+	touch $@
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level, on the partition's placed layout and on the top's synthesized netlist.
+PART_EARLY_INPUT = $(or $(PART_PLACED_DEF),$(PART_NETLIST))
+TOP_EARLY_INPUT = $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+.PHONY: early early-part early-top
+early: early-part early-top
+
+early-part: $(PART_EARLY_INPUT)
+	signoff run signoff/msc_part.toml --early $(PART_EARLY_INPUT)
+
+early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/msc_top.toml --early $(TOP_EARLY_INPUT)
+
+# MODELS
+.PHONY: model
+model:
+	$(MAKE) -f model/model.mk
+
+# CONTINUOUS INTEGRATION
+# The lock, the design descriptions and the bench, the partition's flow through global placement, the proof of its
+# last netlist and the early constraint check of each level. The partition is tested where it stands, so the bench
+# runs once, at the top.
+.PHONY: ci bench
+ci: bench $(LAYOUT_CI) equiv-part early
+
+bench:
+	signoff run signoff/msc_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/msc_top
+	signoff run signoff/msc_part.toml --only lock,design --out $(BUILD)/signoff-ci/msc_part
+
+# ALL
+.PHONY: all
+all: tech synth-part synth-top $(LAYOUT_TARGETS)
