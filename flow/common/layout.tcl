@@ -1,0 +1,321 @@
+# KIT AND CONSTRAINTS
+# The technology set-up names the kit files, but the rest of it wants Liberty
+# read and the design linked. Its plain settings are taken first, alone.
+proc read_tech_settings {} {
+  set source [open $::env(TECH)]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^set tech_\w+ } $line]} {
+      uplevel #0 $line
+    }
+  }
+  close $source
+}
+
+proc read_lefs {{block_lefs {}}} {
+  foreach lef [concat [list $::tech_lef] $::tech_cell_lefs $::tech_macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+}
+
+# The cell libraries come first in the set-up's lists, because the first one
+# read sets the units (ps, fF).
+proc read_libraries {corner {block_libs {}}} {
+  foreach lib [concat [set ::tech_libs_$corner] $block_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {sdc {keep_driving_cells 1}} {
+  if {$keep_driving_cells} {
+    read_sdc $sdc
+    return
+  }
+
+  # The driving cells name the slow library, and write_timing_model would fold
+  # their delay into every arc of the fast view.
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set stripped [file join $::env(LAYOUT_DIR) [file rootname [file tail $sdc]]_nodrive_[pid].sdc]
+  set sink [open $stripped w]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $sink $line
+    }
+  }
+  close $sink
+  read_sdc $stripped
+  file delete $stripped
+}
+
+# STAGES
+proc save_stage {name} {
+  set path [file join $::env(LAYOUT_DIR) $name]
+  write_db $path.odb
+  write_def $path.def
+}
+
+# SCAN
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive vt]} {
+    return SDF${edge}x${drive}_ASAP7_75t_${vt}
+  }
+  return ""
+}
+
+proc swap_scan_flops {scan_enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet $scan_enable_port]
+  if {$scan_enable eq "NULL"} {
+    error "no net on port $scan_enable_port"
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+
+    # The scan flop has two more pins than the plain one, so the instance is
+    # rebuilt under its own name rather than given a new master.
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set region [$inst getRegion]
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    if {$region ne "NULL"} {
+      $region addInst $scan_flop
+    }
+    if {$status ne "NONE"} {
+      $scan_flop setOrient $orient
+      $scan_flop setLocation {*}$location
+      $scan_flop setPlacementStatus $status
+    }
+    incr swapped
+  }
+  return $swapped
+}
+
+# The clock port that reaches a flop, back through clock gates and buffers.
+proc clock_port_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Flops are cut into equal stripes by x, one a chain. Each chain runs south
+# down the west half of its stripe and back north up the east half, so both of
+# its ends lie near the north edge.
+proc order_chains {flops count} {
+  set placed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stripe [lrange $placed [expr {$chain * [llength $placed] / $count}] [expr {($chain + 1) * [llength $placed] / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 2 [lrange $stripe $half end]]
+    lappend chains [lmap entry [concat $down $up] {lindex $entry 0}]
+  }
+  return $chains
+}
+
+# Removes what drove a net that has lost its last load, such as the buffers
+# and tie cell behind a scan output that the RTL held at zero.
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver ne "" && [[$driver getMaster] isBlock]} {
+      return
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Links the flops from the head net, QN to SI, and moves the tail (a port or a
+# partition's scan input) onto the last flop's output. No chain may end on a
+# synchroniser's first stage, so such a flop trades places with the one before.
+proc stitch_chain {head flops tail sync_first_stage} {
+  set block [ord::get_db_block]
+  if {[llength $flops] > 1 && [string match $sync_first_stage [[lindex $flops end] getName]]} {
+    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  }
+  set net $head
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_[$flop getName]]
+      $output connect $net
+    }
+  }
+  set old [$tail getNet]
+  $tail disconnect
+  $tail connect $net
+  drop_unloaded $old
+}
+
+# QUERIES
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc box_of {object} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$object getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+proc snap {value grid {rounding round}} {
+  set steps [expr {double($value) / $grid}]
+  if {abs($steps - round($steps)) < 1e-6} {
+    set steps [expr {round($steps)}]
+  }
+  return [format %.4f [expr {[tcl::mathfunc::$rounding $steps] * $grid}]]
+}
+
+# PINS
+# Each group of ports goes to a span of one edge, or to the middle of the edge
+# spans given as "middle". Every port must be in a group.
+proc place_pin_groups {pin_groups spans middle layers} {
+  set block [ord::get_db_block]
+  set height [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+  lassign $layers horizontal vertical
+  set edge_names {north top south bottom west left east right}
+  set placed {}
+  foreach {edge side patterns} $pin_groups {
+    set names [ports_matching $patterns]
+    if {[llength $names] == 0} {
+      error "no port matches $patterns"
+    }
+    if {$side eq "middle"} {
+      foreach name $names {
+        set y [expr {$edge eq "north" ? $height : 0}]
+        place_pin -pin_name $name -layer $vertical -location "$middle $y" -force_to_die_boundary
+      }
+    } else {
+      lassign [dict get $spans $edge,$side] from to
+      set_io_pin_constraint -pin_names $names -region [dict get $edge_names $edge]:[format %.3f $from]-[format %.3f $to]
+    }
+    lappend placed {*}$names
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed} {
+      error "port [$bterm getName] is in no pin group"
+    }
+  }
+  place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance 2.0
+}
+
+# AREA
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc utilisation {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [expr {$cell_area / ($core_area - $macro_area)}]
+}
+
+proc row_fill {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set row_area [expr {$row_area + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight] / $dbu / $dbu}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_WELLTAP}} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  return [expr {$cell_area / $row_area}]
+}

@@ -1,0 +1,50 @@
+set level msc_top
+source [file join [file dirname [info script]] .. common layout.tcl]
+read_tech_settings
+set_thread_count 4
+
+# PARTITIONS
+set partition msc_part
+set partition_orients {R0 R0 MY MY}      ;# P0 to P3, so P2 and P3 face the centre as P0 and P1 do
+
+# ROUTING
+set pin_layers {M4 M5}                   ;# horizontal, vertical
+
+# FLOORPLAN
+set aspect_ratio 5.0                     ;# width over height
+set north_strip 10.0
+set south_strip 16.0
+set west_column 10.0
+set channel 10.0                         ;# between P0 and P1, P2 and P3
+set macro_halo {1.0 1.0}                 ;# x y, around partitions and spill SRAMs
+set reset_region 20.0                    ;# square around a reset pin for its synchroniser
+set domain_resets {clk_core rst_core_n clk_reg rst_reg_n}
+set pin_clearance 8.0                    ;# free depth in front of a macro's pin edge
+set spill_macro fakeram_256x128
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# PINS
+set pin_groups {
+  north centre {ftl_*}
+  south centre {fbe_* rst_core_n}
+  south middle {clk_core}
+  west  band   {reg_* clk_reg rst_reg_n scan_en scan_in*}
+  east  band   {scan_out*}
+}
+
+# SCAN
+set scan_enable scan_en
+set scan_ports {scan_in scan_out}
+set scan_exempt DFFASRHQNx1_*            ;# reset synchroniser set flops
+set sync_first_stage *stage1*            ;# no chain may end on one
+set core_clock clk_core
+set register_clock clk_reg
+set core_chains 8                        ;# chain 8 holds the register port's flops
+set chain_gap {1 2}                      ;# the top's core flops come between P1 and P2
+
+# POWER FEED
+# Two rows of 16 um bumps, 50 um apart and one every 25 um along a row, so that
+# each rail has a bump every 50 um.
+set bump_pitch 25.0
+set bump_row_spacing 50.0
+set bump_size 16.0
