@@ -19,3 +19,11 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Partition edges are registered on both sides; 700 ps of each cycle belongs to the top.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2

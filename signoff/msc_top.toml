@@ -20,3 +20,16 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+[[macro]]
+name = "msc_part"
+lef = "build/msc_part/views/msc_part.lef"
+lib = { slow = "build/msc_part/views/msc_part_slow.lib", fast = "build/msc_part/views/msc_part_fast.lib" }
+
+# Scan and reset ports; the functional ports' budgets are the locked entries above this one.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
