@@ -35,12 +35,7 @@ $(PART_VIEWS)/msc_part.lef: $(PART_VIEWS)/msc_part_slow.lib ;
 $(BUILD)/msc_part/detail.v $(BUILD)/msc_part/detail.def: $(BUILD)/msc_part/detail.odb ;
 
 # TOP
-# The top is laid out on the partition's abstract and slow timing view.
-TOP_VIEWS := $(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part_slow.lib
-$(eval $(call layout_stage,msc_top,floorplan,,$(BUILD)/msc_top/floorplan.odb,$(TOP_NETLIST) $(TOP_VIEWS),$(call layout_sources,msc_top,floorplan)))
-$(eval $(call layout_stage,msc_top,scan,,$(BUILD)/msc_top/scan.odb,$(BUILD)/msc_top/floorplan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,scan)))
-$(eval $(call layout_stage,msc_top,global,,$(BUILD)/msc_top/global.odb,$(BUILD)/msc_top/scan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,global)))
-$(eval $(call layout_stage,msc_top,detail,,$(BUILD)/msc_top/detail.odb,$(BUILD)/msc_top/global.odb $(TOP_VIEWS),$(call layout_sources,msc_top,detail)))
+-include flow/msc_top/stages.mk
 
 # FLOORPLAN AND SCAN CHECK
 # The check holds the legal placement and the flow's settings to the floorplan and scan targets, so continuous
@@ -76,7 +71,7 @@ PART_PLACED_DEF := $(BUILD)/msc_part/detail.def
 
 .PHONY: layout-part layout-top
 layout-part: $(BUILD)/msc_part/detail.odb $(PART_VIEWS)/msc_part_slow.lib $(PART_VIEWS)/msc_part_fast.lib
-layout-top: $(BUILD)/msc_top/detail.odb
+layout-top: $(TOP_LAYOUT_DONE)
 
 LAYOUT_CI := check-floorplan-part check-floorplan-bad-part
 LAYOUT_TARGETS := layout-part layout-top check-floorplan-top check-floorplan-bad-top
