@@ -102,6 +102,10 @@ early-part: $(PART_EARLY_INPUT)
 early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/msc_top.toml --early $(TOP_EARLY_INPUT)
 
+# OWN CHECKS
+-include tests/timing.mk
+-include tests/targets.mk
+
 # MODELS
 .PHONY: model
 model:
