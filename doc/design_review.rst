@@ -130,3 +130,11 @@ by their ``+test=`` plusarg.
      - serious
      - ``ftl_req_ready`` also falls while the held request is an error whose response cannot be buffered.
      - bench ``backpressure``
+   * - R19
+     - The plan places each partition queue in the 10 um north strip above its partition. Held there, the first top
+       placement overflowed global routing by 79,519 tracks with a worst slack of -668 ps, because the queues' 93-bit
+       entries fan out to the ingress at the centre and back.
+     - serious
+     - The queues are placed freely by the placer, which puts them near the centre; the north strip then carries the
+       partitions' request links.
+     - first top placement in runs/; top global route overflow in every later run

@@ -368,8 +368,9 @@ Leaf wrappers keep the kit's cells out of the logic: ``msc_sram_256x128`` (faker
 Number of engines
 -----------------
 
-N is 2: two engines per partition, four SRAMs a partition and eighteen in the block. The first synthesis decides
-whether another value between 1 and 3 comes nearer to both 110,000 cells and 18 macros; the counts are recorded in the
+N is 2: two engines per partition, four SRAMs a partition and eighteen in the block. The first synthesis gave 86,180
+cells with N = 2; each engine is about 3,300 cells, so N = 3 would give about 99,400 cells and 22 macros. N = 2 keeps
+the 18 macros exactly and leaves room for what scan, the clock tree and repair add, so it stays. The counts are in the
 run record of the first synthesis.
 
 Floorplan

@@ -1,0 +1,77 @@
+==========
+Run table
+==========
+
+Each row is one run of the flow from a committed state. Slack is at SS with the flow constraints; hold is at FF
+unless marked. Placement figures use ideal clocks. Records of the runs that decided something are linked in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - S1
+     - 8b726b0
+     - msc_part
+     - synthesis
+     - +1.2 (estimate)
+     - 0
+     - not timed
+     - \-
+     - \-
+     - 15,502 / 6,118 um2
+     - :doc:`first-synthesis`
+   * - S1
+     - 8b726b0
+     - msc_top
+     - synthesis
+     - +2.5 (estimate)
+     - 0
+     - not timed
+     - \-
+     - \-
+     - 24,172 / 6,393 um2
+     - :doc:`first-synthesis`
+   * - P0
+     - before 8b726b0
+     - msc_top
+     - global route estimate
+     - -668
+     - \-
+     - \-
+     - 79,519
+     - \-
+     - \-
+     - :doc:`first-placement`
+   * - P1
+     - 8b726b0
+     - msc_part
+     - detailed placement, global route estimate
+     - +107 (+101 at GR)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 15,506, utilization 54.5%
+     - :doc:`first-placement`
+   * - P1
+     - 8b726b0
+     - msc_top
+     - detailed placement, global route estimate
+     - +131 (+134 at GR)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 24,178
+     - :doc:`first-placement`
