@@ -1,0 +1,51 @@
+=====================
+Flow and technology
+=====================
+
+The flow is a small Tcl library driven by make. Each level has its own set-up, floorplan, placement, clock, routing and
+finishing scripts under ``flow/LEVEL``, and procedures that both levels repeat live in ``flow/common``. Every stage is
+one run of the layout tool that reads the previous stage's database and writes its own database, a DEF and a log under
+``build/LEVEL``. A stage runs again only when the content of its inputs or its command changes, because each stage
+keeps a stamp of their hashes. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+
+Technology set-up
+=================
+
+``flow/tech/make_tech.tcl`` derives the set-up from the installed kit at build time and writes it to ``build/tech``.
+It only restricts what the kit offers.
+
+=====================  ==========================================================================================
+item                   rule
+=====================  ==========================================================================================
+routing layers         partition signals M2 to M6 and clock M4 to M6, supply up to M6; top signals M2 to M7 and
+                       clock M4 to M7, supply straps on M8 and M9. M1 is left to cell pins.
+cell list              ``*xp*`` and ``*x1p*`` drives, latches, the flops without a scan twin (DFFHQx4, DFFLQx4),
+                       and the scan flops, clock gates and set/reset flops outside their own uses are barred
+SLVT                   barred in synthesis and placement and freed for timing repair after the clock tree; the
+                       flow stops when SLVT cells exceed 25% of the logic cells
+clock tree             LVT buffers whose rise and fall delays differ by at most 8% at SS, TT and FF. Every
+                       inverter differs by 13 to 22%, so the trees use buffers only
+hold fixing            HB1 to HB4 delay cells and BUFx2, regular threshold, freed for hold repair alone
+wire RC                per layer, for placement and global routing (see below)
+margins                setup 40, 30, 15 and 5 ps and hold 0, 15, 10 and 6 ps at placement, clock tree, global
+                       route and detailed route; synthesis times with a late derate of 1.10
+=====================  ==========================================================================================
+
+The kit's LEF abstracts carry no resistance or capacitance, so the starting RC comes from the kit's extraction rules
+at minimum width, with the layers below and above and neighbouring tracks 75% used: 0.155 to 0.212 fF/um on M2 to M7.
+M8 and M9 get 0.0084 and 0.0089 kohm/um, because the platform gives them none and the grid analysis stops without
+them. Via resistance comes from the platform's RC script. The fit of these values to extraction on nets over 20 um is
+described with the correlation results.
+
+Constraints
+===========
+
+``constraints/LEVEL.sdc`` is the flow's file, with ``scan_en`` left free so that shift paths get hold repair.
+``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` are the sign-off modes; each sets the mode and reads the flow
+file, which holds ``scan_en`` at 0 or 1 by case analysis. Port delays count from the mean clock arrival at the port
+registers. The partition's ports are registered on both sides of its edge; the top takes 700 ps of each cycle for its
+flop, up to 330 um of strip and the skew between the levels, and the partition keeps 441 ps.
+
+Clock crossings between ``clk_reg`` and ``clk_core`` are bounded to one core period with the clock latency ignored,
+and have no hold check. The reset pins reach the handshake outputs through the reset synchronisers' set pins; those
+paths are bounded to one cycle of their clock and timed through the set arcs.
