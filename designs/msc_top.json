@@ -61,16 +61,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=spill_full +seed=2",
-   "+test=spill_stream +seed=3",
-   "+test=single_part +seed=4",
-   "+test=same_slot +seed=5",
-   "+test=overflow +seed=6",
-   "+test=backpressure +seed=7",
-   "+test=registers +seed=8",
-   "+test=cases +seed=9",
-   "+test=reset +seed=10 +verilator+rand+reset+2"
+   "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=spill_full +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+   "+test=spill_stream +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
+   "+test=single_part +seed=4 +verilator+rand+reset+2 +verilator+seed+14",
+   "+test=same_slot +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
+   "+test=overflow +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
+   "+test=backpressure +seed=7 +verilator+rand+reset+2 +verilator+seed+17",
+   "+test=registers +seed=8 +verilator+rand+reset+2 +verilator+seed+18",
+   "+test=cases +seed=9 +verilator+rand+reset+2 +verilator+seed+19",
+   "+test=reset +seed=10 +verilator+rand+reset+2 +verilator+seed+20"
   ]
  },
  "spec": "doc/spec.rst",
