@@ -70,7 +70,7 @@ end may hold their ready low for any time; nothing is dropped or duplicated.
 
 ``ftl_req_ready`` is low:
 
-* while ``rst_core_n`` is low, and for at least four edges after it rises;
+* while ``rst_core_n`` is low, and for at least four and at most eight edges after it rises;
 * while CONTROL.ENABLE is 0;
 * while the ingress holds two requests and the older cannot move on, because its partition queue is full, or because
   it is an illegal request (ERR_OP or ERR_RANGE) and the error response buffer is full.
@@ -85,7 +85,8 @@ The register port is a four-phase handshake on ``clk_reg``:
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-``reg_ack`` is low while either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the
+Every address other than the eight listed registers is unmapped, unaligned ones (such as 0x05) included: it reads
+zero and ignores writes, and the access is acknowledged. ``reg_ack`` is low while either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the
 core reset ends and is then acknowledged, so a read returns the freshly reset value. An access aborted by
 ``rst_reg_n`` may or may not have been performed; the host repeats it.
 
@@ -113,7 +114,12 @@ north response for everything else.
   reach the spill area, which is free across partitions. A first spill that finds no chunk outside the reserve of
   eight is answered NOFIT with cause 1; a change that replaces the chunk its slot owns always gets one.
 * Register reads of counters and STATUS see a value sampled at one core edge during the access; events of that edge
-  may or may not be counted.
+  may or may not be counted. An event is counted within three core cycles of its answer leaving the block, and the
+  events of the cycle in which a CLEAR takes effect are dropped.
+* STATUS.BUSY is 1 while a request is held anywhere between the ingress and the output pins, or a chunk free is still
+  on its way to the spill area, and it follows that state with a lag of up to three core cycles. CHUNKS_USED counts
+  chunks that are allocated and not yet freed; a chunk freed after an answer leaves can be counted for a few more
+  cycles.
 
 Timing at the pins
 ==================

@@ -168,7 +168,8 @@ address  name             access  reset         contents
 0x24     ERRORS           RO      0             ERR_OP and ERR_RANGE answers
 =======  ===============  ======  ============  ======================================================
 
-Counters wrap at 2^32. The core reset clears CONTROL and the counters; the register-port reset clears neither.
+Counters wrap at 2^32. The core reset returns CONTROL to its reset value and clears the counters; the register-port
+reset changes neither.
 
 Clocks, resets and modes
 ========================
