@@ -114,8 +114,9 @@ north response for everything else.
   reach the spill area, which is free across partitions. A first spill that finds no chunk outside the reserve of
   eight is answered NOFIT with cause 1; a change that replaces the chunk its slot owns always gets one.
 * Register reads of counters and STATUS see a value sampled at one core edge during the access; events of that edge
-  may or may not be counted. An event is counted within three core cycles of its answer leaving the block, and the
-  events of the cycle in which a CLEAR takes effect are dropped.
+  may or may not be counted. An event is counted when its partition decides it, which can be before or shortly
+  after its answer leaves the block, so a read taken while answers are in flight may or may not include them. Once
+  the block is idle the counters are exact. The events of the cycle in which a CLEAR takes effect are dropped.
 * STATUS.BUSY is 1 while a request is held anywhere between the ingress and the output pins, or a chunk free is still
   on its way to the spill area, and it follows that state with a lag of up to three core cycles. CHUNKS_USED counts
   chunks that are allocated and not yet freed; a chunk freed after an answer leaves can be counted for a few more
