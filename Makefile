@@ -112,14 +112,15 @@ model:
 	$(MAKE) -f model/model.mk
 
 # CONTINUOUS INTEGRATION
-# The lock, the design descriptions and the bench, the partition's flow through global placement, the proof of its
-# last netlist and the early constraint check of each level. The partition is tested where it stands, so the bench
-# runs once, at the top.
+# The lock, the design descriptions, the bench with its coverage and mutants, the partition's flow through placement
+# with the floorplan and scan check, the proof of its last netlist and the early constraint check of each level, which
+# fails on an unconstrained endpoint or a constraint that matches nothing. The partition is tested where it stands,
+# so the bench runs once, at the top.
 .PHONY: ci bench
 ci: bench $(LAYOUT_CI) equiv-part early
 
 bench:
-	signoff run signoff/msc_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/msc_top
+	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci/msc_top
 	signoff run signoff/msc_part.toml --only lock,design --out $(BUILD)/signoff-ci/msc_part
 
 # ALL
