@@ -18,6 +18,8 @@ PNR_RUN := $(PNR) -exit
 
 # SIMULATION
 SIM_RUN := $(SIM) sim
+# $(call sim_bench,TOP,FILES_AND_PLUSARGS) compiles and runs a bench in four states
+sim_bench = $(SIM) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top $(1) $(2)
 
 # EQUIVALENCE
 # $(call equiv_run,LEVEL,NETLIST,STAGES_DIR,WORK_DIR,TECH_DIR,RTL_FILES)
