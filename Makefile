@@ -103,6 +103,32 @@ early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/msc_top.toml --early $(TOP_EARLY_INPUT)
 
 # OWN CHECKS
+# Unit benches of the encoder and the engine, and the four-state reset check of the whole block. Each passes only
+# with a last line of BENCH PASS.
+SIM_MODELS := tests/models/kit_models.sv
+UNIT_ENCODER := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_encoder.sv $(SIM_MODELS) tests/unit/msc_encoder_tb.sv
+UNIT_ENGINE := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_sram_256x32.sv rtl/msc_encoder.sv rtl/msc_engine.sv \
+               $(SIM_MODELS) tests/unit/msc_engine_tb.sv
+XCHECK := $(RTL_msc_top) $(SIM_MODELS) tests/reset_xcheck_tb.sv
+
+define bench_pass
+	@mkdir -p $(BUILD)/checks
+	cd $(BUILD)/checks && $(call sim_bench,$(1),$(addprefix $(CURDIR)/,$(2)) $(3)) > $(1).log 2>&1 || true
+	tail -3 $(BUILD)/checks/$(1).log
+	test "$$(tail -1 $(BUILD)/checks/$(1).log)" = "BENCH PASS"
+endef
+
+.PHONY: unit xcheck encoder-gap
+unit:
+	$(call bench_pass,msc_encoder_tb,$(UNIT_ENCODER),+seed=1)
+	$(call bench_pass,msc_engine_tb,$(UNIT_ENGINE),+seed=1)
+
+xcheck:
+	$(call bench_pass,reset_xcheck_tb,$(XCHECK),)
+
+encoder-gap:
+	python3 tests/encoder_gap.py --segments 30
+
 -include tests/timing.mk
 -include tests/targets.mk
 
@@ -117,7 +143,7 @@ model:
 # fails on an unconstrained endpoint or a constraint that matches nothing. The partition is tested where it stands,
 # so the bench runs once, at the top.
 .PHONY: ci bench
-ci: bench $(LAYOUT_CI) equiv-part early
+ci: bench unit xcheck encoder-gap $(LAYOUT_CI) equiv-part early
 
 bench:
 	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci/msc_top
