@@ -252,8 +252,8 @@ slot therefore never holds up lookups or changes of other slots.
 ``u_updq`` dispatches to an idle engine the oldest change whose slot no engine holds and that no older queued change
 names. An engine holds its slot from dispatch until its response has been taken.
 
-``u_slot`` grants one access per cycle. An engine's request wins over the lookup, which waits one cycle, and engines
-take turns between themselves. Each change takes one or two slot-port cycles (a read, and a write when it changes the
+``u_slot`` grants one access per cycle. An engine's request wins over the lookup, which waits one cycle for each
+engine access (two when both engines ask at once), and engines take turns between themselves. Each change takes one or two slot-port cycles (a read, and a write when it changes the
 slot), so a stream of one request per cycle to one partition that includes changes loses those cycles, and
 ``ftl_req_ready`` can fall for them.
 
@@ -373,6 +373,82 @@ N is 2: two engines per partition, four SRAMs a partition and eighteen in the bl
 cells with N = 2; each engine is about 3,300 cells, so N = 3 would give about 99,400 cells and 22 macros. N = 2 keeps
 the 18 macros exactly and leaves room for what scan, the clock tree and repair add, so it stays. The counts are in the
 run record of the first synthesis.
+
+
+Protocol models
+===============
+
+Two Murphi models check the spill-chunk protocol before and beside the RTL. ``model/chunks.m`` follows the messages
+of the chunk life across two partitions. ``model/pipeline.m`` runs one partition cycle by cycle, with its slot store,
+update queue, engines, lookup stages, side queue and spill channel. ``make model`` checks both with rumur and fails
+when either reports an error or runs longer than five minutes; ``make -f model/model.mk mutants`` checks fourteen
+copies in which one rule is broken, and passes only when each copy fails with the error expected for it.
+
+Both models check the same properties, and a message that reaches a unit in a state that does not expect it is an
+error.
+
+* Ownership: every chunk in use has exactly one holder (a slot, an allocation answer on its way, the engine writing
+  it, or a FREE on its way), and a FREE reaches the spill area only when no lookup or engine still waits to read it.
+* No leak: when no work is pending, every chunk in use is written and belongs to the slot that it names.
+* Data: every lookup read and engine read finds the chunk in use, written, and naming the slot that the reader read.
+* Reserve: an allocation marked reserve is never refused.
+* Order: every spill answer is the one that its receiver waits for, and no change starts before every earlier change
+  of its slot has finished.
+* Deadlock: no state leads only back to itself, and from every state a state with no pending work can be reached.
+  This does not show that an arbiter is fair.
+
+==========================  ==================  ==================
+size                        message model       pipeline model
+==========================  ==================  ==================
+partitions                  2                   1
+slots per partition         2                   2
+engines per partition       1                   2
+chunks, reserve             4, 2                4, 2
+update queue                none                4
+lookups in flight           1 per partition     2 (side queue)
+spill channel               2 per partition     2
+changes in one run          any number          at most 4
+states                      720,570             496,125
+time on two threads         36 s                135 s
+==========================  ==================  ==================
+
+Four chunks with a reserve of two is the smallest spill area in which two replacing engines and a first spill
+compete. The message model leaves out the update queue, misses, lookups that need no chunk, more than one spilled
+lookup in flight per partition, and the choice of chunk (any free chunk may be granted, which covers every next-free
+rule). The pipeline model leaves out the other partitions (the arbiter's grant is a free input), INSTALL, EVICT and
+the slot-valid flops, updates that drop their chunk or do not fit, lookups that need no chunk, back-pressure on the
+north and south ports, the lengths of decode, encode and the spill round trip (one cycle each), the full queue sizes
+(an input stage of one, a side queue of two, a channel of two credits) and runs of more than four changes. A run
+that adds updates dropping their chunk passed with 1,328,771 states in 7.4 minutes, too long for the make target.
+
+The models settled these rules, which the RTL follows:
+
+#. An engine takes its next change only after the FREE of its old chunk has entered the channel.
+#. The spill area holds the first WRITE beat of each engine separately, chosen by the request tag.
+#. The FREE fence is set in the cycle of the slot write. It covers lookups that have read the slot but not yet
+   reached the side queue, and side-queue entries whose read has not yet entered the channel. An entry leaves the
+   fence when its read enters the channel.
+#. The slot write waits until both WRITE beats have entered the channel, not until they are served, because the
+   spill area serves the channel in order.
+#. A lookup enters SA only when the side queue has a place for it and for every lookup ahead of it, so the stages
+   behind SA never stall.
+#. The update queue dispatches at most one change per cycle, so taking the oldest eligible change keeps the order of
+   one slot's changes; the rule that no older queued change may name the slot matters only if two changes could be
+   dispatched in one cycle, and no check exercises it.
+
+Two counterexamples came from first versions of the models, and each is a bench case.
+
+* One engine takes two reserve chunks. Partitions A and B each own one chunk, leaving only the two reserve chunks. A
+  replaces its chunk from the reserve, writes the slot and hands the FREE of the old chunk to its spill client, which
+  cannot send it yet. A's engine then takes its next update of the same slot, and its reserve allocation enters the
+  channel ahead of the held FREE. B's replacing update takes the last chunk, and A's reserve allocation is refused.
+  Rule 1 removes this. The bench case fills the spill area until eight chunks are free, runs back-to-back replacing
+  updates of one slot while spilled lookups of that slot hold its FREE, and runs replacing updates in the other
+  partitions; every replacing update must be answered OK.
+* Two first beats meet. Two engines of one partition make first spills whose allocations are granted in successive
+  cycles, and the spill client sends engine 0's first beat, then engine 1's, before engine 0's second. With one beat
+  register per partition, engine 1's data would be written into engine 0's chunk. Rule 2 removes this. The bench case
+  has both engines of one partition spill at once and then looks up every spilled offset of both segments.
 
 Floorplan
 =========
