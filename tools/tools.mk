@@ -20,6 +20,8 @@ PNR_RUN := $(PNR) -exit
 SIM_RUN := $(SIM) sim
 # $(call sim_bench,TOP,FILES_AND_PLUSARGS) compiles and runs a bench in four states
 sim_bench = $(SIM) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top $(1) $(2)
+# $(call sim_netlist,TOP,DEFINES,INCLUDE_DIRS) starts a netlist simulation; the files follow it
+sim_netlist = $(SIM) sim --top $(1) $(addprefix -D,$(2)) $(addprefix -I,$(3))
 
 # EQUIVALENCE
 # $(call equiv_run,LEVEL,NETLIST,STAGES_DIR,WORK_DIR,TECH_DIR,RTL_FILES)
