@@ -1,0 +1,386 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set level $::env(CHECK_LEVEL)
+source [file join $root flow $level setup.tcl]
+
+# TARGETS
+set slvt_max_share 0.25
+set gated_min_share 0.70
+set insertion_budget [dict get {msc_part 200.0 msc_top 150.0} $level]   ;# ps, partition registers and top trunk
+set port_spread_max 30.0                                                ;# ps, port registers of one clock
+set ir_budget [dict create msc_part 0.75 msc_top 2.25]                  ;# percent of the supply, each level
+set ir_total_max 3.0                                                    ;# percent, both levels added
+set corners {slow fast}
+set exempt_ports {scan_* rst_core_n rst_reg_n}                          ;# no budget in function mode, or asynchronous
+
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# An item whose figures cannot be read fails with the reason.
+proc item {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    result $name 0 "not measured: $message"
+  }
+}
+
+proc share {part whole} {
+  return [expr {$whole > 0 ? double($part) / $whole : 0.0}]
+}
+
+# DESIGN
+set block_libs {}
+if {$level eq "msc_top"} {
+  foreach corner $corners {
+    dict set block_libs $corner [file join $::env(PART_VIEWS) ${partition}_$corner.lib]
+  }
+}
+read_corner_libraries $corners $block_libs
+read_db $::env(CHECK_DB)
+read_constraints $::env(SDC)
+source $::env(TECH)
+set block [ord::get_db_block]
+set partitions [expr {$level eq "msc_top" ? [instances_of $partition] : {}}]
+
+if {$level eq "msc_top"} {
+  set channel [open $::env(PART_FIGURES)]
+  set part_figures [read $channel]
+  close $channel
+  foreach key {slvt cells flops gated} {
+    if {![dict exists $part_figures $key]} {
+      error "$::env(PART_FIGURES) gives no $key"
+    }
+  }
+}
+set figures [dict create]
+
+proc is_flop {master} {
+  return [expr {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]}]
+}
+
+proc is_tree_cell {master} {
+  return [expr {[$master getName] in [concat $::tech_clock_buffers $::tech_clock_inverters]}]
+}
+
+# SLVT SHARE
+item slvt_share {
+  lassign [tech_slvt_share] slvt cells share
+  dict set figures slvt $slvt
+  dict set figures cells $cells
+  set detail [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100 * $share}]]
+  if {$level eq "msc_top"} {
+    set count [llength $partitions]
+    set slvt [expr {$slvt + $count * [dict get $part_figures slvt]}]
+    set cells [expr {$cells + $count * [dict get $part_figures cells]}]
+    set share [share $slvt $cells]
+    append detail [format ", with %d partitions %d of %d (%.1f%%)" $count $slvt $cells [expr {100 * $share}]]
+  }
+  result slvt_share [expr {$cells > 0 && $share <= $slvt_max_share}] \
+    "$detail, at most [expr {round(100 * $slvt_max_share)}]%"
+}
+
+# CLOCK GATING
+# A flop counts as gated when its clock pin is reached from a clock gate's output through tree buffers and inverters
+# alone.
+proc gated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![is_tree_cell $master] && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+item clock_gating {
+  set flops 0
+  set behind_gate 0
+  foreach inst [$block getInsts] {
+    if {[is_flop [$inst getMaster]]} {
+      incr flops
+      incr behind_gate [gated $inst]
+    }
+  }
+  dict set figures flops $flops
+  dict set figures gated $behind_gate
+  set share [share $behind_gate $flops]
+  set detail [format "%d of %d flops behind a clock gate (%.1f%%)" $behind_gate $flops [expr {100 * $share}]]
+  if {$level eq "msc_top"} {
+    set count [llength $partitions]
+    set behind_gate [expr {$behind_gate + $count * [dict get $part_figures gated]}]
+    set flops [expr {$flops + $count * [dict get $part_figures flops]}]
+    set share [share $behind_gate $flops]
+    append detail [format ", with %d partitions %d of %d (%.1f%%)" $count $behind_gate $flops [expr {100 * $share}]]
+  }
+  result clock_gating [expr {$flops > 0 && $share >= $gated_min_share}] \
+    "$detail, at least [expr {round(100 * $gated_min_share)}]%"
+}
+
+# CLOCK TREE CELLS
+# Every cell between a clock port and the clock pins is a tree buffer or inverter of the set-up, or a clock gate.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set tree_cells 0
+item clock_cells {
+  set bad {}
+  set sinks 0
+  foreach port $clock_ports {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock] || [is_flop $master]} {
+          incr sinks
+        } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+        } elseif {[is_tree_cell $master]} {
+          incr tree_cells
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          lappend bad "[$inst getName] ([$master getName])"
+          incr tree_cells
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  result clock_cells [expr {[llength $bad] == 0 && $sinks > 0}] \
+    "$tree_cells tree cells, $sinks clock pins from [join $clock_ports {, }] [lrange $bad 0 4]"
+}
+
+# HOLD CELLS
+# Hold repair may use buffers and delay cells only. Those outside the set-up's own hold list are counted apart.
+item hold_cells {
+  set bad {}
+  set outside 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr count
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|HB)} $master]} {
+        lappend bad "[$inst getName] ($master)"
+      } elseif {$master ni $tech_hold_cells} {
+        incr outside
+      }
+    }
+  }
+  result hold_cells [expr {[llength $bad] == 0}] \
+    "$count hold buffers, $outside of them outside the set-up's hold list, [llength $bad] neither buffer nor delay cell [lrange $bad 0 4]"
+}
+
+# PARASITICS
+# Extracted parasitics are read where given (corner and file pairs), else wires are estimated from the placement.
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
+  foreach {corner spef} $::env(PARASITICS) {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+# CLOCK ARRIVAL
+# The late arrival of the rising clock edge at a pin.
+proc arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  return $late
+}
+
+proc flop_clock_pin {pin_name} {
+  set inst [$::block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL" || ![is_flop [$inst getMaster]]} {
+    return ""
+  }
+  return [$inst getName]/CLK
+}
+
+# PORT REGISTERS
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || $name in $clock_ports} {
+    continue
+  }
+  set skip 0
+  foreach pattern $exempt_ports {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set found [get_fanout -from [get_ports $name] -endpoints_only]
+  } else {
+    set found [get_fanin -to [get_ports $name] -startpoints_only]
+  }
+  foreach pin $found {
+    set clock_pin [flop_clock_pin [get_full_name $pin]]
+    if {$clock_pin ne ""} {
+      dict set port_registers $clock_pin 1
+    }
+  }
+}
+
+set by_clock {}
+foreach clock_pin [dict keys $port_registers] {
+  foreach clock [get_property [get_pins $clock_pin] clocks] {
+    dict lappend by_clock [get_name $clock] $clock_pin
+  }
+}
+
+if {$tree_cells == 0} {
+  result port_clocks 0 "no clock tree built, so clock arrivals are not measured ([dict size $port_registers] port registers)"
+} else {
+  foreach clock [lsort [dict keys $by_clock]] {
+    set pins [dict get $by_clock $clock]
+    foreach corner $corners {
+      item port_clocks_${clock}_$corner {
+        set source [arrival [get_ports [get_full_name [get_property [get_clocks $clock] sources]]] $corner]
+        set arrivals [lmap pin $pins {expr {[arrival [get_pins $pin] $corner] - $source}}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set spread [expr {$latest - $earliest}]
+        set detail [format "%d port registers %.1f to %.1f ps after the clock pin, spread %.1f ps (at most %.0f)" \
+          [llength $pins] $earliest $latest $spread $port_spread_max]
+        set ok [expr {$spread <= $port_spread_max}]
+        # The partition's own tree is held to its budget here, the top's trunk below.
+        if {$level eq "msc_part"} {
+          append detail [format ", insertion %.1f ps (at most %.0f)" $latest $insertion_budget]
+          set ok [expr {$ok && $latest <= $insertion_budget}]
+        }
+        result port_clocks_${clock}_$corner $ok "$detail, $parasitics"
+      }
+    }
+  }
+  if {[dict size $by_clock] == 0} {
+    result port_clocks 0 "no register found on a port path"
+  }
+}
+
+# TOP TRUNK
+if {$level eq "msc_top" && $tree_cells > 0} {
+  foreach corner $corners {
+    item trunk_$corner {
+      set source [arrival [get_ports $core_clock] $corner]
+      set arrivals {}
+      foreach inst $partitions {
+        lappend arrivals [expr {[arrival [get_pins [$inst getName]/clk] $corner] - $source}]
+      }
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      result trunk_$corner [expr {[llength $arrivals] > 0 && $latest <= $insertion_budget}] \
+        [format "partition clock pins at %s ps, at most %.0f ps, %s" [join [lmap value $arrivals {format %.1f $value}] ", "] \
+          $insertion_budget $parasitics]
+    }
+  }
+}
+
+# IR DROP SHARES
+# Each level's static drop is read from its sign-off report, per supply net where the report names one.
+proc ir_drops {report} {
+  if {$report eq "" || ![file exists $report]} {
+    error "no sign-off report[expr {$report eq "" ? "" : " $report"}]"
+  }
+  set script {
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+check = report.get("checks", {}).get("ir")
+if not check:
+    sys.exit("the report has no ir check")
+drops = {}
+for item in check.get("items", []):
+    if not item.get("name", "").startswith("drop/"):
+        continue
+    match = re.match(r"\s*([-+0-9.eE]+)\s*%", item.get("text", ""))
+    if not match:
+        sys.exit(f"no drop measured on {item['name'][5:]}: {item.get('text', '')}")
+    drops[item["name"][5:]] = float(match.group(1))
+if not drops:
+    sys.exit("the ir check gives no drop")
+print(" ".join(f"{net} {drop}" for net, drop in sorted(drops.items())))
+}
+  return [exec python3 -c $script $report]
+}
+
+proc report_path {variable} {
+  return [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+}
+
+item ir_share {
+  set drops [ir_drops [report_path IR_REPORT]]
+  set worst [tcl::mathfunc::max {*}[dict values $drops]]
+  set budget [dict get $ir_budget $level]
+  result ir_share [expr {$worst <= $budget}] \
+    "[join [lmap {net drop} $drops {format "%s %.2f%%" $net $drop}] {, }], at most $budget%"
+}
+
+if {$level eq "msc_top"} {
+  item ir_total {
+    set top_drops [ir_drops [report_path IR_REPORT]]
+    set part_drops [ir_drops [report_path PART_IR_REPORT]]
+    set totals {}
+    dict for {net drop} $top_drops {
+      set part_drop [expr {[dict exists $part_drops $net] ? [dict get $part_drops $net] : [tcl::mathfunc::max {*}[dict values $part_drops]]}]
+      dict set totals $net [expr {$drop + $part_drop}]
+    }
+    result ir_total [expr {[tcl::mathfunc::max {*}[dict values $totals]] <= $ir_total_max}] \
+      "partition and top added: [join [lmap {net drop} $totals {format "%s %.2f%%" $net $drop}] {, }], at most $ir_total_max%"
+  }
+}
+
+# FIGURES FOR THE TOP
+if {[info exists ::env(FIGURES_OUT)]} {
+  set out [open $::env(FIGURES_OUT) w]
+  puts $out $figures
+  close $out
+}
+
+puts "check_targets: $passed passed, $failed failed"
+puts "check_targets: [expr {$failed > 0 ? "FAIL" : "PASS"}]"
+exit [expr {$failed > 0}]

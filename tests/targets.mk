@@ -1,0 +1,138 @@
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# The checks read the final database of each level, or another stage where one is named (PART_TARGET_STAGE=cts).
+# The IR figures come from each level's whole sign-off run.
+TARGETS_DIR := $(BUILD)/targets
+PART_TARGET_STAGE ?= final
+TOP_TARGET_STAGE ?= final
+PART_TARGET_DB = $(BUILD)/msc_part/$(PART_TARGET_STAGE).odb
+TOP_TARGET_DB = $(BUILD)/msc_top/$(TOP_TARGET_STAGE).odb
+PART_IR_REPORT ?= $(BUILD)/signoff/msc_part/report.json
+TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top/report.json
+
+# Corner and SPEF pairs. The partition's final layout has its extracted hand-off SPEF, other stages and the top
+# are estimated from the placement unless given here.
+PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(PART_VIEWS)/msc_part_slow.spef fast $(PART_VIEWS)/msc_part_fast.spef)
+TOP_TARGET_PARASITICS ?=
+
+# $(call targets_env,LEVEL,DB,PARASITICS,IR_REPORT)
+targets_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) TECH=$(TECH_DIR)/$(1).tcl SDC=constraints/$(1).func.sdc \
+              LAYOUT_DIR=$(TARGETS_DIR)/$(1) PART_VIEWS=$(PART_VIEWS) PARASITICS="$(3)" IR_REPORT=$(4)
+
+# $(call targets_run,LOG,COMMAND) keeps the log and prints the verdicts; only a clean final line passes.
+define targets_run
+	@mkdir -p $(dir $(1))
+	status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|check_targets:)' $(1) || tail -5 $(1); \
+	grep -q '^check_targets: PASS$$' $(1) && [ $$status -eq 0 ]
+endef
+
+PART_FIGURES := $(TARGETS_DIR)/msc_part/figures.txt
+TOP_TARGET_VIEWS := $(PART_VIEWS)/msc_part_slow.lib $(PART_VIEWS)/msc_part_fast.lib
+
+PART_TARGETS_CMD = $(call targets_env,msc_part,$(PART_TARGET_DB),$(PART_TARGET_PARASITICS),$(PART_IR_REPORT)) \
+                   FIGURES_OUT=$(PART_FIGURES) $(PNR_RUN) tests/check_targets.tcl
+TOP_TARGETS_CMD = $(call targets_env,msc_top,$(TOP_TARGET_DB),$(TOP_TARGET_PARASITICS),$(TOP_IR_REPORT)) \
+                  PART_FIGURES=$(PART_FIGURES) PART_IR_REPORT=$(PART_IR_REPORT) $(PNR_RUN) tests/check_targets.tcl
+
+.PHONY: check-targets-part check-targets-top check-targets-bad-part
+check-targets-part: $(PART_TARGET_DB) $(filter %.spef,$(PART_TARGET_PARASITICS))
+	$(call targets_run,$(TARGETS_DIR)/msc_part/check.log,$(PART_TARGETS_CMD))
+
+# The top counts the partitions' cells and flops from the partition's own figures, which are written whatever its
+# verdict.
+$(PART_FIGURES): $(PART_TARGET_DB) $(filter %.spef,$(PART_TARGET_PARASITICS)) tests/check_targets.tcl
+	@mkdir -p $(@D)
+	$(PART_TARGETS_CMD) > $(TARGETS_DIR)/msc_part/figures.log 2>&1 || true
+	@test -s $@ || { tail -5 $(TARGETS_DIR)/msc_part/figures.log; exit 1; }
+
+check-targets-top: $(TOP_TARGET_DB) $(TOP_TARGET_VIEWS) $(PART_FIGURES) $(filter %.spef,$(TOP_TARGET_PARASITICS))
+	$(call targets_run,$(TARGETS_DIR)/msc_top/check.log,$(TOP_TARGETS_CMD))
+
+# A copy of the partition moved to SLVT, with its flops taken off their clock gates, an outside cell in its tree and
+# among its hold buffers, and an IR report over the partition's share must fail every one of those items.
+TARGETS_BAD_DB := $(TARGETS_DIR)/msc_part/bad.odb
+TARGETS_BAD_CMD = $(call targets_env,msc_part,$(TARGETS_BAD_DB),,tests/cases/ir_report_over.json) \
+                  $(PNR_RUN) tests/check_targets.tcl
+
+check-targets-bad-part: $(PART_TARGET_DB)
+	@mkdir -p $(TARGETS_DIR)/msc_part
+	CHECK_LEVEL=msc_part TECH=$(TECH_DIR)/msc_part.tcl CHECK_DB=$(PART_TARGET_DB) BAD_DB=$(TARGETS_BAD_DB) \
+	  $(PNR_RUN) tests/cases/targets_bad.tcl > $(TARGETS_DIR)/msc_part/bad.log 2>&1
+	if $(TARGETS_BAD_CMD) >> $(TARGETS_DIR)/msc_part/bad.log 2>&1; \
+	then echo "check_targets accepted a broken msc_part"; exit 1; fi
+	@for item in slvt_share clock_gating clock_cells hold_cells ir_share; do \
+	  grep "^FAIL $$item:" $(TARGETS_DIR)/msc_part/bad.log | cut -c1-120 || \
+	    { echo "check_targets passed $$item on a broken msc_part"; exit 1; }; \
+	done
+
+# SCAN SHIFT
+# Each chain is traced in the netlist (length, clock, inversions) and then shifted in the simulator with scan_en
+# high and both clocks at 10 ns. The kit's cell models are read where they lie and after the own models, so that
+# the kit's cells stand and the own file gives only the SRAMs. The kit has models of its RVT cells alone, so the L
+# and SL cells get thin wrappers of their RVT twins.
+PART_SCAN_NETLIST ?= $(BUILD)/msc_part/final.v
+TOP_SCAN_NETLIST ?= $(BUILD)/msc_top/final.v
+KIT_CELL_MODELS := $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+OWN_MODELS := tests/models/kit_models.sv
+SRAMS := fakeram_256x128 fakeram7_256x32
+SCAN_SCRIPT := tests/scan_shift.py
+scan_script = python3 $(SCAN_SCRIPT) $(1) --models $(KIT_CELL_MODELS)
+
+# $(call scan_sim,LEVEL,TABLE_DIR,NETLISTS)
+scan_sim = $(call sim_netlist,scan_shift_tb,$(if $(filter msc_top,$(1)),SCAN_TOP),$(2)) tests/scan_shift_tb.sv $(3) \
+           $(OWN_MODELS) $(KIT_CELL_MODELS) $(TARGETS_DIR)/$(1)/cells.v
+
+# $(call scan_run,LOG,COMMAND) passes only on the bench's own verdict line.
+define scan_run
+	status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(chain|MISMATCH|scan_shift:)' $(1) || tail -5 $(1); \
+	grep -q '^scan_shift: PASS' $(1) && [ $$status -eq 0 ]
+endef
+
+$(TARGETS_DIR)/msc_part/chains.json: $(PART_SCAN_NETLIST) $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	$(call scan_script,models) --netlist $< --provided $(SRAMS) --out $(@D)/cells.v
+	$(call scan_script,trace) --netlist $< --top msc_part --clock clk --table $@ --header $(@D)/chains.svh \
+	  $(if $(wildcard $(BUILD)/msc_part/chains.txt),--record $(BUILD)/msc_part/chains.txt)
+
+$(TARGETS_DIR)/msc_top/chains.json: $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) $(TARGETS_DIR)/msc_part/chains.json $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	$(call scan_script,models) --netlist $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) --provided $(SRAMS) --out $(@D)/cells.v
+	$(call scan_script,trace) --netlist $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) --top msc_top --clock clk_core \
+	  --partition-table $(TARGETS_DIR)/msc_part/chains.json --table $@ --header $(@D)/chains.svh
+
+.PHONY: scan-shift-part scan-shift-top scan-shift-bad-part scan-shift-bad-top
+scan-shift-part: $(TARGETS_DIR)/msc_part/chains.json tests/scan_shift_tb.sv
+	$(call scan_run,$(TARGETS_DIR)/msc_part/scan_shift.log,$(call scan_sim,msc_part,$(TARGETS_DIR)/msc_part,$(PART_SCAN_NETLIST)))
+
+scan-shift-top: $(TARGETS_DIR)/msc_top/chains.json tests/scan_shift_tb.sv
+	$(call scan_run,$(TARGETS_DIR)/msc_top/scan_shift.log,$(call scan_sim,msc_top,$(TARGETS_DIR)/msc_top,$(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST)))
+
+# A copy of the netlist with the SI pins of two flops of chain 0 swapped must fail twice: in the trace, and in the
+# simulation against the chain table of the intact netlist.
+# $(call scan_bad,LEVEL,NETLISTS,TRACE_OPTIONS,BREAK_OPTIONS)
+define scan_bad
+	@mkdir -p $(TARGETS_DIR)/$(1)/bad
+	$(call scan_script,break) --netlist $(2) --table $(TARGETS_DIR)/$(1)/chains.json --chain 0 \
+	  --out $(TARGETS_DIR)/$(1)/bad/$(1).v $(4)
+	if $(call scan_script,trace) --netlist $(TARGETS_DIR)/$(1)/bad/$(1).v $(wordlist 2,9,$(2)) \
+	  --table $(TARGETS_DIR)/$(1)/bad/chains.json $(3) > $(TARGETS_DIR)/$(1)/bad/trace.log 2>&1; \
+	then echo "the trace accepted a broken $(1)"; exit 1; else grep -E '^(FAIL|scan_trace:)' $(TARGETS_DIR)/$(1)/bad/trace.log; fi
+	if $(call scan_sim,$(1),$(TARGETS_DIR)/$(1),$(TARGETS_DIR)/$(1)/bad/$(1).v $(wordlist 2,9,$(2))) \
+	  > $(TARGETS_DIR)/$(1)/bad/scan_shift.log 2>&1; \
+	then echo "the scan shift accepted a broken $(1)"; exit 1; \
+	else grep -E '^(MISMATCH|scan_shift:)' $(TARGETS_DIR)/$(1)/bad/scan_shift.log | tail -4; fi
+endef
+
+PART_TABLE_OPTION = --partition-table $(TARGETS_DIR)/msc_part/chains.json
+
+scan-shift-bad-part: $(TARGETS_DIR)/msc_part/chains.json
+	$(call scan_bad,msc_part,$(PART_SCAN_NETLIST),--top msc_part --clock clk,)
+
+scan-shift-bad-top: $(TARGETS_DIR)/msc_top/chains.json
+	$(call scan_bad,msc_top,$(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST),--top msc_top --clock clk_core $(PART_TABLE_OPTION),$(PART_TABLE_OPTION))
+
+# ALL OWN TARGET CHECKS
+.PHONY: targets targets-bad
+targets: check-targets-part check-targets-top scan-shift-part scan-shift-top
+targets-bad: check-targets-bad-part scan-shift-bad-part scan-shift-bad-top
