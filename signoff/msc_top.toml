@@ -1,4 +1,4 @@
-include = "signoff/msc_top.limits.toml"
+include = ["signoff/msc_top.limits.toml", "signoff/msc_top.power.toml"]
 design = "designs/msc_top.json"
 patience = 3
 
