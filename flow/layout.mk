@@ -1,13 +1,17 @@
 # STAGES
-# Floorplan, scan swap, global and detailed placement each leave a database, a DEF and a log in build/LEVEL, beside
-# the synthesis output and where sign-off reads the layout. A changed input restarts the flow at the stage it feeds.
+# Floorplan, scan swap, global and detailed placement, clock tree, global and detailed routing, fill and the final
+# checks each leave a database, a DEF and a log in build/LEVEL, beside the synthesis output and where sign-off reads
+# the layout.
+# A changed input restarts the flow at the stage it feeds.
 
 LAYOUT_COMMON := flow/common/layout.tcl tools/tools.mk $(TECH_DIR)/kit.sha
 PART_VIEWS := $(BUILD)/msc_part/views
 
 layout_env = PLATFORM_DIR=$(KIT) TECH=$(TECH_DIR)/$(1).tcl LAYOUT_DIR=$(BUILD)/$(1) \
              NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).sdc PART_VIEWS=$(PART_VIEWS)
-layout_script = flow/$(1)/$(if $(filter floorplan,$(2)),floorplan,place).tcl
+stage_scripts := floorplan:floorplan scan:place global:place detail:place cts:clock grt:route drt:route eco:eco \
+                 fill:finish final:finish views:finish
+layout_script = flow/$(1)/$(patsubst $(2):%,%,$(filter $(2):%,$(stage_scripts))).tcl
 layout_cmd = $(call layout_env,$(1)) STAGE=$(2) $(3:%=CORNER=%) $(PNR_RUN) $(call layout_script,$(1),$(2))
 
 # $(call layout_stage,LEVEL,STAGE,CORNER,TARGET,BUILT_INPUTS,SOURCES)
@@ -24,15 +28,55 @@ layout_sources = $(LAYOUT_COMMON) flow/$(1)/setup.tcl $(call layout_script,$(1),
                  $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
 
 # PARTITION
-$(eval $(call layout_stage,msc_part,floorplan,,$(BUILD)/msc_part/floorplan.odb,$(PART_NETLIST),$(call layout_sources,msc_part,floorplan)))
-$(eval $(call layout_stage,msc_part,scan,,$(BUILD)/msc_part/scan.odb,$(BUILD)/msc_part/floorplan.odb,$(call layout_sources,msc_part,scan)))
-$(eval $(call layout_stage,msc_part,global,,$(BUILD)/msc_part/global.odb,$(BUILD)/msc_part/scan.odb,$(call layout_sources,msc_part,global)))
-$(eval $(call layout_stage,msc_part,detail,,$(BUILD)/msc_part/detail.odb,$(BUILD)/msc_part/global.odb,$(call layout_sources,msc_part,detail)))
-$(eval $(call layout_stage,msc_part,views,slow,$(PART_VIEWS)/msc_part_slow.lib,$(BUILD)/msc_part/detail.odb,$(call layout_sources,msc_part,views)))
-$(eval $(call layout_stage,msc_part,views,fast,$(PART_VIEWS)/msc_part_fast.lib,$(BUILD)/msc_part/detail.odb,$(call layout_sources,msc_part,views)))
+PART := $(BUILD)/msc_part
+$(eval $(call layout_stage,msc_part,floorplan,,$(PART)/floorplan.odb,$(PART_NETLIST),$(call layout_sources,msc_part,floorplan)))
+$(eval $(call layout_stage,msc_part,scan,,$(PART)/scan.odb,$(PART)/floorplan.odb,$(call layout_sources,msc_part,scan)))
+$(eval $(call layout_stage,msc_part,global,,$(PART)/global.odb,$(PART)/scan.odb,$(call layout_sources,msc_part,global)))
+$(eval $(call layout_stage,msc_part,detail,,$(PART)/detail.odb,$(PART)/global.odb,$(call layout_sources,msc_part,detail)))
+$(eval $(call layout_stage,msc_part,cts,,$(PART)/cts.odb,$(PART)/detail.odb,$(call layout_sources,msc_part,cts)))
+$(eval $(call layout_stage,msc_part,grt,,$(PART)/grt.odb,$(PART)/cts.odb,$(call layout_sources,msc_part,grt)))
+$(eval $(call layout_stage,msc_part,drt,,$(PART)/drt.odb,$(PART)/grt.odb,$(call layout_sources,msc_part,drt)))
+$(eval $(call layout_stage,msc_part,fill,,$(PART)/fill.odb,$(PART)/drt.odb,$(call layout_sources,msc_part,fill)))
+$(eval $(call layout_stage,msc_part,final,,$(PART)/final.odb,$(PART)/fill.odb,$(call layout_sources,msc_part,final)))
 
-$(PART_VIEWS)/msc_part.lef: $(PART_VIEWS)/msc_part_slow.lib ;
-$(BUILD)/msc_part/detail.v $(BUILD)/msc_part/detail.def: $(BUILD)/msc_part/detail.odb ;
+# The hand-off views come from the final database, one corner a run.
+PART_CORNERS := slow fast typical
+$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_part,views,$(corner),$(PART_VIEWS)/msc_part_$(corner).lib,$(PART)/final.odb,$(call layout_sources,msc_part,views))))
+
+$(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part.v: $(PART_VIEWS)/msc_part_slow.lib ;
+$(PART_VIEWS)/msc_part_%.spef: $(PART_VIEWS)/msc_part_%.lib ;
+$(PART)/detail.v $(PART)/detail.def: $(PART)/detail.odb ;
+$(PART)/final.v $(PART)/final.def: $(PART)/final.odb ;
+
+# GDS
+# The routed DEF is merged with the kit's cell layouts. The SRAMs have no layout and stay empty cells. A level with
+# blocks passes each as NAME=LEF:GDS.
+STREAM_GDS := flow/common/stream_gds.py
+STREAM_PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_LYT := $(KIT)/KLayout/asap7.lyt
+# $(call stream_gds_cmd,LEVEL,BLOCKS)
+stream_gds_cmd = $(STREAM_PYTHON) $(STREAM_GDS) --def $(BUILD)/$(1)/final.def --lyt $(KIT_LYT) \
+                 --tech-setup $(TECH_DIR)/$(1).tcl --gds $(KIT_GDS) $(if $(2),--block $(2)) --out $(BUILD)/$(1)/final.gds
+
+# $(call gds_stage,LEVEL,BLOCKS,BLOCK_FILES)
+define gds_stage
+$(BUILD)/$(1)/gds.sha: FORCE | $(BUILD)/$(1)/final.def $(3)
+	$$(call stamp,$$@,$(BUILD)/$(1)/final.def $(3) $(STREAM_GDS) $(KIT_GDS) $(KIT_LYT) $(TECH_DIR)/$(1).tcl,$$(call stream_gds_cmd,$(1),$(2)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha
+	$$(call stream_gds_cmd,$(1),$(2)) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+endef
+
+$(eval $(call gds_stage,msc_part))
+
+# The top reads these while its make file is included below.
+PART_FINAL_DEF := $(PART)/final.def
+PART_FINAL_NETLIST := $(PART)/final.v
+PART_GDS := $(PART)/final.gds
+PART_HANDOFF := $(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part.v \
+                $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/msc_part_$(corner).lib $(PART_VIEWS)/msc_part_$(corner).spef)
 
 # TOP
 -include flow/msc_top/stages.mk
@@ -66,11 +110,12 @@ check-floorplan-bad-top: $(BUILD)/msc_top/detail.odb check-floorplan-part
 	$(call check_bad,msc_top)
 
 # HAND-OVER TO THE REST OF THE MAKEFILE
+# Continuous integration proves and checks the placed partition.
 PART_PLACED_NETLIST := $(BUILD)/msc_part/detail.v
 PART_PLACED_DEF := $(BUILD)/msc_part/detail.def
 
 .PHONY: layout-part layout-top
-layout-part: $(BUILD)/msc_part/detail.odb $(PART_VIEWS)/msc_part_slow.lib $(PART_VIEWS)/msc_part_fast.lib
+layout-part: $(PART_GDS) $(PART_HANDOFF)
 layout-top: $(TOP_LAYOUT_DONE)
 
 LAYOUT_CI := check-floorplan-part check-floorplan-bad-part

@@ -319,3 +319,198 @@ proc row_fill {} {
   }
   return [expr {$cell_area / $row_area}]
 }
+
+# CORNERS
+# Each corner gets the cell and macro libraries of the set-up plus the block
+# views in block_libs, a dict of corner to files.
+proc read_corner_libraries {corners {block_libs {}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [set ::tech_libs_$corner]
+    if {[dict exists $block_libs $corner]} {
+      lappend files {*}[dict get $block_libs $corner]
+    }
+    foreach lib $files {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Once the tree stands, the port budgets count from the registers' mean clock
+# arrival, which the constraints look up only with this flag set.
+proc read_built_constraints {sdc {keep_driving_cells 1}} {
+  set ::clock_tree_built 1
+  read_constraints $sdc $keep_driving_cells
+  set_propagated_clock [all_clocks]
+}
+
+# MACRO CLOCKS
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers. The clock pins of the macros whose masters match the
+# patterns are taken off before the tree is built, and returned as
+# {instance pin net} triples.
+proc detach_macro_clocks {patterns} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$master getName]]} {
+        set wanted 1
+      }
+    }
+    if {![$master isBlock] || !$wanted} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Each detached clock pin gets a buffer of its own, placed just off the macro
+# edge in front of the pin. The buffer hangs on the tree the given number of
+# levels above the nearest ungated leaf net, so the macro is clocked with the
+# registers around it or, with more levels, a little ahead of them.
+proc attach_macro_clocks {detached buffer_cell clearance {levels 1}} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [iterm_centre $iterm] x y
+    set leaf ""
+    set best_distance 1e30
+    foreach net [leaf_clock_nets $root_name] {
+      lassign [iterm_centre [net_driver $net]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set leaf $net
+        set best_distance $distance
+      }
+    }
+    if {$leaf eq ""} {
+      error "no leaf of the $root_name tree for $inst_name/$pin_name"
+    }
+    set feed $leaf
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [[net_driver $feed] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set feed [[lindex [lmap other [$driver getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0] getNet]
+    }
+
+    lassign [box_of $inst] left bottom right top
+    set x [expr {abs($x - $left) < abs($x - $right) ? $left - $clearance : $right + $clearance}]
+    $iterm connect $feed
+    set name [string map {/ _ [ _ ] _ \\ {} . _} $inst_name]_clock
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts [format "macro clock: %s/%s fed from %s, %d levels above a leaf %.1f um away" $inst_name $pin_name \
+      [$feed getName] $levels $best_distance]
+  }
+}
+
+proc iterm_centre {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Nets of the tree under the root net that drive register clock pins through
+# buffers alone, with no clock gate on the way.
+proc leaf_clock_nets {root_name} {
+  set leaves {}
+  set pending [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] eq "POWER" || [$iterm getSigType] eq "GROUND"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set has_register 1
+      } elseif {[string match BUF* [$master getName]]} {
+        set output [lindex [lmap other [[$iterm getInst] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$has_register && [net_driver $net] ne "NULL"} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# REPORTS
+# Figures of a stage go on lines that begin with its name.
+proc report_stage_timing {stage corners} {
+  foreach corner $corners {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]
+    }
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $corner {*}$figures]
+  }
+}
+
+# Earliest and latest clock arrival at the registers and macros of each clock
+# at each corner, and the mean over the registers that port budgets count from.
+proc report_stage_clocks {stage corners} {
+  foreach corner $corners {
+    with_output_to_variable text {report_clock_latency -scenes $corner}
+    foreach {- clock early late} [regexp -all -inline {Clock (\S+)\nrise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency} $text] {
+      puts [format "%s: %s %s latency %.1f to %.1f ps, mean %.1f ps at the registers" $stage $corner $clock \
+        $early $late [mean_clock_arrival $clock $corner]]
+    }
+  }
+}
+
+# Global routing with its log kept, and one line of usage and overflow.
+proc global_route_reported {stage args} {
+  with_output_to_variable text {global_route -verbose {*}$args}
+  puts $text
+  if {[regexp {\nTotal\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) / +(\d+) / +(\d+)} $text -> usage horizontal vertical overflow]} {
+    puts "$stage: global routes use $usage% of the tracks, overflow $overflow (H $horizontal, V $vertical)"
+  } else {
+    puts "$stage: global routes finished"
+  }
+}
+
+# Logic cells, clock and repair buffers included, without taps and fill.
+proc report_stage_cells {stage} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr count
+      set area [expr {$area + [master_area $master]}]
+    }
+  }
+  puts [format "%s: %d cells, %.1f um2" $stage $count $area]
+}

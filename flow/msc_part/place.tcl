@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(STAGE)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set previous [dict get {scan floorplan global scan detail global views detail} $stage]
+set previous [dict get {scan floorplan global scan detail global} $stage]
 
-read_libraries $corner
+read_libraries slow
 read_db [file join $::env(LAYOUT_DIR) $previous.odb]
-read_constraints $::env(SDC) [expr {$stage ne "views"}]
+read_constraints $::env(SDC)
 source $::env(TECH)
 tech_bar_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
@@ -39,6 +38,9 @@ switch $stage {
   }
 
   detail {
+    # Every port that switches meets a buffer of its own, so the top sees one
+    # known load and drive at each pin.
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin $tech_setup_margin(place)
@@ -48,23 +50,12 @@ switch $stage {
     check_power_grid -net VDD
     check_power_grid -net VSS
     estimate_parasitics -placement
-    report_design_area
+    report_stage_cells detail
     puts [format "detail: utilisation %.1f%%" [expr {100 * [utilisation]}]]
     report_worst_slack -max
     report_tns
     report_checks -path_delay max -group_path_count 5 -format end
     save_stage detail
     write_verilog -remove_cells $tap_cell [file join $::env(LAYOUT_DIR) detail.v]
-  }
-
-  views {
-    # One corner a run, because with both loaded the fast view takes the
-    # slow corner's clock-to-output.
-    set views [file join $::env(LAYOUT_DIR) views]
-    file mkdir $views
-    if {$corner eq "slow"} {
-      write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    }
-    write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
   }
 }

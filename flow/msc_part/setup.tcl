@@ -29,3 +29,24 @@ set scan_enable scan_en
 set scan_ports {scan_in scan_out}
 set scan_exempt {}                       ;# flops that stay out of the chains
 set sync_first_stage *stage1*            ;# no chain may end on one
+
+# CLOCK TREE
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_buffer_sizes {BUFx12f BUFx16f BUFx24}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30                    ;# ps
+set clock_max_slew 55                    ;# ps at the registers, slow corner; about 40 at typical
+set clock_cluster_size 30
+set clock_cluster_diameter 30            ;# um
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_macro_levels 2                 ;# above the leaf nets
+
+# ROUTE
+set route_layer_adjustment 0.25          ;# share of each layer's tracks held back in global routing
+set route_bottom_layer M1
+set route_top_layer M6
+
+# FINISH
+set routed_stage drt                     ;# the routed database that fill starts from
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
