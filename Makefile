@@ -152,3 +152,16 @@ bench:
 # ALL
 .PHONY: all
 all: tech synth-part synth-top $(LAYOUT_TARGETS)
+
+# PICTURES
+# One picture of each level's final layout, committed under runs/.
+PICTURE_LEFS = $(shell ls $(KIT)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef) $(KIT)/lef/fakeram_256x128.lef \
+               $(KIT)/lef/fakeram7_256x32.lef $(PART_VIEWS)/msc_part.lef
+picture_cmd = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
+              PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(2) PICTURE_OUT=runs/$(1).png \
+              openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+.PHONY: pictures
+pictures:
+	$(call picture_cmd,msc_part,0.25)
+	$(if $(wildcard $(BUILD)/msc_top/final.def),$(call picture_cmd,msc_top,1.0))
