@@ -75,3 +75,14 @@ column.
      - \-
      - 24,178
      - :doc:`first-placement`
+   * - R1
+     - a711d06
+     - msc_part
+     - GDS and views
+     - +78.2 (sign-off timing)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 router violations
+     - 19,488 / 3,481 um2
+     - :doc:`partition-back-end`
