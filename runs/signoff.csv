@@ -1,0 +1,17 @@
+name,figure,value
+msc_part,bench_cycles,21911
+msc_part,bench_lookup_interval_cycles,1
+msc_part,bench_lookup_latency_cycles,8
+msc_part,bench_update_interval_cycles,17.22
+msc_part,cell_area_um2,3480.64
+msc_part,core_area_um2,5916.42
+msc_part,die_area_um2,9421.77
+msc_part,excepted_endpoints,0
+msc_part,exceptions,2
+msc_part,hold_slack_ns,0.01316
+msc_part,period_ns,1.176
+msc_part,power_mw,20.2985
+msc_part,setup_slack_ns,0.078193
+msc_part,synth_cells,15502
+msc_part,timed_endpoints,23804
+msc_part,wire_length_um,121983
