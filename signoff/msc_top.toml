@@ -24,7 +24,9 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "msc_part"
 lef = "build/msc_part/views/msc_part.lef"
-lib = { slow = "build/msc_part/views/msc_part_slow.lib", fast = "build/msc_part/views/msc_part_fast.lib" }
+gds = "build/msc_part/final.gds"
+lib = { slow = "build/msc_part/views/msc_part_slow.lib", typical = "build/msc_part/views/msc_part_typical.lib", fast = "build/msc_part/views/msc_part_fast.lib" }
+report = "build/signoff-full/msc_part/report.json"
 
 # Scan and reset ports; the functional ports' budgets are the locked entries above this one.
 [[timing.port]]
@@ -39,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL is the only writable register and holds two bits; the register map ignores the other write-data bits"
