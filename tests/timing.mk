@@ -1,0 +1,168 @@
+# FLAT TIMING AND CORRELATION
+# Each level's final DEF is extracted once a corner. ASAP7 has one set of extraction rules, so both corners read the
+# same file. The extraction runs in openroad, as sign-off's does, because the router's own extraction gave about 10%
+# more capacitance than sign-off's on the same partition layout.
+TIMING_DIR := $(BUILD)/timing
+TIMING_CORNERS := slow fast
+TIMING_LEVELS := msc_part msc_top
+TIMING_COMMON := tests/timing_common.tcl
+RC_RULES_slow := $(KIT)/rcx_patterns.rules
+RC_RULES_fast := $(KIT)/rcx_patterns.rules
+EXTRACTOR := openroad -exit -no_init
+TIMER := sta -no_init -exit
+
+# The checks read the final layout of each level and the database after its clock tree.
+FINAL_DB_msc_part ?= $(BUILD)/msc_part/final.odb
+FINAL_DB_msc_top ?= $(BUILD)/msc_top/final.odb
+CTS_DB_msc_part ?= $(BUILD)/msc_part/cts.odb
+CTS_DB_msc_top ?= $(BUILD)/msc_top/cts.odb
+BLOCK_LEFS_msc_top := $(PART_VIEWS)/msc_part.lef
+BLOCK_LIBS_msc_top := $(PART_VIEWS)/msc_part_slow.lib
+
+# $(call timing_run,LOG,NAME,COMMAND) keeps the log, prints its end and passes only on the check's own PASS line.
+define timing_run
+	@mkdir -p $(dir $(1))
+	status=0; $(3) > $(1) 2>&1 || status=$$?; \
+	grep -v '^Warning' $(1) | tail -n 40; \
+	if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q '^$(2): PASS$$'; then \
+	  tail -1 $(1) | grep -q '^$(2): FAIL$$' || echo "$(2): FAIL"; exit 1; fi
+endef
+
+# EXTRACTION
+# $(call extract_rule,LEVEL,CORNER)
+define extract_rule
+$(TIMING_DIR)/$(1)/$(2).spef: $(BUILD)/$(1)/final.def $(RC_RULES_$(2)) $(BLOCK_LEFS_$(1)) tests/extract.tcl \
+    $(TIMING_COMMON) $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
+	@mkdir -p $$(@D)
+	EXTRACT_DEF=$$< EXTRACT_RULES=$(RC_RULES_$(2)) EXTRACT_SPEF=$$@ EXTRACT_TECH=$(TECH_DIR)/$(1).tcl \
+	  EXTRACT_RC=$(TECH_DIR)/$(1).rc.tcl EXTRACT_BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+	  $(EXTRACTOR) tests/extract.tcl > $(TIMING_DIR)/$(1)/extract-$(2).log 2>&1 || \
+	  { tail -5 $(TIMING_DIR)/$(1)/extract-$(2).log; rm -f $$@; exit 1; }
+	@tail -1 $(TIMING_DIR)/$(1)/extract-$(2).log
+endef
+$(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call extract_rule,$(level),$(corner)))))
+
+# FLAT TIMING
+# The top's netlist links each partition copy to the partition's netlist, and each copy reads the partition's SPEF.
+# $(call flat_cmd,CORNER,PARTITION_SPEF,SDC,REPORT)
+flat_cmd = FLAT_CORNER=$(1) FLAT_TECH=$(TECH_DIR)/msc_top.tcl FLAT_TOP=msc_top FLAT_PARTITION=msc_part \
+           FLAT_TOP_NETLIST=$(BUILD)/msc_top/final.v FLAT_PART_NETLIST=$(BUILD)/msc_part/final.v \
+           FLAT_TOP_SPEF=$(TIMING_DIR)/msc_top/$(1).spef FLAT_PART_SPEF=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) \
+           $(TIMER) tests/flat_timing.tcl
+FLAT_INPUTS = $(BUILD)/msc_top/final.v $(BUILD)/msc_part/final.v tests/flat_timing.tcl $(TIMING_COMMON) \
+              constraints/msc_top.func.sdc constraints/msc_top.sdc
+
+.PHONY: flat-timing $(TIMING_CORNERS:%=flat-timing-%)
+flat-timing: $(TIMING_CORNERS:%=flat-timing-%)
+
+$(TIMING_CORNERS:%=flat-timing-%): flat-timing-%: $(TIMING_DIR)/msc_top/%.spef $(TIMING_DIR)/msc_part/%.spef $(FLAT_INPUTS)
+	$(call timing_run,$(TIMING_DIR)/flat/$*.log,flat timing $*,$(call flat_cmd,$*,$(TIMING_DIR)/msc_part/$*.spef,constraints/msc_top.func.sdc,$(TIMING_DIR)/flat/$*.rpt))
+
+# CORRELATION
+# The global-route estimate comes from the guides that the final database keeps, with the set-up's wire RC. The
+# post-CTS slack is the flow's view after the tree, from the placement, in the functional mode.
+# $(call estimate_cmd,LEVEL)
+estimate_cmd = ESTIMATE_DB=$(FINAL_DB_$(1)) ESTIMATE_TECH=$(TECH_DIR)/$(1).tcl ESTIMATE_RC=$(TECH_DIR)/$(1).rc.tcl \
+               ESTIMATE_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" ESTIMATE_WORK=$(TIMING_DIR)/$(1)/estimate \
+               ESTIMATE_TABLE=$(TIMING_DIR)/$(1)/nets.txt $(PNR_RUN) tests/route_estimate.tcl
+# $(call cts_cmd,LEVEL)
+cts_cmd = CTS_DB=$(CTS_DB_$(1)) CTS_TECH=$(TECH_DIR)/$(1).tcl CTS_RC=$(TECH_DIR)/$(1).rc.tcl \
+          CTS_SDC=constraints/$(1).func.sdc CTS_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" CTS_OUT=$(TIMING_DIR)/$(1)/cts_slack.txt \
+          $(PNR_RUN) tests/cts_slack.tcl
+# $(call cap_cmd,LEVEL,NETS,SPEF,TABLE)
+cap_cmd = CAP_LEVEL=$(1) CAP_NETS=$(2) CAP_SPEF=$(3) CAP_RC=$(TECH_DIR)/$(1).rc.tcl CAP_TABLE=$(4) \
+          tclsh tests/correlate_cap.tcl
+# $(call slack_cmd,LEVEL,POST_CTS,TABLE,EXTRACTED_OUT)
+slack_cmd = SLACK_LEVEL=$(1) SLACK_TECH=$(TECH_DIR)/$(1).tcl SLACK_NETLIST=$(BUILD)/$(1)/final.v \
+            SLACK_SPEF=$(TIMING_DIR)/$(1)/slow.spef SLACK_SDC=constraints/$(1).func.sdc \
+            SLACK_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" SLACK_CTS=$(2) SLACK_TABLE=$(3) SLACK_EXTRACTED=$(4) \
+            $(TIMER) tests/correlate_slack.tcl
+
+# $(call correlation_rules,LEVEL,SHORT_NAME)
+define correlation_rules
+$(TIMING_DIR)/$(1)/nets.txt: $(FINAL_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/route_estimate.tcl $(TIMING_COMMON) \
+    $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
+	@mkdir -p $$(@D)
+	$$(call estimate_cmd,$(1)) > $(TIMING_DIR)/$(1)/estimate.log 2>&1 || \
+	  { grep -v 'Layer M' $(TIMING_DIR)/$(1)/estimate.log | tail -5; rm -f $$@; exit 1; }
+	@tail -1 $(TIMING_DIR)/$(1)/estimate.log
+
+$(TIMING_DIR)/$(1)/cts_slack.txt: $(CTS_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/cts_slack.tcl $(TIMING_COMMON) \
+    $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl constraints/$(1).func.sdc constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	$$(call cts_cmd,$(1)) > $(TIMING_DIR)/$(1)/cts_slack.log 2>&1 || \
+	  { tail -5 $(TIMING_DIR)/$(1)/cts_slack.log; rm -f $$@; exit 1; }
+	@tail -1 $(TIMING_DIR)/$(1)/cts_slack.log
+
+.PHONY: correlate-cap-$(2) correlate-slack-$(2)
+correlate-cap-$(2): $(TIMING_DIR)/$(1)/nets.txt $(TIMING_DIR)/$(1)/slow.spef tests/correlate_cap.tcl
+	$$(call timing_run,$(TIMING_DIR)/$(1)/cap_correlation.log,capacitance correlation $(1),$$(call cap_cmd,$(1),$(TIMING_DIR)/$(1)/nets.txt,$(TIMING_DIR)/$(1)/slow.spef,$(TIMING_DIR)/$(1)/cap_correlation.txt))
+
+correlate-slack-$(2): $(TIMING_DIR)/$(1)/cts_slack.txt $(TIMING_DIR)/$(1)/slow.spef $(BUILD)/$(1)/final.v \
+    tests/correlate_slack.tcl
+	$$(call timing_run,$(TIMING_DIR)/$(1)/slack_correlation.log,slack correlation $(1),$$(call slack_cmd,$(1),$(TIMING_DIR)/$(1)/cts_slack.txt,$(TIMING_DIR)/$(1)/slack_correlation.txt,$(TIMING_DIR)/$(1)/extracted_slack.txt))
+endef
+$(eval $(call correlation_rules,msc_part,part))
+$(eval $(call correlation_rules,msc_top,top))
+
+# RC FIT
+# The fitted values go to the set-up's input in tech/, which is committed. Run by hand after a layout changes much.
+FIT_INPUTS = $(foreach level,$(TIMING_LEVELS),$(level) $(TIMING_DIR)/$(level)/nets.txt $(TIMING_DIR)/$(level)/slow.spef \
+             $(TECH_DIR)/$(level).rc.tcl)
+
+.PHONY: fit-rc
+fit-rc: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/nets.txt $(TIMING_DIR)/$(level)/slow.spef) tests/fit_rc.tcl
+	FIT_INPUTS="$(FIT_INPUTS)" FIT_OUT=tech/rc_fit.tcl FIT_TABLE=$(TIMING_DIR)/rc_fit.txt tclsh tests/fit_rc.tcl
+
+# BAD INPUTS
+# Each check must fail on a broken copy of its input, made under build/. Flat timing gets a partition SPEF with three
+# times the capacitance and, apart, a core period cut to 900 ps. Each correlation check must pass when the estimate
+# or the slack is compared with itself, and fail when the estimate is a fifth larger or the slack 40 ps lower.
+TIMING_BAD := $(TIMING_DIR)/bad
+
+# $(call expect_fail,LOG,NAME,COMMAND) passes only when the check ends on its own FAIL line.
+define expect_fail
+	@mkdir -p $(dir $(1))
+	if $(3) > $(1) 2>&1; then echo "$(2) accepted a bad input, see $(1)"; exit 1; fi
+	@grep '^  ' $(1) | head -6; tail -1 $(1) | grep ': FAIL$$' || { echo "$(2) stopped without a verdict, see $(1)"; exit 1; }
+endef
+
+# $(call expect_pass,LOG,NAME,COMMAND)
+define expect_pass
+	@mkdir -p $(dir $(1))
+	$(3) > $(1) 2>&1 || { tail -5 $(1); echo "$(2) refused a good input"; exit 1; }
+	@tail -1 $(1)
+endef
+
+.PHONY: timing-bad flat-timing-bad correlate-cap-bad correlate-slack-bad
+timing-bad: flat-timing-bad correlate-cap-bad correlate-slack-bad
+
+flat-timing-bad: $(TIMING_DIR)/msc_top/slow.spef $(TIMING_DIR)/msc_part/slow.spef $(FLAT_INPUTS)
+	@mkdir -p $(TIMING_BAD)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 3 PF/' $(TIMING_DIR)/msc_part/slow.spef > $(TIMING_BAD)/msc_part_heavy.spef
+	cp constraints/msc_top.func.sdc $(TIMING_BAD)/msc_top.func.sdc
+	sed 's/: 1176}/: 900}/' constraints/msc_top.sdc > $(TIMING_BAD)/msc_top.sdc
+	grep -q ': 900}' $(TIMING_BAD)/msc_top.sdc
+	$(call expect_fail,$(TIMING_BAD)/flat_heavy.log,flat timing,$(call flat_cmd,slow,$(TIMING_BAD)/msc_part_heavy.spef,constraints/msc_top.func.sdc,$(TIMING_BAD)/flat_heavy.rpt))
+	$(call expect_fail,$(TIMING_BAD)/flat_period.log,flat timing,$(call flat_cmd,slow,$(TIMING_DIR)/msc_part/slow.spef,$(TIMING_BAD)/msc_top.func.sdc,$(TIMING_BAD)/flat_period.rpt))
+
+correlate-cap-bad: $(TIMING_DIR)/msc_part/nets.txt tests/correlate_cap.tcl
+	@mkdir -p $(TIMING_BAD)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.2 PF/' $(TIMING_DIR)/msc_part/estimate/estimate.spef > $(TIMING_BAD)/estimate_heavy.spef
+	$(call expect_pass,$(TIMING_BAD)/cap_self.log,capacitance correlation,$(call cap_cmd,msc_part,$(TIMING_DIR)/msc_part/nets.txt,$(TIMING_DIR)/msc_part/estimate/estimate.spef,$(TIMING_BAD)/cap_self.txt))
+	$(call expect_fail,$(TIMING_BAD)/cap_heavy.log,capacitance correlation,$(call cap_cmd,msc_part,$(TIMING_DIR)/msc_part/nets.txt,$(TIMING_BAD)/estimate_heavy.spef,$(TIMING_BAD)/cap_heavy.txt))
+
+correlate-slack-bad: $(TIMING_DIR)/msc_part/cts_slack.txt $(TIMING_DIR)/msc_part/slow.spef $(BUILD)/msc_part/final.v \
+    tests/correlate_slack.tcl
+	@mkdir -p $(TIMING_BAD)
+	$(call slack_cmd,msc_part,$(TIMING_DIR)/msc_part/cts_slack.txt,$(TIMING_BAD)/slack.txt,$(TIMING_BAD)/extracted_slack.txt) \
+	  > $(TIMING_BAD)/slack.log 2>&1 || test -s $(TIMING_BAD)/extracted_slack.txt
+	awk '/^#/ {print; next} {$$2 = sprintf("%.2f", $$2 - 40); print}' $(TIMING_BAD)/extracted_slack.txt \
+	  > $(TIMING_BAD)/slack_shifted.txt
+	$(call expect_pass,$(TIMING_BAD)/slack_self.log,slack correlation,$(call slack_cmd,msc_part,$(TIMING_BAD)/extracted_slack.txt,$(TIMING_BAD)/slack_self.txt,$(TIMING_BAD)/slack_self_out.txt))
+	$(call expect_fail,$(TIMING_BAD)/slack_shifted.log,slack correlation,$(call slack_cmd,msc_part,$(TIMING_BAD)/slack_shifted.txt,$(TIMING_BAD)/slack_shifted_table.txt,$(TIMING_BAD)/slack_shifted_out.txt))
+
+# ALL
+.PHONY: timing correlation
+correlation: correlate-cap-part correlate-cap-top correlate-slack-part correlate-slack-top
+timing: flat-timing correlation
