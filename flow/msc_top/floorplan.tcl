@@ -83,6 +83,19 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
+# The M5 straps of the grid reach the north and south edges of the die, so
+# their places there are blocked while the pins are placed.
+set strap_keepouts {}
+set m5 [[$db getTech] findLayer M5]
+lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set from [expr {$x - $strap_width / 2 - $strap_clearance}]
+  set to [expr {$x + 1.5 * $strap_width + $strap_spacing + $strap_clearance}]
+  foreach {y0 y1} [list 0 $strap_clearance [expr {$height - $strap_clearance}] $height] {
+    lappend strap_keepouts [odb::dbObstruction_create $block $m5 \
+      {*}[lmap value [list $from $y0 $to $y1] {expr {round($value * $dbu)}}]]
+  }
+}
 set inner_west [expr {$spill_west + $spill_width + $halo_x}]
 set inner_east [expr {$spill_east - $halo_x}]
 set middle [expr {($inner_west + $inner_east) / 2}]
@@ -92,6 +105,9 @@ set spans [dict create \
   west,band "$part_y [expr {$part_y + $part_height}]" \
   east,band "$part_y [expr {$part_y + $part_height}]"]
 place_pin_groups $pin_groups $spans $middle $pin_layers
+foreach obstruction $strap_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # RESET SYNCHRONISERS
 # Each reset synchroniser is held beside the reset pin of its clock's domain,
@@ -152,7 +168,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 1.44
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.62
@@ -169,7 +186,49 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $spill_macro
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The partitions' pins are M5 stubs along their north and south edges, and
+# M5 is their only way in. The strip straps would stand on the tracks that
+# lead to them, so M5 is blocked over each span of pins while the grid is
+# built and freed again after it.
+set pin_keepouts {}
+foreach inst $partitions {
+  lassign [box_of $inst] left bottom right top
+  set edges [dict create north {} south {}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [box_of $iterm] x0 y0 x1 y1
+    if {abs($y1 - $top) < 0.1} {
+      dict lappend edges north $x0 $x1
+    } elseif {abs($y0 - $bottom) < 0.1} {
+      dict lappend edges south $x0 $x1
+    }
+  }
+  dict for {edge xs} $edges {
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [expr {$edge eq "north" ? [list $top $height] : [list 0 $bottom]}] y0 y1
+    set xs [lsort -real $xs]
+    set from [lindex $xs 0]
+    set to $from
+    foreach x [concat $xs 1e9] {
+      if {$x - $to > $pin_span_gap} {
+        lappend pin_keepouts [odb::dbObstruction_create $block $m5 \
+          {*}[lmap value [list [expr {$from - $pin_keepout}] $y0 [expr {$to + $pin_keepout}] $y1] {expr {round($value * $dbu)}}]]
+        set from $x
+      }
+      set to $x
+    }
+  }
+}
 pdngen
+foreach obstruction $pin_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "floorplan: M5 straps kept off [llength $pin_keepouts] spans of partition pins"
 
 # FEED POINTS
 # Each bump feeds every M9 strap of its net that runs wholly under its pad, at

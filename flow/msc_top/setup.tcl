@@ -3,6 +3,24 @@ source [file join [file dirname [info script]] .. common layout.tcl]
 read_tech_settings
 set_thread_count 4
 
+# The partition's timing view for each corner, as read_corner_libraries takes them.
+proc partition_views {corners} {
+  set views [dict create]
+  foreach corner $corners {
+    dict set views $corner [file join $::env(PART_VIEWS) ${::partition}_$corner.lib]
+  }
+  return $views
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
 # PARTITIONS
 set partition msc_part
 set partition_orients {R0 R0 MY MY}      ;# P0 to P3, so P2 and P3 face the centre as P0 and P1 do
@@ -22,6 +40,12 @@ set domain_resets {clk_core rst_core_n clk_reg rst_reg_n}
 set pin_clearance 8.0                    ;# free depth in front of a macro's pin edge
 set spill_macro fakeram_256x128
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+set m5_straps {0.12 0.072 2.16 1.08}     ;# width, spacing, pitch, offset
+set strap_clearance 0.1                  ;# um between an M5 strap and a pin at the die's edge
+set pin_keepout 0.6                      ;# um beside a span of partition pins without M5 straps
+set pin_span_gap 2.16                    ;# um between pins that ends a span, one M5 strap pitch
 
 # PINS
 set pin_groups {
@@ -48,3 +72,27 @@ set chain_gap {1 2}                      ;# the top's core flops come between P1
 set bump_pitch 25.0
 set bump_row_spacing 50.0
 set bump_size 16.0
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_R        ;# where buffer_ports leaves a port bare
+
+# SCAN ENABLE TREE
+set scan_enable_fanout 24
+set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}   ;# leaves first
+
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30                    ;# ps
+set clock_cluster_size 20
+set clock_cluster_diameter 20            ;# um
+set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
+set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock that the builder leaves bare
+set trunk_buffer BUFx12f_ASAP7_75t_L     ;# partition trunk
+set trunk_step 60.0                      ;# um between trunk buffers
+set trunk_pad_buffer BUFx4_ASAP7_75t_L
+set trunk_tolerance 10.0                 ;# ps early that a partition pin may stay
+set trunk_padding_limit 8
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

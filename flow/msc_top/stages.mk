@@ -1,9 +1,32 @@
-# The top is laid out on the partition's abstract and slow timing view.
+# The top is laid out on the partition's abstract and timing views, the slow one up to placement and both corners
+# from the clock tree on. It reruns whenever the partition hands over new views.
+TOP := $(BUILD)/msc_top
 TOP_VIEWS := $(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part_slow.lib
-$(eval $(call layout_stage,msc_top,floorplan,,$(BUILD)/msc_top/floorplan.odb,$(TOP_NETLIST) $(TOP_VIEWS),$(call layout_sources,msc_top,floorplan)))
-$(eval $(call layout_stage,msc_top,scan,,$(BUILD)/msc_top/scan.odb,$(BUILD)/msc_top/floorplan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,scan)))
-$(eval $(call layout_stage,msc_top,global,,$(BUILD)/msc_top/global.odb,$(BUILD)/msc_top/scan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,global)))
-$(eval $(call layout_stage,msc_top,detail,,$(BUILD)/msc_top/detail.odb,$(BUILD)/msc_top/global.odb $(TOP_VIEWS),$(call layout_sources,msc_top,detail)))
+TOP_CORNER_VIEWS := $(TOP_VIEWS) $(PART_VIEWS)/msc_part_fast.lib
 
+$(eval $(call layout_stage,msc_top,floorplan,,$(TOP)/floorplan.odb,$(TOP_NETLIST) $(TOP_VIEWS),$(call layout_sources,msc_top,floorplan)))
+$(eval $(call layout_stage,msc_top,scan,,$(TOP)/scan.odb,$(TOP)/floorplan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,scan)))
+$(eval $(call layout_stage,msc_top,global,,$(TOP)/global.odb,$(TOP)/scan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,global)))
+$(eval $(call layout_stage,msc_top,detail,,$(TOP)/detail.odb,$(TOP)/global.odb $(TOP_VIEWS),$(call layout_sources,msc_top,detail)))
+$(eval $(call layout_stage,msc_top,cts,,$(TOP)/cts.odb,$(TOP)/detail.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,cts)))
+$(eval $(call layout_stage,msc_top,grt,,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,grt)))
+$(eval $(call layout_stage,msc_top,drt,,$(TOP)/drt.odb,$(TOP)/grt.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,drt)))
+$(eval $(call layout_stage,msc_top,eco,,$(TOP)/eco.odb,$(TOP)/drt.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,eco)))
+$(eval $(call layout_stage,msc_top,fill,,$(TOP)/fill.odb,$(TOP)/eco.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,fill)))
+$(eval $(call layout_stage,msc_top,final,,$(TOP)/final.odb,$(TOP)/fill.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,final)))
 
-TOP_LAYOUT_DONE := $(BUILD)/msc_top/detail.odb
+$(TOP)/detail.v $(TOP)/detail.def: $(TOP)/detail.odb ;
+$(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
+$(TOP)/power_sources.toml: $(TOP)/floorplan.odb ;
+
+# GDS
+# The partition's own layout is merged in under its abstract.
+TOP_BLOCKS := msc_part=$(PART_VIEWS)/msc_part.lef:$(PART_GDS)
+$(eval $(call gds_stage,msc_top,$(TOP_BLOCKS),$(PART_VIEWS)/msc_part.lef $(PART_GDS)))
+
+# The first time that both final.def and final.gds stand is noted once, for the integration.
+$(TOP)/READY: $(TOP)/final.gds $(TOP)/final.def
+	@test -s $@ || echo "final.def and final.gds first written $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" > $@
+	@touch $@
+
+TOP_LAYOUT_DONE := $(TOP)/READY
