@@ -14,7 +14,7 @@ SYNTH_LOG_SUMMARY := grep -h "FLOW-040\|FLOW-046"
 
 # PLACE AND ROUTE
 # $(PNR_RUN) SCRIPT runs a layout script to its end.
-PNR_RUN := $(PNR) -exit
+PNR_RUN := PNR_HOOKS=tools/layout_hooks.tcl $(PNR) -exit
 
 # SIMULATION
 SIM_RUN := $(SIM) sim

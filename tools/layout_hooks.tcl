@@ -1,0 +1,17 @@
+# Commands of the layout tool's own, behind the names that the layout scripts call.
+
+proc load_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc finish_routing {} {
+  return [finish_route]
+}
+
+proc repair_after_routing {args} {
+  repair_routed_timing {*}$args
+}
+
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
