@@ -39,7 +39,7 @@ switch $stage {
     puts $text
     regexp {Number of violations = (\d+)} $text -> markers
     puts "final: $markers router violations"
-    puts "final: [check_wiring] wiring faults"
+    puts "final: [count_wiring_faults] wiring faults"
     puts "final: [check_antennas -report_file $reports/antenna_final.rpt] antenna violations"
     check_power_grid -net VDD
     check_power_grid -net VSS

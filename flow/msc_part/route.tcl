@@ -14,7 +14,7 @@ tech_bar_cells
 tech_free_slvt
 tech_free_hold_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+load_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 switch $stage {
   grt {
@@ -46,14 +46,14 @@ switch $stage {
   drt {
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
       -top_routing_layer $route_top_layer
-    set markers [finish_route]
+    set markers [finish_routing]
     puts "drt: $markers router violations"
     puts "drt: [check_antennas -report_file $reports/antenna_drt.rpt] antenna violations"
 
     # REPAIR ON EXTRACTED WIRES
-    repair_routed_timing -setup_margin $tech_setup_margin(route) -hold_margin $tech_hold_margin(route) \
+    repair_after_routing -setup_margin $tech_setup_margin(route) -hold_margin $tech_hold_margin(route) \
       -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-    set markers [finish_route]
+    set markers [finish_routing]
     puts "drt: $markers router violations after timing repair"
     tech_check_slvt
 

@@ -57,7 +57,7 @@ if {$worst < 0 || $limits > 0} {
   puts $text
   set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
   puts "eco: $markers router violations"
-  check_wiring
+  count_wiring_faults
   tech_check_slvt
   save_stage eco
   extract_routed

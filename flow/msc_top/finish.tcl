@@ -28,7 +28,7 @@ switch $stage {
     }
     regexp {Number of violations = (\d+)} $text -> markers
     puts "final: $markers router violations"
-    check_wiring
+    count_wiring_faults
     check_placement -verbose
     check_power_grid -net VDD
     check_power_grid -net VSS

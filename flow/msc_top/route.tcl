@@ -105,7 +105,7 @@ switch $stage {
     puts $text
     set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
     puts "drt: $markers router violations"
-    check_wiring
+    count_wiring_faults
     save_stage drt
   }
 }
