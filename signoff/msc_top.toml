@@ -37,12 +37,44 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part2/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after the floorplan"
+reason = "scan flops are swapped in and stitched into chains after the floorplan. The top's own core flops sit between partitions 1 and 2, so partition 2's scan inputs come from them; with scan_en at 0 those inputs reach only unselected scan-flop inputs, and the partition's own run proves its inside"
 
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "CONTROL is the only writable register and holds two bits; the register map ignores the other write-data bits"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_reg_sync.u_hold1", "u_reset.u_core_reg_sync.u_hold2", "u_reset.u_core_sync.u_hold1", "u_reset.u_core_sync.u_hold2"]
+modes = ["func"]
+reason = "the core reset pin sets the core synchroniser and the clk_reg copy that holds reg_ack low during a core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset.u_reg_sync.u_hold1", "u_reset.u_reg_sync.u_hold2"]
+modes = ["func"]
+reason = "the register-port reset pin sets its own synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core_q", "u_regs.req_hold_q"]
+reason = "four-phase request and acknowledge levels of the register port, each through msc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data_q"]
+to = ["u_regs.reg_rdata"]
+reason = "read data is held by the core while its acknowledge is high and sampled after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_addr_q", "u_regs.access_write_q", "u_regs.access_wdata_q"]
+to = ["u_regs.clear_q", "u_regs.enable_q", "u_regs.read_data_q"]
+reason = "address, direction and write data are held while the request is high and used after the synchronised request"
