@@ -149,6 +149,18 @@ bench:
 	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci/msc_top
 	signoff run signoff/msc_part.toml --only lock,design --out $(BUILD)/signoff-ci/msc_part
 
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on the partition and then the top, and the
+# project's own checks. A miss stands in signoff/pending; the make run goes on with -k.
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top targets timing
+
+signoff-part: layout-part
+	signoff run signoff/msc_part.toml -j 8
+
+signoff-top: layout-top signoff-part
+	signoff run signoff/msc_top.toml -j 8
+
 # ALL
 .PHONY: all
 all: tech synth-part synth-top $(LAYOUT_TARGETS)

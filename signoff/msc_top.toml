@@ -26,7 +26,6 @@ name = "msc_part"
 lef = "build/msc_part/views/msc_part.lef"
 gds = "build/msc_part/final.gds"
 lib = { slow = "build/msc_part/views/msc_part_slow.lib", typical = "build/msc_part/views/msc_part_typical.lib", fast = "build/msc_part/views/msc_part_fast.lib" }
-report = "build/signoff-full/msc_part/report.json"
 
 # Scan and reset ports; the functional ports' budgets are the locked entries above this one.
 [[timing.port]]
