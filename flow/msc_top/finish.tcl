@@ -1,11 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(STAGE)
-set corners {slow fast}
+
+# The views are written one corner a session, because with several loaded
+# every view takes the slow corner's clock-to-output, and without the driving
+# cells, whose delay would otherwise be folded into every arc.
+if {$stage eq "views"} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow fast}
+}
 read_corner_libraries $corners [partition_views $corners]
-read_db [file join $::env(LAYOUT_DIR) [dict get {fill eco final fill} $stage].odb]
+read_db [file join $::env(LAYOUT_DIR) [dict get {fill eco final fill views final} $stage].odb]
 source $::env(TECH)
-read_built_constraints $::env(SDC)
+read_built_constraints $::env(SDC) [expr {$stage ne "views"}]
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set block [ord::get_db_block]
 
@@ -65,5 +73,20 @@ switch $stage {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     tech_check_slvt
+  }
+
+  views {
+    set corner $::env(CORNER)
+    set views [file join $::env(LAYOUT_DIR) views]
+    file mkdir $views
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $views/msc_top_$corner.spef
+    read_spef $views/msc_top_$corner.spef
+    report_stage_timing views $corners
+    write_timing_model -library_name msc_top_$corner $views/msc_top_$corner.lib
+    if {$corner eq "slow"} {
+      write_abstract_lef -bloat_occupied_layers $views/msc_top.lef
+      write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/msc_top.v
+    }
   }
 }

@@ -29,4 +29,10 @@ $(TOP)/READY: $(TOP)/final.gds $(TOP)/final.def
 	@test -s $@ || echo "final.def and final.gds first written $$(date -u '+%Y-%m-%d %H:%M:%S UTC')" > $@
 	@touch $@
 
-TOP_LAYOUT_DONE := $(TOP)/READY
+# HAND-OFF VIEWS
+# The top's own views come from its final database, one corner a run.
+TOP_HANDOFF := $(foreach corner,$(PART_CORNERS),$(TOP)/views/msc_top_$(corner).lib)
+$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_top,views,$(corner),$(TOP)/views/msc_top_$(corner).lib,$(TOP)/final.odb $(TOP_CORNER_VIEWS) $(PART_VIEWS)/msc_part_typical.lib,$(call layout_sources,msc_top,views))))
+$(TOP)/views/msc_top.lef $(TOP)/views/msc_top.v: $(TOP)/views/msc_top_slow.lib ;
+
+TOP_LAYOUT_DONE := $(TOP)/READY $(TOP_HANDOFF)
