@@ -529,3 +529,10 @@ cells, clock-tree buffers and inverters with balanced rise and fall, buffer and 
 placement and global routing, and setup and hold margins for each stage. The RC starts from the kit's abstracts and is
 then fitted to extraction on nets longer than 20 um, because RC fitted on short nets misleads on the long axis.
 The flow library is Tcl, with setup, floorplan, clock and ECO files for each level, driven by make.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bacde06, the RTL with which both levels passed the sign-off command. A later change of
+the RTL cites the report line, review finding or failing test that asks for it, and goes through the ECO procedure
+when the layout is kept.

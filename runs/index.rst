@@ -86,3 +86,47 @@ column.
      - 0 router violations
      - 19,488 / 3,481 um2
      - :doc:`partition-back-end`
+   * - R2
+     - 0bfebc6
+     - msc_top
+     - GDS and views
+     - +81.3 (sign-off timing)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 router violations
+     - 36,296 placed
+     - :doc:`top-back-end`
+   * - SO-P1
+     - 12d1e94
+     - msc_part
+     - whole sign-off, SIGNOFF PASS
+     - +78.2
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 19,488 / 3,481 um2
+     - :doc:`signoff`
+   * - SO-T1
+     - f10fc70
+     - msc_top
+     - whole sign-off, SIGNOFF PASS
+     - +81.3
+     - 0
+     - +9.5
+     - \-
+     - 0
+     - 36,296; block 114,248
+     - :doc:`signoff`
+   * - OC-1
+     - c632502
+     - both
+     - own checks on the final layouts
+     - flat +72.9
+     - 0
+     - flat +11.2
+     - \-
+     - \-
+     - \-
+     - :doc:`signoff`
