@@ -39,3 +39,16 @@ technology set-up, because that reruns both levels and their sign-off. The targe
 
 Not run: a whole ``make signoff`` from a clean checkout (its stages were run one by one), and the layouts with the
 fitted RC.
+
+Known weaknesses
+----------------
+
+* The bench cannot make a missing FREE fence visible from the pins. On a copy of the RTL without the fence every run
+  passes, because the block takes one request a cycle and a lookup's read then follows an early free by a cycle or
+  two, before a new owner can write the chunk. The rule rests on the pipeline model.
+* The reserve-chain case checks the outcome that the interface states, but the RTL's next allocation comes about 140
+  cycles after a slot write, so a broken rule 1 of the models would probably not show either.
+* Two mutants survive in SO-T1: a round-robin bit of the translation merge, which changes only the order across
+  partitions that the interface leaves free, and a one-cycle earlier decode start in engine 1, which changes no
+  result and no figure.
+* Gate-level runs are the sign-off command's; the unit benches and the four-state check run on the RTL only.
