@@ -30,7 +30,7 @@ column.
      - \-
      - \-
      - 15,502 / 6,118 um2
-     - :doc:`first-synthesis`
+     - first-synthesis.rst
    * - S1
      - 8b726b0
      - msc_top
@@ -41,7 +41,7 @@ column.
      - \-
      - \-
      - 24,172 / 6,393 um2
-     - :doc:`first-synthesis`
+     - first-synthesis.rst
    * - P0
      - before 8b726b0
      - msc_top
@@ -52,7 +52,7 @@ column.
      - 79,519
      - \-
      - \-
-     - :doc:`first-placement`
+     - first-placement.rst
    * - P1
      - 8b726b0
      - msc_part
@@ -63,7 +63,7 @@ column.
      - 0
      - \-
      - 15,506, utilization 54.5%
-     - :doc:`first-placement`
+     - first-placement.rst
    * - P1
      - 8b726b0
      - msc_top
@@ -74,7 +74,7 @@ column.
      - 0
      - \-
      - 24,178
-     - :doc:`first-placement`
+     - first-placement.rst
    * - R1
      - a711d06
      - msc_part
@@ -85,7 +85,7 @@ column.
      - 0
      - 0 router violations
      - 19,488 / 3,481 um2
-     - :doc:`partition-back-end`
+     - partition-back-end.rst
    * - R2
      - 0bfebc6
      - msc_top
@@ -96,7 +96,7 @@ column.
      - 0
      - 0 router violations
      - 36,296 placed
-     - :doc:`top-back-end`
+     - top-back-end.rst
    * - SO-P1
      - 12d1e94
      - msc_part
@@ -107,7 +107,7 @@ column.
      - \-
      - 0
      - 19,488 / 3,481 um2
-     - :doc:`signoff`
+     - signoff.rst
    * - SO-T1
      - f10fc70
      - msc_top
@@ -118,7 +118,7 @@ column.
      - \-
      - 0
      - 36,296; block 114,248
-     - :doc:`signoff`
+     - signoff.rst
    * - OC-1
      - c632502
      - both
@@ -129,4 +129,4 @@ column.
      - \-
      - \-
      - \-
-     - :doc:`signoff`
+     - signoff.rst

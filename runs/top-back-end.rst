@@ -6,15 +6,15 @@ The top was taken from detailed placement through its clock tree, routing, fill 
 views (commit 0bfebc6; the outputs were unchanged by the later hook commits). Figures are in ps; TNS was 0 at every
 stage after repair.
 
-=======================  =========  =======  =======  =======  =============================================
-stage                    SS setup   SS hold  FF setup FF hold  other
-=======================  =========  =======  =======  =======  =============================================
-detail (ideal clocks)    +106       \-       \-       \-       scan_en tree of 368 buffers
-clock tree               +42        +36      +271     +15      3,095 hold buffers
-global route             +41        +35      +268     +13      overflow 0, 1,418 more hold buffers
-routed, extracted        +73        +32      +298     +12      0 router violations
-sign-off (SO-T1)         +81.3      \-       \-       +9.5     latency 337 ps, skew 24 ps, port skew 8 ps
-=======================  =========  =======  =======  =======  =============================================
+=====================  ========  =======  ========  =======  ==========================================
+stage                  SS setup  SS hold  FF setup  FF hold  other
+=====================  ========  =======  ========  =======  ==========================================
+detail (ideal clocks)  +106      \-       \-        \-       scan_en tree of 368 buffers
+clock tree             +42       +36      +271      +15      3,095 hold buffers
+global route           +41       +35      +268      +13      overflow 0, 1,418 more hold buffers
+routed, extracted      +73       +32      +298      +12      0 router violations
+sign-off (SO-T1)       +81.3     \-       \-        +9.5     latency 337 ps, skew 24 ps, port skew 8 ps
+=====================  ========  =======  ========  =======  ==========================================
 
 Strip use at the cut between P1 and the centre (x = 224 um), as tracks used over tracks available, answers review
 finding R10:
