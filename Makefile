@@ -155,11 +155,18 @@ bench:
 .PHONY: signoff signoff-part signoff-top
 signoff: signoff-part signoff-top targets timing
 
+# Each run's figures go to runs/signoff.csv and its summary, with the three worst setup paths at SS and hold paths
+# at FF of each mode, to runs/signoff/LEVEL.txt. SIGNOFF_RUN names the run there.
+SIGNOFF_RUN ?= local
+SIGNOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+signoff_excerpt = tclsh flow/common/signoff_excerpt.tcl $(BUILD)/signoff/$(1) $(SIGNOFF_RUN) $(SIGNOFF_COMMIT) \
+                  runs/signoff/$(1).txt
+
 signoff-part: layout-part
-	signoff run signoff/msc_part.toml -j 8
+	signoff run signoff/msc_part.toml -j 8 --record; status=$$?; $(call signoff_excerpt,msc_part) && exit $$status
 
 signoff-top: layout-top signoff-part
-	signoff run signoff/msc_top.toml -j 8
+	signoff run signoff/msc_top.toml -j 8 --record; status=$$?; $(call signoff_excerpt,msc_top) && exit $$status
 
 # ALL
 .PHONY: all
