@@ -8,6 +8,67 @@ one run of the layout tool that reads the previous stage's database and writes i
 ``build/LEVEL``. A stage runs again only when the content of its inputs or its command changes, because each stage
 keeps a stamp of their hashes. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
 
+Flow library
+============
+
+The flow is meant to serve the blocks that follow this one. What is common stays in one place, and a block adds
+only the files that describe its own design.
+
+What is common
+--------------
+
+======================================  =============================================================================
+file                                    role
+======================================  =============================================================================
+``flow/tech/make_tech.tcl``             the technology set-up, derived from the installed kit (below)
+``flow/common/layout.tcl``              procedures that every level calls: reading the kit and constraints, scan
+                                        swap and stitching, pin groups, macro clock pins, stage reports
+``flow/layout.mk``                      the make rule of a stage (``layout_stage``), the GDS merge (``gds_stage``)
+                                        and the floorplan and scan check
+``flow/common/stream_gds.py``           the merge of a routed DEF with the cell and block layouts
+``flow/common/picture.tcl``             the layout picture in ``runs/``
+``flow/common/signoff_excerpt.tcl``     the summary and worst paths of a sign-off run in ``runs/signoff``
+``tools/``                              the tool layer: make variables, the synthesis script, the layout tool's
+                                        hook procedures and the equivalence job
+======================================  =============================================================================
+
+What a block provides
+---------------------
+
+=======================================  ============================================================================
+file                                     content
+=======================================  ============================================================================
+``flow/LEVEL/setup.tcl``                 the level's name, pin groups, floorplan sizes, scan ports, clock tree
+                                         cells and targets, routing adjustments, fill cells
+``flow/LEVEL/floorplan.tcl``             outline, macro placement, pins, taps and the power grid
+``flow/LEVEL/place.tcl``                 the scan swap, global placement with the chains, and detailed placement
+``flow/LEVEL/clock.tcl``                 the clock tree and its repair
+``flow/LEVEL/route.tcl``                 global and detailed routing with their repairs
+``flow/LEVEL/eco.tcl``                   the last repairs on the routed database
+``flow/LEVEL/finish.tcl``                fill, the final checks and the hand-off views, one corner a run
+``constraints/LEVEL.sdc``                the flow's constraints, with the scan enable left free
+``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the sign-off modes
+``designs/LEVEL.json``, ``signoff/LEVEL.toml``  the sign-off configuration and the design's description
+=======================================  ============================================================================
+
+A stage script starts by sourcing the level's ``setup.tcl``, which sources ``flow/common/layout.tcl`` and reads the
+set-up's plain settings. The stage then reads the previous stage's database, the constraints and the set-up, and
+ends with ``save_stage``. Stage figures are printed on lines that begin with the stage's name, which make echoes.
+
+Adding a block
+--------------
+
+#. Add the level to the ``levels`` table of ``flow/tech/make_tech.tcl`` with its signal, clock and supply layers.
+#. Write the block's files listed above, starting from this block's partition, whose scripts find every object by
+   query (macros by master, ports by pattern, flops by the scan twin of their master).
+#. Add one ``layout_stage`` line a stage to ``flow/layout.mk`` (or an include of its own, as the top has), with the
+   previous stage's database and, for a level above a block, the block's LEF and timing views as built inputs.
+#. Add the sign-off configuration, its locked limits and the design description, and run ``make early`` on the
+   synthesised netlist before the first layout.
+
+A hardened block is used at the level above through its abstract, its timing view for each corner and its GDS, all
+written by the ``views`` and GDS stages of its own flow.
+
 Technology set-up
 =================
 
