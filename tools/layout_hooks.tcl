@@ -8,10 +8,6 @@ proc finish_routing {} {
   return [finish_route]
 }
 
-proc repair_after_routing {args} {
-  repair_routed_timing {*}$args
-}
-
 proc count_wiring_faults {} {
   return [check_wiring]
 }
