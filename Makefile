@@ -69,6 +69,7 @@ $(BUILD)/%/synth/done: $(BUILD)/%/synth/inputs.sha
 
 # LAYOUT
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # EQUIVALENCE
 # The partition's last netlist of the CI flow is proved against its RTL.
@@ -131,6 +132,7 @@ encoder-gap:
 
 -include tests/timing.mk
 -include tests/targets.mk
+-include tests/readback.mk
 
 # MODELS
 .PHONY: model
@@ -170,7 +172,7 @@ signoff-top: layout-top signoff-part
 
 # ALL
 .PHONY: all
-all: tech synth-part synth-top $(LAYOUT_TARGETS)
+all: tech synth-part synth-top $(LAYOUT_TARGETS) handoff
 
 # PICTURES
 # One picture of each level's final layout, committed under runs/.

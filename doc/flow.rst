@@ -69,6 +69,21 @@ Adding a block
 A hardened block is used at the level above through its abstract, its timing view for each corner and its GDS, all
 written by the ``views`` and GDS stages of its own flow.
 
+Routing and ECO
+===============
+
+Each level is routed in its ``drt`` stage and repaired in the ``eco`` stage that follows, and fill starts from the ECO
+database. The repair lives in one procedure of the common library, ``routed_eco``, which both levels call. It
+extracts the routed design, times it at SS and FF, and changes it only where setup, hold, slew, capacitance or
+fanout miss, with the margins of the detailed-route stage. Setup and hold repair run under an incremental global
+route. Unchanged cells are locked while the new and resized ones are legalised, every net whose pins changed or moved
+loses its wires, and the detailed route lays them again. Where the router stops with DRT-1231 (a pin without access)
+on nets that the repair did not touch, those nets lose their wires too and the route is repeated.
+
+The partition's route stage used to run this repair itself. It moved to the ECO stage so that the last violations
+are fixed in one place at both levels, and a change of repair settings restarts the flow there and not at detailed
+routing. A miss that buffering and sizing cannot mend goes back to the stage that caused it.
+
 Technology set-up
 =================
 

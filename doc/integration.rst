@@ -8,25 +8,105 @@ their protocols and the ordering rules are in the interface document (Pompeianre
 Hand-off views
 ==============
 
-``make`` writes every view from the committed files. Nothing below is committed; each is rebuilt on demand.
+``make handoff`` copies each level's views into one folder, ``build/handoff/msc_part`` and ``build/handoff/msc_top``,
+and writes a manifest beside them. Nothing in these folders is committed. They are rebuilt from the committed files
+on demand.
 
-=========================================  =====================================================================
-file                                       contents
-=========================================  =====================================================================
-build/msc_top/final.gds                    the top with the four partitions merged in; the SRAMs are black boxes
-build/msc_top/final.def                    routed top layout
-build/msc_top/views/msc_top.lef            abstract of the top
-build/msc_top/views/msc_top_CORNER.lib     timing model of the top for slow, fast and typical, one corner a run
-build/msc_top/views/msc_top.v              netlist of the top, without taps and fill
-build/msc_top/views/msc_top_CORNER.spef    extracted parasitics of the top's own nets
-build/msc_part/final.gds                   the partition
-build/msc_part/views/                      the partition's LEF, Liberty for three corners, netlist and SPEF
-constraints/msc_top.func.sdc               function mode constraints
-constraints/msc_top.shift.sdc              scan shift constraints
-=========================================  =====================================================================
+=====================  =================================================================================
+file                   contents
+=====================  =================================================================================
+LEVEL.gds              layout; the top has the four partitions merged in, and the SRAMs are empty cells
+LEVEL.lef              abstract
+LEVEL.v                final netlist without taps and fill
+LEVEL_physical.v       final netlist with taps, fill and supply connections, for LVS
+LEVEL_CORNER.lib       timing model at SS (``slow``), TT (``typical``) and FF (``fast``)
+LEVEL_CORNER.spef      extracted parasitics of the level's own nets, for the same three corners
+LEVEL.func.sdc         function mode constraints, as read on the final layout
+LEVEL.shift.sdc        scan shift constraints, as read on the final layout
+manifest.txt           commit and whether the tree was dirty, date, layout run, size and SHA-256 of each file
+=====================  =================================================================================
+
+Each timing model is written in a session with its corner alone, because with several corners loaded the fast model
+takes the slow clock-to-output. The kit has one set of extraction rules, so the three SPEF files of a level hold the
+same parasitics. The mode constraints are ``constraints/LEVEL.MODE.sdc`` read on the final layout and written back,
+so their port delays name the register clock pin that stands at the mean clock arrival and need no helper script.
+The manifest names the layout run by its final database and the checksum of that stage's stamp, which holds the
+hashes of all of the stage's inputs.
 
 For flat timing the top's netlist links the partition's netlist as a module, and each copy takes the partition's
 SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` does this at the slow and fast corners.
+
+Slack at the views
+------------------
+
+Each view's session reports the level's own slack at its corner (runs R3 and R4). The partition's figures at SS and FF
+rest on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
+estimates.
+
+=========  ======================================  ======================================
+corner     msc_part setup / hold (ps)              msc_top setup / hold (ps)
+=========  ======================================  ======================================
+SS         +69.0 / +29.3 (estimate)                +75.2 / +32.4 (estimate)
+TT         +169.9 / +25.2                          +238.6 / +16.4 (estimate)
+FF         +235.2 / +13.5 (estimate)               +316.6 / +8.3 (estimate)
+=========  ======================================  ======================================
+
+Read-back checks
+----------------
+
+``make readback`` reads the hand-off folders as an integrator would, and ``make readback-bad`` shows that each check
+refuses a bad input.
+
+The top's flow reads the partition's views where the partition's flow writes them, in ``build/msc_part/views`` and
+``build/msc_part/final.gds``. The LEF is read in the floorplan stage (``flow/msc_top/floorplan.tcl``) and kept in
+every later database, the slow Liberty from placement on (``flow/msc_top/place.tcl``), the slow and fast Liberty from
+the clock tree on (``partition_views`` in ``flow/msc_top/setup.tcl``), the typical Liberty in the views stage, and the
+GDS in the top's GDS merge (``TOP_BLOCKS`` in ``flow/layout.mk``). ``make readback-blocks`` checks through the top's
+stage stamps that every stage read exactly the files of the partition's hand-off folder. It refuses a copy of the LEF
+with one line added.
+
+``make readback-timing-slow`` and ``readback-timing-fast`` compare the partition's timing view with flat timing of
+its hand-off netlist and SPEF, the slow view at SS and the fast view at FF. Both sides are timed under the partition's
+flow constraints, read before the clock is propagated so that every port delay counts from the clock edge at
+``clk``. The view is linked in a wrapper with the partition's port names. At each port the worst setup and hold
+slack is taken, from inputs and to outputs, so that the difference between the sides is the difference of the
+setup and hold arcs and of the late and early clock-to-output arcs.
+
+The view may differ from flat timing by at most the flow's setup and hold margins at detailed routing (see the
+technology set-up). The top closes its paths to the partition's pins on the view, so a larger error can hide a miss
+behind a path that met. Read at SS, the fast view differs by up to 168 ps, and the check fails as it must.
+
+The table gives the largest difference in each port group in run R3, view slack minus flat slack in ps, so that a
+positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures rests on
+the typical-only SRAM view.
+
+======================  ========================  =====  ============  =====
+group                   arc                       ports  SS            FF
+======================  ========================  =====  ============  =====
+requests and responses  setup at inputs           95     +1.05         +1.11
+requests and responses  hold at inputs            95     -1.40         -1.54
+requests and responses  clock to output, late     50     -1.90         -1.69
+requests and responses  clock to output, early    50     +1.09         +1.14
+translations and spill  setup at inputs           74     +8.98 (over)  +4.45
+translations and spill  hold at inputs            74     -1.45         -5.19
+translations and spill  clock to output, late     138    -2.05         -1.67
+translations and spill  clock to output, early    138    +1.08         +1.14
+status and reset        setup at inputs           1      +1.00         +1.14
+status and reset        hold at inputs            1      -1.38         -1.52
+status and reset        clock to output, late     6      -1.66         -1.69
+status and reset        clock to output, early    6      +1.05         +1.16
+scan                    setup at inputs           9      +1.11         +1.11
+scan                    hold at inputs            9      -1.40         -1.47
+scan                    clock to output, late     8      -2.16         -1.61
+scan                    clock to output, early    8      +1.08         +1.12
+======================  ========================  =====  ============  =====
+
+The check fails at SS. The slow view is optimistic for a falling input at ``xlat_credit`` (+8.98 ps) and
+``spill_req_credit`` (+7.46 ps), the two credit inputs whose paths run through the full-adder cells of the credit
+counters. The rising input agrees within 3.3 ps, and the flat figure agrees with the router's own timing of the same
+path, so the error lies in the written view. The top's paths into these pins are also timed by flat timing across the
+hierarchy, which reads the partition's netlist. On the R3 and R4 layouts its worst crossing path at SS has +130.4 ps
+of setup slack, so the error hides no miss there.
 
 Outline and pins
 ================

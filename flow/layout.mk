@@ -1,7 +1,7 @@
 # STAGES
-# Floorplan, scan swap, global and detailed placement, clock tree, global and detailed routing, fill and the final
-# checks each leave a database, a DEF and a log in build/LEVEL, beside the synthesis output and where sign-off reads
-# the layout.
+# Floorplan, scan swap, global and detailed placement, clock tree, global and detailed routing, the ECO on extracted
+# wires, fill and the final checks each leave a database, a DEF and a log in build/LEVEL, beside the synthesis output
+# and where sign-off reads the layout.
 # A changed input restarts the flow at the stage it feeds.
 
 LAYOUT_COMMON := flow/common/layout.tcl tools/tools.mk $(TECH_DIR)/kit.sha
@@ -36,14 +36,15 @@ $(eval $(call layout_stage,msc_part,detail,,$(PART)/detail.odb,$(PART)/global.od
 $(eval $(call layout_stage,msc_part,cts,,$(PART)/cts.odb,$(PART)/detail.odb,$(call layout_sources,msc_part,cts)))
 $(eval $(call layout_stage,msc_part,grt,,$(PART)/grt.odb,$(PART)/cts.odb,$(call layout_sources,msc_part,grt)))
 $(eval $(call layout_stage,msc_part,drt,,$(PART)/drt.odb,$(PART)/grt.odb,$(call layout_sources,msc_part,drt)))
-$(eval $(call layout_stage,msc_part,fill,,$(PART)/fill.odb,$(PART)/drt.odb,$(call layout_sources,msc_part,fill)))
+$(eval $(call layout_stage,msc_part,eco,,$(PART)/eco.odb,$(PART)/drt.odb,$(call layout_sources,msc_part,eco)))
+$(eval $(call layout_stage,msc_part,fill,,$(PART)/fill.odb,$(PART)/eco.odb,$(call layout_sources,msc_part,fill)))
 $(eval $(call layout_stage,msc_part,final,,$(PART)/final.odb,$(PART)/fill.odb,$(call layout_sources,msc_part,final)))
 
 # The hand-off views come from the final database, one corner a run.
 PART_CORNERS := slow fast typical
 $(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_part,views,$(corner),$(PART_VIEWS)/msc_part_$(corner).lib,$(PART)/final.odb,$(call layout_sources,msc_part,views))))
 
-$(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part.v: $(PART_VIEWS)/msc_part_slow.lib ;
+$(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part.v $(PART_VIEWS)/msc_part_physical.v: $(PART_VIEWS)/msc_part_slow.lib ;
 $(PART_VIEWS)/msc_part_%.spef: $(PART_VIEWS)/msc_part_%.lib ;
 $(PART)/detail.v $(PART)/detail.def: $(PART)/detail.odb ;
 $(PART)/final.v $(PART)/final.def: $(PART)/final.odb ;

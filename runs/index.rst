@@ -130,3 +130,25 @@ column.
      - \-
      - \-
      - signoff.rst
+   * - R3
+     - after 2fec6d6
+     - msc_part
+     - ECO stage, GDS, views and hand-off folder
+     - +62.9 (extracted)
+     - 0
+     - +13.9 (FF)
+     - \-
+     - 0 router violations
+     - 19,448 / 3,479 um2
+     - eco-and-handoff.rst
+   * - R4
+     - after 2fec6d6
+     - msc_top
+     - ECO stage, GDS, views and hand-off folder
+     - +73.2 (extracted)
+     - 0
+     - +11.6 (FF)
+     - \-
+     - 0 router violations
+     - 36,270 placed
+     - eco-and-handoff.rst

@@ -470,6 +470,163 @@ proc leaf_clock_nets {root_name} {
   return $leaves
 }
 
+# ECO ON THE ROUTED DESIGN
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+# Worst setup and hold slack over the corners, and the count of slew,
+# capacitance and fanout violations.
+proc routed_misses {corners} {
+  set worst {max 1e9 min 1e9}
+  foreach corner $corners {
+    foreach side {max min} {
+      dict set worst $side [expr {min([dict get $worst $side], [worst_slack -$side -scene $corner])}]
+    }
+  }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set limits [regexp -all {VIOLATED} $text]
+  return [list [dict get $worst max] [dict get $worst min] $limits]
+}
+
+# Each net's pins with the master, place and orientation of their cells. A
+# net whose entry differs after a repair has lost its wiring's fit.
+proc net_pin_places {} {
+  set places {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+proc destroy_wires {net_names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Nets named in a router error, directly or by one of their pins.
+proc nets_in_message {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^\s,;:'"()]+} $text] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getName] ni $nets} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# The router can stop with DRT-1231, a pin without an access point, on nets
+# that the repair did not touch. Their wires are destroyed too and the route
+# is run again, which has routed such a patch clean before.
+proc eco_detailed_route {stage route_args} {
+  for {set attempt 1} {[catch {detailed_route -output_drc [file join $::env(LAYOUT_DIR) $stage.drc] {*}$route_args} \
+      message]} {incr attempt} {
+    set nets [nets_in_message $message]
+    if {$attempt == 3 || ![llength $nets] || ![regexp {1231|access point} $message]} {
+      error $message
+    }
+    puts "$stage: router stopped on [llength $nets] nets, [lindex $nets 0] first, which lose their wires: $message"
+    destroy_wires $nets
+  }
+  return [finish_routing]
+}
+
+# The routed database is extracted and timed at the corners, and repaired
+# only where it misses. Only new and resized cells move in the legalisation,
+# the nets whose pins changed or moved lose their wires, and global routing
+# then detailed routing lay them again.
+proc routed_eco {stage corners {route_args {}}} {
+  # The database is saved ahead of every extraction, which drops the
+  # router's patches.
+  save_stage $stage
+  extract_routed
+  report_stage_timing $stage-before $corners
+  # The design is repaired where it is short of the detailed-route margins,
+  # which leave room for the flat timing of the levels together.
+  lassign [routed_misses $corners] setup hold limits
+  puts [format "%s: worst setup %.1f ps, hold %.1f ps, %d limit violations on the routed design" $stage $setup $hold \
+    $limits]
+  if {$setup >= $::tech_setup_margin(route) && $hold >= $::tech_hold_margin(route) && $limits == 0} {
+    return
+  }
+
+  # REPAIR
+  set before [net_pin_places]
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $::tech_setup_margin(route)
+  repair_timing -hold -setup_margin $::tech_setup_margin(route) -hold_margin $::tech_hold_margin(route)
+
+  # LEGALISATION
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTING
+  set touched {}
+  dict for {name pins} [net_pin_places] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}]
+  puts "$stage: $added cells more, [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+  global_route -end_incremental
+  set markers [eco_detailed_route $stage $route_args]
+  puts "$stage: $markers router violations"
+  puts "$stage: [count_wiring_faults] wiring faults"
+  puts "$stage: [check_antennas] antenna violations"
+  tech_check_slvt
+
+  save_stage $stage
+  extract_routed
+  lassign [routed_misses $corners] setup hold limits
+  puts [format "%s: worst setup %.1f ps, hold %.1f ps, %d limit violations after repair" $stage $setup $hold $limits]
+}
+
 # REPORTS
 # Figures of a stage go on lines that begin with its name.
 proc report_stage_timing {stage corners} {

@@ -91,6 +91,7 @@ switch $stage {
     if {$corner eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $views/$level.lef
       write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/$level.v
+      write_verilog -include_pwr_gnd $views/${level}_physical.v
     }
   }
 }

@@ -49,13 +49,7 @@ switch $stage {
     set markers [finish_routing]
     puts "drt: $markers router violations"
     puts "drt: [check_antennas -report_file $reports/antenna_drt.rpt] antenna violations"
-
-    # REPAIR ON EXTRACTED WIRES
-    repair_after_routing -setup_margin $tech_setup_margin(route) -hold_margin $tech_hold_margin(route) \
-      -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-    set markers [finish_routing]
-    puts "drt: $markers router violations after timing repair"
-    tech_check_slvt
+    save_stage drt
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
     report_stage_clocks drt $corners
@@ -64,6 +58,5 @@ switch $stage {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
     report_wire_length -summary
-    save_stage drt
   }
 }

@@ -47,6 +47,6 @@ set route_bottom_layer M1
 set route_top_layer M6
 
 # FINISH
-set routed_stage drt                     ;# the routed database that fill starts from
+set routed_stage eco                     ;# the routed database that fill starts from
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -87,6 +87,7 @@ switch $stage {
     if {$corner eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $views/msc_top.lef
       write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/msc_top.v
+      write_verilog -include_pwr_gnd $views/msc_top_physical.v
     }
   }
 }
