@@ -155,7 +155,7 @@ bench:
 # Every level from the committed files to GDS, the sign-off command on the partition and then the top, and the
 # project's own checks. A miss stands in signoff/pending; the make run goes on with -k.
 .PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top targets timing
+signoff: signoff-part signoff-top targets timing readback
 
 # Each run's figures go to runs/signoff.csv and its summary, with the three worst setup paths at SS and hold paths
 # at FF of each mode, to runs/signoff/LEVEL.txt. SIGNOFF_RUN names the run there.
