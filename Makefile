@@ -134,18 +134,124 @@ encoder-gap:
 -include tests/targets.mk
 -include tests/readback.mk
 
+# BENCH RULES
+# Every run of the top's bench again, with the chunk-order checkers of tb/msc_rules.sv bound into each partition.
+# The sign-off bench keeps to the pins and reads no binding, so these runs stand beside it. A run passes on the
+# bench's own BENCH PASS with no rule error, and only when all four checkers report at the end.
+RULES_DIR := $(BUILD)/checks/rules
+RULES_BENCH := tb/msc_model.sv tb/msc_tb.sv tb/msc_rules.sv $(SIM_MODELS)
+# the runs as TEST:SEED words
+bench_runs = $(shell python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+               print(" ".join(run.split()[0][6:] + ":" + run.split()[1] for run in runs))' designs/msc_top.json)
+
+# $(call rules_run,LOG,RTL_DIR,TEST,PLUSARGS) runs from the project's root, where the bench finds its case files
+rules_run = $(call sim_bench,msc_tb,$(addprefix $(2)/,$(notdir $(RTL_msc_top))) $(RULES_BENCH) +test=$(3) $(4)) \
+            > $(1) 2>&1
+
+.PHONY: rules rules-bad
+rules:
+	@mkdir -p $(RULES_DIR)
+	@for run in $(bench_runs); do \
+	  test=$${run%%:*}; seed=$${run#*:}; log=$(RULES_DIR)/$$test.log; \
+	  status=0; $(call rules_run,$$log,rtl,$$test,$$seed) || status=$$?; \
+	  echo "$$test: $$(grep -c '^rules ' $$log) checkers, $$(grep -c 'rule: ' $$log) rule errors, exit $$status"; \
+	  grep -m 3 'rule: ' $$log || true; \
+	  grep -qx 'BENCH PASS' $$log && [ $$status -eq 0 ] && [ $$(grep -c '^rules .* 0 errors$$' $$log) -eq 4 ] \
+	    && ! grep -q 'rule: ' $$log || { echo "rules: $$test failed, see $$log"; exit 1; }; \
+	done
+
+# Each case is an RTL copy with one rule taken out, by a patch in tests/cases, and one bench run that must make its
+# checker fire with the message given.
+RULE_CASES := no_free_fence early_next_change
+RULE_RUN_no_free_fence := spill_stream +seed=3
+RULE_FIRES_no_free_fence := freed chunk [0-9]* ahead of the read of a lookup that read the old slot
+RULE_RUN_early_next_change := spill_full +seed=2
+RULE_FIRES_early_next_change := took its next change before the free of chunk
+
+rules-bad: $(addprefix rules-bad-,$(RULE_CASES))
+
+rules-bad-%: tests/cases/%.patch
+	rm -rf $(RULES_DIR)/$* && mkdir -p $(RULES_DIR)/$*
+	cp -r rtl $(RULES_DIR)/$*/rtl
+	patch -s -p0 -d $(RULES_DIR)/$* < $<
+	status=0; $(call rules_run,$(RULES_DIR)/$*/run.log,$(RULES_DIR)/$*/rtl,$(firstword $(RULE_RUN_$*)), \
+	  $(wordlist 2,9,$(RULE_RUN_$*))) || status=$$?; echo "exit $$status"
+	@grep -m 2 'rule: ' $(RULES_DIR)/$*/run.log || true
+	@grep -q 'rule: .*$(RULE_FIRES_$*)' $(RULES_DIR)/$*/run.log || \
+	  { echo "the checker did not fire on the RTL without its rule ($*)"; exit 1; }
+
+# FOUR-STATE RESET CHECK OF THE NETLISTS
+# The reset check of the RTL again, first with the four partitions taken from the partition's final netlist inside
+# the RTL top, then on the top's final netlist with the partition's inside. Cells come from the kit's models, with
+# thin wrappers for the L and SL cells, and the memories from the own models.
+XCHECK_DIR := $(BUILD)/checks/xcheck
+XCHECK_PART_NETLIST ?= $(BUILD)/msc_part/final.v
+XCHECK_TOP_NETLIST ?= $(BUILD)/msc_top/final.v
+XCHECK_TOP_RTL := $(filter-out rtl/msc_part.sv,$(RTL_msc_top))
+
+# $(call xcheck_netlist,DEFINE,DESIGN_FILES) with the design files given from the run folder
+xcheck_netlist = $(call sim_netlist,reset_xcheck_tb,$(1)) $(2) $(CURDIR)/tests/reset_xcheck_tb.sv \
+                 $(CURDIR)/$(OWN_MODELS) $(KIT_CELL_MODELS) cells.v
+
+# $(call xcheck_result,LOG,EXIT) passes on the bench's own verdict and the simulator's exit status
+xcheck_result = { grep -m 4 ERROR $(1) | cut -c1-160 || true; tail -2 $(1); \
+                  test "$$(tail -1 $(1))" = "BENCH PASS" && [ $(2) -eq 0 ]; }
+
+$(XCHECK_DIR)/part/cells.v: $(XCHECK_PART_NETLIST) $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	$(call scan_script,models) --netlist $< --provided $(SRAMS) --out $@
+
+$(XCHECK_DIR)/top/cells.v: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	$(call scan_script,models) --netlist $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) --provided $(SRAMS) --out $@
+
+XCHECK_PART_FILES = $(addprefix $(CURDIR)/,$(XCHECK_TOP_RTL))
+XCHECK_TOP_FILES = $(CURDIR)/rtl/msc_pkg.sv
+
+.PHONY: xcheck-part-netlist xcheck-top-netlist xcheck-netlist-bad
+xcheck-part-netlist: $(XCHECK_DIR)/part/cells.v $(XCHECK_PART_NETLIST) tests/reset_xcheck_tb.sv
+	cd $(XCHECK_DIR)/part && status=0; $(call xcheck_netlist,NETLIST_PART,$(XCHECK_PART_FILES) \
+	  $(abspath $(XCHECK_PART_NETLIST))) > xcheck.log 2>&1 || status=$$?; $(call xcheck_result,xcheck.log,$$status)
+
+xcheck-top-netlist: $(XCHECK_DIR)/top/cells.v $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) tests/reset_xcheck_tb.sv
+	cd $(XCHECK_DIR)/top && status=0; $(call xcheck_netlist,NETLIST_TOP,$(XCHECK_TOP_FILES) \
+	  $(abspath $(XCHECK_TOP_NETLIST)) $(abspath $(XCHECK_PART_NETLIST))) > xcheck.log 2>&1 || status=$$?; \
+	$(call xcheck_result,xcheck.log,$$status)
+
+# Each check must fail on a copy of its netlist with one reset flop cut from its reset: the partition's registered
+# reset with its D pin tied high, and the top's second core synchroniser flop with its set pin tied off, so that the
+# handshake outputs are no longer forced low from the moment the pin falls.
+xcheck-netlist-bad: $(XCHECK_DIR)/part/cells.v $(XCHECK_DIR)/top/cells.v tests/tie_pin.py tests/reset_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)/part/bad $(XCHECK_DIR)/top/bad
+	python3 tests/tie_pin.py $(XCHECK_PART_NETLIST) 'rst_q$$_DFF_P_' D 1 $(XCHECK_DIR)/part/bad/msc_part.v
+	python3 tests/tie_pin.py $(XCHECK_TOP_NETLIST) u_reset.u_core_sync.u_hold2 SETN 1 $(XCHECK_DIR)/top/bad/msc_top.v
+	if cd $(XCHECK_DIR)/part && $(call xcheck_netlist,NETLIST_PART,$(XCHECK_PART_FILES) \
+	  $(abspath $(XCHECK_DIR))/part/bad/msc_part.v) > bad/xcheck.log 2>&1; \
+	then echo "the reset check passed a partition that is never reset"; exit 1; fi
+	grep -m 3 'ERROR' $(XCHECK_DIR)/part/bad/xcheck.log | cut -c1-160
+	grep -q 'port unknown' $(XCHECK_DIR)/part/bad/xcheck.log
+	grep -q 'core control output unknown' $(XCHECK_DIR)/part/bad/xcheck.log
+	if cd $(XCHECK_DIR)/top && $(call xcheck_netlist,NETLIST_TOP,$(XCHECK_TOP_FILES) \
+	  $(abspath $(XCHECK_DIR))/top/bad/msc_top.v $(abspath $(XCHECK_PART_NETLIST))) > bad/xcheck.log 2>&1; \
+	then echo "the reset check passed a top whose reset gate waits for the clock"; exit 1; fi
+	grep -m 3 'ERROR' $(XCHECK_DIR)/top/bad/xcheck.log | cut -c1-160
+	grep -q 'core control output unknown' $(XCHECK_DIR)/top/bad/xcheck.log
+
+targets: xcheck-part-netlist xcheck-top-netlist
+targets-bad: xcheck-netlist-bad
+
 # MODELS
 .PHONY: model
 model:
 	$(MAKE) -f model/model.mk
 
 # CONTINUOUS INTEGRATION
-# The lock, the design descriptions, the bench with its coverage and mutants, the partition's flow through placement
-# with the floorplan and scan check, the proof of its last netlist and the early constraint check of each level, which
-# fails on an unconstrained endpoint or a constraint that matches nothing. The partition is tested where it stands,
-# so the bench runs once, at the top.
+# The lock, the design descriptions, the bench with its coverage and mutants, the bench again with the chunk-order
+# checkers and their broken copies, the partition's flow through placement with the floorplan and scan check, the
+# proof of its last netlist and the early constraint check of each level, which fails on an unconstrained endpoint
+# or a constraint that matches nothing. The partition is tested where it stands, so the bench runs once, at the top.
 .PHONY: ci bench
-ci: bench unit xcheck encoder-gap $(LAYOUT_CI) equiv-part early
+ci: bench rules rules-bad unit xcheck encoder-gap $(LAYOUT_CI) equiv-part early
 
 bench:
 	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci/msc_top

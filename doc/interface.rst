@@ -146,4 +146,17 @@ lookup latency                    9 cycles   no contention, no spill chunk read,
                                              the edge after which fbe_valid is high (designed: 8)
 lookup accept interval            1 cycle    steady state, one partition alone and all four evenly
 update completion interval        20 cycles  steady state, segments spread evenly over the partitions, N = 2
+south wait behind other           3 cycles   fbe_ready high, from the cycle in which the translation is
+partitions                                   waiting at the south merge at the top
 ================================  =========  ================================================================
+
+The four partitions take turns at the south port. While fbe_ready is high, a translation leaves in every cycle in
+which one is waiting, and a partition with a translation waiting at the merge sends one within every four that
+leave. A translation
+therefore waits behind at most three translations of other partitions, and no partition can be starved by the
+others. Its wait behind earlier translations of its own partition comes on top.
+
+From the pins, a partition has a translation waiting at the merge whenever it holds more than 15 accepted lookup hits
+that need no spill chunk and have no answer yet. The path above the merge holds at most 15 of them: two in the
+ingress, four in the partition queue, four in the partition's input stage, four in the lookup stages and one in the
+pin register.

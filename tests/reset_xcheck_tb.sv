@@ -1,5 +1,12 @@
 // Four-state reset test of msc_top, which fails when a control output or a state register is unknown after reset.
 `timescale 1ns/1ps
+
+// NETLIST_PART runs the partitions from their netlist inside the RTL top, NETLIST_TOP runs the top's netlist as well.
+// A netlist keeps none of the registers that the state checks name, so there only ports are checked.
+`ifdef NETLIST_TOP
+`define NETLIST_PART
+`endif
+
 module reset_xcheck_tb;
   import msc_pkg::*;
 
@@ -10,6 +17,11 @@ module reset_xcheck_tb;
   localparam real DRIVE_DELAY = 0.1;     // inputs change this long after the rising edge
   localparam int RUN_CYCLES = 600;       // clk_core cycles after the pins rise
   localparam int MESSAGE_LIMIT = 20;
+`ifdef NETLIST_PART
+  localparam bit NETLIST = 1'b1;
+`else
+  localparam bit NETLIST = 1'b0;
+`endif
 
   // PINS
   // Every register and memory starts unknown. The inputs are known from time zero.
@@ -79,7 +91,8 @@ module reset_xcheck_tb;
       if (fbe_valid === 1'b1 && $isunknown(fbe_data)) begin
         fail($sformatf("fbe_data unknown while valid: %h", fbe_data));
       end
-      if ($isunknown(scan_out)) begin
+      // In a netlist the chains end on ordinary flops, which the synchronous reset clears only after the pins rise.
+      if ($isunknown(scan_out) && (pins_rose || !NETLIST)) begin
         fail("scan_out unknown");
       end
       if (!rst_core_n && {ftl_req_ready, ftl_rsp_valid, fbe_valid} !== 3'b000) begin
@@ -105,6 +118,11 @@ module reset_xcheck_tb;
   // STATE CHECKS
   // A short list of valid, credit and state registers, and the slot-valid and spill bitmaps. Every one of them is
   // cleared by the synchronous reset while the pins are low, so none may be unknown once the pins have risen.
+  function automatic void check_part_ports(string name, logic [9:0] ports);
+    if ($isunknown(ports)) fail($sformatf("%s: valid, credit, event or busy port unknown: %b", name, ports));
+  endfunction
+
+`ifndef NETLIST_PART
   function automatic void check_part(string name, logic rst_q, logic [255:0] slot_valid, logic [2:0] north_credits,
                                      logic [1:0] engine_idle, logic [1:0] engine_hold, logic [7:0] engine_states,
                                      logic [10:0] ports);
@@ -115,9 +133,11 @@ module reset_xcheck_tb;
     if ($isunknown(engine_states)) fail({name, ": engine state unknown"});
     if ($isunknown(ports)) fail($sformatf("%s: valid, credit, event or busy port unknown: %b", name, ports));
   endfunction
+`endif
 
   always @(negedge clk_core) begin
     if (pins_rose) begin
+`ifndef NETLIST_TOP
       if ($isunknown({dut.core_rst_n, dut.reg_rst_n, dut.core_reset_reg_n})) fail("internal reset unknown");
 
       // top, core side
@@ -150,8 +170,19 @@ module reset_xcheck_tb;
       if ($isunknown({dut.u_regs.enable_q, dut.u_regs.ack_core_q, dut.u_regs.busy_q})) begin
         fail("register block core-side control unknown");
       end
+`endif
 
       // partitions
+`ifdef NETLIST_PART
+      check_part_ports("partition 0", {dut.u_part0.req_credit, dut.u_part0.rsp_valid, dut.u_part0.xlat_valid,
+                                       dut.u_part0.spill_req_valid, dut.u_part0.events, dut.u_part0.busy});
+      check_part_ports("partition 1", {dut.u_part1.req_credit, dut.u_part1.rsp_valid, dut.u_part1.xlat_valid,
+                                       dut.u_part1.spill_req_valid, dut.u_part1.events, dut.u_part1.busy});
+      check_part_ports("partition 2", {dut.u_part2.req_credit, dut.u_part2.rsp_valid, dut.u_part2.xlat_valid,
+                                       dut.u_part2.spill_req_valid, dut.u_part2.events, dut.u_part2.busy});
+      check_part_ports("partition 3", {dut.u_part3.req_credit, dut.u_part3.rsp_valid, dut.u_part3.xlat_valid,
+                                       dut.u_part3.spill_req_valid, dut.u_part3.events, dut.u_part3.busy});
+`else
       check_part("partition 0", dut.u_part0.rst_q, dut.u_part0.u_slot.valid_q, dut.u_part0.north_credits_q,
                  dut.u_part0.disp_ready, dut.u_part0.hold_valid,
                  {dut.u_part0.g_engine[1].u_engine.state, dut.u_part0.g_engine[0].u_engine.state},
@@ -172,14 +203,17 @@ module reset_xcheck_tb;
                  {dut.u_part3.g_engine[1].u_engine.state, dut.u_part3.g_engine[0].u_engine.state},
                  {dut.u_part3.req_credit, dut.u_part3.rsp_valid, dut.u_part3.xlat_valid,
                   dut.u_part3.spill_req_valid, dut.u_part3.events, dut.u_part3.busy, dut.u_part3.u_lookup.busy});
+`endif
     end
   end
 
+`ifndef NETLIST_TOP
   always @(negedge clk_reg) begin
     if (pins_rose && $isunknown({dut.u_regs.req_hold_q, dut.u_regs.reg_ack_q})) begin
       fail("register port request or acknowledge flop unknown");
     end
   end
+`endif
 
   // RESULT MONITORS
   typedef struct {
@@ -313,9 +347,15 @@ module reset_xcheck_tb;
     repeat (10) core_step();
 
     // A run that does not start from unknown values proves nothing.
+`ifdef NETLIST_PART
+    if (!$isunknown({ftl_req_ready, ftl_rsp_valid, fbe_valid, dut.u_part0.xlat_valid, dut.u_part3.rsp_valid})) begin
+      fail("outputs are known before reset: the simulator is not starting the flops unknown");
+    end
+`else
     if (!$isunknown({dut.u_ingress.ready_q, dut.u_part0.u_slot.valid_q, dut.u_spill.taken_q})) begin
       fail("registers are known before reset: the simulator is not starting them unknown");
     end
+`endif
 
     #0.3;
     rst_core_n = 1'b0;
