@@ -113,6 +113,30 @@ M8 and M9 get 0.0084 and 0.0089 kohm/um, because the platform gives them none an
 them. Via resistance comes from the platform's RC script. The fit of these values to extraction on nets over 20 um is
 described with the correlation results.
 
+Scan chains
+===========
+
+Every flop but the reset synchronisers' set flops is swapped for its scan twin after the floorplan, and the chains
+are first stitched by location after global placement, so that placement and the early checks see them. Once the
+clock tree stands, the clock tree stage stitches every chain again by clock leaf (``flow/common/scan.tcl``), before
+any hold repair. The flops are grouped by the net on their clock pin, the leaves are cut into one stripe of the die
+for each chain and walked south and back north within it, and the flops of a leaf follow one another in a
+nearest-neighbour walk. Each chain keeps its length, its ends and the rule that it never ends on a synchroniser's
+first stage. A shift path then changes leaf only between neighbouring leaves, and the shift paths inside a leaf need
+no hold buffer.
+
+Lockup latches (DLLx1, transparent while the clock is low) sit where a chain crosses between the levels, and the top
+owns all of them. A latch inside the partition in front of ``scan_out`` would launch on the falling edge, 588 ps into
+the cycle, against the partition's output budget of 441 ps. The top therefore puts one latch after each partition
+scan output that feeds a flop or another partition, clocked from the partition's clock pin through a buffer of its
+own, and one latch in front of each scan input of partition 2, on the leaf of the top flop that feeds it. That gives
+exactly one latch on each of the 32 crossings. The chains that leave the die get none, because a latch there would
+move the output's change from the rising edge, from which the output delays count, to the falling edge, where the
+scan shift bench reads it. No chain mixes ``clk_core`` and ``clk_reg`` flops.
+
+``make check-chains-part check-chains-top`` judges the lengths, balance, ends and lockups on the clock tree stage's
+database, and ``make hold-buffers`` counts each level's hold buffers on scan shift and functional paths.
+
 Constraints
 ===========
 

@@ -4,7 +4,7 @@
 # and where sign-off reads the layout.
 # A changed input restarts the flow at the stage it feeds.
 
-LAYOUT_COMMON := flow/common/layout.tcl tools/tools.mk $(TECH_DIR)/kit.sha
+LAYOUT_COMMON := flow/common/layout.tcl flow/common/scan.tcl tools/tools.mk $(TECH_DIR)/kit.sha
 PART_VIEWS := $(BUILD)/msc_part/views
 
 layout_env = PLATFORM_DIR=$(KIT) TECH=$(TECH_DIR)/$(1).tcl LAYOUT_DIR=$(BUILD)/$(1) \
@@ -110,6 +110,36 @@ check-floorplan-bad-part: $(BUILD)/msc_part/detail.odb
 check-floorplan-bad-top: $(BUILD)/msc_top/detail.odb check-floorplan-part
 	$(call check_bad,msc_top)
 
+# SCAN CHAINS AFTER THE CLOCK TREE
+# The clock tree stage stitches the chains again by clock leaf and puts lockup latches at the top's partition edges.
+# Their lengths, balance, ends and lockups are judged on that stage's database, and on a copy with one lockup taken
+# out and one chain broken, which the check must reject.
+CHAIN_ITEMS := scan_flops scan_chains chain_ends lockups
+chain_env = $(call check_env,$(1),$(2)) CHECK_ONLY="$(CHAIN_ITEMS)" $(if $(filter msc_top,$(1)),CHECK_LOCKUPS=1)
+
+.PHONY: check-chains-part check-chains-top check-chains-bad-part check-chains-bad-top
+check-chains-part: $(BUILD)/msc_part/cts.odb
+	$(call chain_env,msc_part,$<) $(PNR_RUN) tests/check_floorplan.tcl
+
+check-chains-top: $(BUILD)/msc_top/cts.odb check-floorplan-part
+	$(call chain_env,msc_top,$<) $(PNR_RUN) tests/check_floorplan.tcl
+
+# $(call chains_bad,LEVEL,ITEMS THAT MUST FAIL)
+define chains_bad
+	CHECK_DB=$(BUILD)/$(1)/cts.odb BAD_DB=$(BUILD)/$(1)/chains_bad.odb $(PNR_RUN) tests/cases/chains_bad.tcl \
+	  > $(BUILD)/$(1)/chains_bad.log 2>&1
+	if $(call chain_env,$(1),$(BUILD)/$(1)/chains_bad.odb) $(PNR_RUN) tests/check_floorplan.tcl \
+	  >> $(BUILD)/$(1)/chains_bad.log 2>&1; then echo "check_floorplan accepted broken chains in $(1)"; exit 1; fi
+	for item in $(2); do grep "^FAIL $$item:" $(BUILD)/$(1)/chains_bad.log | cut -c1-120 || \
+	  { echo "check_floorplan passed $$item on broken chains in $(1)"; exit 1; }; done
+endef
+
+check-chains-bad-part: $(BUILD)/msc_part/cts.odb
+	$(call chains_bad,msc_part,scan_chains)
+
+check-chains-bad-top: $(BUILD)/msc_top/cts.odb check-floorplan-part
+	$(call chains_bad,msc_top,scan_chains lockups)
+
 # HAND-OVER TO THE REST OF THE MAKEFILE
 # Continuous integration proves and checks the placed partition.
 PART_PLACED_NETLIST := $(BUILD)/msc_part/detail.v
@@ -120,4 +150,5 @@ layout-part: $(PART_GDS) $(PART_HANDOFF)
 layout-top: $(TOP_LAYOUT_DONE)
 
 LAYOUT_CI := check-floorplan-part check-floorplan-bad-part
-LAYOUT_TARGETS := layout-part layout-top check-floorplan-top check-floorplan-bad-top
+LAYOUT_TARGETS := layout-part layout-top check-floorplan-top check-floorplan-bad-top check-chains-part check-chains-top \
+                  check-chains-bad-part check-chains-bad-top

@@ -152,3 +152,25 @@ column.
      - 0 router violations
      - 36,270 placed
      - eco-and-handoff.rst
+   * - R5
+     - 2fec6d6 with the change
+     - msc_part
+     - GDS and views, sign-off slack
+     - +32.7 (sign-off timing)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 router violations
+     - 17,612 / 3,364 um2
+     - scan-chains.rst
+   * - R6
+     - 2fec6d6 with the change
+     - msc_top
+     - GDS and views
+     - +35.1 (extracted)
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0 router violations
+     - 33,476 placed
+     - scan-chains.rst

@@ -36,10 +36,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0, "u_part2/scan_in*" = 0 }
+hold = { scan_en = 0, "u_part1/scan_in*" = 0, "u_part2/scan_in*" = 0, "u_part3/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after the floorplan. The top's own core flops sit between partitions 1 and 2, so partition 2's scan inputs come from them; with scan_en at 0 those inputs reach only unselected scan-flop inputs, and the partition's own run proves its inside"
+reason = "scan flops are swapped in and stitched into chains after the floorplan, and stitched again by clock leaf after the clock tree. The top's own core flops sit between partitions 1 and 2, and a lockup latch sits in front of the scan inputs of partitions 1, 2 and 3; with scan_en at 0 those inputs reach only unselected scan-flop inputs, and the partition's own run proves its inside"
+
+[[allow]]
+what = "latch"
+names = ["u_part0_lockup_*", "u_part1_lockup_*", "u_part2_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, where a chain leaves a partition for a flop or another partition and where the top's segment enters partition 2"
 
 [[allow]]
 what = "unread_input"

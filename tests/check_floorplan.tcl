@@ -18,8 +18,18 @@ set die [$block getDieArea]
 lassign $macro_halo halo_x halo_y
 set passed 0
 set failed 0
+set judged {}
+
+# A database after the clock tree is judged on the scan items alone, named in
+# CHECK_ONLY, because the floorplan targets hold at the first placement.
+set only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : {}}]
+set lockups_expected [expr {[info exists ::env(CHECK_LOCKUPS)] && $::env(CHECK_LOCKUPS)}]
 
 proc result {name ok detail} {
+  if {[llength $::only] && $name ni $::only} {
+    return
+  }
+  lappend ::judged $name
   if {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
@@ -333,14 +343,22 @@ if {$stitched == 0} {
   if {$level eq "msc_top"} {
     set partition_chains [read [open $::env(PART_CHAINS)]]
   }
-  # A chain is followed from its scan input, through buffers that repair may
-  # have added, from each flop's QN to the next SI.
+  # A chain is followed from its scan input, through buffers and delay cells
+  # that repair may have added and through lockup latches, from each flop's QN
+  # to the next SI. Each step between a partition and the next flop or
+  # partition, and from the top's last flop into a partition, must pass exactly
+  # one lockup latch once the chains are stitched by clock leaf. No other step
+  # may pass one.
   set sync_ends {}
+  set lockup_faults {}
+  set lockup_count 0
   foreach port [ports_matching [list [lindex $scan_ports 0]*]] {
     set length 0
     set nets [list [[$block findBTerm $port] getNet]]
     set seen {}
     set last ""
+    set from port
+    set latches 0
     while {[llength $nets] > 0} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
@@ -354,6 +372,16 @@ if {$stitched == 0} {
         }
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || [regexp {^scan_in\[([0-9]+)\]$} $pin]} {
+          set to [expr {$pin eq "SI" ? "flop" : "partition"}]
+          set wanted [expr {$lockups_expected && ($from eq "partition" || ($from eq "flop" && $to eq "partition"))}]
+          if {$latches != $wanted} {
+            lappend lockup_faults "$port: $latches lockups from $from to [$inst getName]"
+          }
+          incr lockup_count $latches
+          set from $to
+          set latches 0
+        }
         if {$pin eq "SI"} {
           incr length
           set last [$inst getName]
@@ -369,10 +397,16 @@ if {$stitched == 0} {
           incr length [lindex $partition_chains $chain]
           set nets [list [[$inst findITerm "scan_out\[$chain\]"] getNet]]
           break
-        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+          incr latches
+          lappend nets [[$inst findITerm Q] getNet]
         }
       }
+    }
+    if {$latches} {
+      lappend lockup_faults "$port: $latches lockups from $from to the scan output"
     }
     if {[string match $sync_first_stage $last]} {
       lappend sync_ends $last
@@ -390,6 +424,8 @@ if {$stitched == 0} {
   result scan_chains [expr {$stitched == $scan_flops && $total == $expected && ($longest - $shortest) <= $chain_balance * $longest}] \
     "$stitched of $scan_flops flops stitched, $total of $expected on the chains, lengths $lengths, core chains within [expr {100 * $chain_balance}]%"
   result chain_ends [expr {[llength $sync_ends] == 0}] "[llength $sync_ends] segments end on a synchroniser's first stage $sync_ends"
+  result lockups [expr {[llength $lockup_faults] == 0}] \
+    "$lockup_count lockup latches, [expr {$lockups_expected ? "one" : "none"}] wanted at each partition edge [lrange $lockup_faults 0 4]"
   if {[info exists ::env(CHAINS_OUT)]} {
     set out [open $::env(CHAINS_OUT) w]
     puts $out $lengths
@@ -397,5 +433,11 @@ if {$stitched == 0} {
   }
 }
 
+foreach name $only {
+  if {$name ni $judged} {
+    incr failed
+    puts "FAIL $name: not judged"
+  }
+}
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -20,6 +20,7 @@ TOKEN = re.compile(r"""
 BUFFER = re.compile(r"^(BUFx|HB\dxp67|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
+LOCKUP = re.compile(r"^DLLx\d_")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -326,7 +327,8 @@ class Design:
     def directions_of(self, master):
         model = self.masters.get(master)
         if model is None:
-            if BUFFER.match(master) or INVERTER.match(master) or SCAN_FLOP.match(master) or master.startswith("ICG"):
+            if BUFFER.match(master) or INVERTER.match(master) or SCAN_FLOP.match(master) or LOCKUP.match(master) \
+                    or master.startswith("ICG"):
                 raise NetlistError(f"no model gives the pins of {master}")
             return {}
         return model.directions
@@ -349,7 +351,7 @@ def master_twin(name, masters):
 
 # CHAIN TRACE
 def next_stop(design, net, partition_name, output_ports):
-    """Follows a net through buffers and inverters to the scan stops it reaches."""
+    """Follows a net through buffers, inverters and lockup latches to the scan stops it reaches."""
     stops = []
     pending = [(net, 0)]
     seen = set()
@@ -371,6 +373,11 @@ def next_stop(design, net, partition_name, output_ports):
                 output = design.net(instance, "Y")
                 if output is not None:
                     pending.append((output, inverted ^ bool(INVERTER.match(master))))
+            elif LOCKUP.match(master) and pin == "D":
+                # A lockup latch passes its input within the same shift cycle.
+                output = design.net(instance, "Q")
+                if output is not None:
+                    pending.append((output, inverted))
     return stops
 
 

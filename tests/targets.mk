@@ -132,7 +132,35 @@ scan-shift-bad-part: $(TARGETS_DIR)/msc_part/chains.json
 scan-shift-bad-top: $(TARGETS_DIR)/msc_top/chains.json
 	$(call scan_bad,msc_top,$(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST),--top msc_top --clock clk_core $(PART_TABLE_OPTION),$(PART_TABLE_OPTION))
 
+# HOLD BUFFERS BY PATH CLASS
+# Each hold buffer of a level's database is counted on scan shift paths when every pin that it reaches is a scan
+# input, and on functional paths otherwise. A database must hold some, so the detailed placement, which comes before
+# hold repair, must be rejected, as must a missing database.
+HOLD_STAGE ?= final
+hold_cmd = HOLD_LEVEL=$(1) HOLD_DB=$(2) $(PNR_RUN) tests/hold_buffers.tcl
+
+# $(call hold_run,LEVEL,DB)
+define hold_run
+	@mkdir -p $(TARGETS_DIR)/$(1)
+	status=0; $(call hold_cmd,$(1),$(2)) > $(TARGETS_DIR)/$(1)/hold_buffers.log 2>&1 || status=$$?; \
+	grep '^hold_buffers' $(TARGETS_DIR)/$(1)/hold_buffers.log || tail -5 $(TARGETS_DIR)/$(1)/hold_buffers.log; \
+	grep -q '^hold_buffers: PASS$$' $(TARGETS_DIR)/$(1)/hold_buffers.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers: $(BUILD)/msc_part/$(HOLD_STAGE).odb $(BUILD)/msc_top/$(HOLD_STAGE).odb
+	$(call hold_run,msc_part,$(BUILD)/msc_part/$(HOLD_STAGE).odb)
+	$(call hold_run,msc_top,$(BUILD)/msc_top/$(HOLD_STAGE).odb)
+
+hold-buffers-bad: $(BUILD)/msc_part/detail.odb
+	@mkdir -p $(TARGETS_DIR)/msc_part
+	if $(call hold_cmd,msc_part,$<) > $(TARGETS_DIR)/msc_part/hold_bad.log 2>&1; \
+	then echo "hold_buffers accepted a database without hold repair"; exit 1; fi
+	if $(call hold_cmd,msc_part,$(BUILD)/msc_part/none.odb) >> $(TARGETS_DIR)/msc_part/hold_bad.log 2>&1; \
+	then echo "hold_buffers accepted a missing database"; exit 1; fi
+	grep '^hold_buffers' $(TARGETS_DIR)/msc_part/hold_bad.log
+
 # ALL OWN TARGET CHECKS
 .PHONY: targets targets-bad
-targets: check-targets-part check-targets-top scan-shift-part scan-shift-top
-targets-bad: check-targets-bad-part scan-shift-bad-part scan-shift-bad-top
+targets: check-targets-part check-targets-top scan-shift-part scan-shift-top hold-buffers
+targets-bad: check-targets-bad-part scan-shift-bad-part scan-shift-bad-top hold-buffers-bad

@@ -1,6 +1,7 @@
 # TOOL COMMANDS
 # The few commands that only the layout tool has are reached through the procedures of its hook file.
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] scan.tcl]
 
 # KIT AND CONSTRAINTS
 # The technology set-up names the kit files, but the rest of it wants Liberty

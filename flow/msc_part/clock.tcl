@@ -39,6 +39,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -max_slew $clock_max_slew
 attach_macro_clocks $macro_clocks $clock_macro_buffer [expr {[lindex $macro_halo 0] + 1.0}] $clock_macro_levels
 
+# SCAN CHAINS BY CLOCK LEAF
+puts "cts: [stitch_by_leaf [list [port_segments [lindex $scan_ports 0]]] $sync_first_stage]"
+
 # TIMING AFTER THE TREE
 read_built_constraints $::env(SDC)
 estimate_parasitics -placement

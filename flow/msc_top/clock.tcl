@@ -147,6 +147,13 @@ foreach clock [list $core_clock $register_clock] {
   }
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+lassign [lmap index $chain_gap {lindex [instances_of $partition] $index}] before after
+puts "cts: [stitch_by_leaf [list [block_segments $before $core_chains] \
+  [port_segments [lindex $scan_ports 0] $core_chains]] $sync_first_stage]"
+puts "cts: [block_output_lockups [instances_of $partition] clk $lockup_cell $lockup_clock_buffer] lockups after\
+  the partitions, [block_input_lockups [list $after] $lockup_cell] before them"
+
 # REPAIR
 # The port budgets now count from the mean clock arrival at the registers.
 read_built_constraints $::env(SDC)
