@@ -2,9 +2,9 @@
 Scan chains by clock leaf
 =============================
 
-Runs R5 (partition) and R6 (top) took both levels from the floorplan to GDS and views on 2fec6d6 with the chains stitched again by clock leaf
-after the tree and with lockup latches at the top's partition edges. The figures before come from the layouts that
-2fec6d6 builds, which match R1 and R2.
+Runs R5 (partition) and R6 (top) took both levels from the floorplan to GDS and views on 2fec6d6 with the chains
+stitched again by clock leaf after the tree and with lockup latches at the top's partition edges. The figures before
+come from the layouts that 2fec6d6 builds, which match R1 and R2.
 
 Cause
 -----

@@ -1,5 +1,6 @@
 # FITTED WIRE RC, KOHM AND FF PER UM
 # Written by make fit-rc from the final layouts, so it is not edited by hand.
+set rc_fit_run {OC-1, commit c632502}
 
 # msc_part: 1727 nets, capacitance error 10.1% fitted against 21.7%
 set rc_fit(msc_part) {

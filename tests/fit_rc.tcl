@@ -141,6 +141,7 @@ foreach {level nets_file spef rc_file} [need_env FIT_INPUTS] {
 set lines {}
 lappend lines "# [string toupper "fitted wire rc, kohm and ff per um"]"
 lappend lines "# Written by make fit-rc from the final layouts, so it is not edited by hand."
+lappend lines "set rc_fit_run {[need_env FIT_RUN]}"
 dict for {level kinds} $fitted {
   lappend lines ""
   lappend lines [format "# %s: %d nets, capacitance error %.1f%% fitted against %.1f%%" $level [dict get $report $level nets] \

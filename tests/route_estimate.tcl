@@ -100,6 +100,24 @@ dict for {net values} $estimate {
     $cap_lengths $res_lengths $on_layers]
 }
 write_lines $table $lines
+
+# KINDS OF NET
+# Clock nets, signal nets to a macro or partition pin, signal nets to a port, and the rest.
+set kinds {}
+foreach net [[ord::get_db_block] getNets] {
+  set kind signal
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    set kind clock
+  } elseif {[llength [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
+    set kind macro
+  } elseif {[llength [$net getBTerms]]} {
+    set kind port
+  }
+  lappend kinds "[string map {\\ {}} [$net getName]] $kind"
+}
+write_lines $work/net_kinds.txt [lsort $kinds]
 puts [format "estimate: %d nets, sum of the layers within %.2f%% of the estimate" [expr {[llength $lines] - 1}] \
   [expr {100 * $worst}]]
 if {$worst > 0.01} {

@@ -78,6 +78,10 @@ slack_cmd = SLACK_LEVEL=$(1) SLACK_TECH=$(TECH_DIR)/$(1).tcl SLACK_NETLIST=$(BUI
             SLACK_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" SLACK_CTS=$(2) SLACK_TABLE=$(3) SLACK_EXTRACTED=$(4) \
             $(TIMER) tests/correlate_slack.tcl
 
+# $(call split_cmd,LEVEL,NETS,GUIDES,KINDS,SPEF,RC,TABLE)
+split_cmd = SPLIT_LEVEL=$(1) SPLIT_NETS=$(2) SPLIT_GUIDES=$(3) SPLIT_KINDS=$(4) SPLIT_SPEF=$(5) SPLIT_RC=$(6) \
+            SPLIT_TABLE=$(7) tclsh tests/correlate_split.tcl
+
 # $(call correlation_rules,LEVEL,SHORT_NAME)
 define correlation_rules
 $(TIMING_DIR)/$(1)/nets.txt: $(FINAL_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/route_estimate.tcl $(TIMING_COMMON) \
@@ -86,6 +90,8 @@ $(TIMING_DIR)/$(1)/nets.txt: $(FINAL_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/route_est
 	$$(call estimate_cmd,$(1)) > $(TIMING_DIR)/$(1)/estimate.log 2>&1 || \
 	  { grep -v 'Layer M' $(TIMING_DIR)/$(1)/estimate.log | tail -5; rm -f $$@; exit 1; }
 	@tail -1 $(TIMING_DIR)/$(1)/estimate.log
+
+$(TIMING_DIR)/$(1)/estimate/length.txt $(TIMING_DIR)/$(1)/estimate/net_kinds.txt: $(TIMING_DIR)/$(1)/nets.txt ;
 
 $(TIMING_DIR)/$(1)/cts_slack.txt: $(CTS_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/cts_slack.tcl $(TIMING_COMMON) \
     $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl constraints/$(1).func.sdc constraints/$(1).sdc
@@ -98,6 +104,10 @@ $(TIMING_DIR)/$(1)/cts_slack.txt: $(CTS_DB_$(1)) $(BLOCK_LIBS_$(1)) tests/cts_sl
 correlate-cap-$(2): $(TIMING_DIR)/$(1)/nets.txt $(TIMING_DIR)/$(1)/slow.spef tests/correlate_cap.tcl
 	$$(call timing_run,$(TIMING_DIR)/$(1)/cap_correlation.log,capacitance correlation $(1),$$(call cap_cmd,$(1),$(TIMING_DIR)/$(1)/nets.txt,$(TIMING_DIR)/$(1)/slow.spef,$(TIMING_DIR)/$(1)/cap_correlation.txt))
 
+.PHONY: correlate-split-$(2)
+correlate-split-$(2): $(TIMING_DIR)/$(1)/nets.txt $(TIMING_DIR)/$(1)/slow.spef tests/correlate_split.tcl
+	$$(call timing_run,$(TIMING_DIR)/$(1)/split.log,correlation split $(1),$$(call split_cmd,$(1),$(TIMING_DIR)/$(1)/nets.txt,$(TIMING_DIR)/$(1)/estimate/length.txt,$(TIMING_DIR)/$(1)/estimate/net_kinds.txt,$(TIMING_DIR)/$(1)/slow.spef,$(TECH_DIR)/$(1).rc.tcl,$(TIMING_DIR)/$(1)/split.rst))
+
 correlate-slack-$(2): $(TIMING_DIR)/$(1)/cts_slack.txt $(TIMING_DIR)/$(1)/slow.spef $(BUILD)/$(1)/final.v \
     tests/correlate_slack.tcl
 	$$(call timing_run,$(TIMING_DIR)/$(1)/slack_correlation.log,slack correlation $(1),$$(call slack_cmd,$(1),$(TIMING_DIR)/$(1)/cts_slack.txt,$(TIMING_DIR)/$(1)/slack_correlation.txt,$(TIMING_DIR)/$(1)/extracted_slack.txt))
@@ -106,13 +116,15 @@ $(eval $(call correlation_rules,msc_part,part))
 $(eval $(call correlation_rules,msc_top,top))
 
 # RC FIT
-# The fitted values go to the set-up's input in tech/, which is committed. Run by hand after a layout changes much.
+# The fitted values go to the set-up's input in tech/, which is committed. Run by hand after a layout changes much,
+# with FIT_RUN naming the run and commit of the layouts, such as FIT_RUN="OC-1, commit c632502".
+FIT_OUT ?= tech/rc_fit.tcl
 FIT_INPUTS = $(foreach level,$(TIMING_LEVELS),$(level) $(TIMING_DIR)/$(level)/nets.txt $(TIMING_DIR)/$(level)/slow.spef \
              $(TECH_DIR)/$(level).rc.tcl)
 
 .PHONY: fit-rc
 fit-rc: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/nets.txt $(TIMING_DIR)/$(level)/slow.spef) tests/fit_rc.tcl
-	FIT_INPUTS="$(FIT_INPUTS)" FIT_OUT=tech/rc_fit.tcl FIT_TABLE=$(TIMING_DIR)/rc_fit.txt tclsh tests/fit_rc.tcl
+	FIT_INPUTS="$(FIT_INPUTS)" FIT_RUN="$(FIT_RUN)" FIT_OUT=$(FIT_OUT) FIT_TABLE=$(TIMING_DIR)/rc_fit.txt tclsh tests/fit_rc.tcl
 
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, made under build/. Flat timing gets a partition SPEF with three
@@ -134,8 +146,8 @@ define expect_pass
 	@tail -1 $(1)
 endef
 
-.PHONY: timing-bad flat-timing-bad correlate-cap-bad correlate-slack-bad
-timing-bad: flat-timing-bad correlate-cap-bad correlate-slack-bad
+.PHONY: timing-bad flat-timing-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
+timing-bad: flat-timing-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
 
 flat-timing-bad: $(TIMING_DIR)/msc_top/slow.spef $(TIMING_DIR)/msc_part/slow.spef $(FLAT_INPUTS)
 	@mkdir -p $(TIMING_BAD)
@@ -162,7 +174,29 @@ correlate-slack-bad: $(TIMING_DIR)/msc_part/cts_slack.txt $(TIMING_DIR)/msc_part
 	$(call expect_pass,$(TIMING_BAD)/slack_self.log,slack correlation,$(call slack_cmd,msc_part,$(TIMING_BAD)/extracted_slack.txt,$(TIMING_BAD)/slack_self.txt,$(TIMING_BAD)/slack_self_out.txt))
 	$(call expect_fail,$(TIMING_BAD)/slack_shifted.log,slack correlation,$(call slack_cmd,msc_part,$(TIMING_BAD)/slack_shifted.txt,$(TIMING_BAD)/slack_shifted_table.txt,$(TIMING_BAD)/slack_shifted_out.txt))
 
+# The split must refuse a set-up RC other than the estimate's, whose layers then no longer add up to the estimate,
+# and a net table cut off in the middle of a line.
+SPLIT_PART = $(TIMING_DIR)/msc_part
+split_bad_cmd = $(call split_cmd,msc_part,$(1),$(SPLIT_PART)/estimate/length.txt,$(SPLIT_PART)/estimate/net_kinds.txt,$(SPLIT_PART)/slow.spef,$(2),$(TIMING_BAD)/split_bad.rst)
+
+# $(call split_fail,LOG,COMMAND) passes only when the split stops on a FAIL line.
+define split_fail
+	if $(2) > $(1) 2>&1; then echo "the split accepted a bad input, see $(1)"; exit 1; fi
+	grep '^FAIL: ' $(1)
+endef
+
+correlation-split-bad: $(TIMING_DIR)/msc_part/nets.txt $(TIMING_DIR)/msc_part/slow.spef tests/correlate_split.tcl
+	@mkdir -p $(TIMING_BAD)
+	sed '/^set_layer_rc -layer M3 /s/-capacitance \(\S*\)/-capacitance 0.2/' $(TECH_DIR)/msc_part.rc.tcl > $(TIMING_BAD)/split_rc.tcl
+	! cmp -s $(TECH_DIR)/msc_part.rc.tcl $(TIMING_BAD)/split_rc.tcl
+	head -n 300 $(SPLIT_PART)/nets.txt > $(TIMING_BAD)/split_nets.txt
+	sed -n 301p $(SPLIT_PART)/nets.txt | cut -c1-40 >> $(TIMING_BAD)/split_nets.txt
+	$(call expect_pass,$(TIMING_BAD)/split_good.log,correlation split,$(call split_bad_cmd,$(SPLIT_PART)/nets.txt,$(TECH_DIR)/msc_part.rc.tcl))
+	$(call split_fail,$(TIMING_BAD)/split_rc.log,$(call split_bad_cmd,$(SPLIT_PART)/nets.txt,$(TIMING_BAD)/split_rc.tcl))
+	$(call split_fail,$(TIMING_BAD)/split_cut.log,$(call split_bad_cmd,$(TIMING_BAD)/split_nets.txt,$(TECH_DIR)/msc_part.rc.tcl))
+
 # ALL
-.PHONY: timing correlation
+.PHONY: timing correlation correlation-split
 correlation: correlate-cap-part correlate-cap-top correlate-slack-part correlate-slack-top
+correlation-split: correlate-split-part correlate-split-top
 timing: flat-timing correlation

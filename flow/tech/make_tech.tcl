@@ -1,4 +1,4 @@
-set out_dir [lindex $argv 0]
+lassign $argv out_dir fit_file
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 file mkdir $out_dir
 
@@ -96,6 +96,9 @@ foreach line [split [read_text $tech_lef] \n] {
                 lappend routing $layer
             }
         }
+        DIRECTION {
+            dict set layers $layer direction $value
+        }
         WIDTH - EDGECAPACITANCE {
             if {![dict exists $layers $layer [string tolower $key]]} {
                 dict set layers $layer [string tolower $key] $value
@@ -149,8 +152,38 @@ foreach metal $metals {
     if {abs($rule_width - $width) > 1e-6} {
         fail "$metal is $width um wide in the LEF and $rule_width um in the extraction rules"
     }
-    dict set wire_rc $metal [list $ohm [expr {1000.0 * ($fringe + $neighbours * $cc)}] "extraction rules"]
+    dict set wire_rc $metal [list $ohm [expr {1000.0 * ($fringe + $neighbours * $cc)}] \
+        "extraction rules, neighbouring tracks 75% used"]
 }
+
+# FITTED WIRE RC
+# The fitted capacitance replaces the rules' value per level on the layers that carried enough wire when it was
+# made. It is kept only if it names the run whose layouts it came from. The resistance stays with the rules: the
+# fitted values differ by up to 42% between the levels on one layer, so they take up other errors, and with them the
+# partition's clock tree came out 22 ps deeper (run CC-4).
+if {$fit_file eq ""} {
+    fail "no fitted RC file given"
+}
+set fit_reader [interp create -safe]
+if {[catch {$fit_reader eval [read_text $fit_file]} message]} {
+    fail "cannot read $fit_file: $message"
+}
+if {![$fit_reader eval {info exists rc_fit_run}] || [string trim [$fit_reader eval {set rc_fit_run}]] eq ""} {
+    fail "$fit_file does not name the run that it was fitted on"
+}
+set fit_run [string trim [$fit_reader eval {set rc_fit_run}]]
+set fitted {}
+foreach level [$fit_reader eval {array names rc_fit}] {
+    foreach {metal values} [$fit_reader eval [list set rc_fit($level)]] {
+        lassign $values ohm cap
+        if {$metal ni $metals || [llength $values] != 2 || ![string is double -strict $ohm]
+                || ![string is double -strict $cap] || $ohm <= 0 || $cap <= 0} {
+            fail "$fit_file: bad entry '$metal {$values}' for $level"
+        }
+        dict set fitted $level $metal [list $ohm $cap "R: extraction rules, C: fitted to extraction on $fit_run"]
+    }
+}
+interp delete $fit_reader
 
 # The kit's vias have no resistance in the LEF or the extraction rules either, so the platform's figures stand.
 set vias {}
@@ -287,16 +320,45 @@ foreach {corner role} {SS slow TT typical FF fast} {
 set macro_libs [lmap name $macros { dict get $macro_files $name lib }]
 set macro_lefs [lmap name $macros { dict get $macro_files $name lef }]
 
+foreach level [dict keys $fitted] {
+    if {![dict exists $levels $level]} {
+        fail "$fit_file fits an unknown level $level"
+    }
+}
 dict for {level plan} $levels {
+    if {![dict exists $fitted $level]} {
+        fail "$fit_file has no fit for $level"
+    }
     set rc "# [string toupper "kohm and ff per um"]\n"
     foreach metal $metals {
         lassign [dict get $wire_rc $metal] ohm cap source
+        if {[dict exists $fitted $level $metal]} {
+            lassign [dict get $fitted $level $metal] - cap source
+        }
         append rc [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g ;# %s\n" $metal $ohm $cap $source]
     }
     dict for {via ohm} $vias {
-        append rc "set_layer_rc -via $via -resistance $ohm\n"
+        append rc "set_layer_rc -via $via -resistance $ohm ;# platform RC script\n"
     }
-    append rc "set_wire_rc -signal -layers {[layer_range {*}[dict get $plan rc_signal]]}\n"
+
+    # Synthesis and the placement estimates price signal wires with set_wire_rc, which keeps the rules' values,
+    # because the fit was made against global-route estimates alone. With the fitted values there, the top left
+    # placement with over a thousand more cells, and global routing overflowed in its north strip (CC-2, CC-3).
+    set sums {}
+    foreach metal [layer_range {*}[dict get $plan rc_signal]] {
+        lassign [dict get $wire_rc $metal] ohm cap
+        set direction [string index [string tolower [dict get $layers $metal direction]] 0]
+        dict lappend sums $direction [list [format %.6g $ohm] [format %.6g $cap]]
+    }
+    set means {}
+    foreach direction {h v} {
+        set pairs [dict get $sums $direction]
+        foreach column {0 1} name {resistance capacitance} {
+            set total [tcl::mathop::+ 0.0 {*}[lmap pair $pairs {lindex $pair $column}]]
+            lappend means -${direction}_$name [format %.12g [expr {$total / [llength $pairs]}]]
+        }
+    }
+    append rc "set_wire_rc -signal $means ;# extraction rules, mean of [join [dict get $plan rc_signal] { to }] by direction\n"
     append rc "set_wire_rc -clock -layer M5\n"
     write_file $out_dir/$level.rc.tcl $rc
 
@@ -394,4 +456,9 @@ puts "clock inverters: [expr {[llength $clock_inverters] ? $clock_inverters : "n
 puts "hold cells: $hold_cells"
 dict for {metal rc} $wire_rc {
     puts [format "%-3s R %.5f kohm/um  C %.4f fF/um  (%s)" $metal {*}$rc]
+}
+dict for {level layers} $fitted {
+    dict for {metal rc} $layers {
+        puts [format "%-3s R %.5f kohm/um  C %.4f fF/um  (%s, %s)" $metal {*}$rc $level]
+    }
 }

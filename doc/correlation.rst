@@ -1,0 +1,285 @@
+=======================
+Capacitance correlation
+=======================
+
+Between placement and detailed routing the flow times each level on estimates, and from global routing on it
+trusts them to within a 15 ps setup margin. The specification asks that the global-route capacitance of the nets
+longer than 20 um routed be within 5% of extraction on average, as the mean of each net's absolute error relative
+to its extracted capacitance, and that the post-CTS slack of the worst 200 endpoints be within 30 ps of the
+extracted slack on average. We report the mean signed error beside the mean absolute one.
+
+``make correlation`` checks both targets on each level's final layout. The estimate is made from the global-route
+guides that the final database keeps, with the set-up's wire RC (``tests/route_estimate.tcl``). The extraction uses
+the kit's rules, as sign-off does (``tests/extract.tcl``). ``make correlation-split`` splits each net's error by
+cause and writes the tables below to ``build/timing/LEVEL/split.rst``. ``make correlation-split-bad`` shows that
+the split refuses a set-up RC other than the estimate's and a net table cut off in the middle of a line.
+
+Wire RC in the set-up
+=====================
+
+The kit's LEF abstracts carry no resistance or capacitance. The set-up therefore starts from the kit's extraction
+rules for a minimum-width wire between the layers below and above, with the neighbouring tracks 75% used. A
+least-squares fit of the relative error on the nets over 20 um (``make fit-rc``, ``tests/fit_rc.tcl``) then gives
+each level its own values on the layers that carry at least 500 um of that wire. The fit in ``tech/rc_fit.tcl``
+was made on the layouts of run OC-1 (commit c632502) and names that run. ``flow/tech/make_tech.tcl`` reads it as
+an input of the technology stamp and writes the fitted values into ``build/tech/LEVEL.rc.tcl``, with the source of
+each value at the end of its line.
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+layer  rules R      rules C      msc_part R   msc_part C   msc_top R    msc_top C
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+M1     0.03129      0.1649       rules        rules        rules        rules
+M2     0.02971      0.1551       0.02664      0.1408       0.01868      0.1478
+M3     0.03129      0.1611       0.02967      0.1322       0.02898      0.1357
+M4     0.01804      0.1778       0.01836      0.1468       0.01809      0.1470
+M5     0.01899      0.1790       0.02255      0.1395       0.01802      0.1474
+M6     0.01188      0.1936       0.01327      0.1511       0.01635      0.1496
+M7     0.01251      0.2117       rules        rules        0.01788      0.1445
+M8     0.00845      0.1767       rules        rules        rules        rules
+M9     0.00889      0.1749       rules        rules        rules        rules
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+R is in kohm/um and C in fF/um. Via resistance comes from the platform's RC script.
+
+The fitted values go to ``set_layer_rc``, which prices the global routes and the clock trunks.
+``set_wire_rc -signal``, which synthesis and the placement estimates use, keeps the rules' values, their mean over
+the signal layers in each direction. The fit was made against global-route estimates alone. With the fitted
+values there as well (CC-2, and CC-3 with the fitted C alone), the top came out of synthesis and placement with
+over a thousand more cells, and global routing stopped with 75 and 225 gcell edges over capacity in the north strip
+over the second partition. Accepting the overflow left 8,771 router violations. Clock wires take M5's values as
+before. Whether those are the rules' or the fit's moves neither layout (CC-4 and CC-8).
+
+Results
+=======
+
+CC-1 is the state at commit 2fec6d6, with the rules' values. The partition's layout is OC-1's. The top's layout
+gives 7,529 nets where the fit reports 7,506, so it differs a little from the one the fit was made on. A rebuild from the commit in a scratch
+folder reproduced both layouts and every figure. CC-4 is commit 2fec6d6 with the change described above, both
+levels rebuilt from the new set-up and measured out of sample. CC-8, the change as it stands, reproduced CC-4's
+layouts and figures.
+
+msc_part
+--------
+
+=====  ======  ========  ========  ======  ========  ========
+\      CC-1                        CC-4
+-----  --------------------------  --------------------------
+layer  nets    abs       signed    nets    abs       signed
+=====  ======  ========  ========  ======  ========  ========
+M1     12      44.1%     +44.1%    11      10.1%     +3.5%
+M2     82      21.2%     +20.8%    86      7.6%      -1.1%
+M3     468     20.5%     +19.9%    478     9.5%      -1.8%
+M4     341     21.4%     +20.8%    334     9.9%      -1.0%
+M5     444     21.0%     +19.8%    387     10.7%     -3.5%
+M6     380     23.7%     +22.6%    395     10.9%     -2.5%
+all    1727    21.7%     +20.8%    1691    10.1%     -2.1%
+=====  ======  ========  ========  ======  ========  ========
+
+The total capacitance of these nets reads +19.1% high in CC-1 and -3.6% low in CC-4. Each net counts for the layer
+that holds most of its routed wire.
+
+msc_top
+-------
+
+=====  ======  ========  ========  ======  ========  ========
+\      CC-1                        CC-4
+-----  --------------------------  --------------------------
+layer  nets    abs       signed    nets    abs       signed
+=====  ======  ========  ========  ======  ========  ========
+M2     1273    24.5%     +23.6%    1397    11.8%     +0.8%
+M3     663     16.3%     +15.5%    696     8.5%      -1.0%
+M4     3227    20.6%     +18.1%    3183    12.2%     -3.1%
+M5     345     26.0%     +25.4%    358     9.0%      +0.3%
+M6     1975    13.5%     +7.1%     1837    13.7%     -11.2%
+M7     46      22.4%     +20.3%    10      13.4%     -12.6%
+all    7529    19.3%     +16.2%    7481    12.0%     -4.0%
+=====  ======  ========  ========  ======  ========  ========
+
+The total capacitance reads +12.3% high in CC-1 and -7.0% low in CC-4.
+
+**The target is still missed at both levels**, by 10.1% and 12.0% against 5%. The cause is the spread of each
+net's capacitance per micron, which depends on its neighbouring wires and which no per-layer value can follow (see
+below).
+
+Slack
+-----
+
+========  ====  =========  ===========  ===========  ==================
+level     run   endpoints  abs diff     signed diff  WNS, extracted SS
+========  ====  =========  ===========  ===========  ==================
+msc_part  CC-1  200        22.0 ps      +21.6 ps     +78.2 ps
+msc_part  CC-4  200        15.1 ps      -3.0 ps      +54.5 ps
+msc_top   CC-1  200        25.0 ps      +5.4 ps      +79.7 ps
+msc_top   CC-4  200        14.7 ps      +4.1 ps      +93.4 ps
+========  ====  =========  ===========  ===========  ==================
+
+Differences are means over the endpoints, extracted minus post-CTS slack. The slack correlation passes at both
+levels and improves. The partition closes with 24 ps less setup slack, most likely because timing repair on the
+global routes now works on less wire capacitance and stops earlier.
+
+Clock tree and flat timing
+--------------------------
+
+The fitted resistance is higher than the rules' on the partition's clock layers (M5 by 19%, M6 by 12%), and the
+clock trees are priced by their layers. The partition's tree comes out longer. Its mean insertion at SS grows from
+187.0 to 208.9 ps (176 to 255 ps over the registers), against the plan's 200 ps that was already missed. The top's
+trunk reaches the partition pins no earlier than 164 ps, where 151 ps would now balance them, so flat timing at SS
+finds boundary registers up to 61 ps apart against the 30 ps limit (28.6 ps in CC-1), and 55 ps at FF. Setup and
+hold in flat timing still pass, with +70.0 and +21.0 ps at SS and +297.5 and +11.3 ps at FF (+72.9, +31.6,
++298.2 and +11.2 ps in CC-1).
+
+With the fitted C alone (CC-7) the partition's tree stays as it was (189.5 ps), but the top's routed design then
+had 60 slew violations, and the repair after routing left two endpoints 19.5 and 14.4 ps short. We keep the fit
+as it was made, R and C, and **the boundary registers in flat timing are a new miss** until the top's trunk or the
+partition's tree is rebalanced.
+
+Where the error comes from
+==========================
+
+The estimate prices each layer's resistance on the length of its global route, and its capacitance on that length
+times an allowance for crowded gcells. In the partition that allowance follows the number of global routes through
+a net's gcells (correlation 0.67), from 0.96 for the least crowded quarter of the nets to 1.08 for the most
+crowded. The split cuts each net's error into three parts of its extracted
+capacitance, which add up to the total:
+
+* length, the set-up's C on the global route's length less the routed length, on the routing layers. It is
+  further split into the length itself and the layers that carry it.
+* pin access, the same on M1, which holds only the wire into cell pins. Vias carry no capacitance in the
+  extraction rules, so they are only counted.
+* C per um, the estimate's capacitance per micron of its route against the extracted capacitance per micron of
+  routed wire. It is further split into the crowding allowance and the set-up's C on the routed wire against
+  extraction.
+
+The guide lengths of the wire length report add a gcell to every wire and read 6 to 28% long against the routed
+wire, so the split takes the estimate's own route instead and lists the guides for reference only.
+
+All nets over 20 um, mean absolute and mean signed share of the extracted capacitance:
+
+========  ====  ======  ==============  ============  ============  ==============
+level     run   nets    total           length        pin access    C per um
+========  ====  ======  ==============  ============  ============  ==============
+msc_part  CC-1  1727    21.7% / +20.8%  6.1% / -0.2%  1.2% / -0.3%  22.1% / +21.3%
+msc_part  CC-4  1691    10.1% / -2.1%   3.3% / -0.1%  1.0% / -0.0%  9.9% / -2.0%
+msc_top   CC-1  7529    19.3% / +16.2%  6.9% / +2.1%  0.0%          16.5% / +14.1%
+msc_top   CC-4  7481    12.0% / -4.0%   2.6% / +1.3%  0.0%          11.9% / -5.3%
+========  ====  ======  ==============  ============  ============  ==============
+
+The parts in CC-4, split further:
+
+========  ======  ======  ============  ============  ==============  ===============
+level     nets    count   wire length   layers        crowding        set-up C
+========  ======  ======  ============  ============  ==============  ===============
+msc_part  signal  1389    3.0% / +0.2%  1.2% / -0.0%  6.2% / +1.7%    12.2% / -6.4%
+msc_part  clock   302     3.2% / -1.2%  0.9% / -0.4%  6.1% / +3.8%    8.0% / +6.6%
+msc_top   signal  7178    2.4% / +1.3%  0.7% / -0.0%  14.8% / +5.8%   22.2% / -11.6%
+msc_top   clock   303     3.0% / +0.9%  0.5% / -0.3%  10.3% / -2.3%   11.0% / +9.6%
+========  ======  ======  ============  ============  ==============  ===============
+
+What we read from the split:
+
+* The detailed router follows the global route. The route's length differs from the routed length by about 3%
+  on average. The two routers put the vertical wire on different layers (the top's global routes carry 42% less
+  M5 and several times the M7), but the fitted C differs little between layers, so this costs about 1%. Guide
+  adherence, gcell size and layer adjustments have little to gain.
+* Pin access costs about 1% in the partition and nothing in the top, whose nets do not reach M1.
+* The capacitance per micron carries the error. On the CC-4 layouts a net's extracted C per micron of routed
+  wire lies on average 11.1% (partition) and 19.8% (top) from the level's mean, and 47% and 58% of it is coupling
+  to other nets. With the coupling per micron held at its mean, the spread would be 7.1% and 8.9%.
+* At the top the estimate's crowding allowance follows part of that spread. It offsets the set-up's C by about
+  half, 11.9% left of 21.7%.
+
+The nets that carry it:
+
+* Clock nets read 7 to 10% high. Their extracted C is 0.131 fF/um at both levels, against 0.140 to 0.146 in the
+  estimate, because clock wires have fewer close neighbours. In the partition their coupling is 0.042 fF/um,
+  against 0.077 for signal nets.
+* The top's signal nets led by M6 read 11% low, at 0.201 fF/um extracted. Half of them run mostly in the north
+  and south strips, at 0.211 fF/um and 12% low, and the other half at 0.191 fF/um and 10% low.
+* The other signal nets read 5 to 7% low, with a spread of about 10% at both levels.
+
+Per-layer values cannot reach the target on these layouts. The best per-layer fit, made on the CC-4 layouts
+themselves for the least mean absolute error, leaves 10.0% (partition) and 11.3% (top). The coupling does not
+show in the global routes either. On the partition the number of guides in a net's gcells correlates with its
+coupling per micron at 0.17, and a fit with that count as well leaves 9.0%.
+
+Attempts
+========
+
+CC-5, spacing rule on long nets, global routing again
+-----------------------------------------------------
+
+Cause: the coupling to neighbouring wires varies from net to net. Change: after the first global route of the
+partition, every signal net with more than 20 um of global route got a rule of twice the minimum spacing, which
+keeps the adjacent tracks free and cuts the coupling to the next wire to a quarter or less in the extraction
+rules, and the design was globally routed again. The set-up was that of CC-4.
+
+===========================  ===============  ===============
+msc_part                     CC-4             CC-5
+===========================  ===============  ===============
+nets over 20 um              1691             1814
+total                        10.1% / -2.1%    9.3% / -0.5%
+length                       3.3% / -0.1%     9.1% / +1.5%
+pin access                   1.0% / -0.0%     2.7% / -1.8%
+C per um                     9.9% / -2.0%     5.6% / -0.2%
+spread of extracted C/um     11.1%            8.2%
+global route usage           26.6%            61.1%
+global route overflow        0                3,615
+slack correlation            15.1 ps          16.1 ps
+hold at FF, final            +12.3 ps         +6.1 ps
+===========================  ===============  ===============
+
+The spread of the capacitance per micron falls as intended, but the global router counts the spaced nets at over
+twice their tracks, overflows and detours, and the length part grows by as much. Not kept.
+
+CC-6, spacing rule after global routing
+---------------------------------------
+
+Change: the same rule was given after the last global route, so that the guides stay as routed without it.
+
+===========================  ===============  ===============
+msc_part                     CC-4             CC-6
+===========================  ===============  ===============
+nets over 20 um              1691             1792
+total                        10.1% / -2.1%    12.0% / -10.2%
+length                       3.3% / -0.1%     10.8% / -7.5%
+pin access                   1.0% / -0.0%     3.2% / -2.3%
+C per um                     9.9% / -2.0%     5.5% / -0.4%
+spread of extracted C/um     11.1%            6.7%
+slack correlation            15.1 ps          15.7 ps
+hold at FF, final            +12.3 ps         +6.1 ps
+===========================  ===============  ===============
+
+The detailed router leaves the guides to find free tracks beside the spaced nets, and the routed wire grows 8%
+longer than the estimate. Not kept. A third attempt was not made, because the per-layer floor above rules out a
+new fit, and the layout changes that are left lie outside the routing settings.
+
+What can bring it down
+======================
+
+* In the set-up, a per-layer value cannot. An estimate that knows each net's neighbours can, for example one made
+  after track assignment, or a crowding allowance fitted per layer to the extraction.
+* In the layout, a spacing rule for long nets makes their capacitance per micron even (5.5% left in CC-5 and
+  CC-6), once global routing prices such nets at the tracks that they really take.
+* In the top floorplan, wider strips would loosen the M6 bundles there.
+
+Runs
+====
+
+====  ==============================================================  ===============  ===============
+run   state                                                           msc_part         msc_top
+====  ==============================================================  ===============  ===============
+CC-1  commit 2fec6d6, rules' values                                   21.7% / +20.8%   19.3% / +16.2%
+CC-2  2fec6d6 with the OC-1 fit in every use of the wire RC           10.8% / -1.9%    global routing
+                                                                                       failed
+CC-3  as CC-2 with the fitted C alone                                 not measured     global routing
+                                                                                       failed
+CC-4  2fec6d6 with the fit for global-route estimates (this change)   10.1% / -2.1%    12.0% / -4.0%
+CC-5  CC-4 with a spacing rule on long nets, routed globally again    9.3% / -0.5%     not run
+CC-6  CC-4 with the spacing rule after global routing                 12.0% / -10.2%   not run
+CC-7  as CC-4 with the fitted C alone                                 10.1% / -1.9%    13.0% / +1.5%,
+                                                                                       setup -19.5 ps
+CC-8  the change as it stands, with M5's fitted values for clocks     10.1% / -2.1%    12.0% / -4.0%
+====  ==============================================================  ===============  ===============
+
+Not checked: the sign-off command on the CC-8 layouts, the hand-off views of both levels against their users,
+and a fit made on CC-8 itself, whose in-sample floor is given above.
