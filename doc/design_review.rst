@@ -138,3 +138,16 @@ by their ``+test=`` plusarg.
      - The queues are placed freely by the placer, which puts them near the centre; the north strip then carries the
        partitions' request links.
      - first top placement in runs/; top global route overflow in every later run
+   * - R20
+     - The top's tree reaches the west column, 270 um from the clock pin, and every top register is balanced to it
+       (356 to 370 ps). The partition pins must then wait about 200 ps for their registers to meet the top's,
+       against the trunk's 150. Split apart, a local tree that comes out late on its own breaks the 30 ps rule at
+       the boundary: the partitions' event registers to ``u_regs.events_q`` in the west column, 42 to 58 ps.
+     - serious
+     - The trunk is laid out from the floorplan: a root beside the clock pin, one stage along the south strip to a
+       fork midway between each pair of partition pins, equal branches, double width and spacing. The top's
+       registers hang on local trees in the centre and the west column, each padded to the latest register of the
+       partition's view. The partition's gates are the strongest low-threshold size, so no buffer stands below
+       them ahead of the leaf buffers.
+     - runs R7 and R8 (clock-insertion.rst): ``make check-targets-part``, ``make check-targets-top``,
+       ``make flat-timing``

@@ -228,6 +228,34 @@ Clock gates are instantiated in the RTL for each register group with a shared en
 enable. Every gate's enable includes the synchronous reset, so each group is clocked and cleared during reset. At
 least 70% of the flops sit behind a gate.
 
+Clock trees
+-----------
+
+Each level's clock gates are swapped in the layout for the strongest low-threshold gate (ICGx8DC). In the partition
+the tree builder then hangs 57 of the 126 groups straight on their gates and all but two of the rest behind one level
+of leaf buffers, and balances gated against ungated registers from the clock pin at the middle of the south edge.
+
+The top's trunk is laid out from the floorplan rather than left to the tree builder. A root buffer beside the clock
+pin drives one stage along the south strip on each side, to a fork midway between the clock pins of P0 and P1 (and
+of P2 and P3). Each fork reaches its two partition pins over equal branches, so the four pins see the edge together
+by construction. The trunk's nets are routed with double width and spacing on M4 to M7.
+
+==============  ==============================================  ==========================================
+part            place                                           cells
+==============  ==============================================  ==========================================
+root            south strip beside ``clk_core``, x 302 um        BUFx24
+spine           south strip, one stage on each side             BUFx24 at the forks, x 117 and 487 um
+branches        fork to each of its two partition pins, 56 um   none
+centre tree     fed from the root, tap at x 302, y 60 um         BUFx4, two BUFx24, then the tree builder
+west tree       fed from the pin, tap at x 30, y 60 um           BUFx4, three BUFx24, then the tree builder
+==============  ==============================================  ==========================================
+
+The top's registers hang on the two local trees by distance to their taps, with the spill SRAMs behind a buffer of
+their own among them. The partitions' port registers sit near the late end of their trees, so each local tree is
+padded until its registers reach the latest register of the partition's slow view behind its pin. Every gate at the
+top drives leaf buffers of up to 16 registers directly, and the builder makes each local tree above gates and leaf
+buffers alone.
+
 Structure
 =========
 

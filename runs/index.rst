@@ -174,3 +174,25 @@ column.
      - 0 router violations
      - 33,476 placed
      - scan-chains.rst
+   * - R7
+     - 2fec6d6 with the change
+     - msc_part
+     - GDS and views
+     - +65.2
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 router violations
+     - 19,316
+     - clock-insertion.rst
+   * - R8
+     - 2fec6d6 with the change
+     - msc_top
+     - GDS and views; flat timing
+     - +83.7 (flat +76.7)
+     - 0
+     - +13.4 (FF; flat +12.0)
+     - 0
+     - 0 router violations
+     - 34,377 placed
+     - clock-insertion.rst

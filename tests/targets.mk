@@ -9,10 +9,11 @@ TOP_TARGET_DB = $(BUILD)/msc_top/$(TOP_TARGET_STAGE).odb
 PART_IR_REPORT ?= $(BUILD)/signoff/msc_part/report.json
 TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top/report.json
 
-# Corner and SPEF pairs. The partition's final layout has its extracted hand-off SPEF, other stages and the top
-# are estimated from the placement unless given here.
+# Corner and SPEF pairs. Each level's final layout is read with its extracted SPEF (the top has one extraction for
+# both corners), other stages are estimated from the placement unless given here. The estimate drops the clock
+# trunk's non-default rule once the database is read again, which alone put the top's trunk 19 ps late.
 PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(PART_VIEWS)/msc_part_slow.spef fast $(PART_VIEWS)/msc_part_fast.spef)
-TOP_TARGET_PARASITICS ?=
+TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(BUILD)/msc_top/final.spef fast $(BUILD)/msc_top/final.spef)
 
 # $(call targets_env,LEVEL,DB,PARASITICS,IR_REPORT)
 targets_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) TECH=$(TECH_DIR)/$(1).tcl SDC=constraints/$(1).func.sdc \

@@ -9,9 +9,10 @@ tech_bar_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 
 # CLOCK GATES
-# The wrappers instantiate the smallest clock gate. A larger one drives its
-# register group with one level of tree buffers less, which takes about 15 ps
-# off the insertion delay and saves hold buffers.
+# The wrappers instantiate the smallest clock gate. With the strongest
+# low-threshold gate the builder drops the root buffer it put below each gate,
+# so a gated branch runs root, two buffers, gate, leaf buffer, and the tree
+# comes out about 13 ps shallower.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

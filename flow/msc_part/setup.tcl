@@ -31,7 +31,7 @@ set scan_exempt {}                       ;# flops that stay out of the chains
 set sync_first_stage *stage1*            ;# no chain may end on one
 
 # CLOCK TREE
-set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_buffer_sizes {BUFx12f BUFx16f BUFx24}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30                    ;# ps

@@ -83,16 +83,29 @@ set scan_enable_fanout 24
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}   ;# leaves first
 
 # CLOCK TREE
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_size 16                   ;# registers on one leaf buffer
+set clock_leaf_span 16                   ;# um
+set clock_buffer_sizes {BUFx12f BUFx16f BUFx24}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30                    ;# ps
 set clock_cluster_size 20
 set clock_cluster_diameter 20            ;# um
 set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
 set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock that the builder leaves bare
-set trunk_buffer BUFx12f_ASAP7_75t_L     ;# partition trunk
-set trunk_step 60.0                      ;# um between trunk buffers
+
+# TRUNK
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_feed_buffer BUFx4_ASAP7_75t_L  ;# first buffer of a line to a local tree
+set trunk_step 190.0                     ;# um between trunk buffers at most
+set trunk_layers M4:M7                   ;# double width and spacing
+set local_taps {
+  centre root 302.0 60.0
+  west   pin  30.0  60.0
+}                                        ;# tap, its source (pin or root) and place in um
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
-set trunk_tolerance 10.0                 ;# ps early that a partition pin may stay
+set trunk_tolerance 10.0                 ;# ps that a local tree may stay early
 set trunk_padding_limit 8
 
 # FILL
