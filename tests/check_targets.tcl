@@ -166,6 +166,8 @@ item clock_cells {
           incr sinks
         } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
           lappend pending [[$inst findITerm GCLK] getNet]
+        } elseif {[$master isSequential] && $pin eq "CLK"} {
+          incr sinks
         } elseif {[is_tree_cell $master]} {
           incr tree_cells
           lappend pending [[$inst findITerm Y] getNet]
