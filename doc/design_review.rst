@@ -151,3 +151,58 @@ by their ``+test=`` plusarg.
        them ahead of the leaf buffers.
      - runs R7 and R8 (clock-insertion.rst): ``make check-targets-part``, ``make check-targets-top``,
        ``make flat-timing``
+   * - R21
+     - Review of the changed clock plan. The west tree is fed from the clock pin over about 270 um through a BUFx4,
+       and its tap at x 30 um lies over partition 0. Its wire delay does not scale from SS to FF, and its path shares
+       only the pin with the partitions, so the west column's registers land late against the partitions' port
+       registers at both corners.
+     - serious
+     - Not fixed. Measured in flat timing: the west column and the strip registers near P0 at 355 to 366 ps, the
+       partitions' port registers at 316 to 342 ps, boundary pairs up to 58.3 ps apart at SS and 49.7 ps at FF. A tap
+       in the west column fed from the west fork came out at 438 ps (worse). Listed as pending
+       (``flat_timing_boundary``).
+     - ``make flat-timing``; runs/clock-insertion.rst
+   * - R22
+     - Review of the changed clock plan. With 5% OCV on about 277 ps of unshared tree on each side, the 30 ps rule
+       leaves 2.3 ps for real mismatch, and the local trees are padded to the latest register of the view rather than
+       to the mean of the port registers that the rule compares.
+     - moderate
+     - The rule is checked on nominal late arrivals, as in the plan. Padding the partition pins to the port registers'
+       arrival brought the worst pair to 34.2 ps at SS, but the trunk then reached 179 ps; the trunk budget was kept
+       and the rule stays pending with R21.
+     - ``make flat-timing``; runs/clock-insertion.rst
+   * - R23
+     - Review of the changed clock plan. From the kit's figures the root, one spine stage and a fork add up to 149 to
+       177 ps, over the trunk's 150 ps.
+     - moderate
+     - No change. Extracted, the partition pins are reached at 136.9 to 143.2 ps at SS and 94.6 to 100.3 ps at FF.
+     - ``make check-targets-top`` (trunk_slow, trunk_fast)
+   * - R24
+     - Review of the changed clock plan. A scan hop from a partition to the top or to the next partition carries
+       the skew between two trees that neither partition's own run sees, and needs 35 to 40 ps of hold at FF.
+     - moderate
+     - Chains are stitched again by clock leaf after the tree, and the top puts a lockup latch (DLLx1, transparent
+       while its clock is low) after each scan output of partitions 0 to 2 and before each scan input of partition 2,
+       32 in all.
+     - ``make check-chains-top``, ``make scan-shift-top``; runs/scan-chains.rst
+   * - R25
+     - Review of the changed clock plan. The top's port registers are padded to about 340 ps, and the port delays
+       count from that arrival, so the chip must bring its own registers to the same arrival.
+     - moderate
+     - No change in the block. The insertion at the top's port registers (343.8 to 357.4 ps at SS, 202.9 to 215.7 ps at
+       FF) is given in the integration notes for the chip's clock balance.
+     - ``make check-targets-top`` (port_clocks); doc/integration.rst
+   * - R26
+     - Review of the changed clock plan. Fork places of x 117 and 487 um are the pair midpoints only without channels,
+       so the branches would differ.
+     - minor
+     - No fault in the layout: each fork's place is computed from the two pins' positions, and the four pins arrive
+       within 6.3 ps of each other at SS.
+     - ``make check-targets-top`` (trunk_slow)
+   * - R27
+     - Review of the changed clock plan. ICGx8DC has 5.75 fF of clock input, against 2.13 fF for ICGx5, which loads
+       the tree above the gates.
+     - minor
+     - Kept. With ICGx4 the partition's port registers came at up to 211 ps; with ICGx8DC at 174.9 to 199.3 ps, within
+       the 200 ps budget.
+     - ``make check-targets-part`` (port_clocks); runs/partition-back-end.rst, runs/clock-insertion.rst

@@ -256,6 +256,12 @@ padded until its registers reach the latest register of the partition's slow vie
 top drives leaf buffers of up to 16 registers directly, and the builder makes each local tree above gates and leaf
 buffers alone.
 
+The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
+buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters
+partition 2, a lockup latch (DLLx1, transparent while its clock is low) holds the data for half a shift cycle. The
+top owns all 32 of them, because a latch inside the partition in front of ``scan_out`` would launch at the falling
+edge, against the partition's 441 ps output budget.
+
 Structure
 =========
 
