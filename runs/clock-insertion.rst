@@ -121,3 +121,44 @@ Not done
 * The boundary margin is about 1 ps at both corners, because the top's registers come about 10 ps late at SS and
   10 ps early at FF against the partitions'. The west column stays 12 to 16 ps later than the centre.
 * The balance rests on estimates that read 28 to 46 ps above extraction, more for the west column than the centre.
+
+Merged with the scan chains and the fitted capacitance
+=======================================================
+
+Runs R9 (partition) and R10 (top) took this trunk together with the scan chains stitched by clock leaf and the
+technology set-up with the fitted capacitance (commit 487fe49 and later). The partition passes its budget and the
+top's trunk passes, but the boundary rule of flat timing, which held by about 1 ps in R8, fails by 28 ps:
+
+.. code-block:: text
+
+   copy       way   pairs     launch    capture      worst      limit
+   u_part0    in      455      347.3      337.7      -54.5       30.0
+   u_part3    out    2382      328.0      343.8      +58.3       30.0
+   u_part3 out: clock arrivals 58.3 ps apart, u_part3/u_lookup/out_valid_q$_SDFF_PP0_/CLK u_xlatm.part_credit[0]$_SDFF_PP0_/CLK
+
+The top's registers at SS spread from 336 to 366 ps. The late ones are the west column (``u_regs.events_q``, 356 to
+361 ps) and the strip registers near partition 0 that hang on the centre tree 220 um away
+(``u_xlatm.part_credit[0]`` at 366 ps, ``u_rspm.part_credit[0]`` at 355 ps). The partitions' port registers lie at
+316 to 342 ps. The estimate now reads the centre within 8 ps of extraction, since the fitted capacitance is lower,
+so the local trees come out late where R8 had them early, and no padding can make a late tree earlier.
+
+Each attempt below is one top run of about two minutes from the tree stage, with flat timing on the result.
+
+======================================================  ==========  ==========  ==============
+change                                                  worst SS    worst FF    trunk at SS
+======================================================  ==========  ==========  ==============
+as merged (kept)                                        58.3        49.7        136.9 to 143.2
+pins padded by BUFx4 to the view's middle register      61.9        59.1        173.7 to 206.9
+pins padded by BUFx4 to the view's latest register      34.2        42.6        172.5 to 179.2
+pins padded by BUFx12f to the view's latest register    47.5        45.0        158.1 to 182.1
+west tap in the west column, fed from the west fork     95.8        74.2        155.8 to 176.5
+stock tree with the pins padded (the flow before R7)    39.6        34.2        252.5 to 264.2
+======================================================  ==========  ==========  ==============
+
+Padding the pins delays the partitions as a whole, but one pad is 15 to 40 ps, coarser than the offset, and the
+spread on both sides stays. A west tap fed from the fork loads the fork and its line starts with a small buffer, so
+the west tree came 90 ps late. The stock tree is now deeper, at 413 ps mean, because the lockups and the new order
+of the chains change its clusters. We kept the trunk as merged, which meets the trunk budget, and list the boundary
+rule as pending with its cause. Flat setup and hold pass at both corners (SS +85.9 / +31.6 ps, FF +315.0 / +9.5 ps).
+A tree for the west column and the strips near partition 0 from a third output of the west fork, as the review of
+the changed plan proposes (R21, R22), is the next step; it was not tried.

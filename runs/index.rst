@@ -196,3 +196,25 @@ column.
      - 0 router violations
      - 34,377 placed
      - clock-insertion.rst
+   * - R9
+     - 487fe49
+     - msc_part
+     - GDS and views, with scan by leaf, trunk and fitted C
+     - +63.6 (extracted)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations
+     - 17,873 / 3,421 um2
+     - clock-insertion.rst
+   * - R10
+     - 1cb111d
+     - msc_top
+     - GDS and views; flat timing fails its boundary rule
+     - +85.9 (flat +85.9)
+     - 0
+     - +12.9 (FF; flat +9.5)
+     - 0
+     - 0 router violations
+     - 31,746 placed; block 103,238
+     - clock-insertion.rst
