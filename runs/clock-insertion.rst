@@ -152,12 +152,14 @@ pins padded by BUFx4 to the view's middle register      61.9        59.1        
 pins padded by BUFx4 to the view's latest register      34.2        42.6        172.5 to 179.2
 pins padded by BUFx12f to the view's latest register    47.5        45.0        158.1 to 182.1
 west tap in the west column, fed from the west fork     95.8        74.2        155.8 to 176.5
+west line fed from the pin by a BUFx24                  56.6        51.4        140.8 to 148.3
 stock tree with the pins padded (the flow before R7)    39.6        34.2        252.5 to 264.2
 ======================================================  ==========  ==========  ==============
 
 Padding the pins delays the partitions as a whole, but one pad is 15 to 40 ps, coarser than the offset, and the
 spread on both sides stays. A west tap fed from the fork loads the fork and its line starts with a small buffer, so
-the west tree came 90 ps late. The stock tree is now deeper, at 413 ps mean, because the lockups and the new order
+the west tree came 90 ps late. A strong first buffer on the west line loaded the pin, so the partitions moved with
+the west tree. The stock tree is now deeper, at 413 ps mean, because the lockups and the new order
 of the chains change its clusters. We kept the trunk as merged, which meets the trunk budget, and list the boundary
 rule as pending with its cause. Flat setup and hold pass at both corners (SS +85.9 / +31.6 ps, FF +315.0 / +9.5 ps).
 A tree for the west column and the strips near partition 0 from a third output of the west fork, as the review of
