@@ -329,37 +329,30 @@ dict for {level plan} $levels {
     if {![dict exists $fitted $level]} {
         fail "$fit_file has no fit for $level"
     }
+    # Synthesis, placement and the clock tree price wires with set_wire_rc, which takes the layers' values when it
+    # is called, so it is set from the rules' values ahead of the fit. The fit was made against global-route
+    # estimates alone. With the fitted values in set_wire_rc as well, the top left placement with over a thousand
+    # more cells and global routing overflowed in its north strip (CC-2, CC-3).
     set rc "# [string toupper "kohm and ff per um"]\n"
     foreach metal $metals {
         lassign [dict get $wire_rc $metal] ohm cap source
-        if {[dict exists $fitted $level $metal]} {
-            lassign [dict get $fitted $level $metal] - cap source
-        }
         append rc [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g ;# %s\n" $metal $ohm $cap $source]
     }
     dict for {via ohm} $vias {
         append rc "set_layer_rc -via $via -resistance $ohm ;# platform RC script\n"
     }
-
-    # Synthesis and the placement estimates price signal wires with set_wire_rc, which keeps the rules' values,
-    # because the fit was made against global-route estimates alone. With the fitted values there, the top left
-    # placement with over a thousand more cells, and global routing overflowed in its north strip (CC-2, CC-3).
-    set sums {}
-    foreach metal [layer_range {*}[dict get $plan rc_signal]] {
-        lassign [dict get $wire_rc $metal] ohm cap
-        set direction [string index [string tolower [dict get $layers $metal direction]] 0]
-        dict lappend sums $direction [list [format %.6g $ohm] [format %.6g $cap]]
-    }
-    set means {}
-    foreach direction {h v} {
-        set pairs [dict get $sums $direction]
-        foreach column {0 1} name {resistance capacitance} {
-            set total [tcl::mathop::+ 0.0 {*}[lmap pair $pairs {lindex $pair $column}]]
-            lappend means -${direction}_$name [format %.12g [expr {$total / [llength $pairs]}]]
-        }
-    }
-    append rc "set_wire_rc -signal $means ;# extraction rules, mean of [join [dict get $plan rc_signal] { to }] by direction\n"
+    append rc "set_wire_rc -signal -layers {[layer_range {*}[dict get $plan rc_signal]]}\n"
     append rc "set_wire_rc -clock -layer M5\n"
+
+    append rc "\n# [string toupper "fitted capacitance for global routes"]\n"
+    foreach metal $metals {
+        if {![dict exists $fitted $level $metal]} {
+            continue
+        }
+        set ohm [lindex [dict get $wire_rc $metal] 0]
+        lassign [dict get $fitted $level $metal] - cap source
+        append rc [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g ;# %s\n" $metal $ohm $cap $source]
+    }
     write_file $out_dir/$level.rc.tcl $rc
 
     set text "# [string toupper "kit files"]\n"
