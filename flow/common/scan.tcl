@@ -1,7 +1,9 @@
 # CHAIN TRACE
+# Timing repair can move a scan input behind a pair of inverters, the first of
+# them on the functional path, so a trace passes inverters as well.
 proc scan_passes_through {inst pin} {
   set master [[$inst getMaster] getName]
-  return [expr {([regexp {^(BUF|HB)} $master] && $pin eq "A") || ([string match DLL* $master] && $pin eq "D")}]
+  return [expr {([regexp {^(BUF|HB|INV)} $master] && $pin eq "A") || ([string match DLL* $master] && $pin eq "D")}]
 }
 
 # The next stop on a scan path from a net, through buffers and lockup latches:
@@ -52,8 +54,33 @@ proc next_scan_stop {net} {
   return {}
 }
 
-# A segment runs from a head net over its flops to the pin on the last flop's
-# output that leads on to a port or a block: {head flops tail}.
+# The pin that a segment's tail moves: the stop itself, or the input of the
+# first buffer or latch on the way back from it whose input net carries the
+# scan path alone. Repair can put the path behind a buffer or an inverter that
+# also drives functional loads, and such a cell must stay where it is.
+proc scan_tail {pin} {
+  while 1 {
+    set net [$pin getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    lappend loads {*}[$net getBTerms]
+    set driver [net_driver $net]
+    if {[llength $loads] != 1 || $driver eq "NULL"} {
+      return $pin
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set pin [$inst findITerm A]
+    } elseif {[string match DLL* $master]} {
+      set pin [$inst findITerm D]
+    } else {
+      return $pin
+    }
+  }
+}
+
+# A segment runs from a head net over its flops to the pin that leads from
+# the last flop's output on to a port or a block: {head flops tail}.
 proc trace_segment {net} {
   set flops {}
   while 1 {
@@ -66,7 +93,7 @@ proc trace_segment {net} {
       if {![llength $flops]} {
         error "scan path from [$net getName] reaches [expr {$kind eq "port" ? [$object getName] : [[$object getInst] getName]}] with no flop"
       }
-      return [list [[[lindex $flops 0] findITerm SI] getNet] $flops $load]
+      return [list [[[lindex $flops 0] findITerm SI] getNet] $flops [scan_tail $object]]
     }
     if {[llength $flops] > 100000} {
       error "scan path from [$net getName] loops"
@@ -200,7 +227,7 @@ proc drop_scan_net {name} {
     set next "NULL"
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
       } else {
