@@ -218,3 +218,14 @@ column.
      - 0 router violations
      - 31,746 placed; block 103,238
      - clock-insertion.rst
+   * - SO-2
+     - 1cb111d
+     - msc_part
+     - clean make signoff; SIGNOFF FAIL (equiv, rtl, gatesim, power, ir)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router violations
+     - \-
+     - scan-chains.rst

@@ -105,3 +105,26 @@ Open
   passes on the old views.
 * 95 of the hold buffers left on partition shift paths sit at leaf changes. Walking the leaves of a stripe from late
   to early clock arrival could make most of those changes safe for hold; that is untried.
+
+Fault found at sign-off
+-----------------------
+
+The first whole sign-off from a clean checkout with these chains (run SO-2, commit 1cb111d) failed the partition's
+equivalence, RTL, gate-level simulation, power and IR checks:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 87 s
+           fail registers: 166 of 5627 registers' next states differ from the synthesised netlist:
+           g_engine[0].u_engine.read_patch_value[10], ...
+   FAIL  gatesim      10 of 20 items passed, 531 s
+
+The equivalence of each stage's netlist with the RTL put the fault in the clock tree stage. Timing repair at
+placement had put some chain ends behind a buffer that also drives functional loads, or behind a functional
+inverter and a second inverter of its own (``u_lookup/d2_delta[2]`` to ``rebuffer1590`` to the next scan input). The
+stitching by leaf moved the first pin on the path from the segment's last flop to its port, which was then the
+input of that shared buffer, so the buffer's functional loads followed the new last flop. The tail that moves is now
+found from the port or block pin backwards, through buffers and latches whose input net carries the scan path alone,
+and the trace passes inverters. The partition's final netlist then passed the equivalence check
+(``signoff run --only equiv``), and its scan shift simulation passed as before. The scan shift simulation could not
+show this fault, because it holds ``scan_en`` at 1, and CI proves only the placed netlist.
