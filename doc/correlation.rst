@@ -20,34 +20,33 @@ Wire RC in the set-up
 The kit's LEF abstracts carry no resistance or capacitance. The set-up therefore starts from the kit's extraction
 rules for a minimum-width wire between the layers below and above, with the neighbouring tracks 75% used. A
 least-squares fit of the relative error on the nets over 20 um (``make fit-rc``, ``tests/fit_rc.tcl``) then gives
-each level its own values on the layers that carry at least 500 um of that wire. The fit in ``tech/rc_fit.tcl``
-was made on the layouts of run OC-1 (commit c632502) and names that run. ``flow/tech/make_tech.tcl`` reads it as
-an input of the technology stamp and writes the fitted values into ``build/tech/LEVEL.rc.tcl``, with the source of
-each value at the end of its line.
+each level its own capacitance on the layers that carry at least 500 um of that wire. The fit in ``tech/rc_fit.tcl``
+was made on the layouts of run OC-1 (commit c632502) and names that run. ``flow/tech/make_tech.tcl`` reads it as an
+input of the technology stamp and writes ``build/tech/LEVEL.rc.tcl`` with the source of each value at the end of its
+line.
 
-=====  ===========  ===========  ===========  ===========  ===========  ===========
-layer  rules R      rules C      msc_part R   msc_part C   msc_top R    msc_top C
-=====  ===========  ===========  ===========  ===========  ===========  ===========
-M1     0.03129      0.1649       rules        rules        rules        rules
-M2     0.02971      0.1551       0.02664      0.1408       0.01868      0.1478
-M3     0.03129      0.1611       0.02967      0.1322       0.02898      0.1357
-M4     0.01804      0.1778       0.01836      0.1468       0.01809      0.1470
-M5     0.01899      0.1790       0.02255      0.1395       0.01802      0.1474
-M6     0.01188      0.1936       0.01327      0.1511       0.01635      0.1496
-M7     0.01251      0.2117       rules        rules        0.01788      0.1445
-M8     0.00845      0.1767       rules        rules        rules        rules
-M9     0.00889      0.1749       rules        rules        rules        rules
-=====  ===========  ===========  ===========  ===========  ===========  ===========
+=====  ===========  ===========  ===========  ===========
+layer  rules R      rules C      msc_part C   msc_top C
+=====  ===========  ===========  ===========  ===========
+M1     0.03129      0.1649       rules        rules
+M2     0.02971      0.1551       0.1408       0.1478
+M3     0.03129      0.1611       0.1322       0.1357
+M4     0.01804      0.1778       0.1468       0.1470
+M5     0.01899      0.1790       0.1395       0.1474
+M6     0.01188      0.1936       0.1511       0.1496
+M7     0.01251      0.2117       rules        0.1445
+M8     0.00845      0.1767       rules        rules
+M9     0.00889      0.1749       rules        rules
+=====  ===========  ===========  ===========  ===========
 
 R is in kohm/um and C in fF/um. Via resistance comes from the platform's RC script.
 
-The fitted values go to ``set_layer_rc``, which prices the global routes and the clock trunks.
-``set_wire_rc -signal``, which synthesis and the placement estimates use, keeps the rules' values, their mean over
-the signal layers in each direction. The fit was made against global-route estimates alone. With the fitted
-values there as well (CC-2, and CC-3 with the fitted C alone), the top came out of synthesis and placement with
-over a thousand more cells, and global routing stopped with 75 and 225 gcell edges over capacity in the north strip
-over the second partition. Accepting the overflow left 8,771 router violations. Clock wires take M5's values as
-before. Whether those are the rules' or the fit's moves neither layout (CC-4 and CC-8).
+Only the global routes are priced with the fitted capacitance. The resistance stays with the rules, because the
+fitted resistance differed by up to 42% between the levels on one layer (it takes up via and pin errors), and with it
+the partition's clock tree came out 22 ps deeper (CC-4). The placement and clock tree estimates
+(``set_wire_rc``) are set from the rules' values ahead of the fitted lines, since that command takes the layers'
+values when it is called. With the fitted values there as well (CC-2, CC-3), the top came out of placement with over
+a thousand more cells and global routing overflowed in the north strip over the second partition.
 
 Results
 =======

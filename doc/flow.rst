@@ -90,28 +90,39 @@ Technology set-up
 ``flow/tech/make_tech.tcl`` derives the set-up from the installed kit at build time and writes it to ``build/tech``.
 It only restricts what the kit offers.
 
-=====================  ==========================================================================================
-item                   rule
-=====================  ==========================================================================================
-routing layers         partition signals M2 to M6 and clock M4 to M6, supply up to M6; top signals M2 to M7 and
-                       clock M4 to M7, supply straps on M8 and M9. M1 is left to cell pins.
-cell list              ``*xp*`` and ``*x1p*`` drives, latches, the flops without a scan twin (DFFHQx4, DFFLQx4),
-                       and the scan flops, clock gates and set/reset flops outside their own uses are barred
-SLVT                   barred in synthesis and placement and freed for timing repair after the clock tree; the
-                       flow stops when SLVT cells exceed 25% of the logic cells
-clock tree             LVT buffers whose rise and fall delays differ by at most 8% at SS, TT and FF. Every
-                       inverter differs by 13 to 22%, so the trees use buffers only
-hold fixing            HB1 to HB4 delay cells and BUFx2, regular threshold, freed for hold repair alone
-wire RC                per layer, for placement and global routing (see below)
-margins                setup 40, 30, 15 and 5 ps and hold 0, 15, 10 and 6 ps at placement, clock tree, global
-                       route and detailed route; synthesis times with a late derate of 1.10
-=====================  ==========================================================================================
+Each restriction and the figure that it came from:
+
+===================  ========================================================  ==========================================
+item                 rule                                                      from
+===================  ========================================================  ==========================================
+routing layers       partition signals M2 to M6, clock M4 to M6, supply up     the specification; M1 left to cell pins
+                     to M6; top signals M2 to M7, clock M4 to M7, supply
+                     straps on M8 and M9
+cell list            ``*xp*`` and ``*x1p*`` drives, latches, DFFHQx4 and       fractional drives crowd the pins on M1
+                     DFFLQx4, and scan flops, clock gates and set/reset        and M2; the two flops have no scan twin
+                     flops outside their own uses are barred
+SLVT                 barred until timing repair after the clock tree; the      the specification's 25%; the final layouts
+                     flow stops above 25% of the logic cells                   use 8.0% (partition) and 6.8% (block), run
+                                                                               SO-3
+clock tree cells     LVT buffers whose rise and fall delays differ by at       the kit's Liberty: every inverter differs
+                     most 8% at SS, TT and FF                                  by 13 to 22%, so trees use buffers only
+hold cells           HB1 to HB4 and BUFx2, regular threshold, freed for        the kit's delay cells; the smallest buffer
+                     hold repair alone                                         for short fixes
+wire RC              per layer; rules' values for placement and the clock      the kit's extraction rules, then the fit
+                     tree, fitted capacitance for global routes                on OC-1 (doc/correlation.rst)
+setup margins        40, 30, 15 and 5 ps at placement, clock tree, global      chosen to shrink as the estimate nears
+                     route and detailed route                                  extraction, not derived from a run
+hold margins         0, 15, 10 and 6 ps at the same stages                     flat timing reads a block's hold 4 to 6 ps
+                                                                               worse than the block alone
+synthesis derate     late derate of 1.10                                       chosen; synthesis meets 1,176 ps with it
+                                                                               by 1 ps (synthesis log)
+===================  ========================================================  ==========================================
 
 The kit's LEF abstracts carry no resistance or capacitance, so the starting RC comes from the kit's extraction rules
 at minimum width, with the layers below and above and neighbouring tracks 75% used: 0.155 to 0.212 fF/um on M2 to M7.
 M8 and M9 get 0.0084 and 0.0089 kohm/um, because the platform gives them none and the grid analysis stops without
-them. Via resistance comes from the platform's RC script. The fit of these values to extraction on nets over 20 um is
-described with the correlation results.
+them. Via resistance comes from the platform's RC script. The capacitance fitted to extraction on nets over 20 um
+prices the global routes alone, as described with the correlation tables.
 
 Scan chains
 ===========
