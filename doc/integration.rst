@@ -5,6 +5,76 @@ Integration notes
 This note is for the chip team that places ``msc_top`` between the FTL cluster and the flash back end. The ports,
 their protocols and the ordering rules are in the interface document (Pompeianred-MSC interface).
 
+Outline and pins
+================
+
+The die is 595.35 x 119.07 um (5.00:1), and each partition is 101.736 x 92.610 um. Signals use M2 to M7 at the top
+and M2 to M6 in the partitions; the top's supply straps are on M8 and M9.
+
+=======  ==========================================================  ======
+edge     ports                                                       count
+=======  ==========================================================  ======
+north    ``ftl_req_*`` (98), ``ftl_rsp_*`` (50), over the centre      148
+south    ``fbe_*`` (50), ``clk_core``, ``rst_core_n``, at the centre    52
+west     ``reg_*`` (75), ``clk_reg``, ``rst_reg_n``, ``scan_en``,       87
+         ``scan_in[8:0]``
+east     ``scan_out[8:0]``                                              9
+=======  ==========================================================  ======
+
+Clocks and resets
+=================
+
+``clk_core`` (1.176 ns) and ``clk_reg`` (10 ns) are asynchronous to each other; scan shift runs both at 10 ns with
+``scan_en`` at 1. Both resets are active low and may assert at any time. Each must stay low for at least 40 ns, four
+``clk_reg`` cycles or 34 ``clk_core`` cycles, and the handshake outputs are forced low from the moment a reset pin
+falls. The first request can be accepted in the first cycle in which ``ftl_req_ready`` is high after the reset.
+
+The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
+its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
+run SO-3 at SS and FF.
+
+===================================================  ====================  ====================
+arrival after the clock pin                          SS                    FF
+===================================================  ====================  ====================
+top's port registers, ``clk_core``                   335.1 to 346.5 ps     200.6 to 210.7 ps
+top's port registers, ``clk_reg``                    80.7 to 95.9 ps       47.7 to 56.7 ps
+partition clock pins (the trunk)                     138.3 to 141.7 ps     95.3 to 98.7 ps
+partition port registers, after the partition pin    177.6 to 198.6 ps     103.9 to 118.7 ps
+===================================================  ====================  ====================
+
+Port budgets
+============
+
+==========================  ===================  =================================================
+interface                   input and output     note
+                            delay
+==========================  ===================  =================================================
+north, FTL cluster          530 ps               of the 1.176 ns core cycle
+south, flash back end       470 ps
+register port, west         4 ns                 of the 10 ns register cycle
+partition edge              441 ps kept inside   the top takes 700 ps for its flop, up to 330 um
+                                                 of strip and the skew between the levels
+==========================  ===================  =================================================
+
+Power
+=====
+
+The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partitions' M6 pins with M7 straps. It must
+be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
+alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
+The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. IR_FIGURES
+
+Scan
+====
+
+Nine chains run from ``scan_in[k]`` to ``scan_out[k]``. Core chains 0 to 7 pass through partitions 0 and 1 (703 or
+704 flops each), 901 of the top's own core flops and partitions 2 and 3, 3,713 to 3,717 flops in all, on
+``clk_core``. Chain 8 holds the 51 ``clk_reg`` flops. Within each level the chains are ordered by clock leaf, and 32
+lockup latches sit where a chain leaves partitions 0 to 2 and where it enters partition 2. ASAP7's scan flops have
+only an inverted output, so a chain inverts at every flop; the chain tables written by ``make scan-shift-top`` give
+each chain's cells and the expected polarity.
+
 Hand-off views
 ==============
 
@@ -108,35 +178,16 @@ path, so the error lies in the written view. The top's paths into these pins are
 hierarchy, which reads the partition's netlist. On the R3 and R4 layouts its worst crossing path at SS has +130.4 ps
 of setup slack, so the error hides no miss there.
 
-Outline and pins
-================
 
-The die is 595.35 x 119.07 um (5.00:1). The FTL ports (``ftl_*``) are on the north edge over the centre, the flash
-back-end ports (``fbe_*``), ``clk_core`` and ``rst_core_n`` on the south edge at the centre, the register port,
-``clk_reg``, ``rst_reg_n``, ``scan_en`` and ``scan_in`` on the west edge, and ``scan_out`` on the east edge. Signals
-use M2 to M7; the top's supply straps are on M8 and M9.
+Known limits
+============
 
-Clocks and resets
-=================
-
-``clk_core`` (1.176 ns) and ``clk_reg`` (10 ns) are asynchronous to each other. Both resets are active low and may
-assert at any time; each must stay low for at least 40 ns. The handshake outputs are forced low from the moment a reset
-pin falls. In the signed layout the core clock arrives at the top's registers about 337 ps after the pin at SS and
-212 ps at FF; the port budgets in the constraints count from the mean arrival at the port registers.
-
-Power
-=====
-
-The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partitions' M6 pins with M7 straps. It must
-be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
-alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
-The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM.
-
-Scan
-====
-
-Nine chains run from ``scan_in[k]`` to ``scan_out[k]``. Core chains 0 to 7 pass through partitions 0 and 1, the top's
-own core flops and partitions 2 and 3; chain 8 holds the ``clk_reg`` flops. ASAP7's scan flops have only an inverted
-output, so a chain inverts at every flop; the chain tables written by ``make scan-shift-top`` give each chain's cells
-and the expected polarity. Shift runs at 10 ns on both clocks with ``scan_en`` at 1.
+* An update that does not fit its slot, or that finds no free chunk, is answered NOFIT and leaves the slot unchanged
+  (interface document). The FTL must keep such a segment itself.
+* The encoder refuses some updates that would fit: ``make encoder-gap`` found 50 of 1,801 refused updates that a
+  full search would place (review finding R14).
+* A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
+  is high (interface document).
+* The items in ``signoff/pending`` are open: the capacitance correlation at both levels, the boundary rule of flat
+  timing, and the partition view's port timing at two credit inputs. Their figures and causes stand there.
+* Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.
