@@ -397,7 +397,8 @@ if {$stitched == 0} {
           incr length [lindex $partition_chains $chain]
           set nets [list [[$inst findITerm "scan_out\[$chain\]"] getNet]]
           break
-        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          # Timing repair can put a scan input behind a pair of inverters.
           lappend nets [[$inst findITerm Y] getNet]
         } elseif {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
           incr latches
