@@ -66,7 +66,7 @@ set register_clock clk_reg
 set core_chains 8                        ;# chain 8 holds the register port's flops
 set chain_gap {1 2}                      ;# the top's core flops come between P1 and P2
 set lockup_cell DLLx1_ASAP7_75t_R        ;# transparent while its clock is low
-set lockup_clock_buffer BUFx4_ASAP7_75t_L ;# from a partition's clock pin to its lockups
+set lockup_clock_buffer BUFx12f_ASAP7_75t_L ;# from a partition's clock pin to its lockups; a BUFx4 gave 66 ps of slew at TT
 
 # POWER FEED
 # Two rows of 16 um bumps, 50 um apart and one every 25 um along a row, so that
