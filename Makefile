@@ -267,7 +267,7 @@ signoff: signoff-part signoff-top targets timing readback
 # Each run's figures go to runs/signoff.csv and its summary, with the three worst setup paths at SS and hold paths
 # at FF of each mode, to runs/signoff/LEVEL.txt. SIGNOFF_RUN names the run there.
 SIGNOFF_RUN ?= local
-SIGNOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+SIGNOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no -- . ':!runs'),+changes)
 signoff_excerpt = tclsh flow/common/signoff_excerpt.tcl $(BUILD)/signoff/$(1) $(SIGNOFF_RUN) $(SIGNOFF_COMMIT) \
                   runs/signoff/$(1).txt
 

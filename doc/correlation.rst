@@ -51,6 +51,42 @@ a thousand more cells and global routing overflowed in the north strip over the 
 Results
 =======
 
+Release layouts
+---------------
+
+The release layouts (run SO-4, commit ef895a1) price global routes with the fitted capacitance and keep the rules'
+values for placement and the clock tree. They also carry the scan chains stitched by clock leaf and the top's
+designed clock trunk, so they differ from the CC runs below. All nets over 20 um, each counted for the layer that
+holds most of its routed wire, as mean absolute and mean signed error of the global-route capacitance against
+extraction:
+
+=====  ======  ========  ========  ======  ========  ========
+\      msc_part                    msc_top
+-----  --------------------------  --------------------------
+layer  nets    abs       signed    nets    abs       signed
+=====  ======  ========  ========  ======  ========  ========
+M1     5       11.7%     +3.8%     \-      \-        \-
+M2     91      8.9%      -4.7%     1324    13.1%     +7.0%
+M3     521     10.1%     -2.9%     664     7.6%      +0.8%
+M4     342     10.6%     -0.2%     3059    12.4%     +4.1%
+M5     395     11.1%     -3.4%     304     8.3%      +1.4%
+M6     381     11.6%     -2.5%     1862    12.0%     -5.8%
+M7     \-      \-        \-        88      7.6%      -4.4%
+all    1735    10.7%     -2.4%     7301    11.8%     +1.6%
+=====  ======  ========  ========  ======  ========  ========
+
+**The target of 5% is missed at both levels.** Split by cause on the same layouts (``make correlation-split``), the
+length of the global route against the routed wire accounts for 3.4% (partition) and 2.6% (top), pin access for
+0.8% and none, and the capacitance per micron of wire for 10.0% and 11.1%. The capacitance per micron follows each
+net's coupling to its neighbours, which no per-layer value captures (see below).
+
+The slack of the worst 200 endpoints after the clock tree lies within 26.0 ps (partition) and 27.5 ps (top) of the
+extracted slack on average, against 30 ps.
+
+History
+-------
+
+
 CC-1 is the state at commit 2fec6d6, with the rules' values. The partition's layout is OC-1's. The top's layout
 gives 7,529 nets where the fit reports 7,506, so it differs a little from the one the fit was made on. A rebuild from the commit in a scratch
 folder reproduced both layouts and every figure. CC-4 is commit 2fec6d6 with the change described above, both
@@ -277,8 +313,11 @@ CC-5  CC-4 with a spacing rule on long nets, routed globally again    9.3% / -0.
 CC-6  CC-4 with the spacing rule after global routing                 12.0% / -10.2%   not run
 CC-7  as CC-4 with the fitted C alone                                 10.1% / -1.9%    13.0% / +1.5%,
                                                                                        setup -19.5 ps
-CC-8  the change as it stands, with M5's fitted values for clocks     10.1% / -2.1%    12.0% / -4.0%
+CC-8  CC-4 with M5's fitted values for clocks                          10.1% / -2.1%    12.0% / -4.0%
+SO-4  ef895a1: fitted C for global routes alone, rules' R, placement  10.7% / -2.4%    11.8% / +1.6%
+      and clock tree on the rules; scan by leaf, designed trunk
 ====  ==============================================================  ===============  ===============
 
-Not checked: the sign-off command on the CC-8 layouts, the hand-off views of both levels against their users,
-and a fit made on CC-8 itself, whose in-sample floor is given above.
+The CC runs were made before the scan chains were stitched by clock leaf and the top's trunk was laid out from the
+floorplan, so only SO-4 gives the release's figures. No fit was made on the SO-4 layouts themselves; the in-sample
+floor above (10.0% and 11.3%) shows that a new per-layer fit would not reach 5%.

@@ -31,14 +31,14 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-3 at SS and FF.
+run SO-4 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   335.1 to 346.5 ps     200.6 to 210.7 ps
-top's port registers, ``clk_reg``                    80.7 to 95.9 ps       47.7 to 56.7 ps
-partition clock pins (the trunk)                     138.3 to 141.7 ps     95.3 to 98.7 ps
+top's port registers, ``clk_core``                   335.3 to 346.2 ps     201.0 to 210.9 ps
+top's port registers, ``clk_reg``                    80.6 to 95.9 ps       47.7 to 56.7 ps
+partition clock pins (the trunk)                     137.3 to 145.4 ps     94.7 to 102.4 ps
 partition port registers, after the partition pin    177.6 to 198.6 ps     103.9 to 118.7 ps
 ===================================================  ====================  ====================
 
@@ -63,7 +63,8 @@ The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partiti
 be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
 alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
 The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. IR_FIGURES
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-4 the static drop was 0.15% (VDD) and
+0.14% (VSS) in the partition and 1.04% and 0.88% in the top's grid, 1.20% and 1.02% together.
 
 Scan
 ====
@@ -109,17 +110,21 @@ SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` d
 Slack at the views
 ------------------
 
-Each view's session reports the level's own slack at its corner (runs R3 and R4). The partition's figures at SS and FF
-rest on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
+Each view's session reports the level's own slack at its corner (run SO-4). The partition's figures at SS and FF rest
+on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
 estimates.
 
 =========  ======================================  ======================================
 corner     msc_part setup / hold (ps)              msc_top setup / hold (ps)
 =========  ======================================  ======================================
-SS         +69.0 / +29.3 (estimate)                +75.2 / +32.4 (estimate)
-TT         +169.9 / +25.2                          +238.6 / +16.4 (estimate)
-FF         +235.2 / +13.5 (estimate)               +316.6 / +8.3 (estimate)
+SS         +59.1 / +26.8 (estimate)                +113.0 / +34.0 (estimate)
+TT         +208.7 / +17.0                          +257.9 / +23.1 (estimate)
+FF         +260.3 / +5.8 (estimate)                +330.3 / +11.2 (estimate)
 =========  ======================================  ======================================
+
+The views' sessions read the partition's slack below the sign-off figures (+59.1 against +68.8 ps of setup at SS,
++5.8 against +9.1 ps of hold at FF). They leave out the clock port's driving cell and use the flow's constraints;
+the difference was not analysed further.
 
 Read-back checks
 ----------------
@@ -146,38 +151,31 @@ The view may differ from flat timing by at most the flow's setup and hold margin
 technology set-up). The top closes its paths to the partition's pins on the view, so a larger error can hide a miss
 behind a path that met. Read at SS, the fast view differs by up to 168 ps, and the check fails as it must.
 
-The table gives the largest difference in each port group in run R3, view slack minus flat slack in ps, so that a
+The table gives the largest difference in each port group in run SO-4, view slack minus flat slack in ps, so that a
 positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures rests on
 the typical-only SRAM view.
 
-======================  ========================  =====  ============  =====
-group                   arc                       ports  SS            FF
-======================  ========================  =====  ============  =====
-requests and responses  setup at inputs           95     +1.05         +1.11
-requests and responses  hold at inputs            95     -1.40         -1.54
-requests and responses  clock to output, late     50     -1.90         -1.69
-requests and responses  clock to output, early    50     +1.09         +1.14
-translations and spill  setup at inputs           74     +8.98 (over)  +4.45
-translations and spill  hold at inputs            74     -1.45         -5.19
-translations and spill  clock to output, late     138    -2.05         -1.67
-translations and spill  clock to output, early    138    +1.08         +1.14
-status and reset        setup at inputs           1      +1.00         +1.14
-status and reset        hold at inputs            1      -1.38         -1.52
-status and reset        clock to output, late     6      -1.66         -1.69
-status and reset        clock to output, early    6      +1.05         +1.16
-scan                    setup at inputs           9      +1.11         +1.11
-scan                    hold at inputs            9      -1.40         -1.47
-scan                    clock to output, late     8      -2.16         -1.61
-scan                    clock to output, early    8      +1.08         +1.12
-======================  ========================  =====  ============  =====
+======================  ========================  =====  ==============  ==============
+group                   arc                       ports  SS              FF
+======================  ========================  =====  ==============  ==============
+requests and responses  setup at inputs           95     +7.53 (over)    +4.04
+requests and responses  hold at inputs            95     -1.31           -1.29
+requests and responses  clock to output, late     50     -1.84           -1.48
+requests and responses  clock to output, early    50     +1.09           +1.01
+translations and spill  setup at inputs           74     +4.09           +1.66
+translations and spill  hold at inputs            74     -12.69 (over)   -7.85 (over)
+translations and spill  clock to output, late     138    -1.74           -1.49
+translations and spill  clock to output, early    138    +1.01           +1.01
+scan                    setup at inputs           9      +1.04           +1.04
+scan                    hold at inputs            9      -1.32           -1.33
+scan                    clock to output, late     8      -1.77           -1.47
+scan                    clock to output, early    8      +1.08           +1.01
+======================  ========================  =====  ==============  ==============
 
-The check fails at SS. The slow view is optimistic for a falling input at ``xlat_credit`` (+8.98 ps) and
-``spill_req_credit`` (+7.46 ps), the two credit inputs whose paths run through the full-adder cells of the credit
-counters. The rising input agrees within 3.3 ps, and the flat figure agrees with the router's own timing of the same
-path, so the error lies in the written view. The top's paths into these pins are also timed by flat timing across the
-hierarchy, which reads the partition's netlist. On the R3 and R4 layouts its worst crossing path at SS has +130.4 ps
-of setup slack, so the error hides no miss there.
-
+The check fails at both corners. The slow view is optimistic for setup at ``rsp_credit`` (+7.53 ps), and both views
+read the hold of ``spill_rsp_data[67]`` 7.9 to 12.7 ps worse than flat timing, which is pessimistic for hold at the
+top. The cause was not found. The top's paths into these pins are also timed by flat timing across the hierarchy,
+which reads the partition's netlist, and met setup and hold there in SO-4 (crossing paths +111.7 / +74.3 ps at SS).
 
 Known limits
 ============

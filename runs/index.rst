@@ -229,3 +229,26 @@ column.
      - 0 router violations
      - \-
      - scan-chains.rst
+   * - SO-3
+     - 0c85d17
+     - both
+     - clean make signoff; partition SIGNOFF PASS, top SIGNOFF FAIL (clocks: lockup clock slew 66 ps at TT)
+     - +68.8 / +111.8
+     - 0
+     - +9.1 / +13.1 (FF)
+     - 0
+     - 0
+     - 17,767 / 32,507 placed
+     - clean-signoff.rst
+   * - SO-4
+     - ef895a1
+     - both
+     - clean make signoff; SIGNOFF PASS at both levels; own checks pass but flat timing's boundary rule,
+       capacitance correlation and view port timing
+     - +68.8 / +113.7
+     - 0
+     - +9.1 / +13.6 (FF)
+     - 0
+     - 0
+     - 17,767 / 32,385 placed; block 103,453
+     - clean-signoff.rst

@@ -1,34 +1,34 @@
 name,figure,value
-msc_part,bench_cycles,21911
+msc_part,bench_cycles,22940
 msc_part,bench_lookup_interval_cycles,1
 msc_part,bench_lookup_latency_cycles,8
 msc_part,bench_update_interval_cycles,17.22
-msc_part,cell_area_um2,3480.64
+msc_part,cell_area_um2,3353.63
 msc_part,core_area_um2,5916.42
 msc_part,die_area_um2,9421.77
 msc_part,excepted_endpoints,0
 msc_part,exceptions,2
-msc_part,hold_slack_ns,0.01316
+msc_part,hold_slack_ns,0.009131
 msc_part,period_ns,1.176
-msc_part,power_mw,20.2985
-msc_part,setup_slack_ns,0.078193
+msc_part,power_mw,20.5205
+msc_part,setup_slack_ns,0.068787
 msc_part,synth_cells,15502
 msc_part,timed_endpoints,23804
-msc_part,wire_length_um,121983
-msc_top,bench_cycles,21911
+msc_part,wire_length_um,121672
+msc_top,bench_cycles,22940
 msc_top,bench_lookup_interval_cycles,1
 msc_top,bench_lookup_latency_cycles,8
 msc_top,bench_update_interval_cycles,17.22
-msc_top,cell_area_um2,5192.46
+msc_top,cell_area_um2,5021.45
 msc_top,core_area_um2,70888.3
 msc_top,die_area_um2,70888.3
 msc_top,excepted_endpoints,360
 msc_top,exceptions,10
-msc_top,hold_slack_ns,0.009494
+msc_top,hold_slack_ns,0.01363
 msc_top,max_delays_ns,11.176
 msc_top,period_ns,1.176
-msc_top,power_mw,93.5657
-msc_top,setup_slack_ns,0.081314
+msc_top,power_mw,94.9486
+msc_top,setup_slack_ns,0.113682
 msc_top,synth_cells,24172
-msc_top,timed_endpoints,31494
-msc_top,wire_length_um,456307
+msc_top,timed_endpoints,31558
+msc_top,wire_length_um,438111

@@ -1,0 +1,72 @@
+======================
+Clean sign-off runs
+======================
+
+Each run is ``make -k signoff SIGNOFF_RUN=NAME`` in a fresh clone with an empty build folder: technology set-up,
+synthesis, both layouts to GDS, the sign-off command on the partition and then the top (both modes, every check),
+and the project's own checks (targets, scan shift, hold buffers, netlist reset checks, flat timing at SS and FF,
+both correlations, the hand-off read-back). SO-2 is recorded with the scan chains (scan-chains.rst).
+
+SO-3, commit 0c85d17
+====================
+
+The partition gave SIGNOFF PASS. The top failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 782 s
+           fail slew/func/TT: 66.058 ps (at most 60), u_part2_lockup_3/CLK; 24 of 7297 pins over
+
+A BUFx4 drove the eight lockup latches of each partition edge from the partition's clock pin. The latches' clock
+buffer is now a BUFx12f (commit ef895a1), and ``signoff run --only clocks`` on the top passed with it. The own checks
+of SO-3 gave the same verdicts as SO-4 below.
+
+SO-4, commit ef895a1
+====================
+
+Both levels gave SIGNOFF PASS. The summaries and the three worst setup paths at SS and hold paths at FF of each mode
+are in ``runs/signoff/msc_part.txt`` and ``runs/signoff/msc_top.txt``:
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_part func setup at SS:  +68.8  g_engine[1].u_engine/select_delta[2] -> g_engine[1].u_engine/u_scratch.u_ram
+   msc_part func hold at FF:    +9.1  spill_rsp_data[59] -> u_spillc.answer_q[59]
+   msc_top  func setup at SS: +113.7  rst_core_n -> ftl_req_ready
+   msc_top  func hold at FF:   +13.6  u_spill...beat_q[37] -> u_spill...beat_q[41]
+
+The shift mode's worst hold paths are the same as the function mode's, and its setup has 8.9 ns (partition) and
+0.61 ns (top) to spare.
+
+The project's own checks:
+
+=====================================  ===============================  ===============================
+check                                  msc_part                         msc_top
+=====================================  ===============================  ===============================
+targets (SLVT, gating, tree and hold   PASS                             PASS
+cells, port-register clocks, trunk,
+IR shares)
+scan shift simulation                  PASS: 8 chains, 1,029 bits       PASS: 9 chains, 4,838 bits
+hold buffers by class                  127 shift, 586 functional        172 shift, 426 functional
+four-state reset check of the netlist  PASS                             PASS, with the partition inside
+flat timing, SS                        \-                               setup and hold met (+68.8 /
+                                                                        +33.1 ps); boundary rule FAIL,
+                                                                        36.5 ps
+flat timing, FF                        \-                               setup and hold met (+317.4 /
+                                                                        +13.4 ps); boundary rule FAIL,
+                                                                        36.4 ps
+capacitance correlation                FAIL: 10.7% (-2.4% signed)       FAIL: 11.8% (+1.6% signed)
+slack correlation                      PASS: 26.0 ps                    PASS: 27.5 ps
+hand-off read-back, block inputs       \-                               PASS
+hand-off read-back, port timing        FAIL: slow view 12.7 ps (hold),  \-
+                                       fast view 7.9 ps (hold)
+=====================================  ===============================  ===============================
+
+The boundary pairs that miss are the top's west-column event registers against partition 2 and 3's event
+registers, and the top's request queue and spill channel registers against partitions 0 and 1 at FF. The reasons and
+the attempts are in clock-insertion.rst. The misses stand in ``signoff/pending``.
+
+Not run in SO-4: ``make all`` beyond what ``make signoff`` builds (the hand-off folders were built by the read-back),
+the floorplan and scan check and CI's own targets, which ran in CI on 8b2e209.
