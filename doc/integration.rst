@@ -187,5 +187,5 @@ Known limits
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
   is high (interface document).
 * The items in ``signoff/pending`` are open: the capacitance correlation at both levels, the boundary rule of flat
-  timing, and the partition view's port timing at two credit inputs. Their figures and causes stand there.
+  timing, and the partition view's port timing at two ports. Their figures and causes stand there.
 * Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.

@@ -2,14 +2,14 @@
 Release 1.0
 ===========
 
-Release 1.0 of Pompeianred-MSC is the block at commit RELEASE_COMMIT. Its build files are those of commit ef895a1, on
-which the whole sign-off run SO-4 was made from a fresh clone; the commits after it change documents and run records
-only. The RTL is frozen at bacde06.
+Release 1.0 of Pompeianred-MSC is the commit tagged ``v1.0``. Its build files are those of commit ef895a1, on
+which the whole sign-off run SO-4 was made from a fresh clone; the commits after it change documents, run records
+and the way the sign-off excerpts name their commit. The RTL is frozen at bacde06.
 
 **The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in run SO-4, but three of the
 project's own checks miss: the capacitance correlation at both levels, the boundary rule of flat timing, and the
-partition view's port timing at two credit inputs. Each stands in ``signoff/pending`` with its best figure and
-cause, after three or more attempts.
+partition view's port timing at two ports. Each stands in ``signoff/pending`` with its best figure and cause. The
+first two had three or more attempts each; the view's error was found at the end of this work and not attempted.
 
 Contents
 ========
@@ -32,7 +32,11 @@ What was run
 ============================================  ======================================================================
 run                                           result
 ============================================  ======================================================================
-SO-4, ``make -k signoff`` from a fresh        SO4_RESULTS
+SO-4, ``make -k signoff`` from a fresh        SIGNOFF PASS on msc_part and msc_top, both modes, every check;
+                                              own checks: targets, scan shift, hold buffers,
+                                              netlist reset checks, slack correlation and block
+                                              inputs pass; boundary rule of flat timing,
+                                              capacitance correlation and view port timing miss
 clone of ef895a1
 CI, ``.ci/run`` from a fresh clone of         passed in 8 min 57 s with an empty HOME: lock, design, bench,
 8b2e209, with the build files of ef895a1      coverage, mutants, rules, unit benches, reset check, partition flow
@@ -40,7 +44,23 @@ but for the lockup clock buffer               through placement with the floorpl
                                               netlist, early checks
 ============================================  ======================================================================
 
-SO4_DETAILS
+The figures of the release are those of SO-4, in the README's table, ``runs/clean-signoff.rst``,
+``runs/signoff/`` and ``runs/signoff.csv``. The main ones:
+
+=========================================  ======================  ======================
+figure                                     msc_part                msc_top
+=========================================  ======================  ======================
+setup / hold slack, sign-off               +68.8 / +9.1 ps         +113.7 / +13.6 ps
+placed cells                               17,767                  32,385; block 103,453
+static IR drop, worst rail                 0.15%                   1.04%; 1.20% together
+clock insertion at the budgets             177.6 to 198.6 ps       trunk 137.3 to 145.4 ps
+capacitance correlation                    10.7% (missed)          11.8% (missed)
+slack correlation                          26.0 ps                 27.5 ps
+flat timing, setup / hold                  \-                      SS +68.8 / +33.1 ps,
+                                                                   FF +317.4 / +13.4 ps
+boundary registers, flat timing            \-                      36.5 ps SS, 36.4 ps FF
+                                                                   (missed)
+=========================================  ======================  ======================
 
 What was not run
 ================
@@ -55,4 +75,19 @@ What was not run
 Open items
 ==========
 
-PENDING_TABLE
+==========================  ================================  ===============================================
+item                        best figure (limit)               cause
+==========================  ================================  ===============================================
+capacitance correlation     10.7% and 11.8% (5%)              each net's coupling to its neighbours, which a
+                                                              per-layer value cannot follow; three attempts
+                                                              in doc/correlation.rst
+flat timing boundary rule   36.5 ps SS, 36.4 ps FF (30 ps);   the top's west column and the strip registers
+                            34.2 ps with the trunk missed     near partition 0 arrive late against the
+                                                              partitions' port registers; five attempts in
+                                                              runs/clock-insertion.rst
+partition view port timing  12.7 ps hold, 7.5 ps setup        the written timing view differs from flat timing
+                            (6 and 5 ps)                      of the same netlist at two ports; not found
+==========================  ================================  ===============================================
+
+Known limits of the design that are not misses: NOFIT answers, the encoder's measured gap (review finding R14), and
+the south merge's wait bound are described in the integration notes.
