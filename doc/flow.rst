@@ -102,8 +102,8 @@ cell list            ``*xp*`` and ``*x1p*`` drives, latches, DFFHQx4 and       f
                      DFFLQx4, and scan flops, clock gates and set/reset        and M2; the two flops have no scan twin
                      flops outside their own uses are barred
 SLVT                 barred until timing repair after the clock tree; the      the specification's 25%; the final layouts
-                     flow stops above 25% of the logic cells                   use 8.0% (partition) and 6.8% (block), run
-                                                                               SO-3
+                     flow stops above 25% of the logic cells                   use 8.0% (partition) and 7.0% (block), run
+                                                                               SO-4
 clock tree cells     LVT buffers whose rise and fall delays differ by at       the kit's Liberty: every inverter differs
                      most 8% at SS, TT and FF                                  by 13 to 22%, so trees use buffers only
 hold cells           HB1 to HB4 and BUFx2, regular threshold, freed for        the kit's delay cells; the smallest buffer

@@ -114,13 +114,9 @@ failed at 284.9 to 288.6.
 Not done
 ========
 
-* Sign-off was not run on these layouts, and the README and ``signoff/pending`` figures still come from SO-P1,
-  SO-T1 and OC-1.
-* The top's final netlist was not proved against the RTL; its changes are gates swapped for a larger size and
-  buffers.
-* The boundary margin is about 1 ps at both corners, because the top's registers come about 10 ps late at SS and
-  10 ps early at FF against the partitions'. The west column stays 12 to 16 ps later than the centre.
-* The balance rests on estimates that read 28 to 46 ps above extraction, more for the west column than the centre.
+These notes were written on R7 and R8, before the merge below. The whole sign-off of the merged flow is run SO-4
+(clean-signoff.rst), which gave SIGNOFF PASS at both levels with the partition's port registers at 177.6 to 198.6 ps
+and the trunk at 137.3 to 145.4 ps.
 
 Merged with the scan chains and the fitted capacitance
 =======================================================

@@ -94,8 +94,9 @@ copies failed. ``make hold-buffers-bad`` failed on the detailed placement, which
 missing database. A first version with a latch also on the die's scan outputs failed the top's scan shift, with
 every core chain one bit early.
 
-Not run: the whole sign-off of either level, so the top's structure, equiv and rtl checks have not yet judged the
-latches and the new scan input holds in ``signoff/msc_top.toml``, the own target checks and the correlation checks.
+Not run on R5 and R6: the whole sign-off of either level and the own target and correlation checks. The whole
+sign-off with these chains is SO-2 (below) and SO-4 (clean-signoff.rst), where the top's structure, equiv and rtl
+checks accepted the latches and the scan input holds.
 
 Open
 ----

@@ -37,8 +37,8 @@ to ``tech/rc_fit.tcl``) removes the bias and leaves 10.1% and 12.2% when the sam
 follows each net's coupling, which no single per-layer value captures. The fit has not yet been taken into the
 technology set-up, because that reruns both levels and their sign-off. The target stays pending.
 
-Not run: a whole ``make signoff`` from a clean checkout (its stages were run one by one), and the layouts with the
-fitted RC.
+Not run at the time: a whole ``make signoff`` from a clean checkout (its stages were run one by one), and the
+layouts with the fitted RC. Both were run later, as SO-2 to SO-4 (clean-signoff.rst).
 
 Bench rules, mutants and netlist reset checks
 ---------------------------------------------
