@@ -47,8 +47,10 @@ file                                     content
 ``flow/LEVEL/eco.tcl``                   the last repairs on the routed database
 ``flow/LEVEL/finish.tcl``                fill, the final checks and the hand-off views, one corner a run
 ``constraints/LEVEL.sdc``                the flow's constraints, with the scan enable left free
-``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the sign-off modes
-``designs/LEVEL.json``, ``signoff/LEVEL.toml``  the sign-off configuration and the design's description
+``constraints/LEVEL.func.sdc``           the function mode for sign-off
+``constraints/LEVEL.shift.sdc``          the scan shift mode for sign-off
+``designs/LEVEL.json``                   the design's description for sign-off
+``signoff/LEVEL.toml``                   the sign-off configuration
 =======================================  ============================================================================
 
 A stage script starts by sourcing the level's ``setup.tcl``, which sources ``flow/common/layout.tcl`` and reads the

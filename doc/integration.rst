@@ -11,15 +11,14 @@ Outline and pins
 The die is 595.35 x 119.07 um (5.00:1), and each partition is 101.736 x 92.610 um. Signals use M2 to M7 at the top
 and M2 to M6 in the partitions; the top's supply straps are on M8 and M9.
 
-=======  ==========================================================  ======
-edge     ports                                                       count
-=======  ==========================================================  ======
-north    ``ftl_req_*`` (98), ``ftl_rsp_*`` (50), over the centre      148
-south    ``fbe_*`` (50), ``clk_core``, ``rst_core_n``, at the centre    52
-west     ``reg_*`` (75), ``clk_reg``, ``rst_reg_n``, ``scan_en``,       87
-         ``scan_in[8:0]``
-east     ``scan_out[8:0]``                                              9
-=======  ==========================================================  ======
+=======  ====================================================================  ======
+edge     ports                                                                 count
+=======  ====================================================================  ======
+north    ``ftl_req_*`` (98) and ``ftl_rsp_*`` (50), over the centre            148
+south    ``fbe_*`` (50), ``clk_core`` and ``rst_core_n``, at the centre        52
+west     ``reg_*`` (75), ``clk_reg``, ``rst_reg_n``, ``scan_en``, ``scan_in``  87
+east     ``scan_out``                                                          9
+=======  ====================================================================  ======
 
 Clocks and resets
 =================

@@ -29,20 +29,21 @@ Contents
 What was run
 ============
 
-============================================  ======================================================================
-run                                           result
-============================================  ======================================================================
-SO-4, ``make -k signoff`` from a fresh        SIGNOFF PASS on msc_part and msc_top, both modes, every check;
-                                              own checks: targets, scan shift, hold buffers,
-                                              netlist reset checks, slack correlation and block
-                                              inputs pass; boundary rule of flat timing,
-                                              capacitance correlation and view port timing miss
-clone of ef895a1
-CI, ``.ci/run`` from a fresh clone of         passed in 8 min 57 s with an empty HOME: lock, design, bench,
-8b2e209, with the build files of ef895a1      coverage, mutants, rules, unit benches, reset check, partition flow
-but for the lockup clock buffer               through placement with the floorplan check, equivalence of the placed
-                                              netlist, early checks
-============================================  ======================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - SO-4, ``make -k signoff`` from a fresh clone of ef895a1
+     - SIGNOFF PASS on msc_part and msc_top, both modes, every check. Own checks: targets, scan shift, hold buffers,
+       netlist reset checks, slack correlation and block inputs pass; the boundary rule of flat timing, the
+       capacitance correlation and the view's port timing miss.
+   * - SO-5, ``make -k all signoff`` from a fresh clone of d4fa1cd
+     - SIGNOFF PASS at both levels; every sign-off figure and own check equal to SO-4's.
+   * - CI, ``.ci/run`` from a fresh clone of 8b2e209 with an empty HOME
+     - passed in 10 min 46 s, run beside a sign-off run: lock, design, bench, coverage, mutants, rules, unit benches, reset check, partition flow
+       through placement with the floorplan check, equivalence of the placed netlist, early checks. Its build files
+       differ from ef895a1 only after placement (the lockup clock buffer).
 
 The figures of the release are those of SO-4, in the README's table, ``runs/clean-signoff.rst``,
 ``runs/signoff/`` and ``runs/signoff.csv``. The main ones:
@@ -65,7 +66,6 @@ boundary registers, flat timing            \-                      36.5 ps SS, 3
 What was not run
 ================
 
-* A second fresh clone at the release commit. Its build files equal those of ef895a1, so SO-4 stands for it.
 * CI on ef895a1 itself; the lockup clock buffer changed after the CI run, which stops at placement and does not
   reach the clock tree.
 * The flow's own LVS (``make lvs`` fails as installed); LVS and DRC are the sign-off command's.

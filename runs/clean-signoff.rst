@@ -70,3 +70,15 @@ the attempts are in clock-insertion.rst. The misses stand in ``signoff/pending``
 
 Not run in SO-4: ``make all`` beyond what ``make signoff`` builds (the hand-off folders were built by the read-back),
 the floorplan and scan check and CI's own targets, which ran in CI on 8b2e209.
+
+SO-5, commit d4fa1cd
+====================
+
+``make -k all signoff`` from a fresh clone of d4fa1cd, whose build files differ from ef895a1 only in how the
+sign-off excerpts name their commit, reproduced SO-4. Both levels gave SIGNOFF PASS, ``runs/signoff.csv`` came out
+unchanged, every figure of both sign-off reports equalled SO-4's (placed cells 17,767 and 32,385, setup +68.8 and
++113.7 ps, hold +9.1 and +13.6 ps, IR 0.15% and 1.04%), the excerpts differed only in their first line, and every own
+check gave the same verdict and figure: targets, scan shift, hold buffers and netlist reset checks pass, flat timing's
+boundary rule misses by the same 36.5 and 36.4 ps, capacitance correlation stays at 10.7% and 11.8%, slack
+correlation and block inputs pass, and the view's port timing fails as before. ``make all`` also ran the floorplan,
+chain and lockup checks with their broken copies, which passed and failed as they must.

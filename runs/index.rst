@@ -252,3 +252,14 @@ column.
      - 0
      - 17,767 / 32,385 placed; block 103,453
      - clean-signoff.rst
+   * - SO-5
+     - d4fa1cd
+     - both
+     - clean make all signoff; reproduces SO-4 figure for figure
+     - +68.8 / +113.7
+     - 0
+     - +9.1 / +13.6 (FF)
+     - 0
+     - 0
+     - 17,767 / 32,385 placed; block 103,453
+     - clean-signoff.rst
