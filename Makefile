@@ -40,6 +40,12 @@ $(TECH_DONE): $(TECH_DIR)/inputs.sha
 	sha256sum $(TECH_KIT) > $(TECH_DIR)/kit.sha
 	touch $@
 
+# The set-up's files are named as its products, so that a parallel make finds the pattern rules that read them
+# before the set-up has run.
+TECH_FILES := $(TECH_DIR)/synthesis.tcl $(TECH_DIR)/dont_use.synth $(TECH_DIR)/kit.sha \
+              $(foreach level,msc_part msc_top,$(TECH_DIR)/$(level).tcl $(TECH_DIR)/$(level).rc.tcl)
+$(TECH_FILES): $(TECH_DONE) ;
+
 # SYNTHESIS
 # Each level is synthesized from the RTL files of its design description, under its flow constraints.
 SYNTH_SHARED := $(SYNTH_SCRIPTS) tools/tools.mk /opt/signoff/sdc.tcl $(TECH_DIR)/synthesis.tcl \
