@@ -42,7 +42,8 @@ $(eval $(call layout_stage,msc_part,final,,$(PART)/final.odb,$(PART)/fill.odb,$(
 
 # The hand-off views come from the final database, one corner a run.
 PART_CORNERS := slow fast typical
-$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_part,views,$(corner),$(PART_VIEWS)/msc_part_$(corner).lib,$(PART)/final.odb,$(call layout_sources,msc_part,views))))
+VIEW_SOURCES := flow/common/views.tcl tools/layout_hooks.tcl
+$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_part,views,$(corner),$(PART_VIEWS)/msc_part_$(corner).lib,$(PART)/final.odb,$(call layout_sources,msc_part,views) $(VIEW_SOURCES))))
 
 $(PART_VIEWS)/msc_part.lef $(PART_VIEWS)/msc_part.v $(PART_VIEWS)/msc_part_physical.v: $(PART_VIEWS)/msc_part_slow.lib ;
 $(PART_VIEWS)/msc_part_%.spef: $(PART_VIEWS)/msc_part_%.lib ;

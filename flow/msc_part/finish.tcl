@@ -74,6 +74,7 @@ switch $stage {
     # One corner a session, because with several loaded every view takes the
     # slow corner's clock-to-output. The driving cells stay out of the
     # constraints, or their delay would be folded into every arc.
+    source [file join [file dirname [info script]] .. common views.tcl]
     set corner $::env(CORNER)
     set views [file join $::env(LAYOUT_DIR) views]
     file mkdir $views
@@ -87,7 +88,9 @@ switch $stage {
     read_spef $views/${level}_$corner.spef
     report_stage_clocks views $corner
     report_stage_timing views $corner
+    time_inputs_alone
     write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+    repair_view_checks $views/${level}_$corner.lib {clk}
     if {$corner eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $views/$level.lef
       write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/$level.v

@@ -76,6 +76,7 @@ switch $stage {
   }
 
   views {
+    source [file join [file dirname [info script]] .. common views.tcl]
     set corner $::env(CORNER)
     set views [file join $::env(LAYOUT_DIR) views]
     file mkdir $views
@@ -83,7 +84,9 @@ switch $stage {
     write_spef $views/msc_top_$corner.spef
     read_spef $views/msc_top_$corner.spef
     report_stage_timing views $corners
+    time_inputs_alone
     write_timing_model -library_name msc_top_$corner $views/msc_top_$corner.lib
+    repair_view_checks $views/msc_top_$corner.lib {clk_core clk_reg}
     if {$corner eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $views/msc_top.lef
       write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/msc_top.v

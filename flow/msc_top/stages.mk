@@ -32,7 +32,7 @@ $(TOP)/READY: $(TOP)/final.gds $(TOP)/final.def
 # HAND-OFF VIEWS
 # The top's own views come from its final database, one corner a run.
 TOP_HANDOFF := $(foreach corner,$(PART_CORNERS),$(TOP)/views/msc_top_$(corner).lib)
-$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_top,views,$(corner),$(TOP)/views/msc_top_$(corner).lib,$(TOP)/final.odb $(TOP_CORNER_VIEWS) $(PART_VIEWS)/msc_part_typical.lib,$(call layout_sources,msc_top,views))))
+$(foreach corner,$(PART_CORNERS),$(eval $(call layout_stage,msc_top,views,$(corner),$(TOP)/views/msc_top_$(corner).lib,$(TOP)/final.odb $(TOP_CORNER_VIEWS) $(PART_VIEWS)/msc_part_typical.lib,$(call layout_sources,msc_top,views) $(VIEW_SOURCES))))
 $(TOP)/views/msc_top.lef $(TOP)/views/msc_top.v $(TOP)/views/msc_top_physical.v: $(TOP)/views/msc_top_slow.lib ;
 $(TOP)/views/msc_top_%.spef: $(TOP)/views/msc_top_%.lib ;
 
