@@ -75,6 +75,7 @@ set model [read_table [need_env COMPARE_MODEL]]
 # view. Every timed port of one side must be timed alike on the other.
 set failures {}
 set worst {}
+set port_lines {}
 foreach name [lsort -dictionary [dict keys $flat]] {
   lassign [dict get $flat $name] direction flat_setup flat_hold sram
   set group [group_of $name]
@@ -102,14 +103,17 @@ foreach name [lsort -dictionary [dict keys $flat]] {
     set difference [expr {$model_slack - $flat_slack}]
     set key [list $group $direction $check]
     if {![dict exists $worst $key]} {
-      dict set worst $key [list 0.0 "" 0 0]
+      dict set worst $key [list 0.0 "" 0 0 0.0 0.0]
     }
-    lassign [dict get $worst $key] kept kept_name count any_sram
+    lassign [dict get $worst $key] kept kept_name count any_sram sum absolute_sum
     if {$count == 0 || abs($difference) > abs($kept)} {
       set kept $difference
       set kept_name $name
     }
-    dict set worst $key [list $kept $kept_name [incr count] [expr {$any_sram || $sram}]]
+    dict set worst $key [list $kept $kept_name [incr count] [expr {$any_sram || $sram}] \
+      [expr {$sum + $difference}] [expr {$absolute_sum + abs($difference)}]]
+    lappend port_lines [format "%-24s %-6s %-5s %10.2f %10.2f %+8.2f" $name $direction $check $model_slack $flat_slack \
+      $difference]
     if {abs($difference) > $tolerance($check)} {
       lappend failures [format "%s %s: view differs by %+.2f ps (view %.2f, flat %.2f), over %s ps" $name $check \
         $difference $model_slack $flat_slack $tolerance($check)]
@@ -129,18 +133,20 @@ if {![dict size $worst]} {
 set arcs {input,setup "setup at inputs" input,hold "hold at inputs" output,setup "clock to output, late"
   output,hold "clock to output, early"}
 set lines [list "Port timing of the view against flat timing at $corner, model minus flat slack (ps)" \
-  [format "%-24s %-24s %6s %10s %9s  %s" group arc ports worst tolerance port]]
+  [format "%-24s %-24s %6s %8s %8s %8s %9s  %s" group arc ports worst mean "mean |d|" tolerance "worst port"]]
 foreach {group patterns} $groups {
   foreach {arc label} $arcs {
     lassign [split $arc ,] direction check
     if {![dict exists $worst [list $group $direction $check]]} {
       continue
     }
-    lassign [dict get $worst [list $group $direction $check]] difference name count sram
-    lappend lines [format "%-24s %-24s %6d %+10.2f %9s  %s%s" $group $label $count $difference $tolerance($check) \
-      $name [expr {$sram ? " (through an SRAM, estimate)" : ""}]]
+    lassign [dict get $worst [list $group $direction $check]] difference name count sram sum absolute_sum
+    lappend lines [format "%-24s %-24s %6d %+8.2f %+8.2f %8.2f %9s  %s%s" $group $label $count $difference \
+      [expr {$sum / $count}] [expr {$absolute_sum / $count}] $tolerance($check) $name \
+      [expr {$sram ? " (through an SRAM, estimate)" : ""}]]
   }
 }
-write_lines $report $lines
+write_lines $report [concat $lines [list "" [format "%-24s %-6s %-5s %10s %10s %8s" port dir check view flat \
+  difference]] $port_lines]
 puts [join $lines "\n"]
 check_result "port timing $corner" $failures
