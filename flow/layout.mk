@@ -24,6 +24,21 @@ $(4): $(BUILD)/$(1)/$(2)$(3:%=-%).sha
 	@grep -h '^$(2):' $(BUILD)/$(1)/$(2)$(3:%=-%).log || true
 endef
 
+# ROUTED EXTRACTION
+# The ECO times the routed layout on an extraction in openroad with the kit's rules, made as sign-off's is.
+EXTRACTOR := openroad -exit -no_init
+EXTRACT := flow/common/extract.tcl
+# $(call routed_spef_rule,LEVEL,BLOCK_LEFS)
+define routed_spef_rule
+$(BUILD)/$(1)/drt.spef: $(BUILD)/$(1)/drt.odb $(EXTRACT) $(KIT)/rcx_patterns.rules $(TECH_DIR)/$(1).tcl \
+    $(TECH_DIR)/$(1).rc.tcl $(2)
+	EXTRACT_DEF=$(BUILD)/$(1)/drt.def EXTRACT_RULES=$(KIT)/rcx_patterns.rules EXTRACT_SPEF=$$@ \
+	  EXTRACT_TECH=$(TECH_DIR)/$(1).tcl EXTRACT_RC=$(TECH_DIR)/$(1).rc.tcl EXTRACT_BLOCK_LEFS="$(2)" \
+	  $(EXTRACTOR) $(EXTRACT) > $(BUILD)/$(1)/drt-extract.log 2>&1 || \
+	  { tail -5 $(BUILD)/$(1)/drt-extract.log; rm -f $$@; exit 1; }
+	@tail -1 $(BUILD)/$(1)/drt-extract.log
+endef
+
 layout_sources = $(LAYOUT_COMMON) flow/$(1)/setup.tcl $(call layout_script,$(1),$(2)) constraints/$(1).sdc \
                  $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
 
@@ -36,7 +51,8 @@ $(eval $(call layout_stage,msc_part,detail,,$(PART)/detail.odb,$(PART)/global.od
 $(eval $(call layout_stage,msc_part,cts,,$(PART)/cts.odb,$(PART)/detail.odb,$(call layout_sources,msc_part,cts)))
 $(eval $(call layout_stage,msc_part,grt,,$(PART)/grt.odb,$(PART)/cts.odb,$(call layout_sources,msc_part,grt)))
 $(eval $(call layout_stage,msc_part,drt,,$(PART)/drt.odb,$(PART)/grt.odb,$(call layout_sources,msc_part,drt)))
-$(eval $(call layout_stage,msc_part,eco,,$(PART)/eco.odb,$(PART)/drt.odb,$(call layout_sources,msc_part,eco)))
+$(eval $(call routed_spef_rule,msc_part))
+$(eval $(call layout_stage,msc_part,eco,,$(PART)/eco.odb,$(PART)/drt.odb $(PART)/drt.spef,$(call layout_sources,msc_part,eco)))
 $(eval $(call layout_stage,msc_part,fill,,$(PART)/fill.odb,$(PART)/eco.odb,$(call layout_sources,msc_part,fill)))
 $(eval $(call layout_stage,msc_part,final,,$(PART)/final.odb,$(PART)/fill.odb,$(call layout_sources,msc_part,final)))
 

@@ -1,14 +1,13 @@
 # FLAT TIMING AND CORRELATION
 # Each level's final DEF is extracted once a corner. ASAP7 has one set of extraction rules, so both corners read the
-# same file. The extraction runs in openroad, as sign-off's does, because the router's own extraction gave about 10%
-# more capacitance than sign-off's on the same partition layout.
+# same file. The extraction runs in openroad with the kit's rules, as sign-off's does (flow/common/extract.tcl),
+# because the router's own extraction gave about 10% more capacitance than sign-off's on the same partition layout.
 TIMING_DIR := $(BUILD)/timing
 TIMING_CORNERS := slow fast
 TIMING_LEVELS := msc_part msc_top
 TIMING_COMMON := tests/timing_common.tcl
 RC_RULES_slow := $(KIT)/rcx_patterns.rules
 RC_RULES_fast := $(KIT)/rcx_patterns.rules
-EXTRACTOR := openroad -exit -no_init
 TIMER := sta -no_init -exit
 
 # The checks read the final layout of each level and the database after its clock tree.
@@ -31,12 +30,12 @@ endef
 # EXTRACTION
 # $(call extract_rule,LEVEL,CORNER)
 define extract_rule
-$(TIMING_DIR)/$(1)/$(2).spef: $(BUILD)/$(1)/final.def $(RC_RULES_$(2)) $(BLOCK_LEFS_$(1)) tests/extract.tcl \
-    $(TIMING_COMMON) $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
+$(TIMING_DIR)/$(1)/$(2).spef: $(BUILD)/$(1)/final.def $(RC_RULES_$(2)) $(BLOCK_LEFS_$(1)) $(EXTRACT) \
+    $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
 	@mkdir -p $$(@D)
 	EXTRACT_DEF=$$< EXTRACT_RULES=$(RC_RULES_$(2)) EXTRACT_SPEF=$$@ EXTRACT_TECH=$(TECH_DIR)/$(1).tcl \
 	  EXTRACT_RC=$(TECH_DIR)/$(1).rc.tcl EXTRACT_BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
-	  $(EXTRACTOR) tests/extract.tcl > $(TIMING_DIR)/$(1)/extract-$(2).log 2>&1 || \
+	  $(EXTRACTOR) $(EXTRACT) > $(TIMING_DIR)/$(1)/extract-$(2).log 2>&1 || \
 	  { tail -5 $(TIMING_DIR)/$(1)/extract-$(2).log; rm -f $$@; exit 1; }
 	@tail -1 $(TIMING_DIR)/$(1)/extract-$(2).log
 endef

@@ -562,11 +562,17 @@ proc eco_detailed_route {stage route_args} {
 # only where it misses. Only new and resized cells move in the legalisation,
 # the nets whose pins changed or moved lose their wires, and global routing
 # then detailed routing lay them again.
-proc routed_eco {stage corners {route_args {}}} {
+proc routed_eco {stage corners spef {route_args {}}} {
   # The database is saved ahead of every extraction, which drops the
   # router's patches.
   save_stage $stage
-  extract_routed
+
+  # The repair reads openroad's extraction of the routed layout, made as
+  # sign-off's is. The router's own gave a 160 um trunk wire of the top 13 ps
+  # less delay, and a hold miss went through.
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   report_stage_timing $stage-before $corners
   # The design is repaired where it is short of the detailed-route margins,
   # which leave room for the flat timing of the levels together.

@@ -11,7 +11,7 @@ tech_free_hold_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 
 # EXTRACTED TIMING AND REPAIR
-routed_eco eco $corners [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+routed_eco eco $corners [file join $::env(LAYOUT_DIR) drt.spef] [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 
 # REPORT
 report_stage_clocks eco $corners

@@ -11,7 +11,7 @@ tech_free_hold_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 
 # EXTRACTED TIMING AND REPAIR
-routed_eco eco $corners
+routed_eco eco $corners [file join $::env(LAYOUT_DIR) drt.spef]
 
 # REPORT
 report_stage_clocks eco $corners

@@ -11,7 +11,8 @@ $(eval $(call layout_stage,msc_top,detail,,$(TOP)/detail.odb,$(TOP)/global.odb $
 $(eval $(call layout_stage,msc_top,cts,,$(TOP)/cts.odb,$(TOP)/detail.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,cts)))
 $(eval $(call layout_stage,msc_top,grt,,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,grt)))
 $(eval $(call layout_stage,msc_top,drt,,$(TOP)/drt.odb,$(TOP)/grt.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,drt)))
-$(eval $(call layout_stage,msc_top,eco,,$(TOP)/eco.odb,$(TOP)/drt.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,eco)))
+$(eval $(call routed_spef_rule,msc_top,$(PART_VIEWS)/msc_part.lef))
+$(eval $(call layout_stage,msc_top,eco,,$(TOP)/eco.odb,$(TOP)/drt.odb $(TOP)/drt.spef $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,eco)))
 $(eval $(call layout_stage,msc_top,fill,,$(TOP)/fill.odb,$(TOP)/eco.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,fill)))
 $(eval $(call layout_stage,msc_top,final,,$(TOP)/final.odb,$(TOP)/fill.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,final)))
 
