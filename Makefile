@@ -278,10 +278,10 @@ signoff_excerpt = tclsh flow/common/signoff_excerpt.tcl $(BUILD)/signoff/$(1) $(
                   runs/signoff/$(1).txt
 
 signoff-part: layout-part
-	signoff run signoff/msc_part.toml -j 8 --record; status=$$?; $(call signoff_excerpt,msc_part) && exit $$status
+	status=0; signoff run signoff/msc_part.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_part) && exit $$status
 
 signoff-top: layout-top signoff-part
-	signoff run signoff/msc_top.toml -j 8 --record; status=$$?; $(call signoff_excerpt,msc_top) && exit $$status
+	status=0; signoff run signoff/msc_top.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_top) && exit $$status
 
 # ALL
 .PHONY: all
