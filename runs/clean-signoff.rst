@@ -82,3 +82,75 @@ check gave the same verdict and figure: targets, scan shift, hold buffers and ne
 boundary rule misses by the same 36.5 and 36.4 ps, capacitance correlation stays at 10.7% and 11.8%, slack
 correlation and block inputs pass, and the view's port timing fails as before. ``make all`` also ran the floorplan,
 chain and lockup checks with their broken copies, which passed and failed as they must.
+
+SO-6, commit 83135f0
+====================
+
+The first whole run on the re-timed partition views (``view-port-timing.rst``). The partition gave SIGNOFF PASS with
+the same figures as SO-4, and its views passed the read-back at SS and FF. The top, laid out again on the new
+views, failed one check:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.009765 ns (at least 0), u_rspm.g_part[0].u_fifo.g_entry[3].data_q[24]$_SDFF_PP0_/QN
+                to u_rspm.part_credit[0]$_SDFF_PP0_/SI; 1 of 15632 endpoints miss, by 0.009765 ns in all
+           fail hold/shift/FF: the same path
+
+The routed ECO had timed this scan hop at +8.1 ps on the router's own extraction. It now reads an openroad
+extraction of the routed layout, made as sign-off's is (commit fc6b61f). The top's excerpt of SO-6 was not written,
+because the make recipe ended on the failing command before it; the recipe was mended in commit a6ed351, and the
+lines above come from the excerpt script run afterwards on SO-6's report. ``runs/signoff.csv`` held SO-6's figures
+until SO-7 replaced them.
+
+SO-7, commit a6ed351
+====================
+
+``make -k signoff SIGNOFF_RUN=SO-7`` from a fresh clone of a6ed351cd49843fb30bb1d69413c691e6e345d94, release 1.1,
+in 73 minutes. Both levels gave SIGNOFF PASS, both modes and every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_part func setup at SS:  +68.8  g_engine[1].u_engine/select_delta[2] -> g_engine[1].u_engine/u_scratch.u_ram
+   msc_part func hold at FF:    +9.1  spill_rsp_data[59] -> u_spillc.answer_q[59]
+   msc_top  func setup at SS: +104.5  rst_core_n -> ftl_rsp_valid
+   msc_top  func hold at FF:   +14.2  u_spill...g_entry[1].data_q[32] -> u_spill...g_entry[2].data_q[35]
+
+The shift mode's worst hold paths are the function mode's; its setup has 8.9 ns (partition) and 0.58 ns (top) to
+spare. The partition's layout is that of SO-4, byte for byte; the top is a new layout. The top's ECO read hold
+-9.7 ps on the openroad extraction and added 26 hold buffers.
+
+The project's own checks:
+
+=====================================  ===============================  ===============================
+check                                  msc_part                         msc_top
+=====================================  ===============================  ===============================
+targets (SLVT, gating, tree and hold   PASS                             PASS
+cells, port-register clocks, trunk,
+IR shares)
+scan shift simulation                  PASS: 8 chains, 1,029 bits       PASS: 9 chains, 4,838 bits
+hold buffers by class                  127 shift, 586 functional        229 shift, 407 functional
+four-state reset check of the netlist  PASS                             PASS, with the partition inside
+flat timing, SS                        \-                               setup and hold met (+68.8 /
+                                                                        +34.9 ps); boundary rule FAIL,
+                                                                        64.4 ps
+flat timing, FF                        \-                               setup and hold met (+312.7 /
+                                                                        +13.4 ps); boundary rule FAIL,
+                                                                        50.2 ps
+capacitance correlation                FAIL: 10.7% (-2.4% signed)       FAIL: 11.9% (+2.3% signed)
+slack correlation                      PASS: 26.0 ps                    FAIL: 33.7 ps
+hand-off read-back, block inputs       \-                               PASS
+hand-off read-back, port timing        PASS: slow view 1.84 ps, fast    \-
+                                       view 1.49 ps at most
+=====================================  ===============================  ===============================
+
+The boundary rule misses by more than in SO-4 because the west column's tree of the new top came out one level
+deeper; the top's slack correlation misses because the spill area's pointer logic now holds most of the worst
+post-CTS endpoints, which the post-CTS estimate prices pessimistically (``view-port-timing.rst``). Both stand in
+``signoff/pending`` with the capacitance correlation.
+
+Not run in SO-7: ``make all`` beyond what ``make signoff`` builds, and CI's own targets, which ran in CI on the
+same commit (``doc/release.rst``).

@@ -263,3 +263,38 @@ column.
      - 0
      - 17,767 / 32,385 placed; block 103,453
      - clean-signoff.rst
+   * - VP-1 to VP-6
+     - 9dd2d24
+     - msc_part
+     - timing sessions on release 1.0's hand-off netlist and SPEF; causes of the views' port errors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - view-port-timing.rst
+   * - SO-6
+     - 83135f0
+     - both
+     - clean make signoff on the re-timed views; partition SIGNOFF PASS, top SIGNOFF FAIL (slack: hold at FF
+       -9.8 ps in both modes, one scan hop to the west tree)
+     - +68.8 / +104.4
+     - 0
+     - +9.1 / -9.8 (FF)
+     - 0
+     - 0
+     - 17,767 / 31,747 placed
+     - view-port-timing.rst, clean-signoff.rst
+   * - SO-7
+     - a6ed351
+     - both
+     - clean make signoff, release 1.1; SIGNOFF PASS at both levels; own checks pass but flat timing's boundary
+       rule, capacitance correlation and the top's slack correlation
+     - +68.8 / +104.4
+     - 0
+     - +9.1 / +14.2 (FF)
+     - 0
+     - 0
+     - 17,767 / 31,773 placed; block 102,841
+     - clean-signoff.rst, view-port-timing.rst
