@@ -10,7 +10,7 @@ extracted slack on average. We report the mean signed error beside the mean abso
 
 ``make correlation`` checks both targets on each level's final layout. The estimate is made from the global-route
 guides that the final database keeps, with the set-up's wire RC (``tests/route_estimate.tcl``). The extraction uses
-the kit's rules, as sign-off does (``tests/extract.tcl``). ``make correlation-split`` splits each net's error by
+the kit's rules, as sign-off does (``flow/common/extract.tcl``). ``make correlation-split`` splits each net's error by
 cause and writes the tables below to ``build/timing/LEVEL/split.rst``. ``make correlation-split-bad`` shows that
 the split refuses a set-up RC other than the estimate's and a net table cut off in the middle of a line.
 
@@ -82,6 +82,12 @@ net's coupling to its neighbours, which no per-layer value captures (see below).
 
 The slack of the worst 200 endpoints after the clock tree lies within 26.0 ps (partition) and 27.5 ps (top) of the
 extracted slack on average, against 30 ps.
+
+Release 1.1 (run SO-7, commit a6ed351) keeps the partition's layout and lays out the top again on the re-timed
+partition views. The partition's figures are unchanged. The top's capacitance error is 11.9% (+2.3% signed), and its
+slack correlation is 33.7 ps, over the target: 155 of its 200 worst post-CTS endpoints lie in the spill area's pointer
+logic, whose long nets the post-CTS estimate, on the rules' capacitance at 75% neighbouring tracks, prices 39 ps
+worse on average than extraction (``runs/view-port-timing.rst``).
 
 History
 -------
@@ -316,6 +322,7 @@ CC-7  as CC-4 with the fitted C alone                                 10.1% / -1
 CC-8  CC-4 with M5's fitted values for clocks                          10.1% / -2.1%    12.0% / -4.0%
 SO-4  ef895a1: fitted C for global routes alone, rules' R, placement  10.7% / -2.4%    11.8% / +1.6%
       and clock tree on the rules; scan by leaf, designed trunk
+SO-7  a6ed351: as SO-4, the top laid out again on new views            10.7% / -2.4%    11.9% / +2.3%
 ====  ==============================================================  ===============  ===============
 
 The CC runs were made before the scan chains were stitched by clock leaf and the top's trunk was laid out from the

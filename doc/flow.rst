@@ -25,6 +25,9 @@ file                                    role
                                         swap and stitching, pin groups, macro clock pins, stage reports
 ``flow/layout.mk``                      the make rule of a stage (``layout_stage``), the GDS merge (``gds_stage``)
                                         and the floorplan and scan check
+``flow/common/views.tcl``               the re-timing of a view's check tables (see Timing views)
+``flow/common/extract.tcl``             the extraction of a routed DEF in openroad, for the ECO and the timing
+                                        checks
 ``flow/common/stream_gds.py``           the merge of a routed DEF with the cell and block layouts
 ``flow/common/picture.tcl``             the layout picture in ``runs/``
 ``flow/common/signoff_excerpt.tcl``     the summary and worst paths of a sign-off run in ``runs/signoff``
@@ -76,11 +79,26 @@ Routing and ECO
 
 Each level is routed in its ``drt`` stage and repaired in the ``eco`` stage that follows, and fill starts from the ECO
 database. The repair lives in one procedure of the common library, ``routed_eco``, which both levels call. It
-extracts the routed design, times it at SS and FF, and changes it only where setup, hold, slew, capacitance or
-fanout miss, with the margins of the detailed-route stage. Setup and hold repair run under an incremental global
+times the routed design at SS and FF on an extraction of the routed DEF in openroad, with the kit's rules and the
+set-up's via resistances, made as sign-off's is (``flow/common/extract.tcl``, also used by the project's timing
+checks). It changes the design only where setup, hold, slew, capacitance or fanout miss, with the margins of the
+detailed-route stage. The router's own extraction is not used there, because it gave the top's 160 um trunk wires
+13 to 17 ps less delay than sign-off's, and a hold miss of 9.8 ps went through to sign-off (run SO-6,
+``runs/view-port-timing.rst``). Setup and hold repair run under an incremental global
 route. Unchanged cells are locked while the new and resized ones are legalised, every net whose pins changed or moved
 loses its wires, and the detailed route lays them again. Where the router stops with DRT-1231 (a pin without access)
 on nets that the repair did not touch, those nets lose their wires too and the route is repeated.
+
+Timing views
+============
+
+The ``views`` stage writes each level's Liberty view, one corner a session and without driving cells. Before the
+model is written, the router is set to time each input of a gate alone (``time_inputs_alone`` in the tool hooks),
+as sign-off's timer does; by default it times inputs that carry one net as switching together. After it,
+``repair_view_checks`` (``flow/common/views.tcl``) times again every check table of a port whose worst path takes
+an arc between two outputs of one cell (FAx1 CON to SN), because the model writer leaves such arcs out. Both faults
+and their runs are in ``runs/view-port-timing.rst``. ``make readback`` holds every port of the partition's views to
+flat timing within 5 ps of setup and 6 ps of hold.
 
 The partition's route stage used to run this repair itself. It moved to the ECO stage so that the last violations
 are fixed in one place at both levels, and a change of repair settings restarts the flow there and not at detailed

@@ -30,14 +30,14 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-4 at SS and FF.
+run SO-7 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   335.3 to 346.2 ps     201.0 to 210.9 ps
-top's port registers, ``clk_reg``                    80.6 to 95.9 ps       47.7 to 56.7 ps
-partition clock pins (the trunk)                     137.3 to 145.4 ps     94.7 to 102.4 ps
+top's port registers, ``clk_core``                   337.2 to 345.4 ps     201.8 to 213.0 ps
+top's port registers, ``clk_reg``                    80.8 to 96.0 ps       47.9 to 56.8 ps
+partition clock pins (the trunk)                     138.7 to 145.1 ps     95.7 to 102.0 ps
 partition port registers, after the partition pin    177.6 to 198.6 ps     103.9 to 118.7 ps
 ===================================================  ====================  ====================
 
@@ -62,8 +62,8 @@ The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partiti
 be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
 alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
 The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-4 the static drop was 0.15% (VDD) and
-0.14% (VSS) in the partition and 1.04% and 0.88% in the top's grid, 1.20% and 1.02% together.
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-7 the static drop was 0.15% (VDD) and
+0.14% (VSS) in the partition and 1.05% and 0.93% in the top's grid, 1.21% and 1.08% together.
 
 Scan
 ====
@@ -109,21 +109,21 @@ SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` d
 Slack at the views
 ------------------
 
-Each view's session reports the level's own slack at its corner (run SO-4). The partition's figures at SS and FF rest
+Each view's session reports the level's own slack at its corner (run SO-7). The partition's figures at SS and FF rest
 on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
 estimates.
 
 =========  ======================================  ======================================
 corner     msc_part setup / hold (ps)              msc_top setup / hold (ps)
 =========  ======================================  ======================================
-SS         +59.1 / +26.8 (estimate)                +113.0 / +34.0 (estimate)
-TT         +208.7 / +17.0                          +257.9 / +23.1 (estimate)
-FF         +260.3 / +5.8 (estimate)                +330.3 / +11.2 (estimate)
+SS         +59.1 / +26.8 (estimate)                +80.4 / +36.1 (estimate)
+TT         +208.7 / +17.0                          +256.9 / +22.4 (estimate)
+FF         +260.3 / +5.8 (estimate)                +334.2 / +10.4 (estimate)
 =========  ======================================  ======================================
 
 The views' sessions read the partition's slack below the sign-off figures (+59.1 against +68.8 ps of setup at SS,
-+5.8 against +9.1 ps of hold at FF). They leave out the clock port's driving cell and use the flow's constraints;
-the difference was not analysed further.
++5.8 against +9.1 ps of hold at FF). They leave out the clock port's driving cell, use the flow's constraints and
+the router's own extraction; the difference was not analysed further.
 
 Read-back checks
 ----------------
@@ -150,31 +150,37 @@ The view may differ from flat timing by at most the flow's setup and hold margin
 technology set-up). The top closes its paths to the partition's pins on the view, so a larger error can hide a miss
 behind a path that met. Read at SS, the fast view differs by up to 168 ps, and the check fails as it must.
 
-The table gives the largest difference in each port group in run SO-4, view slack minus flat slack in ps, so that a
-positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures rests on
-the typical-only SRAM view.
+The views are written with each gate input timed alone, as sign-off's timer does, and the check tables of ports
+whose worst path takes an arc between two outputs of one cell are timed again (``doc/flow.rst``). Release 1.0's views
+missed at two ports, ``rsp_credit`` (setup, view 7.53 ps optimistic) and ``spill_rsp_data[67]`` (hold, view 12.69 ps
+pessimistic); ``runs/view-port-timing.rst`` gives the causes.
+
+The table gives the worst and mean difference in each port group in run SO-7, view slack minus flat slack in ps, so
+that a positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures
+rests on the typical-only SRAM view.
 
 ======================  ========================  =====  ==============  ==============
-group                   arc                       ports  SS              FF
+group                   arc                       ports  SS worst/mean   FF worst/mean
 ======================  ========================  =====  ==============  ==============
-requests and responses  setup at inputs           95     +7.53 (over)    +4.04
-requests and responses  hold at inputs            95     -1.31           -1.29
-requests and responses  clock to output, late     50     -1.84           -1.48
-requests and responses  clock to output, early    50     +1.09           +1.01
-translations and spill  setup at inputs           74     +4.09           +1.66
-translations and spill  hold at inputs            74     -12.69 (over)   -7.85 (over)
-translations and spill  clock to output, late     138    -1.74           -1.49
-translations and spill  clock to output, early    138    +1.01           +1.01
-scan                    setup at inputs           9      +1.04           +1.04
-scan                    hold at inputs            9      -1.32           -1.33
-scan                    clock to output, late     8      -1.77           -1.47
-scan                    clock to output, early    8      +1.08           +1.01
+requests and responses  setup at inputs           95     +1.01 / +0.96   +0.98 / +0.95
+requests and responses  hold at inputs            95     -1.31 / -1.28   -1.27 / -1.24
+requests and responses  clock to output, late     50     -1.84 / -1.53   -1.48 / -1.45
+requests and responses  clock to output, early    50     +1.09 / +0.99   +1.01 / +0.97
+translations and spill  setup at inputs           74     +1.01 / +0.94   +1.08 / +0.95
+translations and spill  hold at inputs            74     -1.28 / -1.19   -1.36 / -1.33
+translations and spill  clock to output, late     138    -1.74 / -1.51   -1.49 / -1.47
+translations and spill  clock to output, early    138    +1.01 / +0.99   +1.01 / +0.94
+status and reset        setup / hold at inputs    1      +0.95, -1.21    +1.06, -1.35
+status and reset        clock to output           6      -1.66, +1.08    -1.41, +1.03
+scan                    setup at inputs           9      +1.04 / +0.95   +1.04 / +0.97
+scan                    hold at inputs            9      -1.32 / -1.26   -1.33 / -1.25
+scan                    clock to output, late     8      -1.77 / -1.63   -1.47 / -1.40
+scan                    clock to output, early    8      +1.08 / +0.98   +1.01 / +0.97
 ======================  ========================  =====  ==============  ==============
 
-The check fails at both corners. The slow view is optimistic for setup at ``rsp_credit`` (+7.53 ps), and both views
-read the hold of ``spill_rsp_data[67]`` 7.9 to 12.7 ps worse than flat timing, which is pessimistic for hold at the
-top. The cause was not found. The top's paths into these pins are also timed by flat timing across the hierarchy,
-which reads the partition's netlist, and met setup and hold there in SO-4 (crossing paths +111.7 / +74.3 ps at SS).
+Both views pass. What stays is a bias of about 1 ps in each arc, which comes from the driving cell at the ports: in
+flat timing it drives the port's routed net, in the view one pin capacitance. Without driving cells on either side
+the views match flat timing within 0.62 ps.
 
 Known limits
 ============
@@ -186,5 +192,5 @@ Known limits
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
   is high (interface document).
 * The items in ``signoff/pending`` are open: the capacitance correlation at both levels, the boundary rule of flat
-  timing, and the partition view's port timing at two ports. Their figures and causes stand there.
+  timing, and the top's slack correlation. Their figures and causes stand there.
 * Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.

@@ -1,10 +1,107 @@
+========
+Releases
+========
+
+Each release is named by its full commit hash. The RTL of every release is frozen at
+bacde06978afeeca00199f4fe9455eed2b144585.
+
+Release 1.1
 ===========
+
+Release 1.1 is commit a6ed351cd49843fb30bb1d69413c691e6e345d94. The whole sign-off run SO-7 was made from a fresh
+clone of it, and every figure below comes from that run.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in SO-7, and the partition's
+timing views now match flat timing at every port. Three of the project's own checks miss: the capacitance
+correlation at both levels, the boundary rule of flat timing, and the top's slack correlation.
+
+What changed and why
+--------------------
+
+* The partition's timing views. Release 1.0's slow view was 7.53 ps optimistic at ``rsp_credit``'s setup and 12.69
+  ps pessimistic at ``spill_rsp_data[67]``'s hold. The first came from the router's timing-model writer, which leaves
+  out the FAx1 arc from CON to SN in the credit counters; the second from the router timing a gate's inputs that
+  carry one net as switching together, where sign-off's timer takes each alone. The views stage now times inputs
+  one by one and times again the check tables of ports whose worst path takes an output-to-output arc (commit
+  db33bc5). Runs VP-1 to VP-6 in ``runs/view-port-timing.rst``.
+* The routed ECO of both levels times the design on an openroad extraction of the routed layout, made as
+  sign-off's is, in place of the router's own (commit fc6b61f). On the new views the top was laid out again, and
+  SO-6 found a hold miss of 9.8 ps at FF that the router's extraction had hidden.
+* A parallel ``make`` from an empty build now finds the hand-off constraint rules (commit f0dbe8f), the sign-off
+  excerpt is written also for a failing run (commit a6ed351), and the read-back gives the mean error per port group
+  and every port's figures (commit 83135f0).
+
+The RTL, the constraints, the partition's layout and the top's floorplan scripts are unchanged. The partition's
+DEF, database and GDS are those of release 1.0, byte for byte; its Liberty views differ. The top is a new layout.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - VP-1 to VP-6, timing sessions on release 1.0's hand-off netlist and SPEF
+     - the two causes of the view errors, each fix shown alone and together
+   * - SO-6, ``make -k signoff`` from a fresh clone of 83135f0
+     - partition SIGNOFF PASS and views within tolerance; top SIGNOFF FAIL, hold at FF -9.8 ps on one scan hop
+   * - SO-7, ``make -k signoff`` from a fresh clone of a6ed351
+     - SIGNOFF PASS on msc_part and msc_top, both modes, every check. Own checks: targets, scan shift, hold buffers,
+       netlist reset checks, the partition's slack correlation, block inputs and the views' port timing pass; the
+       boundary rule of flat timing, the capacitance correlation and the top's slack correlation miss.
+   * - CI, ``.ci/run`` from a fresh clone of a6ed351 with an empty HOME
+     - CI_RESULT
+
+=========================================  ======================  ======================
+figure (SO-7)                              msc_part                msc_top
+=========================================  ======================  ======================
+setup / hold slack, sign-off               +68.8 / +9.1 ps         +104.4 / +14.2 ps
+placed cells                               17,767                  31,773; block 102,841
+static IR drop, worst rail                 0.15%                   1.05%; 1.21% together
+clock insertion at the budgets             177.6 to 198.6 ps       trunk 138.7 to 145.1 ps
+views against flat timing, worst port      SS 1.84, FF 1.49 ps     \-
+capacitance correlation                    10.7% (missed)          11.9% (missed)
+slack correlation                          26.0 ps                 33.7 ps (missed)
+flat timing, setup / hold                  \-                      SS +68.8 / +34.9 ps,
+                                                                   FF +312.7 / +13.4 ps
+boundary registers, flat timing            \-                      64.4 ps SS, 50.2 ps FF
+                                                                   (missed)
+=========================================  ======================  ======================
+
+What was not run
+----------------
+
+* ``make all`` in SO-7 beyond what ``make signoff`` builds; the hand-off folders were built by the read-back.
+* The flow's own LVS (``make lvs`` fails as installed); LVS and DRC are the sign-off command's.
+* Gate-level simulation with delays.
+* No attempt was made on the top's slack correlation or the deeper west tree in this release.
+
+Open items
+----------
+
+==========================  ================================  ===============================================
+item                        best figure (limit)               cause
+==========================  ================================  ===============================================
+capacitance correlation     10.7% and 11.8% in SO-4; 10.7%    each net's coupling to its neighbours, which a
+                            and 11.9% in SO-7 (5%)            per-layer value cannot follow; three attempts
+                                                              in doc/correlation.rst
+flat timing boundary rule   34.2 ps with the trunk missed;    the top's west column registers arrive late
+                            36.5 ps in SO-4; 64.4 ps SS and   against the partitions' port registers; in the
+                            50.2 ps FF in SO-7 (30 ps)        new top the west tree is one level deeper; five
+                                                              attempts in runs/clock-insertion.rst
+slack correlation, top      27.5 ps in SO-4; 33.7 ps in       the post-CTS estimate prices the spill
+                            SO-7 (30 ps)                      pointer logic's long nets 39 ps pessimistically,
+                                                              and the new top has most worst endpoints there;
+                                                              no attempt yet
+==========================  ================================  ===============================================
+
 Release 1.0
 ===========
 
-Release 1.0 of Pompeianred-MSC is the commit tagged ``v1.0``. Its build files are those of commit ef895a1, on
-which the whole sign-off run SO-4 was made from a fresh clone; the commits after it change documents, run records
-and the way the sign-off excerpts name their commit. The RTL is frozen at bacde06.
+Release 1.0 of Pompeianred-MSC is commit 9dd2d24dfc51364c291bb3547cc4c0cf2b68f98a. Its build files are those of
+commit ef895a18b9133f008a0766271af52ecc39ea0df9, on which the whole sign-off run SO-4 was made from a fresh clone;
+the commits after it change documents, run records and the way the sign-off excerpts name their commit.
 
 **The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in run SO-4, but three of the
 project's own checks miss: the capacitance correlation at both levels, the boundary rule of flat timing, and the
@@ -12,7 +109,7 @@ partition view's port timing at two ports. Each stands in ``signoff/pending`` wi
 first two had three or more attempts each; the view's error was found at the end of this work and not attempted.
 
 Contents
-========
+--------
 
 * The RTL (``rtl/``), its testbench and reference model (``tb/``), unit benches, the four-state reset check, the
   chunk-order checkers and the protocol models.
@@ -27,7 +124,7 @@ Contents
   committed.
 
 What was run
-============
+------------
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +161,7 @@ boundary registers, flat timing            \-                      36.5 ps SS, 3
 =========================================  ======================  ======================
 
 What was not run
-================
+----------------
 
 * CI on ef895a1 itself; the lockup clock buffer changed after the CI run, which stops at placement and does not
   reach the clock tree.
@@ -73,7 +170,7 @@ What was not run
   without them.
 
 Open items
-==========
+----------
 
 ==========================  ================================  ===============================================
 item                        best figure (limit)               cause
@@ -85,8 +182,9 @@ flat timing boundary rule   36.5 ps SS, 36.4 ps FF (30 ps);   the top's west col
                             34.2 ps with the trunk missed     near partition 0 arrive late against the
                                                               partitions' port registers; five attempts in
                                                               runs/clock-insertion.rst
-partition view port timing  12.7 ps hold, 7.5 ps setup        the written timing view differs from flat timing
-                            (6 and 5 ps)                      of the same netlist at two ports; not found
+partition view port timing  12.7 ps hold (pessimistic),       the written timing view differs from flat timing
+                            7.5 ps setup (optimistic);        of the same netlist at two ports; not found
+                            6 and 5 ps
 ==========================  ================================  ===============================================
 
 Known limits of the design that are not misses: NOFIT answers, the encoder's measured gap (review finding R14), and
