@@ -9,7 +9,8 @@ Release 1.1
 ===========
 
 Release 1.1 is commit a6ed351cd49843fb30bb1d69413c691e6e345d94. The whole sign-off run SO-7 was made from a fresh
-clone of it, and every figure below comes from that run.
+clone of it, and every figure below comes from that run. The commits after it change documents and run records
+only.
 
 **The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in SO-7, and the partition's
 timing views now match flat timing at every port. Three of the project's own checks miss: the capacitance
@@ -51,7 +52,11 @@ What was run
        netlist reset checks, the partition's slack correlation, block inputs and the views' port timing pass; the
        boundary rule of flat timing, the capacitance correlation and the top's slack correlation miss.
    * - CI, ``.ci/run`` from a fresh clone of a6ed351 with an empty HOME
-     - CI_RESULT
+     - passed in 17 min 54 s, beside other runs: lock, design, bench, coverage, mutants, rules and their broken
+       copies, unit benches, reset check, partition flow through placement with the floorplan check and its broken
+       copies, equivalence of the placed netlist (proved), early checks of both levels. A first try with an emptied
+       environment stopped at the technology set-up, because the kit's path variable was gone; that was the way it
+       was started, not the CI script.
 
 =========================================  ======================  ======================
 figure (SO-7)                              msc_part                msc_top

@@ -28,8 +28,9 @@ Finding the causes (VP-1 to VP-6)
 
 Each run is one short timing session on release 1.0's hand-off netlist and SPEF (a rebuild of 9dd2d24, whose
 read-back gives SO-4's figures to the digit), in the router or in ``sta``. A table value of the view is compared
-with flat timing at the same clock and data slews, set with ``set_input_transition`` and no driving cell, as the view is written. A setup value is the
-period less the slack, with no uncertainty and the input delay taken off; a hold value is minus the slack.
+with flat timing at the same clock and data slews, set with ``set_input_transition`` and no driving cell, as the
+view is written. A setup value is the period less the slack, with no uncertainty and the input delay taken off; a
+hold value is minus the slack.
 
 VP-1, reproduction.
   The router's ``write_timing_model`` on the hand-off netlist and SPEF gives tables equal to the handed-off view
