@@ -490,6 +490,27 @@ proc routed_misses {corners} {
   return [list [dict get $worst max] [dict get $worst min] $limits]
 }
 
+# The nets that break a slew, capacitance or fanout limit are repaired alone.
+# Left free, the repair also buffered 520 nets of the routed top that broke no
+# limit, and their new wires cost 125 ps of setup.
+proc repair_limit_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set broken {}
+  foreach {- pin} [regexp -all -inline -line {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+    foreach net [get_nets -of_objects [get_pins $pin]] {
+      dict set broken [get_full_name $net] 1
+    }
+  }
+  if {![dict size $broken]} {
+    error "no net found for the limit violations in: $text"
+  }
+  set held [lmap net [get_nets *] {expr {[dict exists $broken [get_full_name $net]] ? [continue] : $net}}]
+  set_dont_touch $held
+  repair_design
+  unset_dont_touch $held
+  puts "repair: [dict size $broken] nets over a limit repaired alone"
+}
+
 # Each net's pins with the master, place and orientation of their cells. A
 # net whose entry differs after a repair has lost its wiring's fit.
 proc net_pin_places {} {
@@ -591,7 +612,7 @@ proc routed_eco {stage corners spef {route_args {}}} {
   }
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design
+    repair_limit_nets
   }
   repair_timing -setup -setup_margin $::tech_setup_margin(route)
   repair_timing -hold -setup_margin $::tech_setup_margin(route) -hold_margin $::tech_hold_margin(route)
@@ -646,16 +667,47 @@ proc report_stage_timing {stage corners} {
   }
 }
 
-# Earliest and latest clock arrival at the registers and macros of each clock
-# at each corner, and the mean over the registers that port budgets count from.
+# Rising clock arrival at each corner, for each clock: early and late at the
+# level's own edge-triggered registers, late at the clock pins of its macros
+# and hardened blocks, whose registers come later by their own trees, and the
+# mean of early and late at the registers, from which the port budgets count.
 proc report_stage_clocks {stage corners} {
   foreach corner $corners {
-    with_output_to_variable text {report_clock_latency -scenes $corner}
-    foreach {- clock early late} [regexp -all -inline {Clock (\S+)\nrise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency} $text] {
-      puts [format "%s: %s %s latency %.1f to %.1f ps, mean %.1f ps at the registers" $stage $corner $clock \
-        $early $late [mean_clock_arrival $clock $corner]]
+    foreach clock [all_clocks] {
+      if {[$clock is_virtual]} {
+        continue
+      }
+      set name [get_name $clock]
+      set early {}
+      set late {}
+      set macros {}
+      foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {![regexp "\\($name \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> pin_early pin_late]} {
+          error "no rising arrival of $name at [get_full_name $pin] in: $text"
+        }
+        if {[get_property [$pin instance] is_macro]} {
+          lappend macros $pin_late
+        } else {
+          lappend early $pin_early
+          lappend late $pin_late
+        }
+      }
+      if {[llength $late]} {
+        puts [format "%s: %s %s registers early %.1f to %.1f ps, late %.1f to %.1f ps, late mean %.1f ps" \
+          $stage $corner $name {*}[min_max $early] {*}[min_max $late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+      }
+      if {[llength $macros]} {
+        puts [format "%s: %s %s macro and block clock pins late %.1f to %.1f ps" $stage $corner $name {*}[min_max $macros]]
+      }
+      puts [format "%s: %s %s port budgets count from %.1f ps, the registers' mean of early and late" $stage $corner \
+        $name [mean_clock_arrival $name $corner]]
     }
   }
+}
+
+proc min_max {values} {
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # Global routing with its log kept, and one line of usage and overflow.
