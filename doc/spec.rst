@@ -246,15 +246,32 @@ part            place                                           cells
 root            south strip beside ``clk_core``, x 302 um        BUFx24
 spine           south strip, one stage on each side             BUFx24 at the forks, x 117 and 487 um
 branches        fork to each of its two partition pins, 56 um   none
-centre tree     fed from the root, tap at x 302, y 60 um         BUFx4, two BUFx24, then the tree builder
-west tree       fed from the pin, tap at x 30, y 60 um           BUFx4, three BUFx24, then the tree builder
+centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24, two tree levels
+west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24, one tree level
+register tree   ``clk_reg`` pin in the west column              no tap, gates and drivers on the pin
 ==============  ==============================================  ==========================================
 
-The top's registers hang on the two local trees by distance to their taps, with the spill SRAMs behind a buffer of
-their own among them. The partitions' port registers sit near the late end of their trees, so each local tree is
-padded until its registers reach the latest register of the partition's slow view behind its pin. Every gate at the
-top drives leaf buffers of up to 16 registers directly, and the builder makes each local tree above gates and leaf
-buffers alone.
+Each top register hangs, through its gate or leaf driver, on the local tree whose tap is nearest. The west tree
+thereby takes the west column, the strip registers near P0 and the spill counters in the channel between P0 and P1,
+and the centre tree takes the rest, with the ungated leaves over P1 west of x 153 um (midway between the taps) on
+the west tree. The structure of each local tree is set by the clock script and not by the tree builder:
+
+#. Registers are cut into leaves of at most 16 within 16 um, each with a BUFx12f leaf buffer beside them.
+#. A gate drives its leaf buffers directly and is moved to the mean place of its leaves. Leaves of ungated
+   registers, and the buffer in front of each spill SRAM's clock pin, get a BUFx12f driver in a gate's place, one for
+   at most eight leaves within 40 um.
+#. The gates and drivers are clustered by place into groups of at most eight within 60 um, each driven by a BUFx16f
+   placed at the group's mean place, and these buffers again into groups of eight for the next level. The number of
+   such levels is fixed per tree (centre two, west one, register tree none), so every register of a tree lies
+   exactly the same number of cells below its tap.
+#. The tree is balanced from the leaves up by drive strength alone. Cells on one net are each given the strength
+   that brings the mean late arrival of the registers below it nearest to the latest of their fastest arrivals, at
+   SS and at FF together. Buffers come from the set-up's clock buffer list (BUFx2 to BUFx24) and gates from
+   ICGx2p67DC to ICGx8DC. No strength is taken that leaves a clock pin below the cell slower than 70 ps at SS.
+#. Each local tree of ``clk_core`` aims at the latest register of the partition's view behind its pin, at SS and at
+   FF, which is where the partitions' port registers sit. The first buffer of the tree's line is sized from BUFx2 to
+   BUFx12f to land nearest at both corners, and a tree still more than 10 ps early at SS gets BUFx4 buffers in front
+   of its tap.
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters

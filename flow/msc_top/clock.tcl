@@ -60,6 +60,9 @@ proc view_insertion {corner slew} {
 # within the span.
 proc clock_clusters {sinks limit span} {
   set size [llength $sinks]
+  if {!$size} {
+    return {}
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -138,10 +141,15 @@ proc add_clock_buffer {cell name input x y} {
   return $net
 }
 
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Each cluster of registers gets a leaf buffer of its own, driven by the
 # register's clock gate or, for a register without one, by its root net. The
 # gates become gate_cell and drive their leaf buffers directly, so the builder
-# has no tree to make behind a gate.
+# has no tree to make behind a gate. Each gate moves to the mean place of its
+# leaves, where the placer had left it beside its enable logic.
 proc split_clock_leaves {root_nets gate_cell leaf_cell leaf_size leaf_span} {
   set db [ord::get_db]
   set gate_master [$db findMaster $gate_cell]
@@ -162,22 +170,28 @@ proc split_clock_leaves {root_nets gate_cell leaf_cell leaf_size leaf_span} {
     set driver [net_driver $net]
     set name [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}]
     set index 0
+    set places {}
     foreach cluster [clock_clusters [clock_sinks $pins] $leaf_size $leaf_span] {
-      drive_cluster $leaf_master ${name}_leaf[incr index] [list A $net] Y $cluster
+      set leaf [drive_cluster $leaf_master ${name}_leaf[incr index] [list A $net] Y $cluster]
+      lappend places [iterm_centre [$leaf findITerm A]]
       incr leaves
+    }
+    if {$driver ne "NULL"} {
+      place_centred [$driver getInst] [mean_of [lmap place $places {lindex $place 0}]] \
+        [mean_of [lmap place $places {lindex $place 1}]]
     }
   }
   return [list [expr {[llength $nets] - [llength $root_nets]}] $leaves]
 }
 
-# Mean late arrival at the registers below a net, through buffers and gates.
-proc mean_arrival_below {net} {
-  set total 0.0
-  set count 0
-  set pending [list $net]
+
+# Register clock pins below a net as {pin cells}, with the buffers and gates
+# between the net and the pin counted.
+proc registers_below {net} {
+  set found {}
+  set pending [list $net 0]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net cells]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -185,17 +199,171 @@ proc mean_arrival_below {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match ICG* [$master getName]]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[string match BUF* [$master getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend pending [[$inst findITerm GCLK] getNet] [expr {$cells + 1}]
+      } elseif {[regexp {^BUF} [$master getName]]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {$cells + 1}]
       } elseif {[$master isSequential] && ![$master isBlock]} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+        lappend found [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $cells]
       }
     }
   }
-  return [expr {$count ? $total / $count : 0.0}]
+  return $found
+}
+
+proc late_rise {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "no rising arrival at [get_full_name $pin] in: $text"
+  }
+  return $late
+}
+
+# The worst slew at the clock pins of the gates, buffers and registers below a
+# net.
+proc worst_clock_slew {net} {
+  set worst 0.0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]] && ![$master isSequential]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $worst
+}
+
+# Mean late arrival at SS and at FF of the registers below a net, from an
+# even sample of at most 48 of them.
+proc register_arrivals {net} {
+  set registers [registers_below $net]
+  if {![llength $registers]} {
+    return {}
+  }
+  set step [expr {max(1, [llength $registers] / 48)}]
+  set slow {}
+  set fast {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    set pin [lindex $registers $index 0]
+    lappend slow [late_rise $pin slow]
+    lappend fast [late_rise $pin fast]
+  }
+  return [list [mean_of $slow] [mean_of $fast]]
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+# The larger of the misses at SS and at FF, the two taken as {slow fast}.
+proc corner_miss {arrivals goals} {
+  lassign $arrivals slow fast
+  lassign $goals slow_goal fast_goal
+  return [expr {max(abs($slow - $slow_goal), abs($fast - $fast_goal))}]
+}
+
+# The cells on a net are brought to meet at SS and at FF, each by the strength
+# from its family's list that lands nearest the latest of their fastest
+# arrivals at each corner, so the tree keeps its levels. A balance struck at SS
+# alone left the branches slowed by weak cells early at FF. A strength that
+# leaves a clock pin below it slower than the limit is not taken. Cells with no
+# register below, such as a macro's buffer, stay.
+proc balance_siblings {net families slew_limit} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![llength [registers_below [output_net $inst]]]} {
+      continue
+    }
+    foreach family $families {
+      if {[[$inst getMaster] getName] in $family} {
+        set kept [$inst getMaster]
+        set trials {}
+        foreach name $family {
+          $inst swapMaster [[ord::get_db] findMaster $name]
+          if {$name eq [$kept getName] || [worst_clock_slew [output_net $inst]] <= $slew_limit} {
+            lappend trials $name [register_arrivals [output_net $inst]]
+          }
+        }
+        $inst swapMaster $kept
+        lappend cells [list $inst $kept $trials]
+      }
+    }
+  }
+  if {[llength $cells] < 2} {
+    return 0
+  }
+  set goals {}
+  foreach corner {0 1} {
+    lappend goals [tcl::mathfunc::max {*}[lmap cell $cells {
+      tcl::mathfunc::min {*}[lmap arrivals [dict values [lindex $cell 2]] {lindex $arrivals $corner}]}]]
+  }
+  set changed 0
+  foreach cell $cells {
+    lassign $cell inst kept trials
+    set best ""
+    dict for {name arrivals} $trials {
+      set miss [corner_miss $arrivals $goals]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $name
+        set best_miss $miss
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    incr changed [expr {$best ne [$kept getName]}]
+  }
+  return $changed
+}
+
+# Nets of a tree by depth below its tap, the tap's own net first.
+proc tree_levels {net} {
+  set levels [list [list $net]]
+  while 1 {
+    set next {}
+    foreach net [lindex $levels end] {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [$master getName]]} {
+          lappend next [output_net [$iterm getInst]]
+        }
+      }
+    }
+    if {![llength $next]} {
+      return $levels
+    }
+    lappend levels $next
+  }
+}
+
+# Each local tree's cells from its tap to the registers, and the late latency
+# below the tap's output.
+proc report_local_trees {stage trees corners} {
+  dict for {name net} $trees {
+    set driver [net_driver $net]
+    set registers [registers_below $net]
+    set depths [lsort -unique -integer [lmap entry $registers {lindex $entry 1}]]
+    foreach corner $corners {
+      set start 0.0
+      if {$driver ne "NULL"} {
+        set start [late_rise [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $corner]
+      }
+      set latencies [lmap entry $registers {expr {[late_rise [lindex $entry 0] $corner] - $start}}]
+      puts [format "%s: %s %s tree, %d registers %s cells below the tap, latency %.1f to %.1f ps, mean %.1f ps" \
+        $stage $corner $name [llength $registers] [join $depths " or "] {*}[min_max $latencies] \
+        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+    }
+  }
 }
 
 # TRUNK
@@ -239,12 +407,14 @@ foreach side {west east} pair {{0 1} {2 3}} {
 }
 
 # LOCAL TREES
-# The top's own registers hang on local trees in the centre and the west
-# column, each below a tap that a line of buffers brings from the pin or the
-# root. Gates drive leaf buffers directly, so the builder needs no list of
-# gated nets and still balances gated against ungated registers. Each spill
-# SRAM's clock pin gets a buffer of its own, which puts the SRAM among the
-# registers rather than on a macro tree ahead of them.
+# The top's own registers hang on local trees, each below a tap that a line of
+# buffers brings from a point of the trunk. Every gate drives leaf buffers of
+# up to 16 registers directly, and the leaves of ungated registers get a
+# driver of their own in the gates' place, so each register sits exactly one
+# gate or driver and one leaf below its tree's last level. The levels between
+# the tap and the gates are set per tree, and their buffers are placed at the
+# mean place of the clusters that they drive. Each spill SRAM's clock pin gets
+# a buffer of its own, which takes a leaf's place among the registers.
 lassign [split_clock_leaves [list $core_net $register_net] $clock_gate_cell $clock_leaf_buffer $clock_leaf_size \
   $clock_leaf_span] gates leaves
 foreach sram [instances_of $spill_macro] {
@@ -253,10 +423,32 @@ foreach sram [instances_of $spill_macro] {
     [clock_sinks [list $pin]]
 }
 puts "cts: $gates clock gates, $leaves leaf buffers"
-set loads {}
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "${core_clock}_root"} {
-    lappend loads $iterm
+
+# Loads of each clock's root net, each given to the tree whose tap is nearest.
+set tree_loads [dict create]
+set tree_nets [dict create]
+foreach {name clock source x y levels} $local_trees {
+  dict set tree_loads $name {}
+}
+foreach clock [list $core_clock $register_clock] {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${core_clock}_root"} {
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    set nearest ""
+    foreach {name tree_clock - tap_x tap_y -} $local_trees {
+      if {$tree_clock ne $clock} {
+        continue
+      }
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $name
+        set best $distance
+      }
+    }
+    dict lappend tree_loads $nearest $iterm
   }
 }
 
@@ -264,49 +456,80 @@ foreach iterm [$core_net getITerms] {
 # net gains one light input and the trunk keeps its timing. The line's
 # buffers then stand no more than a spine step apart.
 set taps {}
-foreach {name source x y} $local_taps {
-  lassign [dict get $trunk_ends $source] from_x from_y
-  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
-  set across [expr {abs($x - $from_x)}]
-  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
-  set net [add_clock_buffer $trunk_feed_buffer ${core_clock}_${name}_feed [dict get $trunk_nets $source] \
-    $from_x $from_y]
-  for {set stage 0} {$stage <= $stages} {incr stage} {
-    set way [expr {$length * $stage / $stages}]
-    if {$way <= $across} {
-      set point [list [expr {$from_x + ($x - $from_x) * $way / max($across, 1e-3)}] $from_y]
+foreach {name clock source x y levels} $local_trees {
+  if {$source eq "port"} {
+    set net [[$block findBTerm $clock] getNet]
+  } else {
+    lassign [dict get $trunk_ends $source] from_x from_y
+    set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set across [expr {abs($x - $from_x)}]
+    set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set net [add_clock_buffer $trunk_feed_buffer ${clock}_${name}_feed [dict get $trunk_nets $source] \
+      $from_x $from_y]
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+      set way [expr {$length * $stage / $stages}]
+      if {$way <= $across} {
+        set point [list [expr {$from_x + ($x - $from_x) * $way / max($across, 1e-3)}] $from_y]
+      } else {
+        set point [list $x [expr {$from_y + ($y - $from_y) * ($way - $across) / abs($y - $from_y)}]]
+      }
+      lappend spine_nets $net
+      set net [add_clock_buffer $trunk_buffer ${clock}_${name}_tap$stage $net {*}$point]
+    }
+    dict set taps $name $net
+  }
+
+  set loads [dict get $tree_loads $name]
+  set gate_pins {}
+  set leaf_pins {}
+  foreach iterm $loads {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
     } else {
-      set point [list $x [expr {$from_y + ($y - $from_y) * ($way - $across) / abs($y - $from_y)}]]
-    }
-    lappend spine_nets $net
-    set net [add_clock_buffer $trunk_buffer ${core_clock}_${name}_tap$stage $net {*}$point]
-  }
-  dict set taps $name $net
-}
-foreach iterm $loads {
-  lassign [iterm_centre $iterm] x y
-  set nearest ""
-  foreach {name - tap_x tap_y} $local_taps {
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $name
-      set best $distance
+      lappend leaf_pins $iterm
     }
   }
-  $iterm disconnect
-  $iterm connect [dict get $taps $nearest]
+  set index 0
+  foreach cluster [clock_clusters [clock_sinks $leaf_pins] $clock_fanout $clock_driver_span] {
+    set driver [drive_cluster [[ord::get_db] findMaster $clock_driver_buffer] ${clock}_${name}_driver[incr index] \
+      {} Y $cluster]
+    lappend gate_pins [$driver findITerm A]
+  }
+  set drivers $index
+  set inputs $gate_pins
+  for {set level $levels} {$level >= 1} {incr level -1} {
+    set index 0
+    set next {}
+    foreach cluster [clock_clusters [clock_sinks $inputs] $clock_fanout $clock_level_span] {
+      set buffer [drive_cluster [[ord::get_db] findMaster $clock_level_buffer] ${clock}_${name}_level${level}_[incr index] \
+        {} Y $cluster]
+      lappend next [$buffer findITerm A]
+    }
+    set inputs $next
+  }
+  foreach iterm $inputs {
+    $iterm connect $net
+  }
+  dict set tree_nets $name $net
+  puts [format "cts: %s tree of %s from %s, %d gates and %d leaf drivers, %d levels above them, %d inputs on its tap" \
+    $name $clock $source [expr {[llength $gate_pins] - $drivers}] $drivers $levels [llength $inputs]]
 }
 detailed_placement
 
-set clock_buffers {}
-foreach cell $tech_clock_buffers {
-  if {[regsub {_ASAP7.*} $cell {}] in $clock_buffer_sizes} {
-    lappend clock_buffers $cell
+# From the leaves up, the cells that share a net are sized to meet, so each
+# tree balances without a level of its own being added.
+read_built_constraints $::env(SDC)
+estimate_parasitics -placement
+dict for {name net} $tree_nets {
+  set changed 0
+  foreach nets [lreverse [lrange [tree_levels $net] 0 end-1]] {
+    foreach parent $nets {
+      incr changed [balance_siblings $parent [list $tech_clock_buffers $clock_gate_sizes] $clock_slew_limit]
+    }
   }
+  puts "cts: $name tree balanced by $changed cells resized"
 }
-clock_tree_synthesis -clk_nets [concat [lmap net [dict values $taps] {$net getName}] [$register_net getName]] \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # SCAN CHAINS BY CLOCK LEAF
 # The lockups load the partition clock pins, so they go in ahead of the balance.
@@ -319,25 +542,40 @@ puts "cts: [block_output_lockups [instances_of $partition] clk $lockup_cell $loc
 # BALANCE
 # The partitions' port registers sit near the late end of their trees, so
 # each local tree aims at the latest register of the partition's timing view
-# behind its pin. A tree that comes early gets buffers in front of its tap. A
-# late one is left as it is, because padding the forks would spend the
-# trunk's budget.
+# behind its pin. The first buffer of each line is sized to land nearest, and
+# a tree that still comes early gets buffers in front of its tap. A late tree
+# is not met by padding the forks, which would spend the trunk's budget.
 read_built_constraints $::env(SDC)
 estimate_parasitics -placement
 set targets {}
 foreach pin $partition_clocks {
   set name [[$pin getInst] getName]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  lappend targets [expr {$arrival + [lindex [view_insertion slow [get_property [get_pins $name/clk] slew_max]] 1]}]
-  puts [format "cts: %s clock at %.1f ps, its latest register at %.1f ps" $name $arrival [lindex $targets end]]
+  set slew [get_property [get_pins $name/clk] slew_max]
+  set latest {}
+  foreach corner {slow fast} {
+    lappend latest [expr {[late_rise [get_pins $name/clk] $corner] + [lindex [view_insertion $corner $slew] 1]}]
+  }
+  lappend targets $latest
+  puts [format "cts: %s latest register at %.1f ps at SS, %.1f ps at FF" $name {*}$latest]
 }
-set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+set goals [list [mean_of [lmap latest $targets {lindex $latest 0}]] [mean_of [lmap latest $targets {lindex $latest 1}]]]
 dict for {name net} $taps {
   set tap [[net_driver $net] getInst]
+  set feed [$block findInst ${core_clock}_${name}_feed]
   set padding 0
   while 1 {
-    set arrival [mean_arrival_below $net]
-    if {$arrival > $target - $trunk_tolerance || $padding == $trunk_padding_limit} {
+    set best ""
+    foreach cell $trunk_feed_sizes {
+      $feed swapMaster [[ord::get_db] findMaster $cell]
+      set arrivals [register_arrivals $net]
+      if {$best eq "" || [corner_miss $arrivals $goals] < [corner_miss $best_arrivals $goals]} {
+        set best $cell
+        set best_arrivals $arrivals
+      }
+    }
+    $feed swapMaster [[ord::get_db] findMaster $best]
+    lassign $best_arrivals slow fast
+    if {$slow > [lindex $goals 0] - $trunk_tolerance || $padding == $trunk_padding_limit} {
       break
     }
     lassign [iterm_centre [$tap findITerm A]] x y
@@ -346,7 +584,8 @@ dict for {name net} $taps {
     estimate_parasitics -placement
     incr padding
   }
-  puts [format "cts: %s tree registers at %.1f ps for %.1f ps, %d buffers of padding" $name $arrival $target $padding]
+  puts [format "cts: %s tree registers at %.1f ps at SS for %.1f ps and %.1f ps at FF for %.1f ps, %d buffers of\
+    padding, line fed by %s" $name $slow [lindex $goals 0] $fast [lindex $goals 1] $padding $best]
 }
 
 # The trunk's rule is given only after the balance. An estimate counts a rule
@@ -392,6 +631,7 @@ foreach corner $corners {
 }
 report_clock_skew -include_internal_latency
 report_clock_skew -hold -include_internal_latency
+report_local_trees cts $tree_nets $corners
 report_design_area
 report_stage_timing cts $corners
 foreach corner $corners {

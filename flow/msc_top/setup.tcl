@@ -87,23 +87,28 @@ set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_size 16                   ;# registers on one leaf buffer
 set clock_leaf_span 16                   ;# um
-set clock_buffer_sizes {BUFx12f BUFx16f BUFx24}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_max_skew 30                    ;# ps
-set clock_cluster_size 20
-set clock_cluster_diameter 20            ;# um
+set clock_driver_buffer BUFx12f_ASAP7_75t_L ;# drives ungated leaves in a gate's place
+set clock_driver_span 40                 ;# um
+set clock_level_buffer BUFx16f_ASAP7_75t_L
+set clock_level_span 60                  ;# um
+set clock_fanout 8                       ;# gates, drivers or buffers on one tree buffer
+set clock_gate_sizes {ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+                      ICGx8DC_ASAP7_75t_L}   ;# the tree's buffers come from the set-up's clock list
+set clock_slew_limit 70                  ;# ps at SS on a register's clock pin, for sign-off's 60 at TT
 set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
-set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock that the builder leaves bare
+set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock without a buffer
 
 # TRUNK
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_feed_buffer BUFx4_ASAP7_75t_L  ;# first buffer of a line to a local tree
+set trunk_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_step 190.0                     ;# um between trunk buffers at most
 set trunk_layers M4:M7                   ;# double width and spacing
-set local_taps {
-  centre root 302.0 60.0
-  west   pin  30.0  60.0
-}                                        ;# tap, its source (pin or root) and place in um
+set local_trees {
+  centre   clk_core root 302.0 60.0 2
+  west     clk_core pin    5.0 60.0 1
+  register clk_reg  port   2.0 80.0 0
+}                                        ;# name, clock, source, tap place in um, levels above the gates
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
 set trunk_tolerance 10.0                 ;# ps that a local tree may stay early
 set trunk_padding_limit 8
