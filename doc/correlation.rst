@@ -89,6 +89,40 @@ slack correlation is 33.7 ps, over the target: 155 of its 200 worst post-CTS end
 logic, whose long nets the post-CTS estimate, on the rules' capacitance at 75% neighbouring tracks, prices 39 ps
 worse on average than extraction (``runs/view-port-timing.rst``).
 
+Release 1.2 (run SO-8, commit 8f49f78) keeps the partition's layout again and lays out the top with the new clock
+plan. The top's capacitance error is 12.2% (+2.1% signed) and its slack correlation 23.6 ps (+20.1 ps signed), within
+the target. Most of SO-7's miss came from the west clock tree: it was 40 ps late, 149 of the worst 200 paths started
+on it, and their launch clock was 22 ps later than in release 1.0 (``runs/clock-plan.rst``). The rest is the
+placement estimate's capacitance per micron.
+
+Post-CTS estimate
+-----------------
+
+We split SO-7's top error path by path, stage by stage, on the worst 200 endpoints. Data-path cell delays make
++46.4 ps of the +33.5 ps mean, through the load that the estimate puts on the drivers and the input slew that follows.
+Wire delay makes -4.4 ps and the clock -8.6 ps. No net on these paths is longer than 100 um. The spill area's
+endpoints carried 417 um of wire a path against 364 um in release 1.0, and the estimate's excess capacitance a path
+grew from 4.8 to 11.5 fF. About 20% of that growth came from the longer nets and 80% from the price per micron.
+
+On SO-7's layouts, a ``set_wire_rc -signal`` fitted to extraction on the signal nets over 20 um (least mean absolute
+relative error) gives the values below. Re-timing each level's clock database with them, without repair, gives the
+slack correlation in the last column.
+
+==========  ==============  ===============  ======================  ==========================
+level       R kohm/um       C fF/um          C error, set-up to fit  slack correlation, set-up
+                                                                     to fit
+==========  ==============  ===============  ======================  ==========================
+msc_top     0.02216         0.1495           25.4% to 21.1%          33.7 to 7.2 ps
+msc_part    0.02578         0.1551           15.1% to 11.6%          26.0 to 21.6 ps
+==========  ==============  ===============  ======================  ==========================
+
+The set-up's estimate prices 0.1755 fF/um horizontally and 0.1839 fF/um vertically. The top's 7.2 ps rests partly on
+errors that cancel (cells +13.9 ps, wires -6.7 ps, clock -8.5 ps), a least-squares fit gives 0.1454 fF/um and
+10.3 ps, and the fit was tested only on the layouts it was made on. We did not apply it: the target is met in SO-8
+with the clock plan alone, the fit would change the repair after the clock tree of both levels, and fitted values in
+the placement's estimate have already cost the top a routable placement (CC-2, CC-3). It stands as the next step for
+the remaining +20 ps of bias.
+
 History
 -------
 
@@ -323,6 +357,7 @@ CC-8  CC-4 with M5's fitted values for clocks                          10.1% / -
 SO-4  ef895a1: fitted C for global routes alone, rules' R, placement  10.7% / -2.4%    11.8% / +1.6%
       and clock tree on the rules; scan by leaf, designed trunk
 SO-7  a6ed351: as SO-4, the top laid out again on new views            10.7% / -2.4%    11.9% / +2.3%
+SO-8  8f49f78: as SO-7, the top with the new clock plan                10.7% / -2.4%    12.2% / +2.1%
 ====  ==============================================================  ===============  ===============
 
 The CC runs were made before the scan chains were stitched by clock leaf and the top's trunk was laid out from the

@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. Each finding was shown with a failing case. A second reading of the plan and the requirements added R14 to
 R18; nothing was run for those findings, and each was checked against the design as it stood. The table gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test=`` plusarg.
+by their ``+test=`` plusarg. R28 to R35 come from a review of the top's clock plan of release 1.2 by one reviewer who
+had only the requirements and the changed plan, and worked its cases from the kit's Liberty with assumed wire RC.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,55 @@ by their ``+test=`` plusarg.
      - Kept. With ICGx4 the partition's port registers came at up to 211 ps; with ICGx8DC at 174.9 to 199.3 ps, within
        the 200 ps budget.
      - ``make check-targets-part`` (port_clocks); runs/partition-back-end.rst, runs/clock-insertion.rst
+   * - R28
+     - Review of the clock plan of release 1.2. The balance can only slow a tree, and from the kit's RVT figures with
+       20 ohm/um wires the centre tree's farthest register comes 33 to 153 ps after the partitions' latest register.
+     - serious
+     - Measured with the LVT clock cells that the set-up uses: after its line's first buffer is sized, the centre tree
+       reaches its registers at 347.6 ps against 344.8 ps at SS, and the west tree at 338.7 ps. Neither tree is late.
+       The first buffer is sized to meet both corners, and a late tree gets a stronger one.
+     - clock stage log (``tree registers at``); runs/clock-plan.rst, CP-3
+   * - R29
+     - Review of the clock plan of release 1.2. Long tree nets balanced with cell delay at SS drift at FF, because
+       wire delay does not speed up and the small cells that balance it do.
+     - serious
+     - Confirmed and partly fixed. The balance is struck at SS and FF together. The top's trees still speed up more
+       than the partitions' port registers (FF over SS 0.60 against 0.66), and the boundary rule misses at 37.3 ps
+       (SS) and 36.6 ps (FF). Listed as pending (``flat_timing_boundary``).
+     - ``make flat-timing``; runs/clock-plan.rst
+   * - R30
+     - Review of the clock plan of release 1.2. A slew cap checked at the registers alone does not see the clock pins
+       of gates and buffers, so a downsized level buffer breaks sign-off's 60 ps at TT on the gates.
+     - moderate
+     - The 70 ps cap at SS now applies to every clock pin below the cell being sized.
+     - sign-off ``clocks`` (SO-8)
+   * - R31
+     - Review of the clock plan of release 1.2. HB4xp67 has unequal edges (98 ps rise, 121 ps fall at SS) and is not
+       on the set-up's clock list.
+     - moderate
+     - HB cells and BUFx3 were dropped. Buffers come from the set-up's clock list alone.
+     - ``make check-targets-top`` (clock_cells); runs/clock-plan.rst, CP-1 and CP-3
+   * - R32
+     - Review of the clock plan of release 1.2. A lone register more than 60 um from other gates forms a group of one,
+       which no size can slow enough, and a 2 um move decides whether it joins a group.
+     - moderate
+     - Not fixed. The west tree's lone strip registers arrive up to 28 ps before its bulk, and on release 1.0's
+       placement a mixed group moved the west tree's latency below the tap by 13.6 ps.
+     - runs/clock-plan.rst, CP-3 and CP-7
+   * - R33
+     - Review of the clock plan of release 1.2. One BUFx4 pad adds about 40 ps, so a tree 33 ps early can end 30 ps
+       late.
+     - moderate
+     - No change. No tree needed padding in CP-3, CP-7 or SO-8. The clock stage prints the pads and the arrival.
+     - clock stage log (``buffers of padding``)
+   * - R34
+     - Review of the clock plan of release 1.2. The nearest-tap rule splits the strip over P1 at x 153.5 um, and the
+       plan gave that strip to the centre tree.
+     - minor
+     - The plan now states the split. All gates over P1 lie east of it and hang on the centre tree.
+     - clock stage log (``tree of clk_core``)
+   * - R35
+     - Review of the clock plan of release 1.2. With RVT trunk cells the trunk reaches the partitions at 164 ps.
+     - minor
+     - No change. The trunk uses LVT cells and reaches the partition pins at 136.8 to 142.7 ps at SS, extracted.
+     - ``make check-targets-top`` (trunk_slow)

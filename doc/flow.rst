@@ -84,7 +84,9 @@ set-up's via resistances, made as sign-off's is (``flow/common/extract.tcl``, al
 checks). It changes the design only where setup, hold, slew, capacitance or fanout miss, with the margins of the
 detailed-route stage. The router's own extraction is not used there, because it gave the top's 160 um trunk wires
 13 to 17 ps less delay than sign-off's, and a hold miss of 9.8 ps went through to sign-off (run SO-6,
-``runs/view-port-timing.rst``). Setup and hold repair run under an incremental global
+``runs/view-port-timing.rst``). Nets over a slew, capacitance or fanout limit are repaired alone, with every other
+net held, because a free repair on the routed top also buffered 521 nets that broke no limit and lost 125 ps of setup
+on their new wires (``runs/clock-plan.rst``). Setup and hold repair run under an incremental global
 route. Unchanged cells are locked while the new and resized ones are legalised, every net whose pins changed or moved
 loses its wires, and the detailed route lays them again. Where the router stops with DRT-1231 (a pin without access)
 on nets that the repair did not touch, those nets lose their wires too and the route is repeated.

@@ -30,14 +30,14 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-7 at SS and FF.
+run SO-8 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   337.2 to 345.4 ps     201.8 to 213.0 ps
-top's port registers, ``clk_reg``                    80.8 to 96.0 ps       47.9 to 56.8 ps
-partition clock pins (the trunk)                     138.7 to 145.1 ps     95.7 to 102.0 ps
+top's port registers, ``clk_core``                   339.4 to 360.1 ps     201.5 to 220.1 ps
+top's port registers, ``clk_reg``                    80.7 to 97.1 ps       42.1 to 53.5 ps
+partition clock pins (the trunk)                     136.8 to 142.7 ps     94.2 to 100.0 ps
 partition port registers, after the partition pin    177.6 to 198.6 ps     103.9 to 118.7 ps
 ===================================================  ====================  ====================
 

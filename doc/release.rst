@@ -5,6 +5,74 @@ Releases
 Each release is named by its full commit hash. The RTL of every release is frozen at
 bacde06978afeeca00199f4fe9455eed2b144585.
 
+Release 1.2
+===========
+
+Release 1.2 is commit 8f49f78aa95b6c540acd0685d45a5cee0ded3e5c. The whole sign-off run SO-8 was made from a fresh clone of it, and every
+figure below comes from that run. The commits after it change documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in SO-8. The top's slack correlation is within its target again. Two of the
+project's own checks still miss: the capacitance correlation at both levels and the boundary rule of flat timing.
+
+What changed and why
+--------------------
+
+* The top's clock plan. In release 1.1 the partition's new views moved the top's timing-driven placement, and the
+  tree builder, which chose each local tree's depth from its sinks' places, made the west tree one level deeper. It
+  came 40 ps late, the worst setup paths after the tree started on it, and the boundary rule and the slack
+  correlation failed. The clock script now sets each local tree's tap, levels and leaf clustering: every register
+  lies a fixed number of cells below its tap (centre four, west three, ``clk_reg`` two), the tree is balanced by drive
+  strength at SS and FF together, and each tree's line is sized to meet the partitions' latest register at both
+  corners (commit 8f49f78). Built on release 1.0's views and on 1.1's, every tree keeps its levels. Runs CP-1 to CP-7
+  in ``runs/clock-plan.rst``; the changed plan was reviewed again (doc/design_review.rst, R28 to R35).
+* The routed ECO repairs only the nets that break a slew, capacitance or fanout limit. A free repair on the new top
+  buffered 521 further nets and lost 125 ps of setup (commit 0cafd7b).
+* The stage logs say what each clock figure covers (commit 0cafd7b).
+
+The RTL, the constraints, the partition's layout and views and the top's floorplan and placement scripts are
+unchanged. The partition's DEF, database, GDS and Liberty views are those of release 1.1, byte for byte. The top is a
+new layout from its clock tree on.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - CP-1 to CP-7, the top's flow or its clock stage in scratch folders
+     - the cause of release 1.1's deeper west tree, the clock plan and its candidates, the trees on both view sets
+   * - SO-8, ``make -k signoff`` from a fresh clone of 8f49f78
+     - SIGNOFF PASS on msc_part and msc_top, both modes, every check. Own checks: targets, scan shift, hold buffers, both slack correlations (26.0 and 23.6 ps), flat setup and hold and the read-back pass; the boundary rule of flat timing and the capacitance correlation miss.
+   * - CI, ``.ci/run`` from a fresh clone of 8f49f78 with an empty HOME
+     - passed in 15 min 19 s
+
+=========================================  ======================  ======================
+figure (SO-8)                              msc_part                msc_top
+=========================================  ======================  ======================
+setup / hold slack, sign-off               +68.8 / +9.1 ps         +98.9 / +13.9 ps
+capacitance correlation                    10.7% (missed)          12.2% (missed)
+slack correlation                          26.0 ps                 23.6 ps
+trunk at the partition pins, SS            \-                      136.8 to 142.7 ps
+boundary registers, flat timing            \-                      37.3 ps SS, 36.6 ps FF
+                                                                   (missed)
+=========================================  ======================  ======================
+
+Open items
+----------
+
+* Boundary rule of flat timing: 37.3 ps at SS and 36.6 ps at FF against 30 ps (release 1.0 36.5 ps at SS, release 1.1 64.4 and 50.2
+  ps). The top's trees speed up more from SS to FF than the partitions' port registers, so the top's boundary
+  registers come after the partitions' at SS and before them at FF, and each side spreads by about 20 ps.
+* Capacitance correlation: 10.7% and 12.2% against 5% (release 1.1: 10.7% and 11.9%). The top's figure is 0.3 points worse on
+  its new layout.
+* The top's slack correlation passes at 23.6 ps, but the placement estimate remains about 20 ps pessimistic. A
+  fitted ``set_wire_rc`` for the estimate after the clock tree was measured (7.2 ps on release 1.1's top) and not
+  applied (doc/correlation.rst).
+* The west tree's latency below its tap differs by 13.6 ps between the two view sets, because one level-1 group on
+  release 1.0's placement mixes a lone strip register with part of the column (R32).
+
 Release 1.1
 ===========
 

@@ -298,3 +298,37 @@ column.
      - 0
      - 17,767 / 31,773 placed; block 102,841
      - clean-signoff.rst, view-port-timing.rst
+   * - CP-1
+     - before 8f49f78, SS balance and HB cells
+     - msc_top
+     - final, flat timing; fixed-level local trees balanced at SS
+     - +85.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - \-
+     - clock-plan.rst
+   * - CP-3
+     - 8f49f78
+     - msc_top
+     - final, flat timing, own checks; fixed-level local trees balanced at SS and FF
+     - +31.5
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - \-
+     - clock-plan.rst
+   * - SO-8
+     - 8f49f78
+     - both
+     - clean make signoff, release 1.2; SIGNOFF PASS at both levels; own checks pass but flat timing's boundary
+       rule and capacitance correlation
+     - +68.8 / +98.9
+     - 0
+     - +9.1 / +13.9 (FF)
+     - 0
+     - 0
+     - \-
+     - clean-signoff.rst, clock-plan.rst

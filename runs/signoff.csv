@@ -19,16 +19,16 @@ msc_top,bench_cycles,22940
 msc_top,bench_lookup_interval_cycles,1
 msc_top,bench_lookup_latency_cycles,8
 msc_top,bench_update_interval_cycles,17.22
-msc_top,cell_area_um2,5012.68
+msc_top,cell_area_um2,5072.27
 msc_top,core_area_um2,70888.3
 msc_top,die_area_um2,70888.3
 msc_top,excepted_endpoints,360
 msc_top,exceptions,10
-msc_top,hold_slack_ns,0.014186
+msc_top,hold_slack_ns,0.011092
 msc_top,max_delays_ns,11.176
 msc_top,period_ns,1.176
-msc_top,power_mw,94.9475
-msc_top,setup_slack_ns,0.104445
+msc_top,power_mw,94.799
+msc_top,setup_slack_ns,0.049923
 msc_top,synth_cells,24172
 msc_top,timed_endpoints,31558
-msc_top,wire_length_um,436587
+msc_top,wire_length_um,438656
