@@ -154,3 +154,22 @@ post-CTS endpoints, which the post-CTS estimate prices pessimistically (``view-p
 
 Not run in SO-7: ``make all`` beyond what ``make signoff`` builds, and CI's own targets, which ran in CI on the
 same commit (``doc/release.rst``).
+
+SO-8, commit 8f49f78
+====================
+
+Release 1.2, from a fresh clone with an empty build folder. Both levels gave SIGNOFF PASS (excerpts in
+``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_top  func setup at SS:  +98.9  rst_core_n -> ftl_req_ready
+   msc_top  func hold at FF:   +13.9  u_spill...g_entry[1].data_q[33] -> u_spill...g_entry[2]
+
+The partition's DEF, GDS and views equal SO-7's byte for byte, and the top's DEF up to detailed placement too. Own
+checks: targets, scan shift, hold buffers and the read-back pass; slack correlation 26.0 ps (partition) and 23.6 ps
+(top) pass; the boundary rule of flat timing (37.3 ps at SS, 36.6 ps at FF) and the capacitance correlation (10.7%
+and 12.2%) miss, as listed in ``signoff/pending``.
