@@ -17,7 +17,8 @@ proc read_text {path} {
   return $text
 }
 
-# The first paths of a timing report, as start, end and slack in ps.
+# The worst paths of a whole timing report, over all its path groups, as start, end and slack in ps. A report
+# lists its groups one after the other, so its first paths are only the first group's.
 proc worst_paths {path count} {
   set paths {}
   set start ""
@@ -32,15 +33,12 @@ proc worst_paths {path count} {
       }
       lappend paths [list $start $end [expr {1000.0 * $slack}]]
       set start ""
-      if {[llength $paths] == $count} {
-        break
-      }
     }
   }
   if {![llength $paths]} {
     fail "no path in $path"
   }
-  return $paths
+  return [lrange [lsort -real -increasing -index 2 $paths] 0 [expr {$count - 1}]]
 }
 
 lassign $argv folder run commit out
@@ -77,7 +75,7 @@ dict for {check body} [dict get $report checks] {
 foreach mode {func shift} {
   foreach {corner side file} {SS setup setup.rpt FF hold hold.rpt} {
     set path [file join $folder timing $mode $corner $file]
-    append text "\n$mode $side at $corner, three worst paths (slack ps, start, end):\n"
+    append text "\n$mode $side at $corner, three worst paths of the whole report (slack ps, start, end):\n"
     foreach entry [worst_paths $path 3] {
       lassign $entry start end slack
       append text [format "  %+8.1f  %s -> %s\n" $slack $start $end]
