@@ -51,13 +51,27 @@ What was run
 =========================================  ======================  ======================
 figure (SO-8)                              msc_part                msc_top
 =========================================  ======================  ======================
-setup / hold slack, sign-off               +68.8 / +9.1 ps         +98.9 / +13.9 ps
+setup / hold slack, sign-off               +68.8 / +9.1 ps         +49.9 / +11.1 ps
 capacitance correlation                    10.7% (missed)          12.2% (missed)
 slack correlation                          26.0 ps                 23.6 ps
 trunk at the partition pins, SS            \-                      136.8 to 142.7 ps
 boundary registers, flat timing            \-                      37.3 ps SS, 36.6 ps FF
                                                                    (missed)
 =========================================  ======================  ======================
+
+Correction
+----------
+
+The top's sign-off slack was first given as +98.9 ps setup at SS and +13.9 ps hold at FF. Those were the first paths
+of each report's first path group, because the excerpt script took the first three paths of a report rather than
+the three worst. SO-8's report gives +49.9 ps setup (``u_part3/events[2]`` to ``u_regs.events_q[17]``) and +11.1 ps
+hold (``scan_in[8]`` to ``u_regs.reg_rdata[14]``), as ``runs/signoff.csv`` records. The excerpt now takes the worst
+paths of the whole report (commit 075344e). The README's rows that did not name SO-8 still gave SO-7's figures for a
+top that is a new layout from its clock tree on. From SO-8 they are: 32,555 placed cells at the top and 103,463 in
+the block, flat timing SS +57.0 / +32.7 ps and FF +312.4 / +11.1 ps, IR drop 1.00% at the top and 1.15% with the
+partition, top port-register skew 20.8 ps, and the top's hold buffers 259 on scan shift paths and 1,002 on
+functional paths (229 and 407 in release 1.1). Run SO-9 built release 1.2's layouts again from commit 075344e and
+repeated each of these figures.
 
 Open items
 ----------

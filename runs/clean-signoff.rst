@@ -166,10 +166,31 @@ Release 1.2, from a fresh clone with an empty build folder. Both levels gave SIG
    SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-   msc_top  func setup at SS:  +98.9  rst_core_n -> ftl_req_ready
-   msc_top  func hold at FF:   +13.9  u_spill...g_entry[1].data_q[33] -> u_spill...g_entry[2]
+   msc_top  func setup at SS:  +49.9  u_part3 -> u_regs.events_q[17]
+   msc_top  func hold at FF:   +11.1  scan_in[8] -> u_regs.reg_rdata[14]
 
 The partition's DEF, GDS and views equal SO-7's byte for byte, and the top's DEF up to detailed placement too. Own
 checks: targets, scan shift, hold buffers and the read-back pass; slack correlation 26.0 ps (partition) and 23.6 ps
 (top) pass; the boundary rule of flat timing (37.3 ps at SS, 36.6 ps at FF) and the capacitance correlation (10.7%
 and 12.2%) miss, as listed in ``signoff/pending``.
+
+The worst paths above were first recorded as +98.9 ps (``rst_core_n`` to ``ftl_req_ready``) and +13.9 ps, the
+first paths of each report's first path group. The figures above are those of the whole report, as
+``runs/signoff.csv`` records them.
+
+SO-9, commit 075344e
+====================
+
+Release 1.2's layouts built again with ``make -k all`` and signed off with ``make -k signoff`` (51 minutes), after the
+excerpt script was made to list the worst paths of each whole report. Every build input equals release 1.2's, and
+the run repeated SO-8's figures: SIGNOFF PASS at both levels with the same summary lines, the same own checks
+passing and missing, and the same figures in ``runs/signoff.csv``. Its excerpts in ``runs/signoff/`` replace SO-8's.
+
+.. code-block:: text
+
+   msc_top  func setup at SS:  +49.9  u_part3 -> u_regs.events_q[17]
+   msc_top  func hold at FF:   +11.1  scan_in[8] -> u_regs.reg_rdata[14]
+   msc_top  targets: 32,555 placed cells, block 103,463; IR drop 1.00% (VDD), 1.15% with the partition;
+            port registers 339.4 to 360.1 ps at SS (20.8 ps); trunk 136.8 to 142.7 ps at SS
+   msc_top  hold buffers: 1,261, 259 on scan shift paths, 1,002 on functional paths
+   flat     SS setup +57.0, hold +32.7 ps; FF setup +312.4, hold +11.1 ps; boundary 37.3 ps SS, 36.6 ps FF

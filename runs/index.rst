@@ -325,10 +325,21 @@ column.
      - both
      - clean make signoff, release 1.2; SIGNOFF PASS at both levels; own checks pass but flat timing's boundary
        rule and capacitance correlation
-     - +68.8 / +98.9
+     - +68.8 / +49.9
      - 0
-     - +9.1 / +13.9 (FF)
+     - +9.1 / +11.1 (FF)
      - 0
      - 0
      - \-
      - clean-signoff.rst, clock-plan.rst
+   * - SO-9
+     - 075344e
+     - both
+     - release 1.2's layouts built again, make signoff; SIGNOFF PASS at both levels, every figure as in SO-8
+     - +68.8 / +49.9
+     - 0
+     - +9.1 / +11.1 (FF)
+     - 0
+     - 0
+     - \-
+     - clean-signoff.rst
