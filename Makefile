@@ -27,13 +27,14 @@ TECH_DONE := $(TECH_DIR)/done
 TECH_KIT := $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard $(KIT)/lef/*.lef) \
             $(wildcard $(KIT)/lib/NLDM/*)
 TECH_FIT := tech/rc_fit.tcl
-TECH_CMD := tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(TECH_FIT)
+TECH_ESTIMATE_FIT := tech/estimate_fit.tcl
+TECH_CMD := tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(TECH_FIT) $(TECH_ESTIMATE_FIT)
 
 .PHONY: tech
 tech: $(TECH_DONE)
 
 $(TECH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,flow/tech/make_tech.tcl $(TECH_FIT) $(TECH_KIT),$(TECH_CMD))
+	$(call stamp,$@,flow/tech/make_tech.tcl $(TECH_FIT) $(TECH_ESTIMATE_FIT) $(TECH_KIT),$(TECH_CMD))
 
 $(TECH_DONE): $(TECH_DIR)/inputs.sha
 	$(TECH_CMD)

@@ -125,6 +125,35 @@ FIT_INPUTS = $(foreach level,$(TIMING_LEVELS),$(level) $(TIMING_DIR)/$(level)/ne
 fit-rc: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/nets.txt $(TIMING_DIR)/$(level)/slow.spef) tests/fit_rc.tcl
 	FIT_INPUTS="$(FIT_INPUTS)" FIT_RUN="$(FIT_RUN)" FIT_OUT=$(FIT_OUT) FIT_TABLE=$(TIMING_DIR)/rc_fit.txt tclsh tests/fit_rc.tcl
 
+# PLACEMENT ESTIMATE FIT
+# The placement and clock-tree estimate of each final layout, priced with the set-up's wire RC and probed layer by
+# layer. make estimate-error reports the set-up's estimate against extraction on the current layouts. make
+# fit-estimate writes a new fit to tech/, run by hand like fit-rc, with FIT_RUN naming the run and commit.
+ESTIMATE_FIT_OUT ?= tech/estimate_fit.tcl
+placement_cmd = PLACEMENT_DB=$(FINAL_DB_$(1)) PLACEMENT_TECH=$(TECH_DIR)/$(1).tcl PLACEMENT_RC=$(TECH_DIR)/$(1).rc.tcl \
+                PLACEMENT_SDC=constraints/$(1).func.sdc PLACEMENT_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+                PLACEMENT_WORK=$(TIMING_DIR)/$(1)/placement PLACEMENT_TABLE=$(TIMING_DIR)/$(1)/placement.txt \
+                $(PNR_RUN) tests/placement_estimate.tcl
+ESTIMATE_INPUTS = $(foreach level,$(TIMING_LEVELS),$(level) $(TIMING_DIR)/$(level)/placement.txt $(TIMING_DIR)/$(level)/slow.spef)
+
+$(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.txt): $(TIMING_DIR)/%/placement.txt: \
+    $(BUILD)/%/final.odb tests/placement_estimate.tcl $(TIMING_COMMON) $(TECH_DIR)/%.tcl $(TECH_DIR)/%.rc.tcl \
+    constraints/%.func.sdc
+	@mkdir -p $(@D)
+	$(call placement_cmd,$*) > $(TIMING_DIR)/$*/placement.log 2>&1 || \
+	  { grep -v 'Layer M' $(TIMING_DIR)/$*/placement.log | tail -5; rm -f $@; exit 1; }
+	@tail -1 $(TIMING_DIR)/$*/placement.log
+
+.PHONY: estimate-error fit-estimate
+estimate-error: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.txt $(TIMING_DIR)/$(level)/slow.spef) \
+    tests/fit_estimate.tcl
+	FIT_INPUTS="$(ESTIMATE_INPUTS)" FIT_TABLE=$(TIMING_DIR)/estimate_error.txt tclsh tests/fit_estimate.tcl
+
+fit-estimate: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.txt $(TIMING_DIR)/$(level)/slow.spef) \
+    tests/fit_estimate.tcl
+	FIT_INPUTS="$(ESTIMATE_INPUTS)" FIT_RUN="$(FIT_RUN)" FIT_OUT=$(ESTIMATE_FIT_OUT) \
+	  FIT_TABLE=$(TIMING_DIR)/estimate_fit.txt tclsh tests/fit_estimate.tcl
+
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, made under build/. Flat timing gets a partition SPEF with three
 # times the capacitance and, apart, a core period cut to 900 ps. Each correlation check must pass when the estimate

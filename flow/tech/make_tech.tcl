@@ -1,4 +1,4 @@
-lassign $argv out_dir fit_file
+lassign $argv out_dir fit_file estimate_file
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 file mkdir $out_dir
 
@@ -185,6 +185,57 @@ foreach level [$fit_reader eval {array names rc_fit}] {
 }
 interp delete $fit_reader
 
+# FITTED PLACEMENT ESTIMATE
+# Placement, its repair, the clock tree and repair after it price a signal net by its estimated length in each
+# direction. Each layer's capacitance per um of estimated length is fitted to extraction, and a direction takes the
+# mean of its layers weighted by their estimated length, so that the level's total stays that of the layer fit.
+if {$estimate_file eq ""} {
+    fail "no fitted placement estimate file given"
+}
+set estimate_reader [interp create -safe]
+if {[catch {$estimate_reader eval [read_text $estimate_file]} message]} {
+    fail "cannot read $estimate_file: $message"
+}
+if {![$estimate_reader eval {info exists estimate_fit_run}] || [string trim [$estimate_reader eval {set estimate_fit_run}]] eq ""} {
+    fail "$estimate_file does not name the run that it was fitted on"
+}
+set estimate_run [string trim [$estimate_reader eval {set estimate_fit_run}]]
+set estimate_fit {}
+foreach level [$estimate_reader eval {array names estimate_fit}] {
+    set entry [$estimate_reader eval [list set estimate_fit($level)]]
+    if {![dict exists $entry signal] || ![dict exists $entry clock]} {
+        fail "$estimate_file: $level has no signal or clock fit"
+    }
+    foreach direction {h v} {
+        set sum 0.0
+        set weights 0.0
+        dict for {metal values} [dict get $entry signal] {
+            lassign $values layer_direction cap weight
+            if {$metal ni $metals || [llength $values] != 3 || $layer_direction ni {h v}
+                    || ![string is double -strict $cap] || ![string is double -strict $weight] || $cap <= 0 || $weight <= 0} {
+                fail "$estimate_file: bad signal entry '$metal {$values}' for $level"
+            }
+            if {$layer_direction ne [string tolower [string index [dict get $layers $metal direction] 0]]} {
+                fail "$estimate_file: $metal is not $layer_direction in $tech_lef"
+            }
+            if {$layer_direction eq $direction} {
+                set sum [expr {$sum + $cap * $weight}]
+                set weights [expr {$weights + $weight}]
+            }
+        }
+        if {$weights <= 0} {
+            fail "$estimate_file: no $direction layer for $level"
+        }
+        dict set estimate_fit $level signal $direction [expr {$sum / $weights}]
+    }
+    set clock_caps [lsort -unique [dict values [dict get $entry clock]]]
+    if {[llength $clock_caps] != 1 || ![string is double -strict $clock_caps] || $clock_caps <= 0} {
+        fail "$estimate_file: the clock layers of $level need one fitted value"
+    }
+    dict set estimate_fit $level clock $clock_caps
+}
+interp delete $estimate_reader
+
 # The kit's vias have no resistance in the LEF or the extraction rules either, so the platform's figures stand.
 set vias {}
 foreach {all via ohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read_text $platform_rc]] {
@@ -329,10 +380,9 @@ dict for {level plan} $levels {
     if {![dict exists $fitted $level]} {
         fail "$fit_file has no fit for $level"
     }
-    # Synthesis, placement and the clock tree price wires with set_wire_rc, which takes the layers' values when it
-    # is called, so it is set from the rules' values ahead of the fit. The fit was made against global-route
-    # estimates alone. With the fitted values in set_wire_rc as well, the top left placement with over a thousand
-    # more cells and global routing overflowed in its north strip (CC-2, CC-3).
+    # Global routes and, in the router, clock nets at every stage are priced by the layers' values: the rules'
+    # resistance and the capacitance fitted to global routes. Signal nets before global routing are priced by
+    # set_wire_rc.
     set rc "# [string toupper "kohm and ff per um"]\n"
     foreach metal $metals {
         lassign [dict get $wire_rc $metal] ohm cap source
@@ -341,8 +391,6 @@ dict for {level plan} $levels {
     dict for {via ohm} $vias {
         append rc "set_layer_rc -via $via -resistance $ohm ;# platform RC script\n"
     }
-    append rc "set_wire_rc -signal -layers {[layer_range {*}[dict get $plan rc_signal]]}\n"
-    append rc "set_wire_rc -clock -layer M5\n"
 
     append rc "\n# [string toupper "fitted capacitance for global routes"]\n"
     foreach metal $metals {
@@ -353,6 +401,27 @@ dict for {level plan} $levels {
         lassign [dict get $fitted $level $metal] - cap source
         append rc [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g ;# %s\n" $metal $ohm $cap $source]
     }
+
+    # The resistance is the rules' mean over each direction's signal layers, as set_wire_rc -layers takes it.
+    if {![dict exists $estimate_fit $level]} {
+        fail "$estimate_file has no fit for $level"
+    }
+    append rc "\n# [string toupper "fitted placement estimate"]\n"
+    foreach direction {h v} {
+        set ohms {}
+        foreach metal [layer_range {*}[dict get $plan rc_signal]] {
+            if {[string tolower [string index [dict get $layers $metal direction] 0]] eq $direction} {
+                lappend ohms [lindex [dict get $wire_rc $metal] 0]
+            }
+        }
+        set wire_ohm($direction) [expr {[tcl::mathop::+ 0.0 {*}$ohms] / [llength $ohms]}]
+        set wire_cap($direction) [dict get $estimate_fit $level signal $direction]
+    }
+    append rc [format "set_wire_rc -signal -h_resistance %.6g -h_capacitance %.6g -v_resistance %.6g -v_capacitance %.6g\n" \
+        $wire_ohm(h) $wire_cap(h) $wire_ohm(v) $wire_cap(v)]
+    append rc [format "set_wire_rc -clock -resistance %.6g -capacitance %.6g\n" \
+        [lindex [dict get $wire_rc M5] 0] [dict get $estimate_fit $level clock]]
+    append rc "# R: extraction rules; C: fitted to extraction on $estimate_run\n"
     write_file $out_dir/$level.rc.tcl $rc
 
     set text "# [string toupper "kit files"]\n"
