@@ -186,7 +186,9 @@ proc split_clock_leaves {root_nets gate_cell leaf_cell leaf_size leaf_span} {
 
 
 # Register clock pins below a net as {pin cells}, with the buffers and gates
-# between the net and the pin counted.
+# between the net and the pin counted. The spill SRAMs' clock pins count as
+# registers, so that the balance sizes their buffers with the leaves beside
+# them; left out, they came 25 ps after the registers at FF and 45 ps at SS.
 proc registers_below {net} {
   set found {}
   set pending [list $net 0]
@@ -202,7 +204,7 @@ proc registers_below {net} {
         lappend pending [[$inst findITerm GCLK] getNet] [expr {$cells + 1}]
       } elseif {[regexp {^BUF} [$master getName]]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {$cells + 1}]
-      } elseif {[$master isSequential] && ![$master isBlock]} {
+      } elseif {[$master isSequential] && (![$master isBlock] || [$master getName] eq $::spill_macro)} {
         lappend found [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $cells]
       }
     }
@@ -231,7 +233,8 @@ proc worst_clock_slew {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]] && ![$master isSequential]} {
+      if {[$master isBlock] && [$master getName] ne $::spill_macro
+          || ![regexp {^(BUF|ICG)} [$master getName]] && ![$master isSequential]} {
         continue
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -278,7 +281,7 @@ proc corner_miss {arrivals goals} {
 # arrivals at each corner, so the tree keeps its levels. A balance struck at SS
 # alone left the branches slowed by weak cells early at FF. A strength that
 # leaves a clock pin below it slower than the limit is not taken. Cells with no
-# register below, such as a macro's buffer, stay.
+# register below stay.
 proc balance_siblings {net families slew_limit} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -417,14 +420,18 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # a buffer of its own, which takes a leaf's place among the registers.
 lassign [split_clock_leaves [list $core_net $register_net] $clock_gate_cell $clock_leaf_buffer $clock_leaf_size \
   $clock_leaf_span] gates leaves
+set macro_buffers {}
 foreach sram [instances_of $spill_macro] {
   set pin [$sram findITerm clk]
   drive_cluster [[ord::get_db] findMaster $clock_macro_buffer] [$sram getName]_clock [list A [$pin getNet]] Y \
     [clock_sinks [list $pin]]
+  lappend macro_buffers [$sram getName]_clock
 }
 puts "cts: $gates clock gates, $leaves leaf buffers"
 
 # Loads of each clock's root net, each given to the tree whose tap is nearest.
+# An SRAM's clock goes with the registers that write it, because its 50 ps
+# hold time at every corner leaves no room for skew between two trees.
 set tree_loads [dict create]
 set tree_nets [dict create]
 foreach {name clock source x y levels} $local_trees {
@@ -434,6 +441,10 @@ foreach clock [list $core_clock $register_clock] {
   set net [[$block findBTerm $clock] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${core_clock}_root"} {
+      continue
+    }
+    if {[[$iterm getInst] getName] in $macro_buffers} {
+      dict lappend tree_loads $clock_macro_tree $iterm
       continue
     }
     lassign [iterm_centre $iterm] x y

@@ -96,6 +96,7 @@ set clock_gate_sizes {ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP
                       ICGx8DC_ASAP7_75t_L}   ;# the tree's buffers come from the set-up's clock list
 set clock_slew_limit 70                  ;# ps at SS on a register's clock pin, for sign-off's 60 at TT
 set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
+set clock_macro_tree centre              ;# the tree of the spill logic that writes the SRAMs
 set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock without a buffer
 
 # TRUNK
@@ -104,9 +105,13 @@ set trunk_feed_buffer BUFx4_ASAP7_75t_L  ;# first buffer of a line to a local tr
 set trunk_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_step 190.0                     ;# um between trunk buffers at most
 set trunk_layers M4:M7                   ;# double width and spacing
+# The north taps stand in the strip over P1 and P2, among the partition
+# queues, which lay 100 um and more from the centre tap.
 set local_trees {
   centre   clk_core root 302.0 60.0 2
   west     clk_core pin    5.0 60.0 1
+  north1   clk_core pin  173.1 114.0 1
+  north2   clk_core pin  431.5 114.0 1
   register clk_reg  port   2.0 80.0 0
 }                                        ;# name, clock, source, tap place in um, levels above the gates
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
