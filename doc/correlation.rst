@@ -41,12 +41,74 @@ M9     0.00889      0.1749       rules        rules
 
 R is in kohm/um and C in fF/um. Via resistance comes from the platform's RC script.
 
-Only the global routes are priced with the fitted capacitance. The resistance stays with the rules, because the
-fitted resistance differed by up to 42% between the levels on one layer (it takes up via and pin errors), and with it
-the partition's clock tree came out 22 ps deeper (CC-4). The placement and clock tree estimates
-(``set_wire_rc``) are set from the rules' values ahead of the fitted lines, since that command takes the layers'
-values when it is called. With the fitted values there as well (CC-2, CC-3), the top came out of placement with over
-a thousand more cells and global routing overflowed in the north strip over the second partition.
+The resistance stays with the rules, because the fitted resistance differed by up to 42% between the levels on one
+layer (it takes up via and pin errors), and with it the partition's clock tree came out 22 ps deeper (CC-4).
+
+Placement and clock-tree estimate
+---------------------------------
+
+Before global routing, a signal net is priced by its estimated (Steiner) length in each direction at the
+``set_wire_rc -signal`` values, and a clock net by the values of the layers that it will be routed on, which are the
+rules' resistance and the capacitance fitted to global routes. ``make fit-estimate`` (``tests/fit_estimate.tcl``)
+fits the signal estimate to extraction on every signal net of each level's final layout, short nets included, since
+repair at placement acts on all of them. ``tests/placement_estimate.tcl`` first probes the estimate: each direction
+priced alone at 1 fF/um gives a net's estimated length in that direction, and each layer priced alone gives a clock
+net's length on it. A net's estimated length in a direction is shared among that direction's layers as its routed
+wire is, and each layer's capacitance per micron of estimated length is a least-squares fit of the extracted
+capacitance in fF over all nets. A driver's delay error follows its load's error in fF, so long and short nets count by
+their capacitance. ``set_wire_rc -signal`` then takes, in each direction, the mean of that direction's layers weighted
+by their estimated length, so the level's total stays that of the layer fit. The resistance stays with the rules,
+because the fitted resistances differ by 13 to 95% between the levels on every layer (tolerance 10%: the rules'
+resistance of a layer is the same at both levels, so a fitted value that differs takes up vias and detours). The fit
+in ``tech/estimate_fit.tcl`` was made on release 1.2's layouts (SO-8, built again at commit 8eff049) and names them.
+
+=====  =====  ==========  ==========
+layer  dir    msc_part C  msc_top C
+=====  =====  ==========  ==========
+M2     h      0.1780      0.1764
+M3     v      0.1475      0.1370
+M4     h      0.1579      0.1514
+M5     v      0.1525      0.1114
+M6     h      0.1595      0.2045
+=====  =====  ==========  ==========
+
+C is in fF per um of estimated length. M7 carries under 1% of the top's estimated length and is counted with M3.
+The values are effective ones: a layer's figure also carries the detours and via stacks of the nets routed on it,
+which is why the top's M6 (long nets) reads above the rules and its M5 below. The set-up's estimate prices, per um
+horizontally and vertically, 0.1659 and 0.1491 fF (partition) and 0.1728 and 0.1295 fF (top), where the rules at
+75% neighbouring tracks gave 0.1755 and 0.1701 fF (partition) and 0.1755 and 0.1839 fF (top).
+
+On the layouts that it was fitted on (``build/timing/estimate_fit.txt``), as mean absolute and mean signed error per
+net and the error of the summed capacitance:
+
+===========  =======================  =====================  =======================  =====================
+nets         msc_part, rules          msc_part, fit          msc_top, rules           msc_top, fit
+===========  =======================  =====================  =======================  =====================
+under 20 um  20.4% / +16.1% / +12.4%  15.7% / +5.8% / +2.1%  26.0% / +22.5% / +16.6%  15.8% / +3.2% / -0.7%
+over 20 um   16.2% / +12.6% / +10.3%  12.2% / +2.7% / +0.8%  25.3% / +13.3% / +4.6%   21.8% / +6.0% / -0.8%
+all          20.0% / +15.8% / +11.3%  15.3% / +5.5% / +1.4%  25.8% / +20.1% / +6.8%   17.3% / +3.9% / -0.8%
+===========  =======================  =====================  =======================  =====================
+
+The clock nets were fitted too, one value for all layers: 0.1448 fF/um (partition) and 0.1570 fF/um (top). The
+layers' own values priced the clock nets within 5.9% and 14.3% on average (+0.2% and -6.9% in total), against 6.5%
+and 16.7% (-0.2% and -1.1%) for the clock fit, so the router keeps pricing clock nets by the layers. The clock fit
+stands in ``set_wire_rc -clock`` for an estimate that prices clock wires by it.
+
+Wire RC by stage
+----------------
+
+====================================  ====================================  ===============================
+stage                                 signal nets                           clock nets
+====================================  ====================================  ===============================
+synthesis                             ``set_wire_rc -signal``, the mean of  \-
+                                      both directions
+floorplan, placement and its repair   ``set_wire_rc -signal``, fitted per   layers: rules' R, C fitted to
+                                      direction                             global routes
+clock tree and repair after it        as placement                          as placement
+global routing and its repair         layers on the global routes: rules'   as signal nets
+                                      R, C fitted to global routes
+detailed routing, routed ECO, checks  extraction with the kit's rules       extraction with the kit's rules
+====================================  ====================================  ===============================
 
 Results
 =======
@@ -95,6 +157,14 @@ the target. Most of SO-7's miss came from the west clock tree: it was 40 ps late
 on it, and their launch clock was 22 ps later than in release 1.0 (``runs/clock-plan.rst``). The rest is the
 placement estimate's capacitance per micron.
 
+Release 1.3 (run SO-10, commit b5996b8) prices signal wires before global routing with the fitted placement
+estimate, and both levels are new layouts. On them, which the fit was not made on, the signal estimate's mean error
+is 15.8% (partition) and 17.0% (top) against 15.3% and 17.3% on the layouts it was fitted on, and the total
+capacitance is off by +2.5% and -2.3% (``make estimate-error``; ``runs/estimate-fit.rst`` splits it at 20 um). The
+slack correlation is 13.0 ps (+6.5 ps signed) for the partition and 21.7 ps (-2.7 ps) for the top, where it was 26.0
+and 23.6 ps (+10.5 and +20.1 ps). The global-route capacitance error on nets over 20 um is 10.2% and 11.9% (-1.5% and
++1.7% signed), against 10.7% and 12.2%, still over the target of 5%.
+
 Post-CTS estimate
 -----------------
 
@@ -121,7 +191,8 @@ errors that cancel (cells +13.9 ps, wires -6.7 ps, clock -8.5 ps), a least-squar
 10.3 ps, and the fit was tested only on the layouts it was made on. We did not apply it: the target is met in SO-8
 with the clock plan alone, the fit would change the repair after the clock tree of both levels, and fitted values in
 the placement's estimate have already cost the top a routable placement (CC-2, CC-3). It stands as the next step for
-the remaining +20 ps of bias.
+the remaining +20 ps of bias. Release 1.3 applies a fit of this kind at both levels, made on all signal nets and
+per layer, as described above.
 
 History
 -------

@@ -7,7 +7,9 @@ plan. Each finding was shown with a failing case. A second reading of the plan a
 R18; nothing was run for those findings, and each was checked against the design as it stood. The table gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named
 by their ``+test=`` plusarg. R28 to R35 come from a review of the top's clock plan of release 1.2 by one reviewer who
-had only the requirements and the changed plan, and worked its cases from the kit's Liberty with assumed wire RC.
+had only the requirements and the changed plan, and worked its cases from the kit's Liberty with assumed wire RC. R36
+and R37 come from tracing release 1.2's hold buffers and the top's clock on the placement of release 1.3
+(``runs/estimate-fit.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +242,15 @@ had only the requirements and the changed plan, and worked its cases from the ki
        which no size can slow enough, and a 2 um move decides whether it joins a group.
      - moderate
      - Not fixed. The west tree's lone strip registers arrive up to 28 ps before its bulk, and on release 1.0's
-       placement a mixed group moved the west tree's latency below the tap by 13.6 ps.
-     - runs/clock-plan.rst, CP-3 and CP-7
+       placement a mixed group moved the west tree's latency below the tap by 13.6 ps. Measured again on release
+       1.3's layout (SO-10, mean SS arrival at the clock pins below each level buffer, gates included, extracted):
+       six level buffers drive a single load. The west tree's two (7 registers in the west column and 2 in the north
+       strip over P0) come 1 to 10 ps before its other groups, and the centre tree's lone register 13 ps before its
+       earliest group. The north tree over P1 also takes 4 registers of the south strip, whose group comes 33 ps
+       before the tree's others. The row stands: the clustering still forms groups of one, and the 4 south strip
+       registers come from the nearest-tap rule, which a strip-only rule (EF-11) traded for a 40.6 ps port-register
+       spread. The view sensitivity was not measured again.
+     - runs/clock-plan.rst, CP-3 and CP-7; runs/estimate-fit.rst
    * - R33
      - Review of the clock plan of release 1.2. One BUFx4 pad adds about 40 ps, so a tree 33 ps early can end 30 ps
        late.
@@ -252,10 +261,28 @@ had only the requirements and the changed plan, and worked its cases from the ki
      - Review of the clock plan of release 1.2. The nearest-tap rule splits the strip over P1 at x 153.5 um, and the
        plan gave that strip to the centre tree.
      - minor
-     - The plan now states the split. All gates over P1 lie east of it and hang on the centre tree.
+     - The plan now states the split. All gates over P1 lie east of it and hang on the centre tree. In release 1.3
+       the north tree over P1 takes the strip.
      - clock stage log (``tree of clk_core``)
    * - R35
      - Review of the clock plan of release 1.2. With RVT trunk cells the trunk reaches the partitions at 164 ps.
      - minor
-     - No change. The trunk uses LVT cells and reaches the partition pins at 136.8 to 142.7 ps at SS, extracted.
+     - No change. The trunk uses LVT cells and reaches the partition pins at 136.8 to 142.7 ps at SS, extracted
+       (SO-8), and at 144.0 to 150.7 ps in release 1.3 (SO-10, listed in ``signoff/pending``).
      - ``make check-targets-top`` (trunk_slow)
+   * - R36
+     - Release 1.2's top has 1,002 hold buffers on functional paths, 521 of them on writes into the two spill SRAMs.
+       The balance counts only registers, so each SRAM's clock buffer is never sized while the driver above it is
+       weakened for its leaves, and the SRAM clocks come 25 ps (FF) to 45 ps (SS) after the registers that write
+       them, against a 50 ps hold time.
+     - moderate
+     - The balance counts the SRAM clock pins as registers, and the SRAM buffers hang on the centre tree with the
+       spill logic (commit b5996b8).
+     - ``make hold-buffers``; runs/estimate-fit.rst, EF-4 and EF-9
+   * - R37
+     - On release 1.3's placement the partition queues sit in the north strip over P1 and P2, and their gates hang
+       on level-1 buffers of the centre tree 145 and 180 um from its tap. No size of the other branches is slow
+       enough, and the top's port registers spread over 72.8 ps at SS.
+     - serious
+     - Two local trees with taps in the north strip over P1 and P2 take them (commit b5996b8).
+     - ``make check-targets-top`` (port_clocks); runs/estimate-fit.rst, EF-1 to EF-11

@@ -124,14 +124,16 @@ cell list            ``*xp*`` and ``*x1p*`` drives, latches, DFFHQx4 and       f
                      DFFLQx4, and scan flops, clock gates and set/reset        and M2; the two flops have no scan twin
                      flops outside their own uses are barred
 SLVT                 barred until timing repair after the clock tree; the      the specification's 25%; the final layouts
-                     flow stops above 25% of the logic cells                   use 8.0% (partition) and 7.0% (block), run
-                                                                               SO-4
+                     flow stops above 25% of the logic cells                   use 0.0% (partition) and 0.8% (block), run
+                                                                               SO-10
 clock tree cells     LVT buffers whose rise and fall delays differ by at       the kit's Liberty: every inverter differs
                      most 8% at SS, TT and FF                                  by 13 to 22%, so trees use buffers only
 hold cells           HB1 to HB4 and BUFx2, regular threshold, freed for        the kit's delay cells; the smallest buffer
                      hold repair alone                                         for short fixes
-wire RC              per layer; rules' values for placement and the clock      the kit's extraction rules, then the fit
-                     tree, fitted capacitance for global routes                on OC-1 (doc/correlation.rst)
+wire RC              per layer: rules' resistance, capacitance fitted to       the kit's extraction rules, then the fit
+                     global routes; signal estimate before global routing      on OC-1 for global routes and on
+                     fitted per direction                                      SO-8's layouts for the placement
+                                                                               estimate (doc/correlation.rst)
 setup margins        40, 30, 15 and 5 ps at placement, clock tree, global      chosen to shrink as the estimate nears
                      route and detailed route                                  extraction, not derived from a run
 hold margins         0, 15, 10 and 6 ps at the same stages                     flat timing reads a block's hold 4 to 6 ps
@@ -144,7 +146,9 @@ The kit's LEF abstracts carry no resistance or capacitance, so the starting RC c
 at minimum width, with the layers below and above and neighbouring tracks 75% used: 0.155 to 0.212 fF/um on M2 to M7.
 M8 and M9 get 0.0084 and 0.0089 kohm/um, because the platform gives them none and the grid analysis stops without
 them. Via resistance comes from the platform's RC script. The capacitance fitted to extraction on nets over 20 um
-prices the global routes alone, as described with the correlation tables.
+prices the global routes and, in the router, the clock nets at every stage. From synthesis to the repair after the
+clock tree, signal nets are priced by ``set_wire_rc -signal`` with each direction's capacitance fitted to extraction
+on release 1.2's layouts and the rules' resistance. doc/correlation.rst gives the values that each stage uses.
 
 Scan chains
 ===========

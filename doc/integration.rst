@@ -30,15 +30,15 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-8 at SS and FF.
+run SO-10 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   339.4 to 360.1 ps     201.5 to 220.1 ps
-top's port registers, ``clk_reg``                    80.7 to 97.1 ps       42.1 to 53.5 ps
-partition clock pins (the trunk)                     136.8 to 142.7 ps     94.2 to 100.0 ps
-partition port registers, after the partition pin    177.6 to 198.6 ps     103.9 to 118.7 ps
+top's port registers, ``clk_core``                   336.6 to 354.9 ps     198.5 to 215.0 ps
+top's port registers, ``clk_reg``                    77.2 to 83.8 ps       41.2 to 46.1 ps
+partition clock pins (the trunk)                     144.0 to 150.7 ps     98.6 to 104.8 ps
+partition port registers, after the partition pin    173.4 to 195.5 ps     99.8 to 122.5 ps
 ===================================================  ====================  ====================
 
 Port budgets
@@ -62,8 +62,8 @@ The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partiti
 be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
 alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
 The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-7 the static drop was 0.15% (VDD) and
-0.14% (VSS) in the partition and 1.05% and 0.93% in the top's grid, 1.21% and 1.08% together.
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-10 the static drop was 0.18% (VDD) and
+0.19% (VSS) in the partition and 1.35% and 0.96% in the top's grid, 1.53% and 1.15% together.
 
 Scan
 ====
@@ -109,20 +109,20 @@ SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` d
 Slack at the views
 ------------------
 
-Each view's session reports the level's own slack at its corner (run SO-7). The partition's figures at SS and FF rest
+Each view's session reports the level's own slack at its corner (run SO-10). The partition's figures at SS and FF rest
 on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
 estimates.
 
 =========  ======================================  ======================================
 corner     msc_part setup / hold (ps)              msc_top setup / hold (ps)
 =========  ======================================  ======================================
-SS         +59.1 / +26.8 (estimate)                +80.4 / +36.1 (estimate)
-TT         +208.7 / +17.0                          +256.9 / +22.4 (estimate)
-FF         +260.3 / +5.8 (estimate)                +334.2 / +10.4 (estimate)
+SS         +75.2 / +31.9 (estimate)                +74.7 / +41.5 (estimate)
+TT         +204.6 / +16.3                          +233.8 / +25.8 (estimate)
+FF         +246.5 / +13.5 (estimate)               +309.2 / +14.1 (estimate)
 =========  ======================================  ======================================
 
-The views' sessions read the partition's slack below the sign-off figures (+59.1 against +68.8 ps of setup at SS,
-+5.8 against +9.1 ps of hold at FF). They leave out the clock port's driving cell, use the flow's constraints and
+The views' sessions read the partition's slack below the sign-off figures at SS (+75.2 against +90.6 ps of setup)
+and on them at FF (+13.5 against +13.6 ps of hold). They leave out the clock port's driving cell, use the flow's constraints and
 the router's own extraction; the difference was not analysed further.
 
 Read-back checks
@@ -155,27 +155,27 @@ whose worst path takes an arc between two outputs of one cell are timed again (`
 missed at two ports, ``rsp_credit`` (setup, view 7.53 ps optimistic) and ``spill_rsp_data[67]`` (hold, view 12.69 ps
 pessimistic); ``runs/view-port-timing.rst`` gives the causes.
 
-The table gives the worst and mean difference in each port group in run SO-7, view slack minus flat slack in ps, so
+The table gives the worst and mean difference in each port group in run SO-10, view slack minus flat slack in ps, so
 that a positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures
 rests on the typical-only SRAM view.
 
 ======================  ========================  =====  ==============  ==============
 group                   arc                       ports  SS worst/mean   FF worst/mean
 ======================  ========================  =====  ==============  ==============
-requests and responses  setup at inputs           95     +1.01 / +0.96   +0.98 / +0.95
-requests and responses  hold at inputs            95     -1.31 / -1.28   -1.27 / -1.24
-requests and responses  clock to output, late     50     -1.84 / -1.53   -1.48 / -1.45
-requests and responses  clock to output, early    50     +1.09 / +0.99   +1.01 / +0.97
-translations and spill  setup at inputs           74     +1.01 / +0.94   +1.08 / +0.95
-translations and spill  hold at inputs            74     -1.28 / -1.19   -1.36 / -1.33
-translations and spill  clock to output, late     138    -1.74 / -1.51   -1.49 / -1.47
-translations and spill  clock to output, early    138    +1.01 / +0.99   +1.01 / +0.94
-status and reset        setup / hold at inputs    1      +0.95, -1.21    +1.06, -1.35
-status and reset        clock to output           6      -1.66, +1.08    -1.41, +1.03
-scan                    setup at inputs           9      +1.04 / +0.95   +1.04 / +0.97
-scan                    hold at inputs            9      -1.32 / -1.26   -1.33 / -1.25
-scan                    clock to output, late     8      -1.77 / -1.63   -1.47 / -1.40
-scan                    clock to output, early    8      +1.08 / +0.98   +1.01 / +0.97
+requests and responses  setup at inputs           95     +0.72 / +0.69   +0.65 / +0.63
+requests and responses  hold at inputs            95     -1.04 / -0.96   -0.84 / -0.81
+requests and responses  clock to output, late     50     -1.52 / -1.42   -1.13 / -1.05
+requests and responses  clock to output, early    50     +0.60 / +0.58   +0.72 / +0.64
+translations and spill  setup at inputs           74     +0.71 / +0.65   +0.67 / +0.64
+translations and spill  hold at inputs            74     -1.02 / -0.99   -0.89 / -0.83
+translations and spill  clock to output, late     138    -1.52 / -1.40   -1.09 / -1.02
+translations and spill  clock to output, early    138    +0.66 / +0.61   +0.68 / +0.64
+status and reset        setup / hold at inputs    1      +0.64, -0.93    +0.64, -0.83
+status and reset        clock to output           6      -1.53, +0.62    -1.14, +0.64
+scan                    setup at inputs           9      +0.75 / +0.66   +0.73 / +0.63
+scan                    hold at inputs            9      -1.04 / -0.96   -0.86 / -0.81
+scan                    clock to output, late     8      -1.51 / -1.39   -1.15 / -1.02
+scan                    clock to output, early    8      +0.63 / +0.60   +0.71 / +0.59
 ======================  ========================  =====  ==============  ==============
 
 Both views pass. What stays is a bias of about 1 ps in each arc, which comes from the driving cell at the ports: in

@@ -5,6 +5,94 @@ Releases
 Each release is named by its full commit hash. The RTL of every release is frozen at
 bacde06978afeeca00199f4fe9455eed2b144585.
 
+Release 1.3
+===========
+
+Release 1.3 is commit b5996b80d5e288b97c1b86a1b269bd2a0dc62eb1. The whole sign-off run SO-10 was made from a fresh clone of it,
+and every figure below comes from that run. The commits after it change documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on both levels in SO-10, and both slack
+correlations are within their target. Three of the project's own checks miss: the capacitance correlation at both
+levels, the boundary rule of flat timing and, new in this release, the top's trunk budget by 0.7 ps.
+
+What changed and why
+--------------------
+
+* The placement and clock-tree estimate. Release 1.2 priced every wire before global routing with the extraction
+  rules' capacitance at 75% neighbouring tracks, about 20% above what extraction found per net, and the top's
+  post-CTS slack read 20.1 ps pessimistic. ``make fit-estimate`` fits each layer's capacitance per micron of
+  estimated length to extraction of release 1.2's layouts, on every signal net, and ``set_wire_rc -signal`` takes the
+  fitted values in each direction from synthesis to the repair after the clock tree. The resistance stays with the
+  rules, since the fitted resistances differ by 13 to 95% between the levels. Clock nets stay priced by the layers'
+  values fitted to global routes, which did as well as a clock-only fit (commit 2855339, ``doc/correlation.rst``).
+* The top's clock plan. On the new placement the partition queues sit in the north strip over P1 and P2, and the
+  centre tree's long branches spread the top's port registers over 72.8 ps. Two local trees with taps in that strip
+  take them. The spill SRAMs' clock buffers hang on the centre tree and count as registers in its balance, which had
+  left them 25 to 45 ps late and put 521 of release 1.2's 1,002 functional hold buffers on the SRAM writes (commit
+  b5996b8, runs EF-1 to EF-12 in ``runs/estimate-fit.rst``, design review R36 and R37).
+* The sign-off excerpt lists the worst paths of each whole report (commit 075344e), and release 1.2's figures were
+  corrected (below).
+
+The RTL, the constraints, the floorplans and the partition's flow scripts are unchanged. Both levels are new layouts
+from synthesis on. No global routing overflowed.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - SO-9, release 1.2's layouts built again and signed off (commit 075344e)
+     - every SO-8 figure repeated; the corrected excerpts
+   * - EF-1 to EF-12, both levels or the top from its clock stage in scratch folders
+     - the fit's effect with release 1.2's clock plan and eleven clock plans on the new placement
+   * - SO-10, ``make -k signoff`` from a fresh clone of b5996b8
+     - SIGNOFF PASS on msc_part and msc_top, both modes, every check. Own checks: scan shift, hold buffers, both
+       slack correlations (13.0 and 21.7 ps), flat setup and hold, the read-back and every target but the trunk
+       pass; the trunk (150.7 ps), the boundary rule and the capacitance correlation miss.
+   * - ``make estimate-error`` on SO-10's layouts
+     - the fit out of sample: 15.8% and 17.0% against 15.3% and 17.3% where it was made
+   * - CI, ``.ci/run`` from a fresh clone of b5996b8 with an empty HOME
+     - passed in 9 min 13 s
+
+=====================================  =============================  ===============================
+figure (SO-10)                         msc_part                       msc_top
+=====================================  =============================  ===============================
+setup / hold slack, sign-off           +90.6 / +13.6 ps               +78.7 / +13.6 ps
+placed cells, besides taps and fill    17,727                         32,904; block 103,812
+power, sign-off                        20.54 mW                       95.06 mW
+hold buffers, shift / functional       124 / 569                      233 / 758
+SLVT share                             0.0%                           2.4%; block 0.8%
+placement estimate error, signal nets  15.8% (fitted on SO-8: 15.3%)  17.0% (17.3%)
+capacitance correlation                10.2% (missed)                 11.9% (missed)
+slack correlation                      13.0 ps                        21.7 ps
+port registers, clk_core, SS           173.4 to 195.5 ps              336.6 to 354.9 ps
+trunk at the partition pins, SS        \-                             144.0 to 150.7 ps (missed)
+boundary registers, flat timing        \-                             46.5 ps SS, 54.0 ps FF (missed)
+=====================================  =============================  ===============================
+
+The fitted estimates recovered little area or power. The partition lost its SLVT cells but gained 1.1% of cell area,
+and the top gained 349 cells for 0.1% less area; sign-off power is within 0.3% of release 1.2's at both levels. The
+setup slack at sign-off grew by 22 ps (partition) and 29 ps (top). ``runs/estimate-fit.rst`` has the full
+before-and-after table.
+
+Open items
+----------
+
+* Trunk budget: the west partitions' clock pins at 150.7 ps at SS against 150 ps (136.8 to 142.7 ps in release 1.2).
+  The spine's route is unchanged, but its wire from the root to the west spine buffer is 8 ps slower; the cause was
+  not found after two attempts.
+* Boundary rule of flat timing: 46.5 ps at SS and 54.0 ps at FF against 30 ps (37.3 and 36.6 ps in release 1.2). The
+  top's trees still speed up more from SS to FF than the partitions' port registers, and the centre tree reaches its
+  registers 30 ps before the partitions' latest one at FF in the clock stage.
+* Capacitance correlation: 10.2% and 11.9% against 5% (10.7% and 12.2% in release 1.2).
+* The clustering still forms groups of one (design review R32, measured again), and the north tree over P1 takes 4
+  registers of the south strip, 33 ps early.
+* The top's ``u_ingress`` endpoints read 41.6 ps worse extracted than after the tree, though the level's mean is
+  within target.
+
 Release 1.2
 ===========
 

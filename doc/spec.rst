@@ -248,13 +248,18 @@ spine           south strip, one stage on each side             BUFx24 at the fo
 branches        fork to each of its two partition pins, 56 um   none
 centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24, two tree levels
 west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24, one tree level
+north trees     fed from the pin, taps in the north strip at     first buffer, BUFx24 line, one tree level
+                x 173 and 432 um (over P1 and P2), y 114 um
 register tree   ``clk_reg`` pin in the west column              no tap, gates and drivers on the pin
 ==============  ==============================================  ==========================================
 
 Each top register hangs, through its gate or leaf driver, on the local tree whose tap is nearest. The west tree
-thereby takes the west column, the strip registers near P0 and the spill counters in the channel between P0 and P1,
-and the centre tree takes the rest, with the ungated leaves over P1 west of x 153 um (midway between the taps) on
-the west tree. The structure of each local tree is set by the clock script and not by the tree builder:
+thereby takes the west column, the strip registers near P0 and the spill counters in the channel between P0 and P1.
+The north trees take the partition queues in the north strip over P1 and P2 (``u_reqq``), which would otherwise hang
+100 to 180 um from the centre tap on long branches of its top net, and the centre tree takes the rest. The clock
+buffer of each spill SRAM hangs on the centre tree, with the spill logic that writes the SRAM, because the SRAM's
+50 ps hold time at every corner leaves no room for skew between two trees. The structure of each local tree is set
+by the clock script and not by the tree builder:
 
 #. Registers are cut into leaves of at most 16 within 16 um, each with a BUFx12f leaf buffer beside them.
 #. A gate drives its leaf buffers directly and is moved to the mean place of its leaves. Leaves of ungated
@@ -262,11 +267,12 @@ the west tree. The structure of each local tree is set by the clock script and n
    at most eight leaves within 40 um.
 #. The gates and drivers are clustered by place into groups of at most eight within 60 um, each driven by a BUFx16f
    placed at the group's mean place, and these buffers again into groups of eight for the next level. The number of
-   such levels is fixed per tree (centre two, west one, register tree none), so every register of a tree lies
-   exactly the same number of cells below its tap.
+   such levels is fixed per tree (centre two, west and north one, register tree none), so every register of a tree
+   lies exactly the same number of cells below its tap.
 #. The tree is balanced from the leaves up by drive strength alone. Cells on one net are each given the strength
    that brings the mean late arrival of the registers below it nearest to the latest of their fastest arrivals, at
-   SS and at FF together. Buffers come from the set-up's clock buffer list (BUFx2 to BUFx24) and gates from
+   SS and at FF together. The spill SRAMs' clock pins count as registers here, so their buffers are sized with the
+   leaves beside them. Buffers come from the set-up's clock buffer list (BUFx2 to BUFx24) and gates from
    ICGx2p67DC to ICGx8DC. No strength is taken that leaves a clock pin below the cell slower than 70 ps at SS.
 #. Each local tree of ``clk_core`` aims at the latest register of the partition's view behind its pin, at SS and at
    FF, which is where the partitions' port registers sit. The first buffer of the tree's line is sized from BUFx2 to

@@ -194,3 +194,29 @@ passing and missing, and the same figures in ``runs/signoff.csv``. Its excerpts 
             port registers 339.4 to 360.1 ps at SS (20.8 ps); trunk 136.8 to 142.7 ps at SS
    msc_top  hold buffers: 1,261, 259 on scan shift paths, 1,002 on functional paths
    flat     SS setup +57.0, hold +32.7 ps; FF setup +312.4, hold +11.1 ps; boundary 37.3 ps SS, 36.6 ps FF
+
+SO-10, commit b5996b8
+=====================
+
+Release 1.3, from a fresh clone with an empty build folder (50 minutes). Both levels gave SIGNOFF PASS (excerpts in
+``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_part func setup at SS:  +90.6  g_engine[0].u_engine/decode_offset[2] -> g_engine[0].u_engine/select_step[5]
+   msc_part func hold at FF:   +13.6  g_engine[1].u_engine/read_patch_value[20] -> g_engine[1].u_engine/entry_value[20]
+   msc_top  func setup at SS:  +78.7  u_part2_lockup_in_0 -> u_part2
+   msc_top  func hold at FF:   +13.6  u_xlatm.g_part[0].u_fifo.g_entry[5].data_q[22] -> ...g_entry[4].data_q[22]
+   msc_top  targets: FAIL trunk_slow: partition clock pins at 150.7, 150.6, 145.3, 144.0 ps, at most 150 ps
+   msc_top  hold buffers: 991, 233 on scan shift paths, 758 on functional paths
+   flat     SS setup +77.8, hold +41.0 ps; FF setup +296.7, hold +13.6 ps; boundary 46.5 ps SS, 54.0 ps FF
+
+The top's final DEF equals EF-9's byte for byte, and the partition's equals EF-1's. Own checks: scan shift, hold
+buffers, the read-back, slack correlation 13.0 ps (partition) and 21.7 ps (top), flat setup and hold and every target
+but the trunk pass; the trunk, the boundary rule and the capacitance correlation (10.2% and 11.9%) miss, as listed in
+``signoff/pending``. Not run in SO-10: CI's own targets, which ran in CI on the same commit, and ``make
+estimate-error``, which was run afterwards in the same build folder.
+

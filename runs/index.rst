@@ -343,3 +343,36 @@ column.
      - 0
      - \-
      - clean-signoff.rst
+   * - EF-1
+     - 2855339
+     - both
+     - final and own checks; fitted estimate, release 1.2's clock plan; top port registers spread 72.8 ps
+     - +75.2 / +62.9
+     - 0
+     - +13.5 / +14.1 (FF)
+     - 0
+     - 0
+     - \-
+     - estimate-fit.rst
+   * - EF-2 to EF-12
+     - 2855339 with changes
+     - msc_top
+     - clock plans on the fitted placement, clock stage to own checks; EF-9 kept
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - \-
+     - estimate-fit.rst
+   * - SO-10
+     - b5996b8
+     - both
+     - clean make signoff, release 1.3; SIGNOFF PASS at both levels; own checks pass but the trunk budget, flat timing's boundary rule and capacitance correlation
+     - +90.6 / +78.7
+     - 0
+     - +13.6 / +13.6 (FF)
+     - 0
+     - 0
+     - \-
+     - clean-signoff.rst, estimate-fit.rst
