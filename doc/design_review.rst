@@ -9,7 +9,8 @@ failing case, its severity, the fix or the reason for none, and the test or run 
 by their ``+test=`` plusarg. R28 to R35 come from a review of the top's clock plan of release 1.2 by one reviewer who
 had only the requirements and the changed plan, and worked its cases from the kit's Liberty with assumed wire RC. R36
 and R37 come from tracing release 1.2's hold buffers and the top's clock on the placement of release 1.3
-(``runs/estimate-fit.rst``).
+(``runs/estimate-fit.rst``). R38 to R46 come from a review of revision 2 and its ECO plan (specification, section
+Revision 2) by one reviewer who had only the requirements and that plan, before the patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +287,66 @@ and R37 come from tracing release 1.2's hold buffers and the top's clock on the 
      - serious
      - Two local trees with taps in the north strip over P1 and P2 take them (commit b5996b8).
      - ``make check-targets-top`` (port_clocks); runs/estimate-fit.rst, EF-1 to EF-11
+   * - R38
+     - Revision 2. Synthesis may put ``chunks_peak_q`` behind an inferred clock gate with a load enable, and the
+       copied D cone then selects only between zero and ``chunks_used``: allocate 5 chunks, free 3, and 0x0C reads 2.
+     - serious
+     - The register loads at every edge with the larger of itself and ``chunks_used``, so it has no enable. The
+       synthesis script stops when the netlist's clock-gate count differs from the RTL's.
+     - ECO synthesis log; equivalence of the patched database before routing (``make eco-proof``)
+   * - R39
+     - Revision 2. ASAP7's scan flop has only QN. Joined by name to the wrong pin, or with an inverted term at a D
+       input, a peak of 0x005 reads 0x3FA, or 0x0C still reads zero.
+     - serious
+     - The plan states the polarity: cones join existing flops at QN in both netlists, the peak enters the read path
+       as the inverse of QN, and D pins take true data.
+     - ``make eco-proof``; bench ``chunks_peak`` on the ECO'd netlist (gatesim)
+   * - R40
+     - Revision 2. The plan did not say how ``read_data_q`` holds its value. If it held through its D input, the
+       added terms would change ``reg_rdata`` while ``reg_ack`` is high; if it loaded on writes, a write to 0x0C would
+       load the peak in one netlist and zero in the other.
+     - serious
+     - The plan now states it: the flop is clocked by a gate that opens on an access or the core reset, nothing
+       holds it through D, and writes load zero at every address. The terms use ``access_addr_q`` and
+       ``access_write_q``, as the read mux does.
+     - ``make eco-proof``; sign-off ``equiv`` of the ECO'd top; bench ``registers``
+   * - R41
+     - Revision 2. Repair after the ECO can upsize a start cell or move one to legalize a buffer, and placement in
+       the frozen check fails; the exception list named only the new flops and the window's fill.
+     - serious
+     - Every start cell is dont_touch during repair and LOCKED around legalization, so repair adds buffers only.
+       Sign-off's frozen check does not count fill (tried on release 1.3's top with its fill taken out and put back:
+       no change). The exceptions are the ten new flops on the clock tree.
+     - sign-off ``frozen`` of ``msc_top_eco``; goals ``cells_moved``, ``cells_resized``, ``cells_removed``
+   * - R42
+     - Revision 2. Targets written as "the touched nets plus those of repair" are known only after the run and cannot
+       fail, and "the patch's synthesized cells" reads as the copied cone or as the difference of two netlists.
+     - moderate
+     - The targets are numbers in the configuration, set before the ECO ran from the copied cone's cell count, the
+       read-path gates and a fixed allowance of 40 repair buffers.
+     - sign-off ``goals`` of ``msc_top_eco``
+   * - R43
+     - Revision 2. Joined at the flop, ``chunks_used`` would need a 240 um branch from the spill area to the west
+       column, unbuffered, with its slew on the STATUS path too.
+     - moderate
+     - Each cone input joins the net of its flop nearest the new cells, reached from QN through buffers only.
+     - ECO patch log (joined nets and their distance); sign-off ``electrical``
+   * - R44
+     - Revision 2. Scan enable and scan input of the new flops were not planned, and a chain description of release
+       1.3 would expect the pattern ten shifts early.
+     - moderate
+     - SE joins the scan-enable net of ``ack_core_q`` and SI the chain after it. The scan-shift check traces the
+       chains in the ECO'd netlist, and the chain check runs on the ECO'd database.
+     - ``make scan-shift-top`` and ``make check-chains-eco`` on the ECO'd top
+   * - R45
+     - Revision 2. The bench of revision 1 expects ID 0x4D534301 and zero at 0x0C, so it fails on the patched RTL.
+     - moderate
+     - A test patch of model, bench and a directed case file in ``eco/``, written by another author than the RTL
+       patch's.
+     - bench ``chunks_peak`` and every register read of the ECO configuration's runs
+   * - R46
+     - Revision 2. A mutant that turns the compare into "at least" changes nothing, because loading an equal value
+       keeps the register, and it would survive.
+     - minor
+     - No change. Sign-off replaces a mutant that a proof shows to change no output.
+     - sign-off ``mutants`` of ``msc_top_eco``

@@ -85,10 +85,45 @@ The register port is a four-phase handshake on ``clk_reg``:
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-Every address other than the eight listed registers is unmapped, unaligned ones (such as 0x05) included: it reads
-zero and ignores writes, and the access is acknowledged. ``reg_ack`` is low while either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the
-core reset ends and is then acknowledged, so a read returns the freshly reset value. An access aborted by
-``rst_reg_n`` may or may not have been performed; the host repeats it.
+Every address that the register table below does not list for the block's revision is unmapped, unaligned ones
+(such as 0x05) included: it reads zero and ignores writes, and the access is acknowledged. ``reg_ack`` is low while
+either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the core reset ends and is
+then acknowledged, so a read returns the freshly reset value. An access aborted by ``rst_reg_n`` may or may not have
+been performed; the host repeats it.
+
+The core samples an access at one core edge. Two accesses are sampled at least three ``clk_reg`` periods apart
+(more than 25 core edges), because each one waits for the acknowledge of the one before to rise and fall through the
+synchronisers.
+
+Registers
+---------
+
+Revision 1 is the block up to release 1.3. Revision 2 is the block from release 1.4 on. Software tells them apart by
+ID.
+
+=======  ===============  ======  ========  ============  ====================================================
+address  name             access  revision  reset         contents
+=======  ===============  ======  ========  ============  ====================================================
+0x00     ID               RO      1         0x4D534301    block identifier and version
+0x00     ID               RO      2         0x4D534302    block identifier and version
+0x04     CONTROL          RW      1, 2      0x00000001    [0] ENABLE: the ingress accepts requests;
+                                                          [1] CLEAR: writing 1 clears the event counters (and
+                                                          CHUNKS_PEAK in revision 2), reads 0
+0x08     STATUS           RO      1, 2      0             [0] BUSY: a request is held anywhere in the core;
+                                                          [25:16] CHUNKS_USED, 0 to 512
+0x0C     \-               \-      1         \-             unmapped, reads zero
+0x0C     CHUNKS_PEAK      RO      2         0             [9:0] the largest CHUNKS_USED since the core reset or
+                                                          the last CLEAR; [31:10] zero
+0x10     LOOKUP_HITS      RO      1, 2      0             lookups answered on the south port
+0x14     LOOKUP_MISSES    RO      1, 2      0             lookups answered MISS
+0x18     UPDATES_APPLIED  RO      1, 2      0             UPDATEs answered OK
+0x1C     UPDATES_NOFIT    RO      1, 2      0             UPDATEs answered NOFIT
+0x20     SPILL_FULL       RO      1, 2      0             NOFIT answers with cause 1
+0x24     ERRORS           RO      1, 2      0             ERR_OP and ERR_RANGE answers
+=======  ===============  ======  ========  ============  ====================================================
+
+CHUNKS_PEAK follows CHUNKS_USED with a lag of one core edge. Where it meets allocations, frees, CLEAR and the resets is
+given in the specification (Pompeianred-MSC specification, section Revision 2).
 
 Results and ordering
 ====================

@@ -150,23 +150,9 @@ Register map
 ============
 
 The register port runs on ``clk_reg``. Registers are 32 bits at byte addresses. Unmapped addresses read zero and
-ignore writes, writes to read-only registers are ignored, and every access is acknowledged.
-
-=======  ===============  ======  ============  ======================================================
-address  name             access  reset         contents
-=======  ===============  ======  ============  ======================================================
-0x00     ID               RO      0x4D534301    block identifier and version
-0x04     CONTROL          RW      0x00000001    [0] ENABLE: the ingress accepts requests;
-                                                [1] CLEAR: writing 1 clears the event counters, reads 0
-0x08     STATUS           RO      0             [0] BUSY: a request is held anywhere in the core;
-                                                [25:16] CHUNKS_USED, 0 to 512
-0x10     LOOKUP_HITS      RO      0             lookups answered on the south port
-0x14     LOOKUP_MISSES    RO      0             lookups answered MISS
-0x18     UPDATES_APPLIED  RO      0             UPDATEs answered OK
-0x1C     UPDATES_NOFIT    RO      0             UPDATEs answered NOFIT
-0x20     SPILL_FULL       RO      0             NOFIT answers with cause 1
-0x24     ERRORS           RO      0             ERR_OP and ERR_RANGE answers
-=======  ===============  ======  ============  ======================================================
+ignore writes, writes to read-only registers are ignored, and every access is acknowledged. The register table, with
+the revision in which each entry holds, is in the interface document (Pompeianred-MSC interface, section Registers).
+Revision 1 is release 1.3 and earlier. Revision 2 adds CHUNKS_PEAK and changes the ID (section Revision 2).
 
 Counters wrap at 2^32. The core reset returns CONTROL to its reset value and clears the counters; the register-port
 reset changes neither.
@@ -593,3 +579,112 @@ RTL freeze
 The RTL is frozen at commit bacde06, the RTL with which both levels passed the sign-off command. A later change of
 the RTL cites the report line, review finding or failing test that asks for it, and goes through the ECO procedure
 when the layout is kept.
+
+Revision 2
+==========
+
+Firmware sizes the spill area's reserve from the largest number of chunks in use, which it could only find by polling
+STATUS.CHUNKS_USED. Revision 2 adds a read-only high-water mark, CHUNKS_PEAK at 0x0C, and reads 0x4D534302 at ID.
+Nothing else at the ports or registers changes. The partition does not change. Revision 2 is built as a functional
+ECO on release 1.3's routed top (section ECO plan below).
+
+High-water mark
+---------------
+
+We call CHUNKS_USED at core edge ``k`` the value that a STATUS read sampled at ``k`` returns, which is the count of
+chunks in use before that edge. At every core edge CHUNKS_PEAK takes the larger of itself and CHUNKS_USED at that
+edge, unless the core reset or a CLEAR takes effect at that edge, which set it to zero. A read sampled at edge ``t``
+returns CHUNKS_PEAK as it stood before ``t``: the largest CHUNKS_USED at any edge from the first edge after the core
+reset or the last CLEAR up to edge ``t - 1``.
+
+CHUNKS_PEAK therefore lags CHUNKS_USED by one core edge. Since two register accesses are sampled more than 25 core
+edges apart, a CHUNKS_PEAK read is never below a CHUNKS_USED value that an earlier read returned since the last core
+reset or CLEAR.
+
+=============================================  =================================================================
+case                                           CHUNKS_PEAK
+=============================================  =================================================================
+chunk allocated at edge ``t``                  CHUNKS_USED shows it from a read sampled at ``t + 1``, and
+                                               CHUNKS_PEAK from a read sampled at ``t + 2``. A read sampled at
+                                               ``t`` or ``t + 1`` returns the value from before the allocation,
+                                               unless it was already higher.
+chunk freed at edge ``t``                      unchanged: the peak holds while chunks are freed
+allocation and free at the same edge           CHUNKS_USED does not change, nor does CHUNKS_PEAK
+CLEAR taking effect at edge ``c`` (the edge    set to zero at ``c``; CHUNKS_USED at ``c`` is not taken. At
+at which the event counters clear)             ``c + 1`` it takes CHUNKS_USED at ``c + 1``, so the peak restarts
+                                               from the chunks in use after ``c``: a chunk allocated at ``c``
+                                               counts, and a chunk freed at ``c`` does not
+CLEAR at the edge of an allocation or free     as the row above; the peak never reads below the chunks in use
+                                               after the clearing edge
+read sampled at the CLEAR's edge               cannot occur: the clearing write is sampled at ``c - 1``, and the
+                                               next access is sampled more than 25 edges later, when the peak
+                                               has restarted
+core reset alone                               zero during the reset, like every ``clk_core`` register; the spill
+                                               bitmap is cleared too, so the peak restarts from zero
+read in the first cycle after the core reset   the access held during the reset is performed after the reset
+                                               ends, before any request can allocate a chunk, and returns zero
+register-port reset alone                      unchanged: CHUNKS_PEAK is a core register and keeps tracking
+                                               CHUNKS_USED while the register port is in reset
+read in the first cycle after the              the peak of every edge before the read, the time of the
+register-port reset                            register-port reset included
+512 chunks in use                              reached only when first spills hold the 504 chunks outside the
+                                               reserve and all eight engines hold a reserve chunk while
+                                               replacing; CHUNKS_PEAK reads 0x200 two edges later and keeps it
+                                               until the core reset or a CLEAR. The field cannot overflow.
+=============================================  =================================================================
+
+ECO plan
+--------
+
+Revision 2 is made as a late change is made on a chip: as a functional ECO on release 1.3's signed-off top (commit
+b5996b8). Release 1.3's RTL, testbench, case files and layout scripts stay as they are, and make still rebuilds its
+database, on which the ECO is a stage of its own. The top is not synthesized, placed or clock-tree built again.
+
+* RTL patch. In ``msc_regs``, a register ``chunks_peak_q`` (10 bits) in a section of its own after the event
+  counters. It loads at every core edge, with zero when the core reset or ``clear_q`` is active and with the larger
+  of itself and ``chunks_used`` otherwise, so synthesis gives it no enable and no clock gate. The synthesis script
+  stops when the clock-gate count differs from the RTL's. One more entry in the read mux, and the new ID. The patch
+  lives in ``eco/`` and make applies it to a copy under ``build/``.
+* Test patch. The reference model, the bench and a new directed case file get a patch of their own in ``eco/``,
+  written from this section by someone other than the RTL patch's author. Every register read of every run checks
+  ID and CHUNKS_PEAK against the model, and the directed case covers the rows of the table above.
+* Synthesis. The patched RTL is synthesized with release 1.3's script and settings. This netlist is the reference
+  for the equivalence proof and gives the size of the patch.
+* Logic patch. The fan-in cones of the ten new flops (compare, load, reset and CLEAR gating) are copied from the
+  patched netlist into the database, up to the outputs of existing flops, which are found by register name. ASAP7's
+  scan flop has only an inverted output (QN), and both netlists take each flop's QN, so a joined net keeps its
+  polarity. A cone input is joined to the net of that flop which lies nearest the new cells, reached from QN through
+  buffers only, so ``chunks_used`` is taken where it already reaches the west column for STATUS.
+* Read path. ``u_regs.read_data_q`` is clocked by a gate that opens on an access or the core reset. Its D input is
+  zero during the core reset and for a write, and the read mux's value for a read, taken from ``access_addr_q`` and
+  ``access_write_q``, which the core holds during the access. Nothing holds the flop through its D input. Address
+  0x0C gives zero in revision 1, so each D input of bits 0 to 9 is ORed with ``chunks_peak_q[i]`` AND a select, the
+  decode of 0x0C on ``access_addr_q`` with ``access_write_q`` low and the core reset released. The peak enters as
+  the inverse of its flop's QN. The ID moves from ...01 to ...02: bit 0 is ANDed with NOT (address 0x00), and bit 1
+  is ORed with the decode of 0x00 with a read and the reset released. The D pins take true data, so no term is
+  inverted at the flop. Writes load zero at every address, as before. No cell of the database is removed.
+* Proof before routing. The patched, unrouted database is written as a netlist and proved equal to the patched
+  netlist by the equivalence tool before any routing is spent on it.
+* Cells and clock. The new flops are the flow's scan flop (SDFHx1, RVT). They hang on ``clk_core_leaf3_clock``, the
+  leaf of the west tree that clocks ``u_regs.ack_core_q`` in the register port and that drives two flops, so they get
+  that leaf's insertion, which the ECO run reports at SS and FF. No cell enters the tree.
+* Placement. The new cells go into free sites in the west column beside the register port's read-data flops, within
+  the window x 0 to 30 um, y 0 to 40 um, and near the pins they join. Fill is taken out of the whole top, which
+  sign-off's frozen check does not count, and put back at the end. Every start cell is set LOCKED around each
+  legalization and set back to PLACED after it, so only new cells move.
+* Scan. The ten flops enter the top chain that holds ``u_regs.ack_core_q``, right after it and in bit order, on the
+  same leaf, so that shift needs no lockup. Their SE pins join the scan-enable net of ``ack_core_q``. ASAP7's scan
+  flops invert, so the chain's inversion count changes by ten, an even number. The scan-shift check traces each chain
+  in the netlist and runs on the ECO'd top, and the chain check (lengths, balance, ends) runs on the ECO'd database.
+* Routing and repair. The touched nets are routed incrementally on the routed database. Hold and setup are then
+  repaired on the extracted layout. Every start cell is set dont_touch during repair, so repair only adds buffers on
+  nets and resizes new cells, and no start cell is resized or moved. Then fill, GDS and the hand-off views, which come
+  from the ECO'd top.
+* Frozen. The sign-off configuration of the ECO includes the top's locked limits and power settings, points at the
+  patched RTL copy and bench, and starts from release 1.3's final database. It keeps ports, pins, pin order,
+  outline, placement and clock tree. Its exceptions are the ten new flops, which are new sinks of the clock tree.
+  The patch removes no cell, repair resizes no start cell, and fill is not counted.
+* Targets. Set in the configuration before the ECO runs: cells added at most the copied cells plus the read-path
+  gates plus 40 repair buffers, no cell removed, resized or moved, and nets rerouted at most the patch's new and
+  joined nets plus two for each repair buffer. The numbers are derived from the patched netlist's cone size in the
+  ECO's run record.
