@@ -75,6 +75,52 @@ $(BUILD)/%/synth/done: $(BUILD)/%/synth/inputs.sha
 	cat $(@D)/cells.txt
 	touch $@
 
+# REVISION 2 ECO SOURCES
+# Release 1.3's RTL, bench and case files stay as they are. The patches in eco/ are applied to a copy, which the
+# ECO's synthesis, bench and sign-off configuration read. The patched top is synthesized with release 1.3's script
+# and settings; its netlist is the reference of the ECO's proofs.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tests/cases/*)
+ECO_DESIGN := eco/msc_top.json
+RTL_eco = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_NETLIST := $(ECO)/synth/msc_top.v
+# The ECO'd top is the top that ships: the project's own checks, the hand-off and the sign-off of the top read it.
+TOP_SHIP := $(BUILD)/msc_top_eco
+LAYOUT_OF_msc_part := $(BUILD)/msc_part
+LAYOUT_OF_msc_top := $(TOP_SHIP)
+eco_synth_cmd = $(call synth_run,msc_top,$(ECO)/synth,$(TECH_DIR),constraints/msc_top.sdc,$(RTL_eco))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/done
+eco-synth: $(ECO)/synth/done
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),cp rtl tb tests/cases; patch $(ECO_PATCHES))
+
+$(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p0 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+$(RTL_eco) $(ECO_SRC)/tb/msc_tb.sv $(ECO_SRC)/tb/msc_model.sv: $(ECO_SRC)/done ;
+
+$(ECO)/synth/inputs.sha: FORCE | $(TECH_DONE) $(ECO_SRC)/done
+	$(call stamp,$@,$(RTL_eco) constraints/msc_top.sdc $(SYNTH_SHARED) $(TECH_DIR)/msc_top.rc.tcl,$(eco_synth_cmd))
+
+$(ECO)/synth/done: $(ECO)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(eco_synth_cmd) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	$(SYNTH_LOG_SUMMARY) $(@D)/log.txt
+	cat $(@D)/cells.txt
+	touch $@
+
+$(ECO_NETLIST): $(ECO)/synth/done ;
+
 # LAYOUT
 -include flow/layout.mk
 -include flow/handoff.mk
@@ -194,7 +240,7 @@ rules-bad-%: tests/cases/%.patch
 # thin wrappers for the L and SL cells, and the memories from the own models.
 XCHECK_DIR := $(BUILD)/checks/xcheck
 XCHECK_PART_NETLIST ?= $(BUILD)/msc_part/final.v
-XCHECK_TOP_NETLIST ?= $(BUILD)/msc_top/final.v
+XCHECK_TOP_NETLIST ?= $(TOP_SHIP)/final.v
 XCHECK_TOP_RTL := $(filter-out rtl/msc_part.sv,$(RTL_msc_top))
 
 # $(call xcheck_netlist,DEFINE,DESIGN_FILES) with the design files given from the run folder
@@ -282,7 +328,7 @@ signoff-part: layout-part
 	status=0; signoff run signoff/msc_part.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_part) && exit $$status
 
 signoff-top: layout-top signoff-part
-	status=0; signoff run signoff/msc_top.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_top) && exit $$status
+	status=0; signoff run signoff/msc_top_eco.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_top_eco) && exit $$status
 
 # ALL
 .PHONY: all
@@ -293,10 +339,10 @@ all: tech synth-part synth-top $(LAYOUT_TARGETS) handoff
 PICTURE_LEFS = $(shell ls $(KIT)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef) $(KIT)/lef/fakeram_256x128.lef \
                $(KIT)/lef/fakeram7_256x32.lef $(PART_VIEWS)/msc_part.lef
 picture_cmd = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
-              PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(2) PICTURE_OUT=runs/$(1).png \
-              openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+              PICTURE_DEF=$(LAYOUT_OF_$(1))/final.def PICTURE_RESOLUTION=$(2) PICTURE_OUT=runs/$(1).png \
+              openroad -exit -no_init flow/common/picture.tcl > $(LAYOUT_OF_$(1))/picture.log 2>&1
 
 .PHONY: pictures
 pictures:
 	$(call picture_cmd,msc_part,0.25)
-	$(if $(wildcard $(BUILD)/msc_top/final.def),$(call picture_cmd,msc_top,1.0))
+	$(if $(wildcard $(TOP_SHIP)/final.def),$(call picture_cmd,msc_top,1.0))
