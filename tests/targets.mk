@@ -149,9 +149,9 @@ define hold_run
 endef
 
 .PHONY: hold-buffers hold-buffers-bad
-hold-buffers: $(BUILD)/msc_part/$(HOLD_STAGE).odb $(BUILD)/msc_top/$(HOLD_STAGE).odb
+hold-buffers: $(BUILD)/msc_part/$(HOLD_STAGE).odb $(TOP_SHIP)/$(HOLD_STAGE).odb
 	$(call hold_run,msc_part,$(BUILD)/msc_part/$(HOLD_STAGE).odb)
-	$(call hold_run,msc_top,$(BUILD)/msc_top/$(HOLD_STAGE).odb)
+	$(call hold_run,msc_top,$(TOP_SHIP)/$(HOLD_STAGE).odb)
 
 hold-buffers-bad: $(BUILD)/msc_part/detail.odb
 	@mkdir -p $(TARGETS_DIR)/msc_part
