@@ -91,6 +91,39 @@ route. Unchanged cells are locked while the new and resized ones are legalised, 
 loses its wires, and the detailed route lays them again. Where the router stops with DRT-1231 (a pin without access)
 on nets that the repair did not touch, those nets lose their wires too and the route is repeated.
 
+Functional ECO on a signed-off database
+=======================================
+
+A late functional change to a block that has been signed off is made as an ECO on its final database, so that make
+still rebuilds the signed-off database from unchanged sources and the change is a stage on top of it. Revision 2 of
+the top (CHUNKS_PEAK, specification section Revision 2) is the first, and the method below is the flow's for the
+blocks that follow.
+
+* Sources. The RTL change and any test change are patches in ``eco/``. Make applies them in name order to a copy
+  of ``rtl/``, ``tb/``, ``tests/cases/`` and the reset check's bench under ``build/eco/src`` (``make eco-src``), and
+  ``eco/msc_top.json`` describes the patched design. The committed sources stay as the lock and the frozen release
+  need them.
+* Reference. The patched RTL is synthesized with the release's script and settings (``make eco-synth``). That
+  netlist is ``files.synth`` of the ECO's sign-off configuration, so equivalence is proved against it.
+* Patch. ``flow/msc_top_eco/cones.tcl`` reads the patched netlist and writes the fan-in cones of the new registers,
+  up to existing flops, as data. ``patch.tcl`` adds them to the release's final database with the new flops, joins
+  each cone input to the existing flop of the same name at the same output pin, and makes the hand-written change of
+  the existing logic (here an OR term at ten read-data D inputs and the ID bits). Fill comes out of the whole block,
+  start cells are LOCKED while the new cells are legalized, and the touched nets are listed.
+* Proof. ``make eco-proof`` runs sign-off's equivalence check on the patched, unrouted database against the patched
+  netlist, with the configuration's ``layout`` variable set to ``patch``. Routing starts only after it passes.
+* Route and repair. ``route.tcl`` connects the touched nets again under an incremental global route, so the router
+  sees them change, takes their wires off and routes them. ``eco.tcl`` then holds every start cell dont_touch and
+  runs ``routed_eco``, so repair can only add buffers. Fill, final checks, GDS and views are the release's own
+  ``finish.tcl`` stages, run in ``build/msc_top_eco``.
+* Sign-off. The ECO's configuration includes the level's locked limits and power settings, and has a ``[frozen]``
+  table on the release's final DEF with the new flops as the clock tree's only exceptions. Its targets (cells added,
+  removed, resized and moved, nets rerouted) are set from the patched netlist before the ECO runs. Sign-off does not
+  count fill in the frozen check.
+
+The whole ECO, from the patched netlist to GDS and views, takes under two minutes on the top, and the proof about
+half a minute (run EC-1, ``runs/eco-revision2.rst``).
+
 Timing views
 ============
 
