@@ -599,7 +599,9 @@ reset or the last CLEAR up to edge ``t - 1``.
 
 CHUNKS_PEAK therefore lags CHUNKS_USED by one core edge. Since two register accesses are sampled more than 25 core
 edges apart, a CHUNKS_PEAK read is never below a CHUNKS_USED value that an earlier read returned since the last core
-reset or CLEAR.
+reset or CLEAR. A read and a write are sampled at the same core edge for the same request timing, and a CLEAR takes
+effect one core edge after its write is sampled. The spill area serves one request a cycle, so an allocation and a
+free never fall on the same edge.
 
 =============================================  =================================================================
 case                                           CHUNKS_PEAK
@@ -609,7 +611,7 @@ chunk allocated at edge ``t``                  CHUNKS_USED shows it from a read 
                                                ``t`` or ``t + 1`` returns the value from before the allocation,
                                                unless it was already higher.
 chunk freed at edge ``t``                      unchanged: the peak holds while chunks are freed
-allocation and free at the same edge           CHUNKS_USED does not change, nor does CHUNKS_PEAK
+allocation and free at the same edge           cannot occur, since the spill area serves one request a cycle
 CLEAR taking effect at edge ``c`` (the edge    set to zero at ``c``; CHUNKS_USED at ``c`` is not taken. At
 at which the event counters clear)             ``c + 1`` it takes CHUNKS_USED at ``c + 1``, so the peak restarts
                                                from the chunks in use after ``c``: a chunk allocated at ``c``
@@ -619,15 +621,18 @@ CLEAR at the edge of an allocation or free     as the row above; the peak never 
 read sampled at the CLEAR's edge               cannot occur: the clearing write is sampled at ``c - 1``, and the
                                                next access is sampled more than 25 edges later, when the peak
                                                has restarted
-core reset alone                               zero during the reset, like every ``clk_core`` register; the spill
-                                               bitmap is cleared too, so the peak restarts from zero
+core reset alone                               zero from the edge at which the internal reset asserts, up to
+                                               four core edges after the pin falls, like every ``clk_core``
+                                               register; no read sees the edges between, since ``reg_ack`` is
+                                               low from the pin. The spill bitmap is cleared too, so the peak
+                                               restarts from zero
 read in the first cycle after the core reset   the access held during the reset is performed after the reset
                                                ends, before any request can allocate a chunk, and returns zero
 register-port reset alone                      unchanged: CHUNKS_PEAK is a core register and keeps tracking
                                                CHUNKS_USED while the register port is in reset
 read in the first cycle after the              the peak of every edge before the read, the time of the
 register-port reset                            register-port reset included
-512 chunks in use                              reached only when first spills hold the 504 chunks outside the
+512 chunks in use                              reached only when segments hold the 504 chunks outside the
                                                reserve and all eight engines hold a reserve chunk while
                                                replacing; CHUNKS_PEAK reads 0x200 two edges later and keeps it
                                                until the core reset or a CLEAR. The field cannot overflow.

@@ -376,3 +376,25 @@ column.
      - 0
      - \-
      - clean-signoff.rst, estimate-fit.rst
+   * - TR-1
+     - 8eff049 and b5996b8 (SO-9 and SO-10 layouts)
+     - msc_top
+     - the trunk from the root to P0 and P1 read and timed at SS in both releases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - trunk-wire.rst
+   * - EC-1
+     - 0c3c6a8 to 3330c24
+     - msc_top
+     - revision 2 ECO on release 1.3's final top to GDS and views; sign-off without the bench checks: every check run passes, ECO targets met
+     - +78.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 32,978 placed cells, 74 added
+     - eco-revision2.rst
