@@ -165,6 +165,11 @@ slack correlation is 13.0 ps (+6.5 ps signed) for the partition and 21.7 ps (-2.
 and 23.6 ps (+10.5 and +20.1 ps). The global-route capacitance error on nets over 20 um is 10.2% and 11.9% (-1.5% and
 +1.7% signed), against 10.7% and 12.2%, still over the target of 5%.
 
+Release 1.4 (run SO-11, commit 5115769) ships the revision 2 ECO on release 1.3's top. Its global routes and
+extraction are measured on the ECO'd top: 12.0% (+1.7% signed) on 7,410 nets over 20 um, and the slack correlation is
+21.3 ps (-2.3 ps). The post-CTS side of that correlation is release 1.3's layout after its clock tree, which the ECO
+keeps and which is the only post-CTS view of this top. The partition's figures are release 1.3's.
+
 Post-CTS estimate
 -----------------
 

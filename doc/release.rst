@@ -2,8 +2,101 @@
 Releases
 ========
 
-Each release is named by its full commit hash. The RTL of every release is frozen at
-bacde06978afeeca00199f4fe9455eed2b144585.
+Each release is named by its full commit hash. The committed RTL of every release is frozen at
+bacde06978afeeca00199f4fe9455eed2b144585. Release 1.4 adds revision 2 as a patch in ``eco/`` on top of it.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 5115769c97af38e71dd353c7e44c16e2de9b7a60. The whole sign-off run SO-11 was made from a fresh
+clone of it, and every figure below comes from that run. The commits after it change documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the ECO'd top in
+SO-11. The same three of the project's own checks as in release 1.3 miss: the capacitance correlation at both levels,
+the boundary rule of flat timing, and the top's trunk budget by 0.7 ps, whose cause is now known.
+
+What changed and why
+--------------------
+
+* Revision 2 of the top. Firmware sizes the spill area's reserve from the largest number of chunks in use, and
+  could only poll STATUS.CHUNKS_USED. CHUNKS_PEAK at 0x0C now holds the high-water mark, and ID reads 0x4D534302
+  (specification, section Revision 2; interface document, section Registers). The plan went to one reviewer before
+  the patch was written (R38 to R46).
+* Made as a functional ECO on release 1.3's final top. Release 1.3's RTL, bench, case files and layout scripts are
+  unchanged and make rebuilds its top byte for byte (SO-11 against SO-10). The RTL, test and reset-check changes are
+  patches in ``eco/`` that make applies to a copy. The patched RTL is synthesized with release 1.3's script; the new
+  flops' cones are copied from that netlist into the final database and joined to existing flops by name, and the
+  read path takes a hand-made OR term. The patched database is proved equal to the patched netlist before it is
+  routed; then come an incremental route, the routed repair with start cells held, fill, GDS and views
+  (``flow/msc_top_eco``, ``doc/flow.rst``). The ECO'd top is the top that ships: ``make signoff`` signs it off with
+  ``signoff/msc_top_eco.toml``, and the own checks and the hand-off read it.
+* The partition is not changed; its layout and views are release 1.3's.
+* The trunk's 8 ps over release 1.2 was traced (TR-1, ``runs/trunk-wire.rst``).
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - review of the revision 2 section and the ECO plan
+     - nine findings, R38 to R46, each fixed in the plan or answered
+   * - EC-1, the ECO stages on SO-10's build and sign-off without the function checks, then the function checks
+       after the test patch
+     - every check passes; 74 cells added, none moved, resized or removed, 116 nets rerouted
+   * - the test patch's bench on eight broken copies of the patched RTL
+     - each copy fails at least the ``chunks_peak`` run
+   * - TR-1, the root net of both releases' tops
+     - the cause of the trunk's 8 ps
+   * - SO-11, ``make -k all signoff`` from a fresh clone of 5115769
+     - SIGNOFF PASS on msc_part and msc_top_eco, both modes, every check (frozen 7 of 7, ECO targets 9 of 9 goals).
+       Own checks: scan shift (9 chains of the ECO'd top), hold buffers, the four-state reset check of both netlists,
+       the chain check, the read-back, both slack correlations (13.0 and 21.3 ps), flat setup and hold, and every
+       target but the trunk pass; the trunk (150.7 ps), the boundary rule and the capacitance correlation miss.
+       Release 1.3's top and the partition were rebuilt byte for byte (final DEF against SO-10), and the ECO'd top
+       equals EC-1's.
+   * - CI, ``.ci/run`` from a fresh clone of 5115769 with an empty HOME
+     - passed in 12 min 21 s, beside SO-11
+
+=====================================  ===============================  ===============================
+figure (SO-11)                         release 1.3's top (SO-10)        ECO'd top
+=====================================  ===============================  ===============================
+setup / hold slack, sign-off           +78.7 / +13.6 ps                 +78.7 / +13.6 ps
+cells, synthesized / placed            24,568 / 32,904                  24,849 / 32,978; block 103,886
+power, sign-off                        95.06 mW                         95.07 mW
+hold buffers, shift / functional       233 / 758                        233 / 758
+frozen check, ECO targets              \-                               7 of 7; 74 added, 0 removed,
+                                                                        resized or moved, 116 nets
+                                                                        rerouted
+new flops' clock (leaf of              \-                               SS 364.9 to 365.9 ps, FF 245.0
+``u_regs.ack_core_q``, late)                                            to 246.0 ps (the flop: 364.3,
+                                                                        244.3 ps)
+capacitance correlation                11.9% (missed)                   12.0% (missed)
+slack correlation                      21.7 ps                          21.3 ps
+trunk at the partition pins, SS        144.0 to 150.7 ps (missed)       144.0 to 150.7 ps (missed)
+boundary registers, flat timing        46.5 ps SS, 54.0 ps FF (missed)  46.5 ps SS, 54.0 ps FF (missed)
+coverage, mutants                      100% / 100%, 30/30 and 20/20     100% / 100%, 30/30 and 20/20
+=====================================  ===============================  ===============================
+
+The partition's figures are release 1.3's (SO-11 rebuilt its layout byte for byte): setup +90.6 ps, hold +13.6 ps,
+17,727 placed cells, 20.54 mW. The top's slack correlation compares its extraction with the post-CTS estimate of
+release 1.3's layout, which the ECO keeps and which no other layout gives.
+
+Open items
+----------
+
+* Trunk budget: the west partitions' clock pins at 150.7 ps at SS against 150 ps. TR-1 found the cause in release
+  1.3's clock plan: the north-tree feeds load the ``clk_core`` pin net beside the root, and the root's west leg moved
+  beside the VDD strap. The trunk's rule is not routed in either release. The ECO keeps the clock tree, so the fix
+  waits for a release that changes the clock plan.
+* Boundary rule of flat timing: 46.5 ps at SS and 54.0 ps at FF against 30 ps, as in release 1.3.
+* Capacitance correlation: 10.2% (partition) and 12.0% (top) against 5%.
+* The ECO's routed repair had nothing to mend, so its path with held start cells is not yet exercised.
+* An extra mutant draw (seed 7) on the patched RTL left four survivors in release 1.3's logic; the judged draw
+  caught all.
+* Release 1.3's open weaknesses stand: groups of one in the clustering (R32) and the top's ``u_ingress`` endpoints.
 
 Release 1.3
 ===========

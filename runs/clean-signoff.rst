@@ -220,3 +220,34 @@ but the trunk pass; the trunk, the boundary rule and the capacitance correlation
 ``signoff/pending``. Not run in SO-10: CI's own targets, which ran in CI on the same commit, and ``make
 estimate-error``, which was run afterwards in the same build folder.
 
+
+SO-11, commit 5115769
+=====================
+
+Release 1.4, from a fresh clone with an empty build folder: ``make -k all signoff SIGNOFF_RUN=SO-11`` (61 minutes,
+with CI running beside it for 12). Release 1.3's top was rebuilt from its unchanged scripts, byte for byte against
+SO-10's final DEF, as was the partition, and the ECO'd top equals EC-1's. The sign-off command signed off the
+partition and the ECO'd top (excerpts in ``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   msc_part     func setup at SS:  +90.6  g_engine[0].u_engine/decode_offset[2] -> g_engine[0].u_engine/select_step[5]
+   msc_part     func hold at FF:   +13.6  g_engine[1].u_engine/read_patch_value[20] -> g_engine[1].u_engine/entry_value[20]
+   msc_top_eco  func setup at SS:  +78.7  u_part2_lockup_in_0 -> u_part2
+   msc_top_eco  func hold at FF:   +13.6  u_xlatm.g_part[0].u_fifo.g_entry[5].data_q[22] -> ...g_entry[4].data_q[22]
+   msc_top_eco  shift setup at SS: +471.1 u_regs.access_addr_q[2] -> u_regs.read_data_q[25]
+   msc_top_eco  frozen: 7 of 7; goals: 9 of 9 (74 cells added, 0 removed, resized or moved, 116 nets rerouted)
+   msc_top_eco  targets: FAIL trunk_slow: partition clock pins at 150.7, 150.6, 145.3, 144.0 ps, at most 150 ps
+   msc_top_eco  hold buffers: 991, 233 on scan shift paths, 758 on functional paths
+   flat         SS setup +77.8, hold +41.0 ps; FF setup +296.7, hold +13.6 ps; boundary 46.5 ps SS, 54.0 ps FF
+
+Own checks on the ECO'd top: scan shift through all nine chains (4,882 bits), the chain check (chain 0 at 3,723
+flops, within 5%), the four-state reset check of both netlists, hold buffers, the read-back of the hand-off views
+written from the ECO'd top, slack correlation 13.0 ps (partition) and 21.3 ps (top, against release 1.3's post-CTS
+estimate), flat setup and hold and every target but the trunk pass. The trunk, the boundary rule and the
+capacitance correlation (10.2% and 12.0%) miss, as listed in ``signoff/pending``. Not run in SO-11: the checks on
+bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``), which ran in earlier releases and on the ECO's reset
+check in EC-1, and ``make estimate-error``.

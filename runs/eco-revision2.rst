@@ -77,7 +77,8 @@ the wires off the 34 of them that had wires, and routed them with no router viol
 violation. On the extracted routed layout the top met setup by 78.6 ps and hold by 13.6 ps, above the route margins,
 so the repair added nothing. The whole ECO, from the patched netlist to GDS and views, took 1 min 37 s.
 
-The new flops get their leaf's insertion:
+The new flops get their leaf's insertion. The leaf is driven by ``clk_core_leaf3``, a BUFx12f of the west tree at
+(7.88, 22.41) um, which clocked only ``u_regs.ack_core_q`` and ``u_regs.u_req_sync.stage2`` before:
 
 =====================  ===================  ===================
 flop                   SS early / late      FF early / late
@@ -128,6 +129,9 @@ layout, which the ECO keeps; no other post-CTS view exists. The scan shift passe
 ECO'd netlist, and the chain check passed on the ECO'd database (chains within 5%). The four-state reset check of the
 top's netlist first failed on the ECO'd top, because its bench expects revision 1's ID. Its change to 0x4D534302 is a
 patch in ``eco/`` like the others, and the check then passed, and still fails on the broken copies.
+
+SO-11, the whole sign-off from a fresh clone of release 1.4, rebuilt the same ECO'd top, byte for byte in its final
+DEF, and signed it off with the bench checks included (``runs/clean-signoff.rst``).
 
 What failed or went unchecked
 =============================

@@ -398,3 +398,14 @@ column.
      - 0
      - 32,978 placed cells, 74 added
      - eco-revision2.rst
+   * - SO-11
+     - 5115769
+     - both
+     - clean make -k all signoff, release 1.4; SIGNOFF PASS on msc_part and the ECO'd top (msc_top_eco); own checks pass but the trunk budget, flat timing's boundary rule and capacitance correlation
+     - +90.6 / +78.7
+     - 0
+     - +13.6 / +13.6 (FF)
+     - 0
+     - 0
+     - 17,727 / 32,978 placed cells
+     - clean-signoff.rst, eco-revision2.rst

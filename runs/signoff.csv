@@ -32,3 +32,20 @@ msc_top,setup_slack_ns,0.078673
 msc_top,synth_cells,24568
 msc_top,timed_endpoints,31558
 msc_top,wire_length_um,431805
+msc_top_eco,bench_cycles,23008
+msc_top_eco,bench_lookup_interval_cycles,1
+msc_top_eco,bench_lookup_latency_cycles,8
+msc_top_eco,bench_update_interval_cycles,17.22
+msc_top_eco,cell_area_um2,5075.2
+msc_top_eco,core_area_um2,70888.3
+msc_top_eco,die_area_um2,70888.3
+msc_top_eco,excepted_endpoints,360
+msc_top_eco,exceptions,10
+msc_top_eco,hold_slack_ns,0.01361
+msc_top_eco,max_delays_ns,11.176
+msc_top_eco,period_ns,1.176
+msc_top_eco,power_mw,95.0745
+msc_top_eco,setup_slack_ns,0.078672
+msc_top_eco,synth_cells,24849
+msc_top_eco,timed_endpoints,31598
+msc_top_eco,wire_length_um,432976
