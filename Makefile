@@ -75,52 +75,6 @@ $(BUILD)/%/synth/done: $(BUILD)/%/synth/inputs.sha
 	cat $(@D)/cells.txt
 	touch $@
 
-# REVISION 2 ECO SOURCES
-# Release 1.3's RTL, bench and case files stay as they are. The patches in eco/ are applied to a copy, which the
-# ECO's synthesis, bench and sign-off configuration read. The patched top is synthesized with release 1.3's script
-# and settings; its netlist is the reference of the ECO's proofs.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tests/cases/*) tests/reset_xcheck_tb.sv
-ECO_DESIGN := eco/msc_top.json
-RTL_eco = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-ECO_NETLIST := $(ECO)/synth/msc_top.v
-# The ECO'd top is the top that ships: the project's own checks, the hand-off and the sign-off of the top read it.
-TOP_SHIP := $(BUILD)/msc_top_eco
-LAYOUT_OF_msc_part := $(BUILD)/msc_part
-LAYOUT_OF_msc_top := $(TOP_SHIP)
-eco_synth_cmd = $(call synth_run,msc_top,$(ECO)/synth,$(TECH_DIR),constraints/msc_top.sdc,$(RTL_eco))
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/done
-eco-synth: $(ECO)/synth/done
-
-$(ECO_SRC)/inputs.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),cp rtl tb tests/cases tests/reset_xcheck_tb.sv; patch $(ECO_PATCHES))
-
-$(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases tests/reset_xcheck_tb.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p0 -d $(ECO_SRC) < $$patch; done
-	touch $@
-
-$(RTL_eco) $(ECO_SRC)/tb/msc_tb.sv $(ECO_SRC)/tb/msc_model.sv: $(ECO_SRC)/done ;
-
-$(ECO)/synth/inputs.sha: FORCE | $(TECH_DONE) $(ECO_SRC)/done
-	$(call stamp,$@,$(RTL_eco) constraints/msc_top.sdc $(SYNTH_SHARED) $(TECH_DIR)/msc_top.rc.tcl,$(eco_synth_cmd))
-
-$(ECO)/synth/done: $(ECO)/synth/inputs.sha
-	rm -rf $(@D)/stages
-	$(eco_synth_cmd) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
-	$(SYNTH_LOG_SUMMARY) $(@D)/log.txt
-	cat $(@D)/cells.txt
-	touch $@
-
-$(ECO_NETLIST): $(ECO)/synth/done ;
-
 # LAYOUT
 -include flow/layout.mk
 -include flow/handoff.mk
@@ -240,14 +194,12 @@ rules-bad-%: tests/cases/%.patch
 # thin wrappers for the L and SL cells, and the memories from the own models.
 XCHECK_DIR := $(BUILD)/checks/xcheck
 XCHECK_PART_NETLIST ?= $(BUILD)/msc_part/final.v
-XCHECK_TOP_NETLIST ?= $(TOP_SHIP)/final.v
+XCHECK_TOP_NETLIST ?= $(BUILD)/msc_top/final.v
 XCHECK_TOP_RTL := $(filter-out rtl/msc_part.sv,$(RTL_msc_top))
 
-# $(call xcheck_netlist,DEFINE,DESIGN_FILES,BENCH) with the design files given from the run folder. The top that ships
-# is the ECO'd one, which reads revision 2's ID, so its check takes the bench from the patched copy.
-xcheck_netlist = $(call sim_netlist,reset_xcheck_tb,$(1)) $(2) $(or $(3),$(CURDIR)/tests/reset_xcheck_tb.sv) \
+# $(call xcheck_netlist,DEFINE,DESIGN_FILES) with the design files given from the run folder
+xcheck_netlist = $(call sim_netlist,reset_xcheck_tb,$(1)) $(2) $(CURDIR)/tests/reset_xcheck_tb.sv \
                  $(CURDIR)/$(OWN_MODELS) $(KIT_CELL_MODELS) cells.v
-XCHECK_TOP_BENCH := $(CURDIR)/$(ECO_SRC)/tests/reset_xcheck_tb.sv
 
 # $(call xcheck_result,LOG,EXIT) passes on the bench's own verdict and the simulator's exit status
 xcheck_result = { grep -m 4 ERROR $(1) | cut -c1-160 || true; tail -2 $(1); \
@@ -269,16 +221,15 @@ xcheck-part-netlist: $(XCHECK_DIR)/part/cells.v $(XCHECK_PART_NETLIST) tests/res
 	cd $(XCHECK_DIR)/part && status=0; $(call xcheck_netlist,NETLIST_PART,$(XCHECK_PART_FILES) \
 	  $(abspath $(XCHECK_PART_NETLIST))) > xcheck.log 2>&1 || status=$$?; $(call xcheck_result,xcheck.log,$$status)
 
-xcheck-top-netlist: $(XCHECK_DIR)/top/cells.v $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) $(ECO_SRC)/done
+xcheck-top-netlist: $(XCHECK_DIR)/top/cells.v $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST) tests/reset_xcheck_tb.sv
 	cd $(XCHECK_DIR)/top && status=0; $(call xcheck_netlist,NETLIST_TOP,$(XCHECK_TOP_FILES) \
-	  $(abspath $(XCHECK_TOP_NETLIST)) $(abspath $(XCHECK_PART_NETLIST)),$(XCHECK_TOP_BENCH)) > xcheck.log 2>&1 || status=$$?; \
+	  $(abspath $(XCHECK_TOP_NETLIST)) $(abspath $(XCHECK_PART_NETLIST))) > xcheck.log 2>&1 || status=$$?; \
 	$(call xcheck_result,xcheck.log,$$status)
 
 # Each check must fail on a copy of its netlist with one reset flop cut from its reset: the partition's registered
 # reset with its D pin tied high, and the top's second core synchroniser flop with its set pin tied off, so that the
 # handshake outputs are no longer forced low from the moment the pin falls.
-xcheck-netlist-bad: $(XCHECK_DIR)/part/cells.v $(XCHECK_DIR)/top/cells.v tests/tie_pin.py tests/reset_xcheck_tb.sv \
-    $(ECO_SRC)/done
+xcheck-netlist-bad: $(XCHECK_DIR)/part/cells.v $(XCHECK_DIR)/top/cells.v tests/tie_pin.py tests/reset_xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)/part/bad $(XCHECK_DIR)/top/bad
 	python3 tests/tie_pin.py $(XCHECK_PART_NETLIST) 'rst_q$$_DFF_P_' D 1 $(XCHECK_DIR)/part/bad/msc_part.v
 	python3 tests/tie_pin.py $(XCHECK_TOP_NETLIST) u_reset.u_core_sync.u_hold2 SETN 1 $(XCHECK_DIR)/top/bad/msc_top.v
@@ -289,7 +240,7 @@ xcheck-netlist-bad: $(XCHECK_DIR)/part/cells.v $(XCHECK_DIR)/top/cells.v tests/t
 	grep -q 'port unknown' $(XCHECK_DIR)/part/bad/xcheck.log
 	grep -q 'core control output unknown' $(XCHECK_DIR)/part/bad/xcheck.log
 	if cd $(XCHECK_DIR)/top && $(call xcheck_netlist,NETLIST_TOP,$(XCHECK_TOP_FILES) \
-	  $(abspath $(XCHECK_DIR))/top/bad/msc_top.v $(abspath $(XCHECK_PART_NETLIST)),$(XCHECK_TOP_BENCH)) > bad/xcheck.log 2>&1; \
+	  $(abspath $(XCHECK_DIR))/top/bad/msc_top.v $(abspath $(XCHECK_PART_NETLIST))) > bad/xcheck.log 2>&1; \
 	then echo "the reset check passed a top whose reset gate waits for the clock"; exit 1; fi
 	grep -m 3 'ERROR' $(XCHECK_DIR)/top/bad/xcheck.log | cut -c1-160
 	grep -q 'core control output unknown' $(XCHECK_DIR)/top/bad/xcheck.log
@@ -307,14 +258,12 @@ model:
 # checkers and their broken copies, the partition's flow through placement with the floorplan and scan check, the
 # proof of its last netlist and the early constraint check of each level, which fails on an unconstrained endpoint
 # or a constraint that matches nothing. The partition is tested where it stands, so the bench runs once, at the top.
-# The revision 2 ECO's configuration runs its lock, design and bench checks on the patched copy of the sources.
 .PHONY: ci bench
 ci: bench rules rules-bad unit xcheck encoder-gap $(LAYOUT_CI) equiv-part early
 
-bench: $(ECO_SRC)/done
+bench:
 	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci/msc_top
 	signoff run signoff/msc_part.toml --only lock,design --out $(BUILD)/signoff-ci/msc_part
-	signoff run signoff/msc_top_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci/msc_top_eco
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on the partition and then the top, and the
@@ -333,7 +282,7 @@ signoff-part: layout-part
 	status=0; signoff run signoff/msc_part.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_part) && exit $$status
 
 signoff-top: layout-top signoff-part
-	status=0; signoff run signoff/msc_top_eco.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_top_eco) && exit $$status
+	status=0; signoff run signoff/msc_top.toml -j 8 --record || status=$$?; $(call signoff_excerpt,msc_top) && exit $$status
 
 # ALL
 .PHONY: all
@@ -344,10 +293,10 @@ all: tech synth-part synth-top $(LAYOUT_TARGETS) handoff
 PICTURE_LEFS = $(shell ls $(KIT)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef) $(KIT)/lef/fakeram_256x128.lef \
                $(KIT)/lef/fakeram7_256x32.lef $(PART_VIEWS)/msc_part.lef
 picture_cmd = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
-              PICTURE_DEF=$(LAYOUT_OF_$(1))/final.def PICTURE_RESOLUTION=$(2) PICTURE_OUT=runs/$(1).png \
-              openroad -exit -no_init flow/common/picture.tcl > $(LAYOUT_OF_$(1))/picture.log 2>&1
+              PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(2) PICTURE_OUT=runs/$(1).png \
+              openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 .PHONY: pictures
 pictures:
 	$(call picture_cmd,msc_part,0.25)
-	$(if $(wildcard $(TOP_SHIP)/final.def),$(call picture_cmd,msc_top,1.0))
+	$(if $(wildcard $(BUILD)/msc_top/final.def),$(call picture_cmd,msc_top,1.0))

@@ -157,9 +157,6 @@ check-chains-bad-part: $(BUILD)/msc_part/cts.odb
 check-chains-bad-top: $(BUILD)/msc_top/cts.odb check-floorplan-part
 	$(call chains_bad,msc_top,scan_chains lockups)
 
-# REVISION 2 ECO
--include flow/msc_top_eco/stages.mk
-
 # HAND-OVER TO THE REST OF THE MAKEFILE
 # Continuous integration proves and checks the placed partition.
 PART_PLACED_NETLIST := $(BUILD)/msc_part/detail.v
@@ -167,8 +164,8 @@ PART_PLACED_DEF := $(BUILD)/msc_part/detail.def
 
 .PHONY: layout-part layout-top
 layout-part: $(PART_GDS) $(PART_HANDOFF)
-layout-top: $(TOP_LAYOUT_DONE) eco-layout
+layout-top: $(TOP_LAYOUT_DONE)
 
 LAYOUT_CI := check-floorplan-part check-floorplan-bad-part
 LAYOUT_TARGETS := layout-part layout-top check-floorplan-top check-floorplan-bad-top check-chains-part check-chains-top \
-                  check-chains-bad-part check-chains-bad-top check-chains-eco
+                  check-chains-bad-part check-chains-bad-top

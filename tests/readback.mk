@@ -8,7 +8,7 @@ BLOCK_SOURCES := $(PART_VIEWS)/msc_part.lef $(foreach corner,$(HANDOFF_CORNERS),
 BLOCK_VIEWS := $(PART_HANDED)/msc_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDED)/msc_part_$(corner).lib) \
                $(PART_HANDED)/msc_part.gds
 # $(call block_inputs_cmd,VIEWS)
-block_inputs_cmd = python3 tests/check_block_inputs.py --stamps $(wildcard $(TOP)/*.sha $(TOP_SHIP)/*.sha) --sources $(BLOCK_SOURCES) \
+block_inputs_cmd = python3 tests/check_block_inputs.py --stamps $(wildcard $(TOP)/*.sha) --sources $(BLOCK_SOURCES) \
                    --views $(1)
 
 .PHONY: readback readback-blocks readback-bad

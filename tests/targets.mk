@@ -5,15 +5,15 @@ TARGETS_DIR := $(BUILD)/targets
 PART_TARGET_STAGE ?= final
 TOP_TARGET_STAGE ?= final
 PART_TARGET_DB = $(BUILD)/msc_part/$(PART_TARGET_STAGE).odb
-TOP_TARGET_DB = $(TOP_SHIP)/$(TOP_TARGET_STAGE).odb
+TOP_TARGET_DB = $(BUILD)/msc_top/$(TOP_TARGET_STAGE).odb
 PART_IR_REPORT ?= $(BUILD)/signoff/msc_part/report.json
-TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top_eco/report.json
+TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top/report.json
 
 # Corner and SPEF pairs. Each level's final layout is read with its extracted SPEF (the top has one extraction for
 # both corners), other stages are estimated from the placement unless given here. The estimate drops the clock
 # trunk's non-default rule once the database is read again, which alone put the top's trunk 19 ps late.
 PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(PART_VIEWS)/msc_part_slow.spef fast $(PART_VIEWS)/msc_part_fast.spef)
-TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(TOP_SHIP)/final.spef fast $(TOP_SHIP)/final.spef)
+TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(BUILD)/msc_top/final.spef fast $(BUILD)/msc_top/final.spef)
 
 # $(call targets_env,LEVEL,DB,PARASITICS,IR_REPORT)
 targets_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) TECH=$(TECH_DIR)/$(1).tcl SDC=constraints/$(1).func.sdc \
@@ -72,7 +72,7 @@ check-targets-bad-part: $(PART_TARGET_DB)
 # the kit's cells stand and the own file gives only the SRAMs. The kit has models of its RVT cells alone, so the L
 # and SL cells get thin wrappers of their RVT twins.
 PART_SCAN_NETLIST ?= $(BUILD)/msc_part/final.v
-TOP_SCAN_NETLIST ?= $(TOP_SHIP)/final.v
+TOP_SCAN_NETLIST ?= $(BUILD)/msc_top/final.v
 KIT_CELL_MODELS := $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 OWN_MODELS := tests/models/kit_models.sv
 SRAMS := fakeram_256x128 fakeram7_256x32
@@ -149,9 +149,9 @@ define hold_run
 endef
 
 .PHONY: hold-buffers hold-buffers-bad
-hold-buffers: $(BUILD)/msc_part/$(HOLD_STAGE).odb $(TOP_SHIP)/$(HOLD_STAGE).odb
+hold-buffers: $(BUILD)/msc_part/$(HOLD_STAGE).odb $(BUILD)/msc_top/$(HOLD_STAGE).odb
 	$(call hold_run,msc_part,$(BUILD)/msc_part/$(HOLD_STAGE).odb)
-	$(call hold_run,msc_top,$(TOP_SHIP)/$(HOLD_STAGE).odb)
+	$(call hold_run,msc_top,$(BUILD)/msc_top/$(HOLD_STAGE).odb)
 
 hold-buffers-bad: $(BUILD)/msc_part/detail.odb
 	@mkdir -p $(TARGETS_DIR)/msc_part

@@ -12,7 +12,7 @@ TIMER := sta -no_init -exit
 
 # The checks read the final layout of each level and the database after its clock tree.
 FINAL_DB_msc_part ?= $(BUILD)/msc_part/final.odb
-FINAL_DB_msc_top ?= $(TOP_SHIP)/final.odb
+FINAL_DB_msc_top ?= $(BUILD)/msc_top/final.odb
 CTS_DB_msc_part ?= $(BUILD)/msc_part/cts.odb
 CTS_DB_msc_top ?= $(BUILD)/msc_top/cts.odb
 BLOCK_LEFS_msc_top := $(PART_VIEWS)/msc_part.lef
@@ -30,7 +30,7 @@ endef
 # EXTRACTION
 # $(call extract_rule,LEVEL,CORNER)
 define extract_rule
-$(TIMING_DIR)/$(1)/$(2).spef: $(LAYOUT_OF_$(1))/final.def $(RC_RULES_$(2)) $(BLOCK_LEFS_$(1)) $(EXTRACT) \
+$(TIMING_DIR)/$(1)/$(2).spef: $(BUILD)/$(1)/final.def $(RC_RULES_$(2)) $(BLOCK_LEFS_$(1)) $(EXTRACT) \
     $(TECH_DIR)/$(1).tcl $(TECH_DIR)/$(1).rc.tcl
 	@mkdir -p $$(@D)
 	EXTRACT_DEF=$$< EXTRACT_RULES=$(RC_RULES_$(2)) EXTRACT_SPEF=$$@ EXTRACT_TECH=$(TECH_DIR)/$(1).tcl \
@@ -45,10 +45,10 @@ $(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(cal
 # The top's netlist links each partition copy to the partition's netlist, and each copy reads the partition's SPEF.
 # $(call flat_cmd,CORNER,PARTITION_SPEF,SDC,REPORT)
 flat_cmd = FLAT_CORNER=$(1) FLAT_TECH=$(TECH_DIR)/msc_top.tcl FLAT_TOP=msc_top FLAT_PARTITION=msc_part \
-           FLAT_TOP_NETLIST=$(TOP_SHIP)/final.v FLAT_PART_NETLIST=$(BUILD)/msc_part/final.v \
+           FLAT_TOP_NETLIST=$(BUILD)/msc_top/final.v FLAT_PART_NETLIST=$(BUILD)/msc_part/final.v \
            FLAT_TOP_SPEF=$(TIMING_DIR)/msc_top/$(1).spef FLAT_PART_SPEF=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) \
            $(TIMER) tests/flat_timing.tcl
-FLAT_INPUTS = $(TOP_SHIP)/final.v $(BUILD)/msc_part/final.v tests/flat_timing.tcl $(TIMING_COMMON) \
+FLAT_INPUTS = $(BUILD)/msc_top/final.v $(BUILD)/msc_part/final.v tests/flat_timing.tcl $(TIMING_COMMON) \
               constraints/msc_top.func.sdc constraints/msc_top.sdc
 
 .PHONY: flat-timing $(TIMING_CORNERS:%=flat-timing-%)
@@ -72,7 +72,7 @@ cts_cmd = CTS_DB=$(CTS_DB_$(1)) CTS_TECH=$(TECH_DIR)/$(1).tcl CTS_RC=$(TECH_DIR)
 cap_cmd = CAP_LEVEL=$(1) CAP_NETS=$(2) CAP_SPEF=$(3) CAP_RC=$(TECH_DIR)/$(1).rc.tcl CAP_TABLE=$(4) \
           tclsh tests/correlate_cap.tcl
 # $(call slack_cmd,LEVEL,POST_CTS,TABLE,EXTRACTED_OUT)
-slack_cmd = SLACK_LEVEL=$(1) SLACK_TECH=$(TECH_DIR)/$(1).tcl SLACK_NETLIST=$(LAYOUT_OF_$(1))/final.v \
+slack_cmd = SLACK_LEVEL=$(1) SLACK_TECH=$(TECH_DIR)/$(1).tcl SLACK_NETLIST=$(BUILD)/$(1)/final.v \
             SLACK_SPEF=$(TIMING_DIR)/$(1)/slow.spef SLACK_SDC=constraints/$(1).func.sdc \
             SLACK_BLOCK_LIBS="$(BLOCK_LIBS_$(1))" SLACK_CTS=$(2) SLACK_TABLE=$(3) SLACK_EXTRACTED=$(4) \
             $(TIMER) tests/correlate_slack.tcl
@@ -107,7 +107,7 @@ correlate-cap-$(2): $(TIMING_DIR)/$(1)/nets.txt $(TIMING_DIR)/$(1)/slow.spef tes
 correlate-split-$(2): $(TIMING_DIR)/$(1)/nets.txt $(TIMING_DIR)/$(1)/slow.spef tests/correlate_split.tcl
 	$$(call timing_run,$(TIMING_DIR)/$(1)/split.log,correlation split $(1),$$(call split_cmd,$(1),$(TIMING_DIR)/$(1)/nets.txt,$(TIMING_DIR)/$(1)/estimate/length.txt,$(TIMING_DIR)/$(1)/estimate/net_kinds.txt,$(TIMING_DIR)/$(1)/slow.spef,$(TECH_DIR)/$(1).rc.tcl,$(TIMING_DIR)/$(1)/split.rst))
 
-correlate-slack-$(2): $(TIMING_DIR)/$(1)/cts_slack.txt $(TIMING_DIR)/$(1)/slow.spef $(LAYOUT_OF_$(1))/final.v \
+correlate-slack-$(2): $(TIMING_DIR)/$(1)/cts_slack.txt $(TIMING_DIR)/$(1)/slow.spef $(BUILD)/$(1)/final.v \
     tests/correlate_slack.tcl
 	$$(call timing_run,$(TIMING_DIR)/$(1)/slack_correlation.log,slack correlation $(1),$$(call slack_cmd,$(1),$(TIMING_DIR)/$(1)/cts_slack.txt,$(TIMING_DIR)/$(1)/slack_correlation.txt,$(TIMING_DIR)/$(1)/extracted_slack.txt))
 endef
@@ -136,16 +136,13 @@ placement_cmd = PLACEMENT_DB=$(FINAL_DB_$(1)) PLACEMENT_TECH=$(TECH_DIR)/$(1).tc
                 $(PNR_RUN) tests/placement_estimate.tcl
 ESTIMATE_INPUTS = $(foreach level,$(TIMING_LEVELS),$(level) $(TIMING_DIR)/$(level)/placement.txt $(TIMING_DIR)/$(level)/slow.spef)
 
-# $(call placement_rule,LEVEL)
-define placement_rule
-$(TIMING_DIR)/$(1)/placement.txt: $(FINAL_DB_$(1)) tests/placement_estimate.tcl $(TIMING_COMMON) $(TECH_DIR)/$(1).tcl \
-    $(TECH_DIR)/$(1).rc.tcl constraints/$(1).func.sdc
-	@mkdir -p $$(@D)
-	$$(call placement_cmd,$(1)) > $(TIMING_DIR)/$(1)/placement.log 2>&1 || \
-	  { grep -v 'Layer M' $(TIMING_DIR)/$(1)/placement.log | tail -5; rm -f $$@; exit 1; }
-	@tail -1 $(TIMING_DIR)/$(1)/placement.log
-endef
-$(foreach level,$(TIMING_LEVELS),$(eval $(call placement_rule,$(level))))
+$(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.txt): $(TIMING_DIR)/%/placement.txt: \
+    $(BUILD)/%/final.odb tests/placement_estimate.tcl $(TIMING_COMMON) $(TECH_DIR)/%.tcl $(TECH_DIR)/%.rc.tcl \
+    constraints/%.func.sdc
+	@mkdir -p $(@D)
+	$(call placement_cmd,$*) > $(TIMING_DIR)/$*/placement.log 2>&1 || \
+	  { grep -v 'Layer M' $(TIMING_DIR)/$*/placement.log | tail -5; rm -f $@; exit 1; }
+	@tail -1 $(TIMING_DIR)/$*/placement.log
 
 .PHONY: estimate-error fit-estimate
 estimate-error: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.txt $(TIMING_DIR)/$(level)/slow.spef) \

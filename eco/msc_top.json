@@ -1,99 +1,0 @@
-{
- "top": "msc_top",
- "files": [
-  "build/eco/src/rtl/msc_pkg.sv",
-  "build/eco/src/rtl/msc_sram_256x128.sv",
-  "build/eco/src/rtl/msc_sram_256x32.sv",
-  "build/eco/src/rtl/msc_clock_gate.sv",
-  "build/eco/src/rtl/msc_sync.sv",
-  "build/eco/src/rtl/msc_reset_sync.sv",
-  "build/eco/src/rtl/msc_fifo.sv",
-  "build/eco/src/rtl/msc_encoder.sv",
-  "build/eco/src/rtl/msc_engine.sv",
-  "build/eco/src/rtl/msc_lookup.sv",
-  "build/eco/src/rtl/msc_update_queue.sv",
-  "build/eco/src/rtl/msc_slot_port.sv",
-  "build/eco/src/rtl/msc_spill_client.sv",
-  "build/eco/src/rtl/msc_part.sv",
-  "build/eco/src/rtl/msc_ingress.sv",
-  "build/eco/src/rtl/msc_req_queue.sv",
-  "build/eco/src/rtl/msc_rsp_merge.sv",
-  "build/eco/src/rtl/msc_xlat_merge.sv",
-  "build/eco/src/rtl/msc_spill.sv",
-  "build/eco/src/rtl/msc_regs.sv",
-  "build/eco/src/rtl/msc_reset.sv",
-  "build/eco/src/rtl/msc_top.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk_core",
-   "period_ns": 1.176,
-   "target_ns": 1.176
-  },
-  {
-   "port": "clk_reg",
-   "period_ns": 10.0,
-   "target_ns": 10.0
-  }
- ],
- "reset": {
-  "port": "rst_core_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "rst_reg_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "msc_tb",
-  "files": [
-   "build/eco/src/tb/msc_model.sv",
-   "build/eco/src/tb/msc_tb.sv"
-  ],
-  "inc": [],
-  "data": [
-   "build/eco/src/tests/cases"
-  ],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-   "+test=spill_full +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-   "+test=spill_stream +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
-   "+test=single_part +seed=4 +verilator+rand+reset+2 +verilator+seed+14",
-   "+test=same_slot +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
-   "+test=overflow +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
-   "+test=backpressure +seed=7 +verilator+rand+reset+2 +verilator+seed+17",
-   "+test=registers +seed=8 +verilator+rand+reset+2 +verilator+seed+18",
-   "+test=cases +seed=9 +verilator+rand+reset+2 +verilator+seed+19",
-   "+test=reset +seed=10 +verilator+rand+reset+2 +verilator+seed+20",
-   "+test=chunks_peak +seed=11 +peak_case=build/eco/src/tests/cases/chunks_peak.hex +verilator+rand+reset+2 +verilator+seed+21"
-  ]
- },
- "spec": "doc/spec.rst",
- "model": "build/eco/src/tb/msc_model.sv",
- "macros": [
-  "fakeram_256x128",
-  "fakeram7_256x32",
-  "msc_part"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "flow/msc_top/setup.tcl",
-  "sdc": [
-   "constraints/msc_top.func.sdc"
-  ]
- },
- "goal": {
-  "figure": "bench_update_interval_cycles",
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
