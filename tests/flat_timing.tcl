@@ -5,64 +5,10 @@ set report [need_env FLAT_REPORT]
 set sdc [need_file [need_env FLAT_SDC]]
 set skew_limit 30.0                      ;# ps, boundary registers on either side
 set path_count 10                        ;# worst crossing paths kept in the report
-read_tech_file [need_env FLAT_TECH]
-if {![info exists tech_libs_$corner]} {
-  check_fail "the set-up has no $corner libraries"
-}
-
-# DESIGN
-foreach lib [set tech_libs_$corner] {
-  read_liberty $lib
-}
-read_verilog [need_file [need_env FLAT_PART_NETLIST]]
-read_verilog [need_file [need_env FLAT_TOP_NETLIST]]
-link_design [need_env FLAT_TOP]
-
+set copies [read_flat_design $corner [need_env FLAT_TECH] [need_env FLAT_TOP] [need_env FLAT_PARTITION] \
+  [need_env FLAT_TOP_NETLIST] [need_env FLAT_PART_NETLIST] [need_env FLAT_TOP_SPEF] [need_env FLAT_PART_SPEF]]
 set partition [need_env FLAT_PARTITION]
-set copies [get_cells * -filter "ref_name == $partition"]
-if {![llength $copies]} {
-  check_fail "no instance of $partition in the top's netlist"
-}
-foreach copy $copies {
-  if {![llength [get_cells [get_full_name $copy]/*]]} {
-    check_fail "[get_full_name $copy] is not linked to the partition's netlist"
-  }
-}
-
-# PARASITICS
-read_spef [need_file [need_env FLAT_TOP_SPEF]]
-foreach copy $copies {
-  read_spef -path [get_full_name $copy] [need_file [need_env FLAT_PART_SPEF]]
-}
-
-# A driver without parasitics, or with parasitics on only part of its net, must have no load, or a file did not
-# match its netlist.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unloaded 0
-set missed {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  if {[llength [get_pins -quiet $name]]} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-  } else {
-    lappend missed $name
-    continue
-  }
-  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
-  if {$loads} {
-    lappend missed $name
-  } else {
-    incr unloaded
-  }
-}
-if {[llength $missed]} {
-  check_fail "[llength $missed] loaded drivers have no parasitics, such as [lindex $missed 0]"
-}
+set unloaded [unannotated_drivers]
 
 # CONSTRAINTS
 set ::clock_tree_built 1

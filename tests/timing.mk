@@ -57,6 +57,27 @@ flat-timing: $(TIMING_CORNERS:%=flat-timing-%)
 $(TIMING_CORNERS:%=flat-timing-%): flat-timing-%: $(TIMING_DIR)/msc_top/%.spef $(TIMING_DIR)/msc_part/%.spef $(FLAT_INPUTS)
 	$(call timing_run,$(TIMING_DIR)/flat/$*.log,flat timing $*,$(call flat_cmd,$*,$(TIMING_DIR)/msc_part/$*.spef,constraints/msc_top.func.sdc,$(TIMING_DIR)/flat/$*.rpt))
 
+# CLOCK TREES
+# Insertion, spread and cell and wire delay of the trunk, of each local tree of the top and of each partition copy,
+# one corner a run, then FF over SS of each row.
+# $(call trees_cmd,CORNER,PARTITION_SPEF,REPORT)
+trees_cmd = TREES_CORNER=$(1) TREES_TECH=$(TECH_DIR)/msc_top.tcl TREES_TOP=msc_top TREES_PARTITION=msc_part \
+            TREES_TOP_NETLIST=$(BUILD)/msc_top/final.v TREES_PART_NETLIST=$(BUILD)/msc_part/final.v \
+            TREES_TOP_SPEF=$(TIMING_DIR)/msc_top/$(1).spef TREES_PART_SPEF=$(2) TREES_SDC=constraints/msc_top.func.sdc \
+            TREES_REPORT=$(3) $(TIMER) tests/clock_trees.tcl
+# $(call ratio_cmd,SLOW_REPORT,FAST_REPORT,REPORT)
+ratio_cmd = TREES_MODE=ratio TREES_SLOW=$(1) TREES_FAST=$(2) TREES_REPORT=$(3) tclsh tests/clock_trees.tcl
+TREES_DIR := $(TIMING_DIR)/clock_trees
+TREES_INPUTS = $(BUILD)/msc_top/final.v $(BUILD)/msc_part/final.v tests/clock_trees.tcl $(TIMING_COMMON) \
+               constraints/msc_top.func.sdc constraints/msc_top.sdc
+
+.PHONY: clock-trees $(TIMING_CORNERS:%=clock-trees-%)
+clock-trees: $(TIMING_CORNERS:%=clock-trees-%)
+	$(call timing_run,$(TREES_DIR)/ratio.log,clock tree ratios,$(call ratio_cmd,$(TREES_DIR)/slow.rpt,$(TREES_DIR)/fast.rpt,$(TREES_DIR)/ratio.rpt))
+
+$(TIMING_CORNERS:%=clock-trees-%): clock-trees-%: $(TIMING_DIR)/msc_top/%.spef $(TIMING_DIR)/msc_part/%.spef $(TREES_INPUTS)
+	$(call timing_run,$(TREES_DIR)/$*.log,clock trees $*,$(call trees_cmd,$*,$(TIMING_DIR)/msc_part/$*.spef,$(TREES_DIR)/$*.rpt))
+
 # CORRELATION
 # The global-route estimate comes from the guides that the final database keeps, with the set-up's wire RC. The
 # post-CTS slack is the flow's view after the tree, from the placement, in the functional mode.
@@ -174,8 +195,8 @@ define expect_pass
 	@tail -1 $(1)
 endef
 
-.PHONY: timing-bad flat-timing-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
-timing-bad: flat-timing-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
+.PHONY: timing-bad flat-timing-bad clock-trees-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
+timing-bad: flat-timing-bad clock-trees-bad correlate-cap-bad correlate-slack-bad correlation-split-bad
 
 flat-timing-bad: $(TIMING_DIR)/msc_top/slow.spef $(TIMING_DIR)/msc_part/slow.spef $(FLAT_INPUTS)
 	@mkdir -p $(TIMING_BAD)
@@ -185,6 +206,16 @@ flat-timing-bad: $(TIMING_DIR)/msc_top/slow.spef $(TIMING_DIR)/msc_part/slow.spe
 	grep -q ': 900}' $(TIMING_BAD)/msc_top.sdc
 	$(call expect_fail,$(TIMING_BAD)/flat_heavy.log,flat timing,$(call flat_cmd,slow,$(TIMING_BAD)/msc_part_heavy.spef,constraints/msc_top.func.sdc,$(TIMING_BAD)/flat_heavy.rpt))
 	$(call expect_fail,$(TIMING_BAD)/flat_period.log,flat timing,$(call flat_cmd,slow,$(TIMING_DIR)/msc_part/slow.spef,$(TIMING_BAD)/msc_top.func.sdc,$(TIMING_BAD)/flat_period.rpt))
+
+# The clock trees must refuse the top's SPEF read for the partition copies, and the ratio a FF table with a row
+# missing.
+clock-trees-bad: clock-trees $(TIMING_DIR)/msc_top/slow.spef $(TREES_INPUTS)
+	@mkdir -p $(TIMING_BAD)
+	if $(call trees_cmd,slow,$(TIMING_DIR)/msc_top/slow.spef,$(TIMING_BAD)/trees_swapped.rpt) \
+	  > $(TIMING_BAD)/trees_swapped.log 2>&1; then echo "clock trees accepted a bad input"; exit 1; fi
+	grep '^FAIL: ' $(TIMING_BAD)/trees_swapped.log
+	grep -v '^u_part3/all ' $(TREES_DIR)/fast.rpt > $(TIMING_BAD)/trees_short.rpt
+	$(call expect_fail,$(TIMING_BAD)/trees_ratio.log,clock tree ratios,$(call ratio_cmd,$(TREES_DIR)/slow.rpt,$(TIMING_BAD)/trees_short.rpt,$(TIMING_BAD)/trees_ratio.rpt))
 
 correlate-cap-bad: $(TIMING_DIR)/msc_part/nets.txt tests/correlate_cap.tcl
 	@mkdir -p $(TIMING_BAD)
@@ -227,4 +258,4 @@ correlation-split-bad: $(TIMING_DIR)/msc_part/nets.txt $(TIMING_DIR)/msc_part/sl
 .PHONY: timing correlation correlation-split
 correlation: correlate-cap-part correlate-cap-top correlate-slack-part correlate-slack-top
 correlation-split: correlate-split-part correlate-split-top
-timing: flat-timing correlation
+timing: flat-timing correlation clock-trees

@@ -41,6 +41,70 @@ proc read_tech_file {path} {
   close $source
 }
 
+# FLAT DESIGN
+# The top linked to the partition's netlist, the top's SPEF and one copy of the partition's SPEF for each instance.
+# Returns the partition instances.
+proc read_flat_design {corner tech top partition top_netlist part_netlist top_spef part_spef} {
+  read_tech_file $tech
+  if {![info exists ::tech_libs_$corner]} {
+    check_fail "the set-up has no $corner libraries"
+  }
+  foreach lib [set ::tech_libs_$corner] {
+    read_liberty $lib
+  }
+  read_verilog [need_file $part_netlist]
+  read_verilog [need_file $top_netlist]
+  link_design $top
+
+  set copies [get_cells * -filter "ref_name == $partition"]
+  if {![llength $copies]} {
+    check_fail "no instance of $partition in the top's netlist"
+  }
+  foreach copy $copies {
+    if {![llength [get_cells [get_full_name $copy]/*]]} {
+      check_fail "[get_full_name $copy] is not linked to the partition's netlist"
+    }
+  }
+
+  read_spef [need_file $top_spef]
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] [need_file $part_spef]
+  }
+  return $copies
+}
+
+# A driver without parasitics, or with parasitics on only part of its net, must have no load, or a file did not
+# match its netlist. Returns the number of unloaded drivers without parasitics.
+proc unannotated_drivers {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unloaded 0
+  set missed {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend missed $name
+      continue
+    }
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+    if {$loads} {
+      lappend missed $name
+    } else {
+      incr unloaded
+    }
+  }
+  if {[llength $missed]} {
+    check_fail "[llength $missed] loaded drivers have no parasitics, such as [lindex $missed 0]"
+  }
+  return $unloaded
+}
+
 # Via resistances of the set-up's wire RC file, in ohms.
 proc tech_via_ohms {rc_file} {
   set source [open [need_file $rc_file]]
