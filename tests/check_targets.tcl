@@ -212,10 +212,17 @@ item hold_cells {
 # Extracted parasitics are read where given (corner and file pairs), else wires are estimated from the placement.
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
+  set read {}
   foreach {corner spef} $::env(PARASITICS) {
     read_spef -corner $corner $spef
+    dict set read $corner $spef
   }
-  set parasitics "extracted"
+  foreach corner $corners {
+    if {![dict exists $read $corner]} {
+      error "no extracted parasitics given for the $corner corner"
+    }
+  }
+  set parasitics "extracted ([join [lmap {corner spef} $read {format "%s %s" $corner $spef}] {, }])"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
@@ -296,6 +303,15 @@ if {$tree_cells == 0} {
         if {$level eq "msc_part"} {
           append detail [format ", insertion %.1f ps (at most %.0f)" $latest $insertion_budget]
           set ok [expr {$ok && $latest <= $insertion_budget}]
+        }
+        # The top's trees aim at the middle of the port registers' range, which the top finds from the view's
+        # latest register less this offset. The middle, not the mean, bounds the worst pair.
+        if {$level eq "msc_part" && $clock eq "clk_core"} {
+          set registers [all_registers -edge_triggered -clock_pins]
+          set latest_all [tcl::mathfunc::max {*}[lmap pin $registers {expr {[arrival $pin $corner] - $source}}]]
+          set middle [expr {($earliest + $latest) / 2}]
+          dict set figures port_offset_$corner [format %.1f [expr {$latest_all - $middle}]]
+          append detail [format ", middle %.1f ps, %.1f ps before the latest register" $middle [expr {$latest_all - $middle}]]
         }
         result port_clocks_${clock}_$corner $ok "$detail, $parasitics"
       }

@@ -9,11 +9,12 @@ TOP_TARGET_DB = $(BUILD)/msc_top/$(TOP_TARGET_STAGE).odb
 PART_IR_REPORT ?= $(BUILD)/signoff/msc_part/report.json
 TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top/report.json
 
-# Corner and SPEF pairs. Each level's final layout is read with its extracted SPEF (the top has one extraction for
-# both corners), other stages are estimated from the placement unless given here. The estimate drops the clock
-# trunk's non-default rule once the database is read again, which alone put the top's trunk 19 ps late.
-PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(PART_VIEWS)/msc_part_slow.spef fast $(PART_VIEWS)/msc_part_fast.spef)
-TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(BUILD)/msc_top/final.spef fast $(BUILD)/msc_top/final.spef)
+# Corner and SPEF pairs. Each level's final layout is read with the extraction that the timing checks make at each
+# corner, as sign-off extracts (tests/timing.mk). The router's own SPEF, one file for both corners, gave the long
+# trunk wires too little delay. Other stages are estimated from the placement unless given here. The estimate drops
+# the clock trunk's non-default rule once the database is read again, which alone put the top's trunk 19 ps late.
+PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(TIMING_DIR)/msc_part/slow.spef fast $(TIMING_DIR)/msc_part/fast.spef)
+TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(TIMING_DIR)/msc_top/slow.spef fast $(TIMING_DIR)/msc_top/fast.spef)
 
 # $(call targets_env,LEVEL,DB,PARASITICS,IR_REPORT)
 targets_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) TECH=$(TECH_DIR)/$(1).tcl SDC=constraints/$(1).func.sdc \
@@ -162,6 +163,26 @@ hold-buffers-bad: $(BUILD)/msc_part/detail.odb
 	grep '^hold_buffers' $(TARGETS_DIR)/msc_part/hold_bad.log
 
 # ALL OWN TARGET CHECKS
+# TRUNK RULE
+# Every segment of the trunk's nets on the rule's layers must be routed with the rule, except the short stubs into
+# pins. A copy of the final DEF with the root net's M6 run written as taper must fail.
+# The root's and the spine's long M6 runs must also keep 0.25 um from the M6 supply straps.
+TRUNK_RULE_CMD = python3 tests/trunk_rule.py --rule clock_trunk --layers M4 M5 M6 M7 --strap-layer M6 \
+                 --strap-nets clk_core_root_clock clk_core_west1_clock clk_core_east1_clock
+
+.PHONY: check-trunk-rule check-trunk-rule-bad
+check-trunk-rule: $(BUILD)/msc_top/final.def tests/trunk_rule.py
+	@mkdir -p $(TARGETS_DIR)/msc_top
+	$(TRUNK_RULE_CMD) --def $< --report $(TARGETS_DIR)/msc_top/trunk_rule.txt
+
+check-trunk-rule-bad: $(BUILD)/msc_top/final.def tests/trunk_rule.py
+	@mkdir -p $(TARGETS_DIR)/msc_top
+	awk '/^ *- clk_core_root_clock /{net=1} net{sub(/NEW M6 \(/, "NEW M6 TAPER (")} net && /;$$/{net=0} {print}' $< \
+	  > $(TARGETS_DIR)/msc_top/trunk_taper.def
+	if $(TRUNK_RULE_CMD) --def $(TARGETS_DIR)/msc_top/trunk_taper.def --report $(TARGETS_DIR)/msc_top/trunk_taper.txt \
+	  > $(TARGETS_DIR)/msc_top/trunk_taper.log; then echo "the trunk rule check passed a taper on the root net"; exit 1; fi
+	grep '^FAIL clk_core_root_clock' $(TARGETS_DIR)/msc_top/trunk_taper.log
+
 .PHONY: targets targets-bad
-targets: check-targets-part check-targets-top scan-shift-part scan-shift-top hold-buffers
-targets-bad: check-targets-bad-part scan-shift-bad-part scan-shift-bad-top hold-buffers-bad
+targets: check-targets-part check-targets-top scan-shift-part scan-shift-top hold-buffers check-trunk-rule
+targets-bad: check-targets-bad-part scan-shift-bad-part scan-shift-bad-top hold-buffers-bad check-trunk-rule-bad
