@@ -10,7 +10,9 @@ by their ``+test=`` plusarg. R28 to R35 come from a review of the top's clock pl
 had only the requirements and the changed plan, and worked its cases from the kit's Liberty with assumed wire RC. R36
 and R37 come from tracing release 1.2's hold buffers and the top's clock on the placement of release 1.3
 (``runs/estimate-fit.rst``). R38 to R46 come from a review of revision 2 and its ECO plan (specification, section
-Revision 2) by one reviewer who had only the requirements and that plan, before the patch was written.
+Revision 2) by one reviewer who had only the requirements and that plan, before the patch was written. R47 to R56 come
+from a review of release 1.5's clock plan (specification, sections Clock trees, Budgets and Clock budgets, and RTL
+freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +352,76 @@ Revision 2) by one reviewer who had only the requirements and that plan, before 
      - minor
      - No change. Sign-off replaces a mutant that a proof shows to change no output.
      - sign-off ``mutants`` of ``msc_top_eco``
+   * - R47
+     - Clock plan 1.5. Balanced alike at SS and FF, the centre tree (FF over SS 0.58 against the partitions' 0.65) sits
+       14.4 to 14.9 ps late at SS and as early at FF for port registers 324 to 336 ps from the pin, over the 14 ps
+       that the spreads leave.
+     - serious
+     - Local trees are aimed with a miss at FF weighing 0.7 of one at SS, as the spreads shrink at FF. A tree with the
+       partitions' wire share (a third M6 leg) was not built, and the boundary row in the pending list names it.
+     - ``make flat-timing`` boundary table; ``make clock-trees`` ratios
+   * - R48
+     - Clock plan 1.5. Offset plus half spreads bounds the worst pair only for the middle of each range. A port group
+       balanced toward its latest has its mean 9 ps above its earliest, not 6, which gives 33 ps with plan spreads.
+     - serious
+     - The partition's figure and the trees' aim use the middle of the port registers' range. The rule itself is
+       judged pair by pair in flat timing.
+     - ``make check-targets-part`` (middle and offset per corner); ``make flat-timing``
+   * - R49
+     - Clock plan 1.5. Holding the root's row does not hold the router's M6 track, and double spacing (64 nm) still
+       allows release 1.3's 80 nm from the strap. The margin is 140.9 ps at best, less with the west feed on the pin's
+       net, and a strip without M6 straps would pass the query silently.
+     - serious
+     - The trunk rule check measures each long M6 run of the root and spine nets against the nearest strap and fails
+       below 0.25 um. The strap query fails when it finds no strap. The plan is restated as 140 to 143 ps.
+     - ``make check-trunk-rule`` and ``check-trunk-rule-bad``; trunk target at SS and FF
+   * - R50
+     - Clock plan 1.5. The four partition pins are equal by construction in length only (release 1.3: 5.3 ps on the
+       west leg alone), and the trees aim at one mean target.
+     - moderate
+     - The trunk target reports each pin at SS and at FF. No budget of its own; the boundary rule carries it.
+     - trunk target; ``make clock-trees`` trunk rows
+   * - R51
+     - Clock plan 1.5. On-chip variation on the 300 ps of unshared clock path on each side of a boundary pair is
+       about 31 ps at SS, and the plan did not say whether the 30 ps rule holds it.
+     - moderate
+     - Stated in the specification: the rule compares late arrivals, and variation is carried by flat setup and hold
+       and by sign-off's 5% derate.
+     - ``make flat-timing`` setup and hold; sign-off ``corners``
+   * - R52
+     - Clock plan 1.5. Paths between top trees (west spill counters to centre spill logic) see about 19 ps of skew at
+       both corners, and the top's scan segment crosses trees without a lockup. The nearest-tap rule splits P0's
+       queue between the west and north trees.
+     - moderate
+     - No change. Hold repair after the tree and on the routed layout mends the paths, and sign-off times hold in both
+       modes at FF. The chains are stitched by clock leaf.
+     - sign-off hold in func and shift; ``make scan-shift-top``; ``make hold-buffers``
+   * - R53
+     - Clock plan 1.5. The rule for taking back an ECO dropped any layout or constraint change of the ECO, signed off
+       only the top, and did not tie the rebuilt netlist to the released one.
+     - moderate
+     - The RTL freeze section carries the ECO's flow changes (none for revision 2), signs off every level, and
+       compares the merged RTL's synthesis netlist with the ECO's reference netlist: byte-identical.
+     - ``make signoff`` (both levels); run record CB-2
+   * - R54
+     - Clock plan 1.5. A port register 13 ps early can get a buffer whose least delay is longer, landing past the
+       group's latest, and the balance only delays registers.
+     - minor
+     - A strength that passes the latest is taken only where every strength does, and then the least overshoot. The
+       delayed registers' setup and hold are left to the repair after the tree.
+     - ``make check-targets-part`` (spread and insertion); partition sign-off
+   * - R55
+     - Clock plan 1.5. The clock script only acts on a tree more than 10 ps early at SS. A late tree, or a target whose
+       figure comes from another build than the view, passes silently.
+     - minor
+     - The stage log gives each tree's arrival against its target at both corners. The partition's figure is a
+       build input of the top's clock stage, made from the same partition layout as its views. A late tree is not
+       failed in the flow; flat timing judges the result.
+     - ``build/msc_top/cts.log``; ``make flat-timing``
+   * - R56
+     - Clock plan 1.5. P0's pin at x 61 and the west column put P0's edge near x 7, and the south strip needs about
+       61% of its tracks before straps and rule tracks.
+     - minor
+     - No change. The floorplan check holds pin sides and the channel, and global routing gives the strip's usage
+       at the cut between P1 and the centre; the top routes without overflow.
+     - ``make check-floorplan-top``; ``build/msc_top/grt.log`` strip usage

@@ -224,7 +224,18 @@ of leaf buffers, and balances gated against ungated registers from the clock pin
 The top's trunk is laid out from the floorplan rather than left to the tree builder. A root buffer beside the clock
 pin drives one stage along the south strip on each side, to a fork midway between the clock pins of P0 and P1 (and
 of P2 and P3). Each fork reaches its two partition pins over equal branches, so the four pins see the edge together
-by construction. The trunk's nets are routed with double width and spacing on M4 to M7.
+by construction.
+
+The trunk runs on M6 along the strip, between pairs of M6 supply straps 5.76 um apart. The clock script finds the
+widest gap between the straps inside the strip by querying the grid, places the root and the two spine buffers in the
+row nearest the middle of that gap, and holds them there (FIRM), so that legalization cannot move them next to a
+strap. The clock pin's net drives the root and the west tree's first buffer only. The north and centre trees are fed
+from the root's output, where their first buffers add a few fF to a net that already carries about 60 fF of trunk
+wire. The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
+tables allow only one and five times the least width on these layers, and the router writes any other width as a
+taper at the default width without the rule's spacing. That is what happened to the double-width rule of releases
+1.0 to 1.4 on all but a few pin stubs. Five times the width on M6 and M7 gained 2 ps over the spacing alone in a trial
+route, and five times the width on M5 broke the spacing rule at the partitions' clock pins.
 
 ==============  ==============================================  ==========================================
 part            place                                           cells
@@ -234,7 +245,7 @@ spine           south strip, one stage on each side             BUFx24 at the fo
 branches        fork to each of its two partition pins, 56 um   none
 centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24, two tree levels
 west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24, one tree level
-north trees     fed from the pin, taps in the north strip at     first buffer, BUFx24 line, one tree level
+north trees     fed from the root, taps in the north strip at    first buffer, BUFx24 line, one tree level
                 x 173 and 432 um (over P1 and P2), y 114 um
 register tree   ``clk_reg`` pin in the west column              no tap, gates and drivers on the pin
 ==============  ==============================================  ==========================================
@@ -260,10 +271,21 @@ by the clock script and not by the tree builder:
    SS and at FF together. The spill SRAMs' clock pins count as registers here, so their buffers are sized with the
    leaves beside them. Buffers come from the set-up's clock buffer list (BUFx2 to BUFx24) and gates from
    ICGx2p67DC to ICGx8DC. No strength is taken that leaves a clock pin below the cell slower than 70 ps at SS.
-#. Each local tree of ``clk_core`` aims at the latest register of the partition's view behind its pin, at SS and at
-   FF, which is where the partitions' port registers sit. The first buffer of the tree's line is sized from BUFx2 to
-   BUFx12f to land nearest at both corners, and a tree still more than 10 ps early at SS gets BUFx4 buffers in front
-   of its tap.
+#. Each local tree of ``clk_core`` aims at the middle of the partitions' port registers' arrivals, at SS and at FF,
+   with a miss at FF weighing 0.7 of one at SS. The partition's timing view gives its latest register behind each
+   pin at the pin's slew, and the partition's own target check, run on its extracted layout, gives how far before
+   that register the middle lies at each corner. The first buffer of the tree's line is sized from BUFx2 to BUFx12f to land nearest at both corners,
+   and a tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
+
+The partition's tree is the tree builder's, and it left the registers next to the partition's ports (the port
+registers, 511 of them) spread over 30 ps at SS, from 166 to 196 ps after the clock pin. The port registers are the
+partition's side of every boundary pair, so the partition's clock script balances them as a group of their own once
+the tree stands. On each leaf net, the port registers that come more than 12 ps earlier than the group's latest one
+get a BUFx2 to BUFx12f buffer of their own below the leaf, of the strength that brings their latest arrival nearest
+the group's latest at SS and at FF without passing it. Only where every strength passes it is the least overshoot
+taken. The partition's insertion budget is then not spent, and the planned spread of the group is 12 ps at SS, about
+one buffer's least delay. The balance only delays registers. The port registers that it delays lose up to that much
+setup on their outputs and hold on their inputs, which the repair after the tree sees.
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters
@@ -553,7 +575,8 @@ south pins to flop      671 ps              1176 - 470 - 35
 register port           5,965 ps            10000 - 4000 - 35, in clk_reg
 partition crossing      one cycle           up to 330 um of strip, registered on both sides
 SRAM read               240 ps              218 ps typical-only view plus 10% derate
-clock insertion         200 ps / 150 ps     partition / top trunk; boundary registers within 30 ps in flat timing
+clock insertion         200 ps / 150 ps     partition / top trunk (plan 140 ps); section Clock budgets
+boundary registers      30 ps               at SS and FF in flat timing; section Clock budgets
 IR drop                 0.75% / 2.25%       partition / top; drops add, and the top grid carries the block's current
 macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
 lookup latency          8 cycles            limit 9
@@ -562,6 +585,40 @@ update interval         18.6 cycles         limit 20 with N = 2; 149 cycles over
 ======================  ==================  ==========================================================================
 
 Figures that rest on the fakeram models, which have a typical view only, are estimates.
+
+Clock budgets
+-------------
+
+The trunk is the root, one BUFx24 spine stage and about 185 um of M6 to each fork, then 56 um to each pin. Release
+1.3's trunk reached the west pins at 150.7 ps at SS in the router's extraction. Its cause was found at both ends of
+the root: feeds on the pin's net slowed the root's input (4.5 ps), and the root's west leg ran 80 nm above a VDD strap
+(5.3 ps). The west tree's first buffer stays on the pin's net, as in release 1.2, so part of the first 4.5 ps remains.
+The double spacing took 3.8 ps off the west pins and 7.5 ps off the east pins in a trial route of release 1.3's
+layout. Together these plan the trunk at about 140 to 143 ps at SS, which leaves 7 to 10 ps for the difference
+between the router's extraction and sign-off's, which the trunk target now reads, and for a routed ECO. The four
+pins are reported apart, since the two legs are equal in length but not in their neighbours.
+
+Neither the row nor the rule keeps the router's M6 track away from a strap, since double spacing (64 nm) is less than
+release 1.3's 80 nm. The trunk rule check therefore measures, on the routed DEF, the gap between each M6 run of 10 um
+or more of the root and spine nets and the nearest supply strap's edge, and fails below 0.25 um. It also fails where a
+segment of a trunk net on M4 to M7 is written as taper, other than a pin stub of at most 0.5 um.
+
+A boundary pair is a register of the top and a port register of a partition with a path between them. The rule
+compares late arrivals at the two clock pins. On-chip variation on the unshared parts of the two paths is not part
+of it; flat setup and hold and sign-off carry it. The two arrivals differ by at most the offset between the middles
+of the two groups' ranges plus half of each group's spread. Measured from means instead, the bound does not hold,
+because a balanced group sits near its latest member. With the port registers planned at 12 ps and the top's
+boundary registers at up to about 20 ps on one tree, 14 ps are left for the offset at each corner. The offset cannot be nulled at both corners while the two sides slow down differently
+from FF to SS. Release 1.4's trees were measured per stage (run record CB-1): cells speed up alike on every tree
+(FF over SS 0.54 to 0.58 for cell delay), and wire barely at all, since both corners read one extraction. A path's
+ratio therefore follows its share of wire. The partitions' path to their port registers has 23 to 25% of wire, mostly
+the trunk, and a ratio of 0.65. The top's centre tree has 11% and a ratio of 0.58, the north trees 16 to 18% and
+0.62, and the west tree 26% and 0.67. Each local tree is balanced to meet its target at SS and FF together, so a tree
+whose ratio is 0.58 sits about 14.5 ps late at SS and 14.5 ps early at FF when both corners weigh alike, just over
+the 14 ps left. The spreads are smaller at FF (about 0.6 to 0.8 of SS), so a miss at FF weighs 0.7 of one at SS when
+the trees are aimed, which puts the centre tree about 12 ps late at SS and 17 ps early at FF. The boundary rule is
+therefore met only where both spreads stay near plan, and the centre tree's ratio mismatch is the larger part of what
+is left. A tree with the partitions' wire share, for example one fed over a third M6 leg, would remove it.
 
 Technology set-up and flow
 ==========================
@@ -576,17 +633,27 @@ The flow library is Tcl, with setup, floorplan, clock and ECO files for each lev
 RTL freeze
 ==========
 
-The RTL is frozen at commit bacde06, the RTL with which both levels passed the sign-off command. A later change of
-the RTL cites the report line, review finding or failing test that asks for it, and goes through the ECO procedure
-when the layout is kept.
+The RTL is frozen at commit 0190500, which takes revision 2 into the RTL. Up to release 1.4 it was frozen at
+bacde06, the RTL with which both levels first passed the sign-off command. A later change of the RTL cites the report
+line, review finding or failing test that asks for it, and goes through the ECO procedure when the layout is kept.
+
+A released ECO is taken back into the sources before the next full build. Its patches are applied to ``rtl/``,
+``tb/`` and ``tests/`` in commits of their own, and the merged files are compared with the patched copy that the ECO
+release built. Any change that the ECO made to constraints or to the flow's settings is carried into the main flow;
+revision 2's ECO made none, since its stages only copied the new cones and routed them. The synthesis netlist of the
+merged RTL is compared with the ECO's reference netlist, and for revision 2 the two are byte-identical. The ECO's
+stages and sign-off configuration then leave the main line, and the full build runs every stage from synthesis and
+signs off every level with its own configuration and the locked limits. The ECO release stays buildable from its own
+commit.
 
 Revision 2
 ==========
 
 Firmware sizes the spill area's reserve from the largest number of chunks in use, which it could only find by polling
 STATUS.CHUNKS_USED. Revision 2 adds a read-only high-water mark, CHUNKS_PEAK at 0x0C, and reads 0x4D534302 at ID.
-Nothing else at the ports or registers changes. The partition does not change. Revision 2 is built as a functional
-ECO on release 1.3's routed top (section ECO plan below).
+Nothing else at the ports or registers changes. The partition does not change. Release 1.4 built revision 2 as a
+functional ECO on release 1.3's routed top (section ECO plan below). From release 1.5 it is part of the RTL, and the
+top is built anew from it (section RTL freeze).
 
 High-water mark
 ---------------
