@@ -95,9 +95,12 @@ Functional ECO on a signed-off database
 =======================================
 
 A late functional change to a block that has been signed off is made as an ECO on its final database, so that make
-still rebuilds the signed-off database from unchanged sources and the change is a stage on top of it. Revision 2 of
-the top (CHUNKS_PEAK, specification section Revision 2) is the first, and the method below is the flow's for the
-blocks that follow.
+still rebuilds the signed-off database from unchanged sources and the change is a stage on top of it. The method
+below is the flow's for the blocks that follow. Its worked case is revision 2 of the top (CHUNKS_PEAK, specification
+section Revision 2), shipped as release 1.4 (commit 5115769). The files named below stand in that commit. Release 1.5
+took revision 2 back into the sources and removed them from the main line, as the specification's RTL freeze section
+describes, so a later ECO starts from a copy of release 1.4's ``eco/``, ``flow/msc_top_eco/`` and
+``signoff/msc_top_eco.toml``.
 
 * Sources. The RTL change and any test change are patches in ``eco/``. Make applies them in name order to a copy
   of ``rtl/``, ``tb/``, ``tests/cases/`` and the reset check's bench under ``build/eco/src`` (``make eco-src``), and
