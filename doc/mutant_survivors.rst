@@ -6,6 +6,32 @@ Sign-off's mutant check draws mutants of the RTL and counts those that some benc
 for each survivor that no test can catch, why not. A survivor that a test catches is not listed here; its test is
 named in the commit that added it.
 
+Last flag of the encoder's second look-ahead stage kept at a pass start
+=======================================================================
+
+Mutant: ``rtl/msc_encoder.sv`` line 149 in ``u_part0.g_engine[1].u_engine.u_encoder``, ``start`` stuck at 0 as the
+condition that clears ``s2_last`` when a pass starts. The other stage flags are still cleared; ``s2_last`` then
+loads ``s1_last`` at a start edge instead of 0. It changes no output:
+
+* ``s2_last`` feeds only ``s3_last`` and that only ``done``, so the mutant can add one pulse of ``done``, two edges
+  after a start edge ``E`` (``done`` high in the cycle after ``E + 2``), when ``s1_last`` was high before ``E``.
+  The run and exception fields, the counters, the overflow flag and the key do not read the stage flags.
+* The engine reads ``done`` only in ``S_FINISH``. A pass starts in the cycle after the engine dispatches a change
+  or enters ``S_ENCODE``. After a dispatch at edge ``D`` the engine needs a slot grant, the slot data and a check
+  before it can be in ``S_ENCODE`` at ``D + 3`` and in ``S_FINISH`` at ``D + 4``, so the extra pulse, in the cycle
+  after ``D + 3``, finds it elsewhere. After entering ``S_ENCODE`` for an UPDATE, first pass or second, the engine
+  fetches 64 entries before ``S_FINISH``, far later than the pulse.
+* After entering ``S_ENCODE`` for an INSTALL, which fetches offset 0 alone, the engine is in ``S_FINISH`` from the
+  next edge and would take the pulse. But that start comes at least three edges after the dispatch start, which
+  cleared ``s1_last``, and in between the engine fetched nothing (it fetches only in ``S_ENCODE``), so
+  ``s1_last`` is low at this start and ``s2_last`` loads 0 as in the RTL.
+
+The engine therefore takes the same ``done`` in every state that reads it, and its slot, spill and response
+traffic is that of the RTL. Simulation agrees: every bench run gives the same pins cycle for cycle, from the
+first reset on, with the RTL and with a copy that carries this mutant. The directed case file ``tests/cases/pass_two.hex`` exercises what
+the clear guards (pass 2 starting while entries of pass 1 are still in flight, in both engines of each partition at
+once) and catches the wider mutant that keeps all six stage flags at a pass start, but it cannot catch this one.
+
 Request synchroniser of the register port without its reset
 ===========================================================
 
