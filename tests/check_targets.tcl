@@ -67,7 +67,7 @@ proc is_flop {master} {
 }
 
 proc is_tree_cell {master} {
-  return [expr {[$master getName] in [concat $::tech_clock_buffers $::tech_clock_inverters]}]
+  return [expr {[$master getName] in [concat $::tech_clock_buffers $::tech_clock_inverters $::tech_trunk_buffers]}]
 }
 
 # SLVT SHARE

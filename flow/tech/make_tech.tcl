@@ -283,40 +283,47 @@ proc timing_tables {path} {
     return $tables
 }
 
-# Clock cells: buffers and inverters of the clock flavour whose rise and fall delays, at the middle of each cell's
-# own table, differ by at most 8% at every corner.
-set clock_vt LVT
+# Clock cells: buffers and inverters of a flavour whose rise and fall delays, at the middle of each cell's own table,
+# differ by at most 8% at every corner. The trees use LVT. The top's trunk and the lines to its local trees may use
+# the balanced SLVT buffers, which took 14 ps off the trunk at SS and speed up from SS to FF more like the wire-heavy
+# path into the partitions.
 set imbalance_limit 0.08
-set clock_cells {}
-set clock_report {}
-foreach corner {SS TT FF} {
-    set path [lsearch -inline [cell_libs $clock_vt $corner] *INVBUF*]
-    dict for {name table} [timing_tables $path] {
-        if {![regexp {^(BUF|INV|CKINV)} $name] || ![dict exists $table cell_rise] || ![dict exists $table cell_fall]} {
-            continue
-        }
-        set rise [dict get $table cell_rise]
-        set fall [dict get $table cell_fall]
-        set imbalance [expr {abs($rise - $fall) / (($rise + $fall) / 2.0)}]
-        dict lappend clock_report $name [format %.3f $imbalance]
-    }
-}
-dict for {name values} $clock_report {
-    set barred_cell 0
-    foreach pattern $barred {
-        if {[string match $pattern $name]} {
-            set barred_cell 1
+proc balanced_cells {vt} {
+    global barred imbalance_limit
+    set report {}
+    foreach corner {SS TT FF} {
+        set path [lsearch -inline [cell_libs $vt $corner] *INVBUF*]
+        dict for {name table} [timing_tables $path] {
+            if {![regexp {^(BUF|INV|CKINV)} $name] || ![dict exists $table cell_rise] || ![dict exists $table cell_fall]} {
+                continue
+            }
+            set rise [dict get $table cell_rise]
+            set fall [dict get $table cell_fall]
+            set imbalance [expr {abs($rise - $fall) / (($rise + $fall) / 2.0)}]
+            dict lappend report $name [format %.3f $imbalance]
         }
     }
-    if {!$barred_cell && [llength $values] == 3 && [tcl::mathfunc::max {*}$values] <= $imbalance_limit} {
-        lappend clock_cells $name
+    set cells {}
+    dict for {name values} $report {
+        set barred_cell 0
+        foreach pattern $barred {
+            if {[string match $pattern $name]} {
+                set barred_cell 1
+            }
+        }
+        if {!$barred_cell && [llength $values] == 3 && [tcl::mathfunc::max {*}$values] <= $imbalance_limit} {
+            lappend cells $name
+        }
     }
+    return $cells
 }
+set clock_cells [balanced_cells LVT]
 set clock_buffers [lsearch -all -inline $clock_cells BUF*]
 set clock_inverters [lsearch -all -inline -regexp $clock_cells {^(INV|CKINV)}]
 if {![llength $clock_buffers]} {
     fail "no clock buffer meets the rise and fall balance"
 }
+set trunk_buffers [lsearch -all -inline [balanced_cells SLVT] BUF*]
 
 # Hold cells: the delay cells and the smallest buffer of the regular flavour.
 set hold_cells {}
@@ -449,6 +456,7 @@ dict for {level plan} $levels {
     append text "set tech_slvt_max_share 0.25\n"
     append text "set tech_clock_buffers {$clock_buffers}\n"
     append text "set tech_clock_inverters {$clock_inverters}\n"
+    append text "set tech_trunk_buffers {$trunk_buffers}\n"
     append text "set tech_hold_cells {$hold_cells}\n"
     append text "\n# [string toupper "stage margins, ps"]\n"
     append text "array set tech_setup_margin {$setup_margin}\n"
@@ -514,6 +522,7 @@ write_file $out_dir/synthesis.tcl $synth
 write_file $out_dir/dont_use.synth [join [concat $barred $slvt] \n]\n
 
 puts "clock buffers: $clock_buffers"
+puts "trunk buffers: $trunk_buffers"
 puts "clock inverters: [expr {[llength $clock_inverters] ? $clock_inverters : "none within the balance limit"}]"
 puts "hold cells: $hold_cells"
 dict for {metal rc} $wire_rc {
