@@ -269,11 +269,13 @@ proc output_net {inst} {
   return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
 }
 
-# The larger of the misses at SS and at FF, the two taken as {slow fast}.
-proc corner_miss {arrivals goals} {
+# The larger of the misses at SS and at FF, the two taken as {slow fast} and
+# each weighted.
+proc corner_miss {arrivals goals {weights {1.0 1.0}}} {
   lassign $arrivals slow fast
   lassign $goals slow_goal fast_goal
-  return [expr {max(abs($slow - $slow_goal), abs($fast - $fast_goal))}]
+  lassign $weights slow_weight fast_weight
+  return [expr {max($slow_weight * abs($slow - $slow_goal), $fast_weight * abs($fast - $fast_goal))}]
 }
 
 # The cells on a net are brought to meet at SS and at FF, each by the strength
@@ -373,9 +375,14 @@ proc report_local_trees {stage trees corners} {
 # The clock pin feeds a root buffer in the south strip, and a spine runs from
 # it along the strip to a fork midway between the clock pins of P0 and P1, and
 # likewise of P2 and P3. Each fork drives its two partition pins over equal
-# branches, so the four pins arrive together by construction. With the
-# trunk's double width and spacing a single BUFx24 stage over the 185 um to
-# each fork came out faster than two.
+# branches, so the four pins arrive together by construction. A single BUFx24
+# stage over the 185 um to each fork came out faster than two. The pin net
+# drives the root and the west tree's first buffer only. The north trees'
+# feeds on it had slowed the root's input by 4.8 ps, so they and the centre
+# tree are fed from the root's output.
+if {$trunk_buffer ni $tech_trunk_buffers} {
+  error "$trunk_buffer is not in the set-up's trunk buffers"
+}
 set core_net [[$block findBTerm $core_clock] getNet]
 set register_net [[$block findBTerm $register_clock] getNet]
 set partition_clocks {}
@@ -384,10 +391,87 @@ foreach inst [instances_of $partition] {
   $pin disconnect
   lappend partition_clocks $pin
 }
+
+# The trunk runs on M6 along the strip, so its buffers stand in the row nearest
+# the middle of the widest gap between the strip's supply straps on that layer,
+# and are held there. Legalized a row down, the root's west leg ran 80 nm from
+# a VDD strap.
+proc strap_gap_middle {layer_name x low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set edges [list $low]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name || [$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu
+            || [$box yMax] < $low * $dbu || [$box yMin] > $high * $dbu} {
+          continue
+        }
+        lappend edges [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+      }
+    }
+  }
+  if {[llength $edges] < 3} {
+    error "no $layer_name supply strap crosses x $x between y $low and $high um"
+  }
+  lappend edges $high
+  set edges [lsort -real $edges]
+  set best_width -1
+  foreach {bottom top} $edges {
+    if {$top - $bottom > $best_width} {
+      set best_width [expr {$top - $bottom}]
+      set middle [expr {($bottom + $top) / 2}]
+    }
+  }
+  return $middle
+}
+
+proc row_at {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row at x $x"
+  }
+  return $best
+}
+
+# Places the instance centred at x in the row and holds it there.
+proc hold_in_row {inst row x} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set left [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2.0)}]
+  set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
 lassign [box_of [$block findBTerm $core_clock]] pin_x0 - pin_x1
 set root_x [expr {($pin_x0 + $pin_x1) / 2}]
-set strip_y [expr {[lindex [box_of [lindex [instances_of $partition] 0]] 1] / 2}]
+set strip_top [lindex [box_of [lindex [instances_of $partition] 0]] 1]
+set trunk_row [row_at $root_x [strap_gap_middle $trunk_strap_layer $root_x 0.0 $strip_top]]
+set strip_y [lindex [box_of $trunk_row] 1]
+set strip_y [expr {$strip_y + ([lindex [box_of $trunk_row] 3] - $strip_y) / 2}]
 set root_net [add_clock_buffer $trunk_buffer ${core_clock}_root $core_net $root_x $strip_y]
+hold_in_row [[net_driver $root_net] getInst] $trunk_row $root_x
+puts [format "cts: trunk row %s at y %.2f um, root held at x %.2f um" [$trunk_row getName] $strip_y $root_x]
 set trunk_nets [dict create pin $core_net root $root_net]
 set trunk_ends [dict create pin [list $root_x $strip_y] root [list $root_x $strip_y]]
 set spine_nets [list $root_net]
@@ -399,6 +483,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$root_x + ($fork_x - $root_x) * $stage / $stages}]
     set net [add_clock_buffer $trunk_buffer ${core_clock}_$side$stage $net $x $strip_y]
+    hold_in_row [[net_driver $net] getInst] [row_at $x $strip_y] $x
     lappend spine_nets $net
   }
   dict set trunk_nets $side $net
@@ -551,25 +636,36 @@ puts "cts: [block_output_lockups [instances_of $partition] clk $lockup_cell $loc
   the partitions, [block_input_lockups [list $after] $lockup_cell] before them"
 
 # BALANCE
-# The partitions' port registers sit near the late end of their trees, so
-# each local tree aims at the latest register of the partition's timing view
-# behind its pin. The first buffer of each line is sized to land nearest, and
-# a tree that still comes early gets buffers in front of its tap. A late tree
-# is not met by padding the forks, which would spend the trunk's budget.
+# Each local tree aims at the middle of the partitions' port registers'
+# arrivals, at SS and at FF, since they meet the top's registers across the
+# boundary. The partition's timing view gives its latest register behind the
+# pin, and the partition's own figures how far before it that middle lies.
+# The first buffer of each line is sized to land nearest, and a tree that
+# still comes early gets buffers in front of its tap. A miss at FF counts
+# less than one at SS, because both sides spread less at FF. A late tree is
+# not met by padding the forks, which would spend the trunk's budget.
+set channel [open [file join $::env(LAYOUT_DIR) .. targets $partition figures.txt]]
+set part_figures [read $channel]
+close $channel
 read_built_constraints $::env(SDC)
 estimate_parasitics -placement
 set targets {}
 foreach pin $partition_clocks {
   set name [[$pin getInst] getName]
   set slew [get_property [get_pins $name/clk] slew_max]
-  set latest {}
+  set middles {}
   foreach corner {slow fast} {
-    lappend latest [expr {[late_rise [get_pins $name/clk] $corner] + [lindex [view_insertion $corner $slew] 1]}]
+    if {![dict exists $part_figures port_offset_$corner]} {
+      error "the partition's figures give no port register offset at the $corner corner"
+    }
+    lappend middles [expr {[late_rise [get_pins $name/clk] $corner] + [lindex [view_insertion $corner $slew] 1]
+      - [dict get $part_figures port_offset_$corner]}]
   }
-  lappend targets $latest
-  puts [format "cts: %s latest register at %.1f ps at SS, %.1f ps at FF" $name {*}$latest]
+  lappend targets $middles
+  puts [format "cts: %s port registers' middle at %.1f ps at SS, %.1f ps at FF" $name {*}$middles]
 }
-set goals [list [mean_of [lmap latest $targets {lindex $latest 0}]] [mean_of [lmap latest $targets {lindex $latest 1}]]]
+set goals [list [mean_of [lmap middles $targets {lindex $middles 0}]] \
+  [mean_of [lmap middles $targets {lindex $middles 1}]]]
 dict for {name net} $taps {
   set tap [[net_driver $net] getInst]
   set feed [$block findInst ${core_clock}_${name}_feed]
@@ -579,7 +675,7 @@ dict for {name net} $taps {
     foreach cell $trunk_feed_sizes {
       $feed swapMaster [[ord::get_db] findMaster $cell]
       set arrivals [register_arrivals $net]
-      if {$best eq "" || [corner_miss $arrivals $goals] < [corner_miss $best_arrivals $goals]} {
+      if {$best eq "" || [corner_miss $arrivals $goals $aim_weights] < [corner_miss $best_arrivals $goals $aim_weights]} {
         set best $cell
         set best_arrivals $arrivals
       }
@@ -603,7 +699,12 @@ dict for {name net} $taps {
 # given in the same session, but not the better wires that routing gives the
 # local trees, so the balance is struck with both sides estimated alike. Once
 # the database is read again, estimates leave the rule out altogether.
-create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+# The rule doubles the spacing only. The kit's width tables allow one and five
+# times the least width, so the router wrote a double width as taper at the
+# least width and without the rule's spacing. Five times the width on M6 and
+# M7 gained 2 ps over the spacing alone, and on M5 it broke the spacing at the
+# partitions' clock pins.
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
 foreach net $spine_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

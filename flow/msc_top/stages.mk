@@ -8,7 +8,8 @@ $(eval $(call layout_stage,msc_top,floorplan,,$(TOP)/floorplan.odb,$(TOP_NETLIST
 $(eval $(call layout_stage,msc_top,scan,,$(TOP)/scan.odb,$(TOP)/floorplan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,scan)))
 $(eval $(call layout_stage,msc_top,global,,$(TOP)/global.odb,$(TOP)/scan.odb $(TOP_VIEWS),$(call layout_sources,msc_top,global)))
 $(eval $(call layout_stage,msc_top,detail,,$(TOP)/detail.odb,$(TOP)/global.odb $(TOP_VIEWS),$(call layout_sources,msc_top,detail)))
-$(eval $(call layout_stage,msc_top,cts,,$(TOP)/cts.odb,$(TOP)/detail.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,cts)))
+# The clock stage aims the local trees with the partition's port register figures.
+$(eval $(call layout_stage,msc_top,cts,,$(TOP)/cts.odb,$(TOP)/detail.odb $(TOP_CORNER_VIEWS) $(BUILD)/targets/msc_part/figures.txt,$(call layout_sources,msc_top,cts)))
 $(eval $(call layout_stage,msc_top,grt,,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,grt)))
 $(eval $(call layout_stage,msc_top,drt,,$(TOP)/drt.odb,$(TOP)/grt.odb $(TOP_CORNER_VIEWS),$(call layout_sources,msc_top,drt)))
 $(eval $(call routed_spef_rule,msc_top,$(PART_VIEWS)/msc_part.lef))
