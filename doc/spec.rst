@@ -230,8 +230,10 @@ The trunk runs on M6 along the strip, between pairs of M6 supply straps 5.76 um 
 widest gap between the straps inside the strip by querying the grid, places the root and the two spine buffers in the
 row nearest the middle of that gap, and holds them there (FIRM), so that legalization cannot move them next to a
 strap. The clock pin's net drives the root and the west tree's first buffer only. The north and centre trees are fed
-from the root's output, where their first buffers add a few fF to a net that already carries about 60 fF of trunk
-wire. The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
+from the root's output. The first buffer of each tree's line is at most a BUFx5, since a BUFx12f there loaded the pin's
+net and the root's net enough to cost the trunk about 9 ps (run record CB-2). The root, the spine buffers and the
+BUFx24 stages of the trees' lines are SLVT, from the set-up's list of balanced SLVT buffers. They took 14 ps off the
+trunk at SS, and they bring the trees' lines closer to the partitions' ratio of FF to SS delay. The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
 tables allow only one and five times the least width on these layers, and the router writes any other width as a
 taper at the default width without the rule's spacing. That is what happened to the double-width rule of releases
 1.0 to 1.4 on all but a few pin stubs. Five times the width on M6 and M7 gained 2 ps over the spacing alone in a trial
@@ -240,12 +242,12 @@ route, and five times the width on M5 broke the spacing rule at the partitions' 
 ==============  ==============================================  ==========================================
 part            place                                           cells
 ==============  ==============================================  ==========================================
-root            south strip beside ``clk_core``, x 302 um        BUFx24
-spine           south strip, one stage on each side             BUFx24 at the forks, x 117 and 487 um
+root            south strip beside ``clk_core``, x 302 um        BUFx24 SLVT
+spine           south strip, one stage on each side             BUFx24 SLVT at the forks, x 117 and 487 um
 branches        fork to each of its two partition pins, 56 um   none
-centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24, two tree levels
-west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24, one tree level
-north trees     fed from the root, taps in the north strip at    first buffer, BUFx24 line, one tree level
+centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24 SLVT, two tree levels
+west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24 SLVT, one tree level
+north trees     fed from the root, taps in the north strip at    first buffer, BUFx24 SLVT line, one tree level
                 x 173 and 432 um (over P1 and P2), y 114 um
 register tree   ``clk_reg`` pin in the west column              no tap, gates and drivers on the pin
 ==============  ==============================================  ==========================================
@@ -594,8 +596,10 @@ The trunk is the root, one BUFx24 spine stage and about 185 um of M6 to each for
 the root: feeds on the pin's net slowed the root's input (4.5 ps), and the root's west leg ran 80 nm above a VDD strap
 (5.3 ps). The west tree's first buffer stays on the pin's net, as in release 1.2, so part of the first 4.5 ps remains.
 The double spacing took 3.8 ps off the west pins and 7.5 ps off the east pins in a trial route of release 1.3's
-layout. Together these plan the trunk at about 140 to 143 ps at SS, which leaves 7 to 10 ps for the difference
-between the router's extraction and sign-off's, which the trunk target now reads, and for a routed ECO. The four
+layout. In sign-off's extraction, which the trunk target now reads, release 1.3's trunk came to 154.5 ps, and the
+first build of this plan with LVT buffers to 150 to 151 ps once the feeds were capped at BUFx5. The SLVT root and
+spine bring it to about 136 ps, which leaves about 14 ps for a routed ECO and for the scatter of routing between
+builds (2 to 4 ps in CB-2). The four
 pins are reported apart, since the two legs are equal in length but not in their neighbours.
 
 Neither the row nor the rule keeps the router's M6 track away from a strap, since double spacing (64 nm) is less than
@@ -625,7 +629,8 @@ Technology set-up and flow
 
 A script builds the technology set-up from the installed kit into ``build/tech`` at build time. It only restricts:
 routing layers (partition M1 to M6, top M1 to M7, supply M8 and M9), a cell list that keeps SLVT to at most 25% of the
-cells, clock-tree buffers and inverters with balanced rise and fall, buffer and delay cells for hold, per-layer RC for
+cells, clock-tree buffers and inverters with balanced rise and fall (LVT for the trees, and SLVT buffers for the
+top's trunk and lines), buffer and delay cells for hold, per-layer RC for
 placement and global routing, and setup and hold margins for each stage. The RC starts from the kit's abstracts and is
 then fitted to extraction on nets longer than 20 um, because RC fitted on short nets misleads on the long axis.
 The flow library is Tcl, with setup, floorplan, clock and ECO files for each level, driven by make.
