@@ -13,6 +13,8 @@ and R37 come from tracing release 1.2's hold buffers and the top's clock on the 
 Revision 2) by one reviewer who had only the requirements and that plan, before the patch was written. R47 to R56 come
 from a review of release 1.5's clock plan (specification, sections Clock trees, Budgets and Clock budgets, and RTL
 freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release.
+The SLVT trunk and line buffers and the cap on the lines' first buffers came later, from the trial builds of run
+record CB-2, and were not reviewed.
 
 .. list-table::
    :header-rows: 1
