@@ -367,7 +367,7 @@ record CB-2, and were not reviewed.
        balanced toward its latest has its mean 9 ps above its earliest, not 6, which gives 33 ps with plan spreads.
      - serious
      - The partition's figure and the trees' aim use the middle of the port registers' range. The rule itself is
-       judged pair by pair in flat timing.
+       judged pair by pair in flat timing. The port-register group was later taken out (R54).
      - ``make check-targets-part`` (middle and offset per corner); ``make flat-timing``
    * - R49
      - Clock plan 1.5. Holding the root's row does not hold the router's M6 track, and double spacing (64 nm) still
@@ -410,8 +410,9 @@ record CB-2, and were not reviewed.
        group's latest, and the balance only delays registers.
      - minor
      - A strength that passes the latest is taken only where every strength does, and then the least overshoot. The
-       delayed registers' setup and hold are left to the repair after the tree.
-     - ``make check-targets-part`` (spread and insertion); partition sign-off
+       balance was then taken out, because its routed partition failed sign-off's DRC deck on one marker (run record
+       CB-3); the partition is built as in release 1.4.
+     - ``make check-targets-part`` (spread and insertion); partition sign-off ``drc``
    * - R55
      - Clock plan 1.5. The clock script only acts on a tree more than 10 ps early at SS. A late tree, or a target whose
        figure comes from another build than the view, passes silently.

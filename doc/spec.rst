@@ -279,15 +279,11 @@ by the clock script and not by the tree builder:
    that register the middle lies at each corner. The first buffer of the tree's line is sized from BUFx2 to BUFx12f to land nearest at both corners,
    and a tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
 
-The partition's tree is the tree builder's, and it left the registers next to the partition's ports (the port
-registers, 511 of them) spread over 30 ps at SS, from 166 to 196 ps after the clock pin. The port registers are the
-partition's side of every boundary pair, so the partition's clock script balances them as a group of their own once
-the tree stands. On each leaf net, the port registers that come more than 12 ps earlier than the group's latest one
-get a BUFx2 to BUFx12f buffer of their own below the leaf, of the strength that brings their latest arrival nearest
-the group's latest at SS and at FF without passing it. Only where every strength passes it is the least overshoot
-taken. The partition's insertion budget is then not spent, and the planned spread of the group is 12 ps at SS, about
-one buffer's least delay. The balance only delays registers. The port registers that it delays lose up to that much
-setup on their outputs and hold on their inputs, which the repair after the tree sees.
+The partition's tree is the tree builder's, and it leaves the registers next to the partition's ports (the port
+registers, 511 flops) spread over 22 ps at SS, from 172 to 194 ps after the clock pin. Fifteen of them, ungated, hang
+four buffers below the root and come about 10 ps after the rest. A balance of the port registers as a group, which
+gave the early ones a buffer of their own below their leaf, narrowed the spread to 14.7 ps, but its routed partition
+failed sign-off's DRC deck on one marker, and it was taken out (run record CB-3).
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters
@@ -611,18 +607,19 @@ A boundary pair is a register of the top and a port register of a partition with
 compares late arrivals at the two clock pins. On-chip variation on the unshared parts of the two paths is not part
 of it; flat setup and hold and sign-off carry it. The two arrivals differ by at most the offset between the middles
 of the two groups' ranges plus half of each group's spread. Measured from means instead, the bound does not hold,
-because a balanced group sits near its latest member. With the port registers planned at 12 ps and the top's
-boundary registers at up to about 20 ps on one tree, 14 ps are left for the offset at each corner. The offset cannot be nulled at both corners while the two sides slow down differently
+because a group with a few late members has its mean near its earliest. With the port registers at 22 ps and the
+top's boundary registers at up to about 20 ps on one tree, 9 ps are left for the offset at each corner. The offset cannot be nulled at both corners while the two sides slow down differently
 from FF to SS. Release 1.4's trees were measured per stage (run record CB-1): cells speed up alike on every tree
 (FF over SS 0.54 to 0.58 for cell delay), and wire barely at all, since both corners read one extraction. A path's
 ratio therefore follows its share of wire. The partitions' path to their port registers has 23 to 25% of wire, mostly
 the trunk, and a ratio of 0.65. The top's centre tree has 11% and a ratio of 0.58, the north trees 16 to 18% and
 0.62, and the west tree 26% and 0.67. Each local tree is balanced to meet its target at SS and FF together, so a tree
-whose ratio is 0.58 sits about 14.5 ps late at SS and 14.5 ps early at FF when both corners weigh alike, just over
-the 14 ps left. The spreads are smaller at FF (about 0.6 to 0.8 of SS), so a miss at FF weighs 0.7 of one at SS when
-the trees are aimed, which puts the centre tree about 12 ps late at SS and 17 ps early at FF. The boundary rule is
-therefore met only where both spreads stay near plan, and the centre tree's ratio mismatch is the larger part of what
-is left. A tree with the partitions' wire share, for example one fed over a third M6 leg, would remove it.
+whose ratio is 0.58 sits about 14.5 ps late at SS and 14.5 ps early at FF when both corners weigh alike, well over
+the 9 ps left. The spreads are smaller at FF (about 0.6 to 0.8 of SS), so a miss at FF weighs 0.7 of one at SS when
+the trees are aimed, which puts the centre tree about 12 ps late at SS and 17 ps early at FF. The plan
+therefore does not meet the boundary rule. It narrows the offset, and the spreads and the centre tree's ratio remain.
+A tree with the partitions' wire share, for example one fed over a third M6 leg, and a port-register group that
+passes the DRC deck would be needed.
 
 Technology set-up and flow
 ==========================
