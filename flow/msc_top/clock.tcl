@@ -552,7 +552,9 @@ foreach clock [list $core_clock $register_clock] {
 # net gains one light input and the trunk keeps its timing. The line's
 # buffers then stand no more than a spine step apart.
 set taps {}
+set tree_sources [dict create]
 foreach {name clock source x y levels} $local_trees {
+  dict set tree_sources $name $source
   if {$source eq "port"} {
     set net [[$block findBTerm $clock] getNet]
   } else {
@@ -672,7 +674,7 @@ dict for {name net} $taps {
   set padding 0
   while 1 {
     set best ""
-    foreach cell $trunk_feed_sizes {
+    foreach cell [expr {[dict get $tree_sources $name] eq "pin" ? $pin_feed_sizes : $trunk_feed_sizes}] {
       $feed swapMaster [[ord::get_db] findMaster $cell]
       set arrivals [register_arrivals $net]
       if {$best eq "" || [corner_miss $arrivals $goals $aim_weights] < [corner_miss $best_arrivals $goals $aim_weights]} {

@@ -102,7 +102,8 @@ set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock without a buffer
 # TRUNK
 set trunk_buffer BUFx24_ASAP7_75t_SL       ;# from the set-up's trunk list
 set trunk_feed_buffer BUFx4_ASAP7_75t_L  ;# first buffer of a line to a local tree
-set trunk_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}   ;# a BUFx12f on the pin's net cost the trunk 4 ps
+set trunk_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set pin_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}   ;# on the pin's net, where a BUFx12f cost the trunk 4 ps
 set trunk_step 190.0                     ;# um between trunk buffers at most
 set trunk_layers M4:M7                   ;# double spacing
 set trunk_strap_layer M6                 ;# the spine's layer along the strip
@@ -113,7 +114,7 @@ set local_trees {
   west     clk_core pin    5.0 60.0 1
   north1   clk_core root 173.1 114.0 1
   north2   clk_core root 431.5 114.0 1
-  register clk_reg  port   2.0 80.0 0
+  register clk_reg  port   2.0 80.0 1
 }                                        ;# name, clock, source, tap place in um, levels above the gates
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
 set trunk_tolerance 10.0                 ;# ps that a local tree may stay early
