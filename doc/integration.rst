@@ -8,12 +8,13 @@ their protocols and the ordering rules are in the interface document (Pompeianre
 Revision 2
 ==========
 
-Release 1.4 ships revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest number of
-spill chunks in use since the core reset or the last CLEAR, and ID reads 0x4D534302. Revision 1 (release 1.3 and
-earlier) reads 0x4D534301 at ID and zero at 0x0C, so software can tell the two apart by ID alone. The register table
-with both revisions is in the interface document, section Registers. Nothing else at the ports changes: the pins, the
-outline, the placement, the clock tree and the partition are release 1.3's, and revision 2 was made as an ECO on
-release 1.3's final layout. The top's hand-off views are written from the ECO'd top.
+Releases 1.4 and 1.5 ship revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest
+number of spill chunks in use since the core reset or the last CLEAR, and ID reads 0x4D534302. Revision 1 (release
+1.3 and earlier) reads 0x4D534301 at ID and zero at 0x0C, so software can tell the two apart by ID alone. The register
+table with both revisions is in the interface document, section Registers. Release 1.4 made revision 2 as an ECO on
+release 1.3's final layout. Release 1.5 has it in the RTL and builds the top anew, with a changed clock plan, and the
+partition again with its port registers balanced as a group. The pins, the outline and the power grid are release
+1.3's, and the hand-off views of both levels are new.
 
 Outline and pins
 ================
