@@ -230,8 +230,8 @@ The trunk runs on M6 along the strip, between pairs of M6 supply straps 5.76 um 
 widest gap between the straps inside the strip by querying the grid, places the root and the two spine buffers in the
 row nearest the middle of that gap, and holds them there (FIRM), so that legalization cannot move them next to a
 strap. The clock pin's net drives the root and the west tree's first buffer only. The north and centre trees are fed
-from the root's output. The first buffer of each tree's line is at most a BUFx5, since a BUFx12f there loaded the pin's
-net and the root's net enough to cost the trunk about 9 ps (run record CB-2). The root, the spine buffers and the
+from the root's output. The west tree's first buffer, on the pin's net, is at most a BUFx5, since a BUFx12f there slowed
+the root's input by about 4 ps (run record CB-2). The trees fed from the root may take up to a BUFx12f. The root, the spine buffers and the
 BUFx24 stages of the trees' lines are SLVT, from the set-up's list of balanced SLVT buffers. They took 14 ps off the
 trunk at SS, and they bring the trees' lines closer to the partitions' ratio of FF to SS delay. The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
 tables allow only one and five times the least width on these layers, and the router writes any other width as a
@@ -249,7 +249,7 @@ centre tree     fed from the root, tap at x 302, y 60 um         first buffer, t
 west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24 SLVT, one tree level
 north trees     fed from the root, taps in the north strip at    first buffer, BUFx24 SLVT line, one tree level
                 x 173 and 432 um (over P1 and P2), y 114 um
-register tree   ``clk_reg`` pin in the west column              no tap, gates and drivers on the pin
+register tree   ``clk_reg`` pin in the west column              no tap, one tree level on the pin
 ==============  ==============================================  ==========================================
 
 Each top register hangs, through its gate or leaf driver, on the local tree whose tap is nearest. The west tree
@@ -266,7 +266,7 @@ by the clock script and not by the tree builder:
    at most eight leaves within 40 um.
 #. The gates and drivers are clustered by place into groups of at most eight within 60 um, each driven by a BUFx16f
    placed at the group's mean place, and these buffers again into groups of eight for the next level. The number of
-   such levels is fixed per tree (centre two, west and north one, register tree none), so every register of a tree
+   such levels is fixed per tree (centre two, west, north and register trees one), so every register of a tree
    lies exactly the same number of cells below its tap.
 #. The tree is balanced from the leaves up by drive strength alone. Cells on one net are each given the strength
    that brings the mean late arrival of the registers below it nearest to the latest of their fastest arrivals, at
