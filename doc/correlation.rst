@@ -170,6 +170,10 @@ extraction are measured on the ECO'd top: 12.0% (+1.7% signed) on 7,410 nets ove
 21.3 ps (-2.3 ps). The post-CTS side of that correlation is release 1.3's layout after its clock tree, which the ECO
 keeps and which is the only post-CTS view of this top. The partition's figures are release 1.3's.
 
+Release 1.5 (run SO-12, commit bbb16a7) builds the top anew on revision 2's RTL and a changed clock plan; the
+partition is release 1.4's, byte for byte. The top's global-route capacitance error is 11.8% (+2.0% signed) on 8,881
+nets over 20 um, and its slack correlation 20.0 ps (+1.2 ps signed). The partition's stay at 10.2% and 13.0 ps.
+
 Post-CTS estimate
 -----------------
 

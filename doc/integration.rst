@@ -41,15 +41,15 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-10 at SS and FF.
+run SO-12 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   336.6 to 354.9 ps     198.5 to 215.0 ps
-top's port registers, ``clk_reg``                    77.2 to 83.8 ps       41.2 to 46.1 ps
-partition clock pins (the trunk)                     144.0 to 150.7 ps     98.6 to 104.8 ps
-partition port registers, after the partition pin    173.4 to 195.5 ps     99.8 to 122.5 ps
+top's port registers, ``clk_core``                   295.7 to 325.1 ps     182.5 to 197.6 ps
+top's port registers, ``clk_reg``                    108.6 to 121.6 ps     56.8 to 67.2 ps
+partition clock pins (the trunk)                     134.9 to 137.2 ps     101.5 to 103.9 ps
+partition port registers, after the partition pin    171.6 to 193.7 ps     99.0 to 122.0 ps
 ===================================================  ====================  ====================
 
 Port budgets

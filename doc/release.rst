@@ -2,8 +2,130 @@
 Releases
 ========
 
-Each release is named by its full commit hash. The committed RTL of every release is frozen at
-bacde06978afeeca00199f4fe9455eed2b144585. Release 1.4 adds revision 2 as a patch in ``eco/`` on top of it.
+Each release is named by its full commit hash. The committed RTL of releases 1.0 to 1.4 is frozen at
+bacde06978afeeca00199f4fe9455eed2b144585, and release 1.4 adds revision 2 as a patch in ``eco/`` on top of it. From
+release 1.5 the RTL is frozen at 0190500, which takes revision 2 into the sources.
+
+Release 1.5
+===========
+
+Release 1.5 is commit bbb16a767df49671eb39705c9bc84f6dc65aedc8. The whole sign-off run SO-12 was made from a fresh
+clone of it, and every figure below comes from that run. The commits after it change documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the top in SO-12.
+The top's trunk now meets its budget. Two of the project's own checks miss: the capacitance correlation at both
+levels, and the boundary rule of flat timing at FF (it is met at SS).
+
+What changed and why
+--------------------
+
+* Revision 2 is in the sources. ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/xcheck.patch`` were applied to
+  ``rtl/``, ``tb/`` and ``tests/`` in commits of their own (0190500, cdbc4fb, a36452e), and the merged files equal
+  the patched copy that release 1.4 built (``diff -r`` empty). The synthesis netlist of the merged RTL is byte for
+  byte release 1.4's reference netlist. The ECO's patches, stages and configuration left the main line, and
+  ``signoff/msc_top.toml`` signs off the top again. The RTL freeze moved to 0190500 (specification, section RTL
+  freeze). The functional ECO stays the flow's method, with release 1.4 as its worked case (``doc/flow.rst``).
+* The top is built anew on a changed clock plan (specification, sections Clock trees and Clock budgets; run record
+  CB-1 to CB-4). The plan went to one reviewer before the layout runs (R47 to R56); the SLVT trunk came later and was
+  not reviewed.
+
+  * The root and spine are held in the row at the middle of the widest M6 strap gap, found by query.
+  * The north and centre trees are fed from the root's output, so the pin's net drives the root and the west feed
+    only, and the west feed is at most a BUFx5.
+  * The trunk's rule doubles the spacing at the least width. The double-width rule of earlier releases was written
+    by the router as taper on all but pin stubs, because the kit's width tables have no double width.
+  * The root, the spine buffers and the BUFx24 stages of the lines are SLVT, from a new list of balanced SLVT buffers
+    in the technology set-up.
+  * The trees aim at the middle of the partitions' port registers, from a figure of the partition's own target
+    check, with FF misses weighed at 0.7. The register tree gets one level.
+* The trunk and port-register targets read the extraction made as sign-off's, at each corner, and say which file
+  they read. A new check (``make check-trunk-rule``) shows the rule on every trunk segment and the root's and spine's
+  clearance from the M6 straps. A new measurement (``make clock-trees``) gives each tree's insertion, spread, cell and
+  wire delay and FF over SS.
+* A balance of the partition's port registers as a group narrowed their spread from 22.0 to 14.7 ps, but its
+  routed partition failed sign-off's DRC deck on one marker, and it was taken out (CB-3). The partition is built as in
+  release 1.4, byte for byte.
+* The four mutants that survived release 1.4's seed 7 draw: BUSY's rise after a lone request now has a test in the
+  registers run that kills its mutant, the encoder's ``s2_last`` clear and the request synchroniser's second-stage
+  reset are proved to change no output, and the south turn flag changes only an order that the specification leaves
+  open (``doc/mutant_survivors.rst``). A directed case file (``tests/cases/pass_two.hex``) runs pass 2 in both engines
+  at once.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - review of the clock plan and the RTL freeze rule
+     - ten findings, R47 to R56, each fixed or answered
+   * - CB-1, release 1.4's trees per stage at SS and FF
+     - the boundary's cause: cells speed up alike, wire hardly, and a path's FF over SS follows its wire share
+   * - CB-2, the trunk's rule and the top built with seven trunk plans
+     - the router's log gives why the rule was dropped; the SLVT trunk brings the trunk to 136.5 ps
+   * - CB-3, the partition's port registers as a group
+     - 14.7 ps of spread, one DRC marker; taken out
+   * - CB-4, the boundary plans (three routed, three at the clock stage)
+     - best 27.4 ps at SS and 41.0 ps at FF, in the release's plan
+   * - mutant draws on the merged RTL (default and seed 7)
+     - 30 of 30 and 20 of 20 in the default draw; 28 of 30 and 19 of 20 with seed 7, whose survivors are the three
+       above with a proof or a reason
+   * - SO-12, ``make -k all signoff`` from a fresh clone of bbb16a7
+     - SIGNOFF PASS on msc_part (28 passed) and msc_top (29 passed), both modes, every check. Own checks: scan shift (8
+       and 9 chains), the chain check, the four-state reset check of both netlists, hold buffers, the trunk rule, the
+       targets (trunk 137.2 ps at SS), flat setup and hold, the boundary rule at SS (27.4 ps), both slack
+       correlations (13.0 and 20.0 ps), the clock tree measurement and the read-back pass; the boundary rule at FF
+       (41.0 ps) and the capacitance correlation miss. The partition was rebuilt byte for byte against release 1.4
+       (67 minutes)
+   * - CI, ``.ci/run`` from a fresh clone of bbb16a7 with an empty HOME
+     - passed in 12 min 51 s, beside SO-12
+
+=====================================  ===============================  ===============================
+figure (SO-12 against SO-11)           release 1.4 (ECO'd top)          release 1.5
+=====================================  ===============================  ===============================
+setup / hold slack, sign-off           +78.7 / +13.6 ps                 +110.1 / +14.0 ps
+cells, synthesized / placed            24,849 / 32,978; block 103,886   24,849 / 35,979; block 106,887
+cell area, sign-off                    5,075.2 um2                      5,263.3 um2 (+3.7%)
+wire length, sign-off                  432,976 um                       455,156 um (+5.1%)
+power, sign-off                        95.07 mW                         95.16 mW (+0.1%)
+SLVT share of the top's cells          2.4%                             4.3%
+hold buffers, shift / functional       233 / 758                        374 / 1,127 (+51%)
+trunk at the partition pins, SS        144.0 to 150.7 ps (missed;       134.9 to 137.2 ps (sign-off's
+                                       router's extraction)             extraction); FF 101.5 to 103.9 ps
+port registers of the top, SS          18.3 ps (clk_core)               29.4 ps (clk_core), 13.0 ps
+                                                                        (clk_reg)
+boundary registers, flat timing        46.5 ps SS, 54.0 ps FF (missed)  27.4 ps SS, 41.0 ps FF (missed)
+flat setup / hold                      SS +77.8 / +41.0, FF +13.6 hold  SS +90.5 / +31.9, FF +13.6 hold
+capacitance correlation                12.0% (missed)                   11.8% (missed)
+slack correlation                      21.3 ps                          20.0 ps
+coverage, mutants                      100% / 100%, 30/30 and 20/20     100% / 100%, 30/30 and 20/20
+=====================================  ===============================  ===============================
+
+The partition's figures are release 1.4's, since SO-12 rebuilt it byte for byte: setup +90.6 ps, hold +13.6 ps,
+17,727 placed cells, 20.54 mW, port registers 171.6 to 193.7 ps after its pin. Three figures rise by more than 2%,
+all from the new clock plan. The hold buffers rise by 510, and with them 2,229 more BUF and 418 more HB cells at the
+top: counted by the register that ends each chain, they sit on paths into the partitions' pins and into the
+north-strip queues (``u_reqq``), because at FF the top's boundary registers now clock 15 to 25 ps before the
+partitions' port registers (CB-4), and on paths between the west tree, which comes about 30 ps late, and the centre
+tree. The cell area (+3.7%) and the wire length (+5.1%) follow from those buffers. The SLVT share rises from 2.4% to
+4.3% of the top's cells: the trunk and line buffers are SLVT by plan, and the rest come from setup repair after the
+clock tree. Power is unchanged within 0.1%.
+
+Open items
+----------
+
+* Boundary rule of flat timing at FF: 41.0 ps against 30 ps (27.4 ps at SS is met). The top's centre tree speeds up
+  more from SS to FF than the partitions' path, and the west tree comes about 30 ps late at both corners.
+* Capacitance correlation: 10.2% (partition) and 11.8% (top) against 5%.
+* The top's clk_core port registers are 29.4 ps apart at SS against 30 ps, and the partition's port registers 22.1
+  ps; both pass with little room.
+* STATUS.BUSY reads 0 for one read about four edges into a lone lookup, when the lookup moves from the partition queue
+  into the partition, where the specification asks for BUSY while a request is held. This was found while writing the
+  BUSY test; no check is added, since it would fail on the RTL, and the RTL is not changed in this release.
+* The ECO's routed repair path with held start cells is still not exercised.
+* Release 1.3's weaknesses stand: groups of one in the clustering (R32) and the top's ``u_ingress`` endpoints.
 
 Release 1.4
 ===========

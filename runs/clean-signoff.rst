@@ -251,3 +251,31 @@ estimate), flat setup and hold and every target but the trunk pass. The trunk, t
 capacitance correlation (10.2% and 12.0%) miss, as listed in ``signoff/pending``. Not run in SO-11: the checks on
 bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``), which ran in earlier releases and on the ECO's reset
 check in EC-1, and ``make estimate-error``.
+
+SO-12, commit bbb16a7
+=====================
+
+Release 1.5, from a fresh clone with an empty build folder: ``make -k all signoff SIGNOFF_RUN=SO-12`` (67 minutes,
+with CI running beside it for 13). The partition was rebuilt byte for byte against release 1.4's final DEF, and the
+top is new. The sign-off command signed off both levels (excerpts in ``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_top      func setup at SS:  +110.1 rst_core_n -> ftl_rsp_valid
+   msc_top      func hold at FF:   +14.0  u_reqq[3].u_fifo.g_entry[0].data_q[76] -> u_reqq[2].req_data[52]
+   msc_top      targets: PASS trunk_slow: partition clock pins at 137.2, 136.9, 137.1, 134.9 ps, at most 150 ps
+   msc_top      targets: PASS port_clocks_clk_core_slow: 296 port registers 295.7 to 325.1 ps, spread 29.4 ps
+   msc_top      trunk rule: PASS (root and spine runs 1.36 um or more from the M6 straps)
+   msc_top      hold buffers: 1501, 374 on scan shift paths, 1127 on functional paths
+   flat         SS setup +90.5, hold +31.9 ps; FF setup +305.2, hold +13.6 ps; boundary 27.4 ps SS, 41.0 ps FF
+
+Own checks: scan shift through 8 and 9 chains (1,029 and 4,846 bits), the chain check, the four-state reset check of
+both netlists, hold buffers, the trunk rule, every target, flat setup and hold, the boundary rule at SS, slack
+correlation 13.0 ps (partition) and 20.0 ps (top), the clock tree measurement and the read-back of the hand-off views
+pass. The boundary rule at FF (41.0 ps) and the capacitance correlation (10.2% and 11.8%) miss, as listed in
+``signoff/pending``. The sign-off command recorded the top's new figures in ``runs/signoff.csv`` (``--record``). The
+checks on bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-12's build after it; their
+result is in the release notes.

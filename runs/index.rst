@@ -409,3 +409,58 @@ column.
      - 0
      - 17,727 / 32,978 placed cells
      - clean-signoff.rst, eco-revision2.rst
+   * - CB-1
+     - 5115769 (SO-11 layouts)
+     - both
+     - release 1.4's clock trees per stage at SS and FF: insertion, spread, cell and wire delay, FF over SS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock-budgets.rst
+   * - CB-2
+     - b5996b8 layout and 4a02126 to d90de06
+     - msc_top
+     - trunk rule trial routes on release 1.3's top, then the top built to GDS with seven trunk plans; the SLVT trunk (V12) reaches the partition pins at 136.5 ps at SS
+     - +79.7 (V12)
+     - 0
+     - +13.9 (FF, V12)
+     - 0
+     - 0
+     - \-
+     - clock-budgets.rst
+   * - CB-3
+     - 9504deb
+     - msc_part
+     - partition port registers balanced as a group: spread 22.0 to 14.7 ps at SS; sign-off fails one DRC marker (V0.M1.AUX.3); taken out
+     - +74.5
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 1 (deck)
+     - 17,769 placed cells
+     - clock-budgets.rst
+   * - CB-4
+     - 4a02126 to d90de06
+     - both
+     - boundary plans: V1 34.5 / 41.9 ps, V12 37.3 / 42.2 ps, V17 27.4 / 41.0 ps at SS / FF; V13 to V15 judged at the clock stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock-budgets.rst
+   * - SO-12
+     - bbb16a7
+     - both
+     - clean make -k all signoff, release 1.5; SIGNOFF PASS on msc_part and msc_top; own checks pass but flat timing's boundary rule at FF and capacitance correlation
+     - +90.6 / +110.1
+     - 0
+     - +13.6 / +14.0 (FF)
+     - 0
+     - 0
+     - 17,727 / 35,979 placed cells
+     - clean-signoff.rst, clock-budgets.rst
