@@ -79,6 +79,9 @@ What was run
        correlations (13.0 and 20.0 ps), the clock tree measurement and the read-back pass; the boundary rule at FF
        (41.0 ps) and the capacitance correlation miss. The partition was rebuilt byte for byte against release 1.4
        (67 minutes)
+   * - checks on bad inputs (``make targets-bad timing-bad readback-bad``) on SO-12's build, after it
+     - every check fails on its broken input, the trunk rule check on a copy of the final DEF with the root net's M6
+       run written as taper and the clock tree measurement on a swapped SPEF among them
    * - CI, ``.ci/run`` from a fresh clone of bbb16a7 with an empty HOME
      - passed in 12 min 51 s, beside SO-12
 

@@ -277,5 +277,5 @@ both netlists, hold buffers, the trunk rule, every target, flat setup and hold, 
 correlation 13.0 ps (partition) and 20.0 ps (top), the clock tree measurement and the read-back of the hand-off views
 pass. The boundary rule at FF (41.0 ps) and the capacitance correlation (10.2% and 11.8%) miss, as listed in
 ``signoff/pending``. The sign-off command recorded the top's new figures in ``runs/signoff.csv`` (``--record``). The
-checks on bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-12's build after it; their
-result is in the release notes.
+checks on bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-12's build after it, and each
+failed on its broken input as it must.
