@@ -175,6 +175,59 @@ fit-estimate: $(foreach level,$(TIMING_LEVELS),$(TIMING_DIR)/$(level)/placement.
 	FIT_INPUTS="$(ESTIMATE_INPUTS)" FIT_RUN="$(FIT_RUN)" FIT_OUT=$(ESTIMATE_FIT_OUT) \
 	  FIT_TABLE=$(TIMING_DIR)/estimate_fit.txt tclsh tests/fit_estimate.tcl
 
+# COUPLING STUDY
+# The global-route estimate against extraction, set beside the global router's usage of the gcells along each
+# net's guides. A layout is RUN:LEVEL:DATABASE:TIMING_FOLDER, whose timing folder holds the level's nets.txt and
+# slow.spef from make correlation. By default this build's two levels are measured, and each is fitted and applied
+# to both. Another build's layouts can be added, and COUPLING_FIT names the layouts to fit on as RUN:LEVEL.
+COUPLING_DIR := $(TIMING_DIR)/coupling
+COUPLING_RUN ?= build
+COUPLING_LAYOUTS ?= $(foreach level,$(TIMING_LEVELS),$(COUPLING_RUN):$(level):$(FINAL_DB_$(level)):$(TIMING_DIR)/$(level))
+COUPLING_FIT ?= $(foreach level,$(TIMING_LEVELS),$(COUPLING_RUN):$(level))
+usage_cmd = USAGE_DB=$(1) USAGE_TABLE=$(2) $(PNR_RUN) tests/route_usage.tcl
+coupling_cmd = COUPLING_LAYOUTS="$(1)" COUPLING_FIT="$(2)" COUPLING_TABLE=$(3) tclsh tests/fit_coupling.tcl
+
+# Each usage table is made again when its database is newer.
+.PHONY: coupling-usage fit-coupling fit-coupling-bad
+coupling-usage: tests/route_usage.tcl $(TIMING_COMMON)
+	@mkdir -p $(COUPLING_DIR)
+	for layout in $(COUPLING_LAYOUTS); do \
+	  IFS=: read -r run level database timing <<< "$$layout"; \
+	  table=$(COUPLING_DIR)/$$run-$$level/usage.txt; \
+	  if [ -s $$table ] && [ $$table -nt $$database ] && [ $$table -nt tests/route_usage.tcl ]; then continue; fi; \
+	  mkdir -p $$(dirname $$table); \
+	  $(call usage_cmd,$$database,$$table) > $$table.log 2>&1 || { tail -5 $$table.log; rm -f $$table; exit 1; }; \
+	  tail -1 $$table.log; \
+	done
+
+COUPLING_INPUTS = $(foreach layout,$(COUPLING_LAYOUTS),$(word 1,$(subst :, ,$(layout))):$(word 2,$(subst :, ,$(layout))):$(word 4,$(subst :, ,$(layout))):$(COUPLING_DIR)/$(word 1,$(subst :, ,$(layout)))-$(word 2,$(subst :, ,$(layout)))/usage.txt)
+
+fit-coupling: coupling-usage tests/fit_coupling.tcl
+	$(call coupling_cmd,$(COUPLING_INPUTS),$(COUPLING_FIT),$(COUPLING_DIR)/coupling.txt) > $(COUPLING_DIR)/coupling.log 2>&1 || \
+	  { tail -5 $(COUPLING_DIR)/coupling.log; exit 1; }
+	@cat $(COUPLING_DIR)/coupling.txt
+
+# The fit must stop on a usage table cut off in the middle of a line and on a missing extraction.
+COUPLING_FIRST = $(subst :, ,$(firstword $(COUPLING_INPUTS)))
+COUPLING_NAME = $(word 1,$(COUPLING_FIRST)):$(word 2,$(COUPLING_FIRST))
+COUPLING_BAD = $(TIMING_BAD)/coupling
+
+# $(call coupling_fail,LOG,COMMAND) passes only when the fit stops on a FAIL line.
+define coupling_fail
+	if $(2) > $(1) 2>&1; then echo "the coupling fit accepted a bad input, see $(1)"; exit 1; fi
+	grep '^FAIL: ' $(1)
+endef
+
+fit-coupling-bad: coupling-usage tests/fit_coupling.tcl
+	@mkdir -p $(COUPLING_BAD)/no_spef
+	head -n 300 $(word 4,$(COUPLING_FIRST)) > $(COUPLING_BAD)/usage_cut.txt
+	sed -n 301p $(word 4,$(COUPLING_FIRST)) | cut -c1-40 >> $(COUPLING_BAD)/usage_cut.txt
+	cp $(word 3,$(COUPLING_FIRST))/nets.txt $(COUPLING_BAD)/no_spef/
+	rm -f $(COUPLING_BAD)/no_spef/slow.spef
+	$(call expect_pass,$(COUPLING_BAD)/good.log,coupling fit,$(call coupling_cmd,$(COUPLING_NAME):$(word 3,$(COUPLING_FIRST)):$(word 4,$(COUPLING_FIRST)),$(COUPLING_NAME),$(COUPLING_BAD)/good.txt))
+	$(call coupling_fail,$(COUPLING_BAD)/cut.log,$(call coupling_cmd,$(COUPLING_NAME):$(word 3,$(COUPLING_FIRST)):$(COUPLING_BAD)/usage_cut.txt,$(COUPLING_NAME),$(COUPLING_BAD)/cut.txt))
+	$(call coupling_fail,$(COUPLING_BAD)/no_spef.log,$(call coupling_cmd,$(COUPLING_NAME):$(COUPLING_BAD)/no_spef:$(word 4,$(COUPLING_FIRST)),$(COUPLING_NAME),$(COUPLING_BAD)/no_spef.txt))
+
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, made under build/. Flat timing gets a partition SPEF with three
 # times the capacitance and, apart, a core period cut to 900 ps. Each correlation check must pass when the estimate
