@@ -408,11 +408,31 @@ The detailed router leaves the guides to find free tracks beside the spaced nets
 longer than the estimate. Not kept. A third attempt was not made, because the per-layer floor above rules out a
 new fit, and the layout changes that are left lie outside the routing settings.
 
+Usage term on the global routes (fourth attempt)
+------------------------------------------------
+
+Change, measured only: a per-layer term added to the global-route estimate, in fF per micron of the estimate's
+length, with a constant and a slope on the global router's usage over capacity of the gcells that the net's guides
+cross (``make fit-coupling``, ``tests/route_usage.tcl`` and ``tests/fit_coupling.tcl``). On SO-12's layouts the
+usage explains 1.6% of the partition's error and 7.1% of the top's (R2 of each net's relative error). Fitted on one
+level and applied to the other level and to SO-11's top:
+
+==============  ===============  ===============  ===============
+fitted on       SO-12 msc_part   SO-12 msc_top    SO-11 msc_top
+==============  ===============  ===============  ===============
+no term         10.2%            11.8%            12.0%
+SO-12 msc_part  10.0%            11.7%            11.8%
+SO-12 msc_top   11.7%            10.8%            11.2%
+==============  ===============  ===============  ===============
+
+The flow is not changed. The global router counts tracks per gcell, while the coupling depends on the tracks that
+the detailed router picks and on what runs beside them. ``runs/coupling-estimate.rst`` has the figures per layer.
+
 What can bring it down
 ======================
 
-* In the set-up, a per-layer value cannot. An estimate that knows each net's neighbours can, for example one made
-  after track assignment, or a crowding allowance fitted per layer to the extraction.
+* In the set-up, a per-layer value cannot, and neither can a per-layer term on the global router's usage (fourth
+  attempt). An estimate that knows each net's neighbours can, for example one made after track assignment.
 * In the layout, a spacing rule for long nets makes their capacitance per micron even (5.5% left in CC-5 and
   CC-6), once global routing prices such nets at the tracks that they really take.
 * In the top floorplan, wider strips would loosen the M6 bundles there.
