@@ -162,6 +162,45 @@ hold-buffers-bad: $(BUILD)/msc_part/detail.odb
 	then echo "hold_buffers accepted a missing database"; exit 1; fi
 	grep '^hold_buffers' $(TARGETS_DIR)/msc_part/hold_bad.log
 
+# HOLD BUFFERS BY CHAIN
+# Each level's hold buffers are grouped into chains and reported by class, path group, local tree and end register.
+# The report must add up to the hold buffer count of the same database. The databases, set-up and views can be
+# another build's, and the reports then go to a folder of this build (HOLD_REPORT_DIR), never to that build.
+HOLD_PART_DB ?= $(BUILD)/msc_part/$(HOLD_STAGE).odb
+HOLD_TOP_DB ?= $(BUILD)/msc_top/$(HOLD_STAGE).odb
+HOLD_TECH_DIR ?= $(TECH_DIR)
+HOLD_PART_VIEWS ?= $(PART_VIEWS)
+HOLD_REPORT_DIR ?= $(TARGETS_DIR)
+
+# $(call hold_report_cmd,LEVEL,DB,REPORT)
+hold_report_cmd = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_TECH=$(HOLD_TECH_DIR)/$(1).tcl \
+                  PART_VIEWS=$(if $(filter msc_top,$(1)),$(HOLD_PART_VIEWS)) HOLD_REPORT=$(3) $(PNR_RUN) tests/hold_report.tcl
+
+# $(call hold_report_run,LEVEL,DB)
+define hold_report_run
+	@mkdir -p $(HOLD_REPORT_DIR)/$(1)
+	status=0; $(call hold_report_cmd,$(1),$(2),$(HOLD_REPORT_DIR)/$(1)/hold_report.txt) \
+	  > $(HOLD_REPORT_DIR)/$(1)/hold_report.log 2>&1 || status=$$?; \
+	grep '^hold_report' $(HOLD_REPORT_DIR)/$(1)/hold_report.log || tail -5 $(HOLD_REPORT_DIR)/$(1)/hold_report.log; \
+	grep -q '^hold_report: PASS$$' $(HOLD_REPORT_DIR)/$(1)/hold_report.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: hold-report hold-report-bad
+hold-report: $(HOLD_PART_DB) $(HOLD_TOP_DB) tests/hold_report.tcl tests/hold_buffers.tcl
+	$(call hold_report_run,msc_part,$(HOLD_PART_DB))
+	$(call hold_report_run,msc_top,$(HOLD_TOP_DB))
+
+# The detailed placement has no hold buffers and a missing database has nothing, so both must fail.
+HOLD_BAD_DB ?= $(BUILD)/msc_part/detail.odb
+
+hold-report-bad: $(HOLD_BAD_DB)
+	@mkdir -p $(HOLD_REPORT_DIR)/msc_part
+	if $(call hold_report_cmd,msc_part,$<,) > $(HOLD_REPORT_DIR)/msc_part/hold_report_bad.log 2>&1; \
+	then echo "hold_report accepted a database without hold repair"; exit 1; fi
+	if $(call hold_report_cmd,msc_part,$(dir $<)none.odb,) >> $(HOLD_REPORT_DIR)/msc_part/hold_report_bad.log 2>&1; \
+	then echo "hold_report accepted a missing database"; exit 1; fi
+	grep '^hold_report' $(HOLD_REPORT_DIR)/msc_part/hold_report_bad.log
+
 # ALL OWN TARGET CHECKS
 # TRUNK RULE
 # Every segment of the trunk's nets on the rule's layers must be routed with the rule, except the short stubs into
