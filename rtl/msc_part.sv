@@ -421,14 +421,16 @@ module msc_part
   assign events = events_q;
 
   // BUSY
+  // A request counts from the edge that brings it in, since the flag itself
+  // takes one more edge and the top's queue stops counting it at that edge.
   logic busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= in_valid_q || pending_held || lookup_busy || updq_busy || (hold_valid != '0) || spill_busy
-             || rsp_valid || (applied_wait_q != '0) || (nofit_wait_q != '0) || (full_wait_q != '0);
+      busy_q <= req_valid || in_valid_q || pending_held || lookup_busy || updq_busy || (hold_valid != '0)
+             || spill_busy || rsp_valid || (applied_wait_q != '0) || (nofit_wait_q != '0) || (full_wait_q != '0);
     end
   end
 
