@@ -635,9 +635,13 @@ The flow library is Tcl, with setup, floorplan, clock and ECO files for each lev
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0190500, which takes revision 2 into the RTL. Up to release 1.4 it was frozen at
-bacde06, the RTL with which both levels first passed the sign-off command. A later change of the RTL cites the report
-line, review finding or failing test that asks for it, and goes through the ECO procedure when the layout is kept.
+The RTL is frozen at commit cccfbf2. It makes the partition's BUSY flag count a request from the edge that brings it
+in, because the registers run's BUSY sweep found STATUS.BUSY reading 0 for one read four core edges into a lone
+lookup or UPDATE, against the interface document's rule. Release 1.5 was frozen at 0190500, which takes revision 2
+into the RTL. Up to release 1.4 it was frozen at bacde06, the RTL with which both levels first passed the sign-off
+command. A later change of the RTL cites the report line, review finding or failing test that asks for it, and goes
+through the ECO procedure when the layout is kept. The BUSY fix changes the partition, so both levels are built anew
+from it.
 
 A released ECO is taken back into the sources before the next full build. Its patches are applied to ``rtl/``,
 ``tb/`` and ``tests/`` in commits of their own, and the merged files are compared with the patched copy that the ECO
