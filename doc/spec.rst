@@ -229,11 +229,10 @@ by construction.
 The trunk runs on M6 along the strip, between pairs of M6 supply straps 5.76 um apart. The clock script finds the
 widest gap between the straps inside the strip by querying the grid, places the root and the two spine buffers in the
 row nearest the middle of that gap, and holds them there (FIRM), so that legalization cannot move them next to a
-strap. The clock pin's net drives the root and the west tree's first buffer only. The north and centre trees are fed
-from the root's output. The west tree's first buffer, on the pin's net, is at most a BUFx5, since a BUFx12f there slowed
-the root's input by about 4 ps (run record CB-2). The trees fed from the root may take up to a BUFx12f. The root, the spine buffers and the
-BUFx24 stages of the trees' lines are SLVT, from the set-up's list of balanced SLVT buffers. They took 14 ps off the
-trunk at SS, and they bring the trees' lines closer to the partitions' ratio of FF to SS delay. The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
+strap. The clock pin's net drives the root alone. The two halves of the centre tree and the north trees are fed from
+the root's net, and the west tree from the west fork. The root, the spine buffers and the BUFx24 stages of the trees'
+lines are SLVT, from the set-up's list of balanced SLVT buffers, which took 14 ps off the trunk at SS (run record
+CB-2). The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
 tables allow only one and five times the least width on these layers, and the router writes any other width as a
 taper at the default width without the rule's spacing. That is what happened to the double-width rule of releases
 1.0 to 1.4 on all but a few pin stubs. Five times the width on M6 and M7 gained 2 ps over the spacing alone in a trial
@@ -245,19 +244,24 @@ part            place                                           cells
 root            south strip beside ``clk_core``, x 302 um        BUFx24 SLVT
 spine           south strip, one stage on each side             BUFx24 SLVT at the forks, x 117 and 487 um
 branches        fork to each of its two partition pins, 56 um   none
-centre tree     fed from the root, tap at x 302, y 60 um         first buffer, two BUFx24 SLVT, two tree levels
-west tree       fed from the pin, tap at x 5, y 60 um            first buffer, three BUFx24 SLVT, one tree level
-north trees     fed from the root, taps in the north strip at    first buffer, BUFx24 SLVT line, one tree level
-                x 173 and 432 um (over P1 and P2), y 114 um
+centre halves   first buffer on the root's net 122 um out       first buffer BUFx8 to BUFx24, a line of
+                along the spine (x 180 and 424 um), taps at     about 135 um to one BUFx24 SLVT tap, one
+                x 265 and 330 um, y 60 um                        tree level
+west tree       fed from the west fork, tap at x 85, y 15 um    first buffer BUFx8 to BUFx24, one BUFx24
+                                                                SLVT tap, one tree level
+north trees     fed from the root, taps in the north strip at    first buffer BUFx2 to BUFx12f, BUFx24 SLVT
+                x 173 and 432 um (over P1 and P2), y 114 um     line, one tree level
 register tree   ``clk_reg`` pin in the west column              no tap, one tree level on the pin
 ==============  ==============================================  ==========================================
 
 Each top register hangs, through its gate or leaf driver, on the local tree whose tap is nearest. The west tree
-thereby takes the west column, the strip registers near P0 and the spill counters in the channel between P0 and P1.
-The north trees take the partition queues in the north strip over P1 and P2 (``u_reqq``), which would otherwise hang
-100 to 180 um from the centre tap on long branches of its top net, and the centre tree takes the rest. The clock
-buffer of each spill SRAM hangs on the centre tree, with the spill logic that writes the SRAM, because the SRAM's
-50 ps hold time at every corner leaves no room for skew between two trees. The structure of each local tree is set
+thereby takes the west column and the register port's counters and read gate in the south strip near P0 and in the
+channel between P0 and P1. Release 1.5 had its tap at x 5 um, so its line ran 300 um west from the root and its
+branches 110 um back east to those counters, and it came about 30 ps late at both corners. The north trees take the
+partition queues in the north strip over P1 and P2 (``u_reqq``) that lie nearer their taps than a centre tap. The
+centre halves split the rest at x 297.5 um. The clock buffer of each spill SRAM hangs on the nearer centre half, with
+the spill logic that writes it. Both halves aim at the same arrival at both corners, and the SRAM's 50 ps hold time
+at every corner leaves no room for more than a few ps between them. The structure of each local tree is set
 by the clock script and not by the tree builder:
 
 #. Registers are cut into leaves of at most 16 within 16 um, each with a BUFx12f leaf buffer beside them.
@@ -266,24 +270,36 @@ by the clock script and not by the tree builder:
    at most eight leaves within 40 um.
 #. The gates and drivers are clustered by place into groups of at most eight within 60 um, each driven by a BUFx16f
    placed at the group's mean place, and these buffers again into groups of eight for the next level. The number of
-   such levels is fixed per tree (centre two, west, north and register trees one), so every register of a tree
-   lies exactly the same number of cells below its tap.
+   such levels is fixed per tree (one on every tree), so every register of a tree lies exactly the same number of
+   cells below its tap.
 #. The tree is balanced from the leaves up by drive strength alone. Cells on one net are each given the strength
    that brings the mean late arrival of the registers below it nearest to the latest of their fastest arrivals, at
    SS and at FF together. The spill SRAMs' clock pins count as registers here, so their buffers are sized with the
    leaves beside them. Buffers come from the set-up's clock buffer list (BUFx2 to BUFx24) and gates from
    ICGx2p67DC to ICGx8DC. No strength is taken that leaves a clock pin below the cell slower than 70 ps at SS.
+#. A branch that still comes more than 8 ps before its siblings' mean at SS, such as a level buffer over one light
+   gate or a driver of a few registers, gets up to three buffers (BUFx2 to BUFx8) in front of it, each sized to land
+   nearest that mean. A buffer that brings the branch no nearer is taken out again. Sizing alone left such branches
+   up to 45 ps early on the centre halves.
 #. Each local tree of ``clk_core`` aims at the middle of the partitions' port registers' arrivals, at SS and at FF,
    with a miss at FF weighing 0.7 of one at SS. The partition's timing view gives its latest register behind each
    pin at the pin's slew, and the partition's own target check, run on its extracted layout, gives how far before
-   that register the middle lies at each corner. The first buffer of the tree's line is sized from BUFx2 to BUFx12f to land nearest at both corners,
-   and a tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
+   that register the middle lies at each corner. The first buffer of a north tree's line is sized from BUFx2 to
+   BUFx12f, and that of the centre halves and the west tree from BUFx8 to BUFx24 in LVT or SLVT, to land nearest at
+   both corners. A tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
 
-The partition's tree is the tree builder's, and it leaves the registers next to the partition's ports (the port
-registers, 511 flops) spread over 22 ps at SS, from 172 to 194 ps after the clock pin. Fifteen of them, ungated, hang
-four buffers below the root and come about 10 ps after the rest. A balance of the port registers as a group, which
-gave the early ones a buffer of their own below their leaf, narrowed the spread to 14.7 ps, but its routed partition
-failed sign-off's DRC deck on one marker, and it was taken out (run record CB-3).
+The partition's tree is the tree builder's. It leaves the registers next to the partition's ports (the port
+registers, 511 flops) spread over 22 ps at SS, from 172 to 194 ps after the clock pin, and fifteen of them, ungated,
+hang four buffers below the root and come about 10 ps after the rest. The clock script therefore balances the port
+registers as a group around their median arrival once the tree stands. Each leaf's late port registers move onto a
+buffer, or a pair of buffers, of their own, fed from an earlier net of the same branch, in the feed and strength that
+land them nearest the median at SS and FF (a miss at FF weighing 0.7 of one at SS), so the late ones come up to the
+group rather than the group being slowed to them. Each leaf's early port registers get a buffer below the leaf where
+that lands them nearer. A move that does not narrow the miss is undone. The plan is 15 ps at SS. Release 1.5's first
+trial of a group balance, which only delayed the early registers, failed sign-off's DRC deck on one marker
+(V0.M1.AUX.3), where the detailed router had joined two VIA12s on a cell pin by an M1 jog with 7 nm patches beside
+it (run record CB-3). The partition's detailed router therefore starts at M2, as its global router does, and M1 is
+left to the cells' own pins.
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters
@@ -574,7 +590,7 @@ register port           5,965 ps            10000 - 4000 - 35, in clk_reg
 partition crossing      one cycle           up to 330 um of strip, registered on both sides
 SRAM read               240 ps              218 ps typical-only view plus 10% derate
 clock insertion         200 ps / 150 ps     partition / top trunk (plan 140 ps); section Clock budgets
-boundary registers      30 ps               at SS and FF in flat timing; section Clock budgets
+boundary registers      30 ps               at SS and FF in flat timing, plan 25 ps; section Clock budgets
 IR drop                 0.75% / 2.25%       partition / top; drops add, and the top grid carries the block's current
 macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
 lookup latency          8 cycles            limit 9
@@ -607,19 +623,30 @@ A boundary pair is a register of the top and a port register of a partition with
 compares late arrivals at the two clock pins. On-chip variation on the unshared parts of the two paths is not part
 of it; flat setup and hold and sign-off carry it. The two arrivals differ by at most the offset between the middles
 of the two groups' ranges plus half of each group's spread. Measured from means instead, the bound does not hold,
-because a group with a few late members has its mean near its earliest. With the port registers at 22 ps and the
-top's boundary registers at up to about 20 ps on one tree, 9 ps are left for the offset at each corner. The offset cannot be nulled at both corners while the two sides slow down differently
-from FF to SS. Release 1.4's trees were measured per stage (run record CB-1): cells speed up alike on every tree
-(FF over SS 0.54 to 0.58 for cell delay), and wire barely at all, since both corners read one extraction. A path's
-ratio therefore follows its share of wire. The partitions' path to their port registers has 23 to 25% of wire, mostly
-the trunk, and a ratio of 0.65. The top's centre tree has 11% and a ratio of 0.58, the north trees 16 to 18% and
-0.62, and the west tree 26% and 0.67. Each local tree is balanced to meet its target at SS and FF together, so a tree
-whose ratio is 0.58 sits about 14.5 ps late at SS and 14.5 ps early at FF when both corners weigh alike, well over
-the 9 ps left. The spreads are smaller at FF (about 0.6 to 0.8 of SS), so a miss at FF weighs 0.7 of one at SS when
-the trees are aimed, which puts the centre tree about 12 ps late at SS and 17 ps early at FF. The plan
-therefore does not meet the boundary rule. It narrows the offset, and the spreads and the centre tree's ratio remain.
-A tree with the partitions' wire share, for example one fed over a third M6 leg, and a port-register group that
-passes the DRC deck would be needed.
+because a group with a few late members has its mean near its earliest.
+
+The offset can be nulled at both corners only where both sides slow down alike from FF to SS. Release 1.4's trees
+were measured per stage (run record CB-1). Cell delay speeds up from SS to FF by 0.54 to 0.58 on every tree, and
+wire hardly at all, since both corners read one extraction. A path with a share ``w`` of wire therefore has a ratio
+of FF to SS of about 0.56 + 0.44 ``w``. At the clock stage the partitions' port registers lie about 302 ps (SS) and
+206 ps (FF) after the clock pin, a ratio of 0.68, which asks for ``w`` of about 0.27, some 80 ps of wire. Release
+1.5's centre tree had eight cells (root, first buffer, two line buffers, two tree levels, gate, leaf), 13% of wire
+and a ratio of 0.61, so aimed at SS it came about 15 ps early at FF.
+
+The centre tree is therefore split into two halves with six cells each (root, first buffer, tap, one tree level, gate
+or driver, leaf), and the wire moves to the trunk's own layer. Each half's first buffer sits on the root's net 122 um
+out along the spine, and its line runs about 135 um back to a tap among its registers. The distance along the spine
+sets the ratio, and the first buffer's strength sets the arrival. At the clock stage a first buffer 102 um out gave
+0.66 and 142 um gave 0.69 to 0.70, and 122 um gives 0.68 on both halves (run record CB-5). Halves fed from the forks
+came 40 to 60 ps late at SS with ratios of 0.69 to 0.73, because the spine buffer and its 185 um come first. The
+root's net gains the two first buffers' inputs, which moved the partition pins about 1 ps later at the clock stage.
+
+With both sides near 0.68, the aim lands each tree within about 3 ps of the middle at both corners. With the
+partitions' port registers at about 15 ps (section Clock trees) and the top's boundary registers at up to about 20 ps
+on one tree, the bound is about 3 + 7.5 + 10 = 20.5 ps, and the plan is 25 ps at each corner, which leaves room for
+the routed ECO and the scatter between builds. The north trees keep their buffered lines at a ratio of about 0.66,
+since their boundary registers (the partition queues) lie 100 um and more from any trunk point, and they are aimed
+like the others.
 
 Technology set-up and flow
 ==========================
