@@ -246,10 +246,10 @@ spine           south strip, one stage on each side             BUFx24 SLVT at t
 branches        fork to each of its two partition pins, 56 um   none
 centre halves   first buffer on the root's net 122 um out       first buffer BUFx8 to BUFx24, a line of
                 along the spine (x 180 and 424 um), taps at     about 135 um to one BUFx24 SLVT tap, one
-                x 265 and 330 um, y 60 um                        tree level
+                x 265 and 330 um, y 60 um                       tree level
 west tree       fed from the west fork, tap at x 85, y 15 um    first buffer BUFx8 to BUFx24, one BUFx24
                                                                 SLVT tap, one tree level
-north trees     fed from the root, taps in the north strip at    first buffer BUFx2 to BUFx12f, BUFx24 SLVT
+north trees     fed from the root, taps in the north strip at   first buffer BUFx2 to BUFx12f, BUFx24 SLVT
                 x 173 and 432 um (over P1 and P2), y 114 um     line, one tree level
 register tree   ``clk_reg`` pin in the west column              no tap, one tree level on the pin
 ==============  ==============================================  ==========================================
