@@ -40,6 +40,272 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -max_slew $clock_max_slew
 attach_macro_clocks $macro_clocks $clock_macro_buffer [expr {[lindex $macro_halo 0] + 1.0}] $clock_macro_levels
 
+# PORT REGISTERS
+# The registers next to the ports meet the top's registers across the
+# boundary, so they are balanced as a group around their median arrival. The
+# builder hangs a few ungated ones on a long branch that comes about 10 ps
+# after the rest. Each leaf's late port registers are moved onto a buffer, or
+# a pair of buffers, of their own fed from an earlier net of the same branch,
+# in the feed and strengths that land the leaf's latest port register nearest
+# the median at SS and FF. A miss at FF weighs 0.7 of one at SS, as for the
+# top's trees. The first of a pair stands halfway to the feed's driver, so
+# that a cell drives the long run. On the wire alone they came 8 ps late at FF
+# while on time at SS, since wire delay barely shrinks from SS to FF. Each
+# leaf's early ones get a buffer below the leaf, where that lands them nearer.
+# A move that does not narrow the miss is undone.
+set port_window 12.0                     ;# ps at SS by the placement estimate, about 15 ps extracted
+set port_exempt {scan_* rst_core_n rst_reg_n clk}   ;# no budget in function mode, asynchronous, or the clock
+set port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_feed_levels 3                   ;# earlier nets of a branch tried for its late registers
+set port_fast_weight 0.7
+
+proc late_rise {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "no rising arrival at [get_full_name $pin] in: $text"
+  }
+  return $late
+}
+
+proc port_register_clocks {exempt} {
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $exempt {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $ends {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        dict set found [get_full_name $cell]/CLK 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+# Nets above a leaf net that reach it through tree buffers alone.
+proc branch_feeds {net levels} {
+  set feeds {}
+  while {[llength $feeds] < $levels} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend feeds $net
+  }
+  return $feeds
+}
+
+proc port_miss {pins goals} {
+  estimate_parasitics -placement
+  set miss 0.0
+  foreach corner {slow fast} weight [list 1.0 $::port_fast_weight] goal $goals {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {late_rise [get_pins $pin] $corner}]]
+    set miss [expr {$miss + $weight * abs($latest - $goal)}]
+  }
+  # A clock slower than the tree's limit at a register rules the choice out.
+  if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] slew_max}]] > $::clock_max_slew} {
+    set miss [expr {$miss + 1000.0}]
+  }
+  return $miss
+}
+
+proc set_master {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+}
+
+# The strength of a port buffer that lands its registers nearest the goals,
+# and that miss.
+proc size_port_buffer {inst pins goals} {
+  set best {}
+  foreach cell $::port_buffers {
+    set_master $inst $cell
+    set miss [port_miss $pins $goals]
+    if {![llength $best] || $miss < [lindex $best 1]} {
+      set best [list $cell $miss]
+    }
+  }
+  set_master $inst [lindex $best 0]
+  return $best
+}
+
+proc insert_port_buffer {name pins} {
+  insert_buffer -buffer_cell [lindex $::port_buffers end] -load_pins [get_pins $pins] \
+    -location [registers_centre $pins] -buffer_name $name -net_name $name
+  return [[net_driver [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]] getInst]
+}
+
+proc move_pins {pins net} {
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc registers_centre {pins} {
+  set places [lmap pin $pins {iterm_centre [sta::sta_to_db_pin [get_pins $pin]]}]
+  return [lmap axis {0 1} {expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place $axis}]] / [llength $places]}}]
+}
+
+# Places a port buffer the given share of the way from its registers to the
+# driver of its feed.
+proc place_port_buffer {inst feed pins share} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [iterm_centre [net_driver $feed]] from_x from_y
+  lassign [registers_centre $pins] x y
+  set x [expr {$x + $share * ($from_x - $x)}]
+  set y [expr {$y + $share * ($from_y - $y)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+proc remove_port_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc report_port_registers {pins step} {
+  foreach corner {slow fast} {
+    set arrivals [lmap pin $pins {late_rise [get_pins $pin] $corner}]
+    puts [format "cts: %s %s %d port registers at %.1f to %.1f ps, median %.1f, spread %.1f" $step $corner \
+      [llength $arrivals] {*}[min_max $arrivals] [median $arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+
+read_built_constraints $::env(SDC)
+estimate_parasitics -placement
+set port_clocks [port_register_clocks $port_exempt]
+report_port_registers $port_clocks before
+set goals [lmap corner $corners {median [lmap pin $port_clocks {late_rise [get_pins $pin] $corner}]}]
+set half_window [expr {$port_window / 2}]
+
+# LATE PORT REGISTERS
+set late {}
+foreach pin $port_clocks {
+  if {[late_rise [get_pins $pin] slow] > [lindex $goals 0] + $half_window} {
+    dict lappend late [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+}
+set index 0
+set moved 0
+dict for {leaf pins} $late {
+  set leaf_net [[ord::get_db_block] findNet $leaf]
+  set feeds [branch_feeds $leaf_net $port_feed_levels]
+  if {![llength $feeds]} {
+    continue
+  }
+  set before [port_miss $pins $goals]
+
+  # one buffer from each feed, then a pair
+  move_pins $pins [lindex $feeds 0]
+  set first [insert_port_buffer port_clock_[incr index] $pins]
+  set input [$first findITerm A]
+  set best {}
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    lassign [size_port_buffer $first $pins $goals] cell miss
+    if {![llength $best] || $miss < [lindex $best 3]} {
+      set best [list $feed $cell {} $miss]
+    }
+  }
+  set second [insert_port_buffer port_clock_[incr index] $pins]
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    place_port_buffer $first $feed $pins 0.5
+    set_master $second [lindex $port_buffers end]
+    lassign [size_port_buffer $first $pins $goals] first_cell
+    set_master $first $first_cell
+    lassign [size_port_buffer $second $pins $goals] cell miss
+    if {$miss < [lindex $best 3]} {
+      set best [list $feed $first_cell $cell $miss]
+    }
+  }
+
+  lassign $best feed first_cell second_cell miss
+  $input disconnect
+  if {$miss < $before} {
+    $input connect $feed
+    set_master $first $first_cell
+    if {$second_cell eq ""} {
+      move_pins $pins [[$first findITerm Y] getNet]
+      remove_port_buffer $second
+      place_port_buffer $first $feed $pins 0.0
+    } else {
+      place_port_buffer $first $feed $pins 0.5
+      set_master $second $second_cell
+    }
+    incr moved
+    set cells [lmap cell [list $first_cell $second_cell] {
+      expr {$cell eq "" ? [continue] : [regsub {_ASAP7.*} $cell {}]}
+    }]
+    puts [format "cts: %d late port registers of %s moved onto %s fed from %s, miss %.1f to %.1f ps" \
+      [llength $pins] $leaf [join $cells] [$feed getName] $before $miss]
+  } else {
+    move_pins $pins $leaf_net
+    remove_port_buffer $second
+    remove_port_buffer $first
+  }
+}
+
+# EARLY PORT REGISTERS
+set early {}
+foreach pin $port_clocks {
+  if {[late_rise [get_pins $pin] slow] < [lindex $goals 0] - $half_window} {
+    dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+}
+set buffered 0
+dict for {leaf pins} $early {
+  set before [port_miss $pins $goals]
+  set inst [insert_port_buffer port_clock_[incr index] $pins]
+  lassign [size_port_buffer $inst $pins $goals] cell miss
+  if {$miss < $before} {
+    incr buffered
+  } else {
+    move_pins $pins [[ord::get_db_block] findNet $leaf]
+    remove_port_buffer $inst
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: port registers aimed at %.1f ps at SS and %.1f ps at FF, %d late leaves moved, %d of %d early\
+  leaves buffered" {*}$goals $moved $buffered [dict size $early]]
+report_port_registers $port_clocks after
+
 # SCAN CHAINS BY CLOCK LEAF
 puts "cts: [stitch_by_leaf [list [port_segments [lindex $scan_ports 0]]] $sync_first_stage]"
 
