@@ -42,8 +42,12 @@ set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_macro_levels 2                 ;# above the leaf nets
 
 # ROUTE
+# The router starts at M2, as global routing does. Given M1, it joined two
+# VIA12s on a cell pin by an M1 jog off the pin's centre, with 7 nm patches
+# beside it, which left the pin's V0 without M1 flush on two opposite sides
+# (V0.M1.AUX.3 of the kit's deck, which the router's own check does not know).
 set route_layer_adjustment 0.25          ;# share of each layer's tracks held back in global routing
-set route_bottom_layer M1
+set route_bottom_layer M2
 set route_top_layer M6
 
 # FINISH
