@@ -279,11 +279,23 @@ by the clock script and not by the tree builder:
    that register the middle lies at each corner. The first buffer of the tree's line is sized from BUFx2 to BUFx12f to land nearest at both corners,
    and a tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
 
-The partition's tree is the tree builder's, and it leaves the registers next to the partition's ports (the port
-registers, 511 flops) spread over 22 ps at SS, from 172 to 194 ps after the clock pin. Fifteen of them, ungated, hang
-four buffers below the root and come about 10 ps after the rest. A balance of the port registers as a group, which
-gave the early ones a buffer of their own below their leaf, narrowed the spread to 14.7 ps, but its routed partition
-failed sign-off's DRC deck on one marker, and it was taken out (run record CB-3).
+The tree builder leaves the registers next to the partition's ports (the port registers, 511 flops) spread over
+22 ps at SS, from 172 to 194 ps after the clock pin. Ten of them, ungated, hang on one long branch and come about
+10 ps after the rest at SS and 14 ps at FF. The partition's clock script therefore balances the port registers as a
+group around their median arrival:
+
+* A leaf whose port registers come more than 6 ps after the median at SS, by the placement estimate, has them moved
+  onto one or two buffers of their own. These are fed from an earlier net of the same branch, in the feed and
+  strengths (BUFx2 to BUFx12f) that land the leaf's latest port register nearest the median at SS and FF, with a
+  miss at FF weighing 0.7 of one at SS.
+* The first of a pair stands halfway to the feed's driver, so that a cell drives the long run. Driven over the wire
+  alone, the moved registers came 8 ps late at FF while on time at SS.
+* A leaf whose port registers come more than 6 ps before the median gets a buffer below the leaf only where that
+  lands them nearer. A buffer there adds about 20 ps, so none has taken one so far.
+
+Extracted, the port registers then span 15.9 ps at SS and 13.8 ps at FF (run record PG-1). An earlier form of the
+balance failed sign-off's DRC deck on one marker (run record CB-3). Its cause was the router's M1, and the partition's
+detailed router now starts at M2, as its global routing does.
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters

@@ -464,3 +464,14 @@ column.
      - 0
      - 17,727 / 35,979 placed cells
      - clean-signoff.rst, clock-budgets.rst
+   * - PG-1
+     - f237f3e and d5899ec
+     - msc_part
+     - port registers balanced as a group, late ungated ones moved forward: spread 22.1 to 15.9 ps at SS and 23.0 to 13.8 ps at FF; the router from M2 clears V0.M1.AUX.3; SIGNOFF PASS
+     - +83.4
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 17,734 placed cells
+     - port-register-group.rst
