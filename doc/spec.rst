@@ -288,18 +288,24 @@ by the clock script and not by the tree builder:
    BUFx12f, and that of the centre halves and the west tree from BUFx8 to BUFx24 in LVT or SLVT, to land nearest at
    both corners. A tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
 
-The partition's tree is the tree builder's. It leaves the registers next to the partition's ports (the port
-registers, 511 flops) spread over 22 ps at SS, from 172 to 194 ps after the clock pin, and fifteen of them, ungated,
-hang four buffers below the root and come about 10 ps after the rest. The clock script therefore balances the port
-registers as a group around their median arrival once the tree stands. Each leaf's late port registers move onto a
-buffer, or a pair of buffers, of their own, fed from an earlier net of the same branch, in the feed and strength that
-land them nearest the median at SS and FF (a miss at FF weighing 0.7 of one at SS), so the late ones come up to the
-group rather than the group being slowed to them. Each leaf's early port registers get a buffer below the leaf where
-that lands them nearer. A move that does not narrow the miss is undone. The plan is 15 ps at SS. Release 1.5's first
-trial of a group balance, which only delayed the early registers, failed sign-off's DRC deck on one marker
-(V0.M1.AUX.3), where the detailed router had joined two VIA12s on a cell pin by an M1 jog with 7 nm patches beside
-it (run record CB-3). The partition's detailed router therefore starts at M2, as its global router does, and M1 is
-left to the cells' own pins.
+The tree builder leaves the registers next to the partition's ports (the port registers, 511 flops) spread over
+22 ps at SS, from 172 to 194 ps after the clock pin. Ten of them, ungated, hang on one long branch and come about
+10 ps after the rest at SS and 14 ps at FF. The partition's clock script therefore balances the port registers as a
+group around their median arrival:
+
+* A leaf whose port registers come more than 6 ps after the median at SS, by the placement estimate, has them moved
+  onto one or two buffers of their own. These are fed from an earlier net of the same branch, in the feed and
+  strengths (BUFx2 to BUFx12f) that land the leaf's latest port register nearest the median at SS and FF, with a
+  miss at FF weighing 0.7 of one at SS.
+* The first of a pair stands halfway to the feed's driver, so that a cell drives the long run. Driven over the wire
+  alone, the moved registers came 8 ps late at FF while on time at SS.
+* A leaf whose port registers come more than 6 ps before the median gets a buffer below the leaf only where that
+  lands them nearer. A buffer there adds about 20 ps, so none has taken one so far.
+
+The plan is 15 ps at SS. In a trial build on release 1.5's RTL the port registers, extracted, spanned 15.9 ps at SS
+and 13.8 ps at FF (run record PG-1). An earlier form of the balance failed sign-off's DRC deck on one marker (run
+record CB-3). Its cause was the router's M1, and the partition's detailed router now starts at M2, as its global
+routing does, and lays no M1. The set-up's range for partitions stays M1 to M6, and M1 carries the cells' own pins.
 
 The scan chains are stitched again by clock leaf once the trees stand, so that neighbours on a chain share a leaf
 buffer. Where a chain leaves a partition for the top or the next partition, and where the top's segment enters
