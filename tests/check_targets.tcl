@@ -393,7 +393,10 @@ if {$level eq "msc_top"} {
 }
 
 # FIGURES FOR THE TOP
+# The top's clock stage aims at these figures and reads the views made from the
+# same database, so the figures name that database by its digest.
 if {[info exists ::env(FIGURES_OUT)]} {
+  dict set figures source_db [lindex [exec md5sum $::env(CHECK_DB)] 0]
   set out [open $::env(FIGURES_OUT) w]
   puts $out $figures
   close $out
