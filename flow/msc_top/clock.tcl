@@ -185,7 +185,7 @@ proc split_clock_leaves {root_nets gate_cell leaf_cell leaf_size leaf_span} {
 }
 
 
-# Register clock pins below a net as {pin cells}, with the buffers and gates
+# Register clock pins below a net as {pin cells iterm}, with the buffers and gates
 # between the net and the pin counted. The spill SRAMs' clock pins count as
 # registers, so that the balance sizes their buffers with the leaves beside
 # them; left out, they came 25 ps after the registers at FF and 45 ps at SS.
@@ -205,7 +205,7 @@ proc registers_below {net} {
       } elseif {[regexp {^BUF} [$master getName]]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {$cells + 1}]
       } elseif {[$master isSequential] && (![$master isBlock] || [$master getName] eq $::spill_macro)} {
-        lappend found [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $cells]
+        lappend found [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $cells $iterm]
       }
     }
   }
@@ -519,7 +519,7 @@ puts "cts: $gates clock gates, $leaves leaf buffers"
 # hold time at every corner leaves no room for skew between two trees.
 set tree_loads [dict create]
 set tree_nets [dict create]
-foreach {name clock source x y levels} $local_trees {
+foreach {name clock source x y levels line feed_x} $local_trees {
   dict set tree_loads $name {}
 }
 foreach clock [list $core_clock $register_clock] {
@@ -528,14 +528,11 @@ foreach clock [list $core_clock $register_clock] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${core_clock}_root"} {
       continue
     }
-    if {[[$iterm getInst] getName] in $macro_buffers} {
-      dict lappend tree_loads $clock_macro_tree $iterm
-      continue
-    }
+    set macro [expr {[[$iterm getInst] getName] in $macro_buffers}]
     lassign [iterm_centre $iterm] x y
     set nearest ""
-    foreach {name tree_clock - tap_x tap_y -} $local_trees {
-      if {$tree_clock ne $clock} {
+    foreach {name tree_clock - tap_x tap_y - - -} $local_trees {
+      if {$tree_clock ne $clock || $macro && $name ni $clock_macro_trees} {
         continue
       }
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
@@ -553,10 +550,24 @@ foreach clock [list $core_clock $register_clock] {
 # buffers then stand no more than a spine step apart.
 set taps {}
 set tree_sources [dict create]
-foreach {name clock source x y levels} $local_trees {
+set direct_lines {}
+foreach {name clock source x y levels line feed_x} $local_trees {
   dict set tree_sources $name $source
   if {$source eq "port"} {
     set net [[$block findBTerm $clock] getNet]
+  } elseif {$line in {direct end}} {
+    lassign [dict get $trunk_ends $source] from_x from_y
+    if {$feed_x ne "-"} {
+      set from_x $feed_x
+    }
+    set net [add_clock_buffer $trunk_feed_buffer ${clock}_${name}_feed [dict get $trunk_nets $source] \
+      $from_x $from_y]
+    lappend spine_nets $net
+    lappend direct_lines $name
+    if {$line eq "end"} {
+      set net [add_clock_buffer $trunk_buffer ${clock}_${name}_tap $net $x $y]
+    }
+    dict set taps $name $net
   } else {
     lassign [dict get $trunk_ends $source] from_x from_y
     set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
@@ -629,6 +640,77 @@ dict for {name net} $tree_nets {
   puts "cts: $name tree balanced by $changed cells resized"
 }
 
+# EARLY BRANCHES
+# A branch with one light gate or a few registers stays early whatever its
+# cells' strength. From the tap down, a branch still more than the tolerance
+# before its siblings' mean at SS gets a buffer in front of it, sized to land
+# nearest that mean, and another while it stays early. A buffer that brings it
+# no nearer is taken out again, and no strength is taken that leaves a clock
+# pin below it slower than the tree's slew limit.
+proc pad_branch {inst goal tolerance sizes limit} {
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set pads 0
+  set slow [lindex [register_arrivals [output_net $inst]] 0]
+  while {$slow < $goal - $tolerance && $pads < $limit} {
+    set source [$input getNet]
+    lassign [iterm_centre $input] x y
+    set name [$inst getName]_pad$pads
+    insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_clock
+    estimate_parasitics -placement
+    set pad [[net_driver [$input getNet]] getInst]
+    set best ""
+    foreach cell $sizes {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      if {[worst_clock_slew [output_net $pad]] > $::clock_slew_limit} {
+        continue
+      }
+      set trial [lindex [register_arrivals [output_net $inst]] 0]
+      if {$best eq "" || abs($trial - $goal) < abs($best_slow - $goal)} {
+        set best $cell
+        set best_slow $trial
+      }
+    }
+    if {$best eq "" || abs($best_slow - $goal) >= abs($slow - $goal)} {
+      set net [$input getNet]
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    set slow $best_slow
+    incr pads
+  }
+  return $pads
+}
+
+dict for {name net} $tree_nets {
+  set padded 0
+  foreach nets [tree_levels $net] {
+    foreach parent $nets {
+      set children {}
+      foreach iterm [$parent getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+            && [llength [registers_below [output_net $inst]]]} {
+          lappend children $inst
+        }
+      }
+      if {[llength $children] < 2} {
+        continue
+      }
+      set goal [lindex [register_arrivals $parent] 0]
+      foreach inst $children {
+        incr padded [pad_branch $inst $goal $branch_tolerance $branch_pad_sizes $branch_pad_limit]
+      }
+    }
+  }
+  puts "cts: $name tree early branches given $padded buffers"
+}
+
 # SCAN CHAINS BY CLOCK LEAF
 # The lockups load the partition clock pins, so they go in ahead of the balance.
 lassign [lmap index $chain_gap {lindex [instances_of $partition] $index}] before after
@@ -649,6 +731,10 @@ puts "cts: [block_output_lockups [instances_of $partition] clk $lockup_cell $loc
 set channel [open [file join $::env(LAYOUT_DIR) .. targets $partition figures.txt]]
 set part_figures [read $channel]
 close $channel
+set part_db [file join $::env(PART_VIEWS) .. final.odb]
+if {![dict exists $part_figures source_db] || [dict get $part_figures source_db] ne [lindex [exec md5sum $part_db] 0]} {
+  error "the partition's figures do not come from $part_db, which its views come from"
+}
 read_built_constraints $::env(SDC)
 estimate_parasitics -placement
 set targets {}
@@ -674,13 +760,26 @@ dict for {name net} $taps {
   set padding 0
   while 1 {
     set best ""
-    foreach cell [expr {[dict get $tree_sources $name] eq "pin" ? $pin_feed_sizes : $trunk_feed_sizes}] {
+    if {$name in $direct_lines} {
+      set sizes $line_feed_sizes
+    } elseif {[dict get $tree_sources $name] eq "pin"} {
+      set sizes $pin_feed_sizes
+    } else {
+      set sizes $trunk_feed_sizes
+    }
+    foreach cell $sizes {
       $feed swapMaster [[ord::get_db] findMaster $cell]
+      if {[worst_clock_slew [output_net $feed]] > $clock_slew_limit} {
+        continue
+      }
       set arrivals [register_arrivals $net]
       if {$best eq "" || [corner_miss $arrivals $goals $aim_weights] < [corner_miss $best_arrivals $goals $aim_weights]} {
         set best $cell
         set best_arrivals $arrivals
       }
+    }
+    if {$best eq ""} {
+      error "no first buffer of the $name tree keeps its clock pins within the slew limit"
     }
     $feed swapMaster [[ord::get_db] findMaster $best]
     lassign $best_arrivals slow fast
@@ -746,6 +845,20 @@ foreach corner $corners {
 report_clock_skew -include_internal_latency
 report_clock_skew -hold -include_internal_latency
 report_local_trees cts $tree_nets $corners
+foreach {name - - x y - - -} $local_trees {
+  if {![dict exists $tree_nets $name]} {
+    continue
+  }
+  set distances {}
+  foreach entry [registers_below [dict get $tree_nets $name]] {
+    lassign [iterm_centre [lindex $entry 2]] register_x register_y
+    lappend distances [expr {abs($register_x - $x) + abs($register_y - $y)}]
+  }
+  set distances [lsort -real $distances]
+  puts [format "cts: %s tree registers %.0f um from its tap at the median, %.0f um at 95%%, %.0f um at most" $name \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances [expr {int(0.95 * [llength $distances])}]] \
+    [lindex $distances end]]
+}
 report_design_area
 report_stage_timing cts $corners
 foreach corner $corners {

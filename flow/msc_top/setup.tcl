@@ -96,7 +96,7 @@ set clock_gate_sizes {ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP
                       ICGx8DC_ASAP7_75t_L}   ;# the tree's buffers come from the set-up's clock list
 set clock_slew_limit 70                  ;# ps at SS on a register's clock pin, for sign-off's 60 at TT
 set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
-set clock_macro_tree centre              ;# the tree of the spill logic that writes the SRAMs
+set clock_macro_trees {centre_west centre_east}   ;# the trees of the spill logic that writes the SRAMs
 set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock without a buffer
 
 # TRUNK
@@ -104,19 +104,25 @@ set trunk_buffer BUFx24_ASAP7_75t_SL       ;# from the set-up's trunk list
 set trunk_feed_buffer BUFx4_ASAP7_75t_L  ;# first buffer of a line to a local tree
 set trunk_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set pin_feed_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}   ;# on the pin's net, where a BUFx12f cost the trunk 4 ps
+set line_feed_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+                     BUFx24_ASAP7_75t_SL}
 set trunk_step 190.0                     ;# um between trunk buffers at most
 set trunk_layers M4:M7                   ;# double spacing
 set trunk_strap_layer M6                 ;# the spine's layer along the strip
 # The north taps stand in the strip over P1 and P2, among the partition
 # queues, which lay 100 um and more from the centre tap.
 set local_trees {
-  centre   clk_core root 302.0 60.0 2
-  west     clk_core pin    5.0 60.0 1
-  north1   clk_core root 173.1 114.0 1
-  north2   clk_core root 431.5 114.0 1
-  register clk_reg  port   2.0 80.0 1
-}                                        ;# name, clock, source, tap place in um, levels above the gates
+  centre_west clk_core root 265.0 60.0 1 end 180.0
+  centre_east clk_core root 330.0 60.0 1 end 424.0
+  west        clk_core west  85.0 15.0 1 end -
+  north1      clk_core root 173.1 114.0 1 buffered -
+  north2      clk_core root 431.5 114.0 1 buffered -
+  register    clk_reg  port   2.0 80.0 1 - -
+}                                        ;# name, clock, source, tap place in um, levels above the gates, line, feed's place on the source net
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
+set branch_tolerance 8.0                 ;# ps that a branch may stay before its siblings' mean at SS
+set branch_pad_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set branch_pad_limit 3
 set trunk_tolerance 10.0                 ;# ps that a local tree may stay early
 set aim_weights {1.0 0.7}                ;# SS and FF misses of a local tree, as the groups' spreads at FF to SS
 set trunk_padding_limit 8
