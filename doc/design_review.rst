@@ -14,7 +14,10 @@ Revision 2) by one reviewer who had only the requirements and that plan, before 
 from a review of release 1.5's clock plan (specification, sections Clock trees, Budgets and Clock budgets, and RTL
 freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release.
 The SLVT trunk and line buffers and the cap on the lines' first buffers came later, from the trial builds of run
-record CB-2, and were not reviewed.
+record CB-2, and were not reviewed then. R57 is a defect that the bench found, not a review finding. R58 to R65 come
+from a review of release 1.6's clock plan (specification, sections Clock trees, Budgets and Clock budgets, with the
+SLVT trunk and line buffers and the caps on the first buffers) by one reviewer who had only the requirements and those
+sections, before the layout runs of the release.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +431,71 @@ record CB-2, and were not reviewed.
      - No change. The floorplan check holds pin sides and the channel, and global routing gives the strip's usage
        at the cut between P1 and the centre; the top routes without overflow.
      - ``make check-floorplan-top``; ``build/msc_top/grt.log`` strip usage
+   * - R57
+     - A lone LOOKUP or UPDATE, with STATUS read four core edges after the request is accepted. The request has left
+       the top's queue for the partition's input register, the queue no longer counts it, and the partition's busy
+       flop takes it only one edge later, so BUSY reads 0 where the interface document asks for 1.
+     - serious
+     - The partition's busy flop also takes the request at its input (commit cccfbf2). Found by the registers run's
+       BUSY sweep, which failed on release 1.5's RTL with three reads and passes on the fix (run record BS-1).
+     - bench ``registers`` (BUSY sweep, every core-edge offset of a lone lookup hit, miss, UPDATE and illegal
+       request)
+   * - R58
+     - Clock plan 1.6. By nearest tap, a top register in the south strip east of x 408 um hangs on the north-east
+       tree, up to 217 um from its tap across P3.
+     - serious
+     - No change of the assignment. At the clock stage no ``clk_core`` register lies in the south strip east of
+       x 400 um, and the stage log now gives each tree's registers' distance to the tap (median, 95% and largest).
+     - ``build/msc_top/cts.log`` (distance per tree); flat boundary timing
+   * - R59
+     - Clock plan 1.6. Branches of one tree with different wire lengths are met by cell delay at SS, which leaves the
+       near branches early at FF, for example P0's queue 112 um further from the north tap than P1's.
+     - serious
+     - No change of the structure. Each tree's spread at SS and FF is measured at the clock stage and on the routed
+       and extracted layout, and the bound is derived per tree from those spreads.
+     - ``make clock-trees`` (per tree at SS and FF); flat boundary timing at FF
+   * - R60
+     - Clock plan 1.6. The bound's 3 ps offset was not supported: the north trees run at 0.66 against 0.68, which is
+       about 6 ps at FF, and the partition pins' skew was left out of the partitions' spread.
+     - moderate
+     - The bound is derived per tree with the clock stage's offsets and the pins' skew included (section Clock
+       budgets). The plan of 25 ps holds for the centre halves; the north and west trees' figures are read from flat
+       timing.
+     - flat boundary timing per partition and way; run record CB-5
+   * - R61
+     - Clock plan 1.6. The trunk figures and margin were those of release 1.5's feeds, and one passage still put the
+       west tree's first buffer on the pin's net.
+     - moderate
+     - The passage was corrected (the pin's net drives the root alone). The trunk is read on sign-off's extraction of
+       each build, four pins apart, against the limit of 150 ps and the plan of 140 ps.
+     - ``make check-targets-top`` (trunk at SS and FF)
+   * - R62
+     - Clock plan 1.6. The branch padding adds cells to some registers' paths, pads by SS only, cannot act on a late
+       branch, and could take a BUFx2 that breaks the slew limit.
+     - moderate
+     - The level count is stated as tree levels, with the padding on top. Every size that the padding or the aim
+       takes is checked against the 70 ps slew limit at every clock pin below it, and the aim stops with an error if
+       none passes. A late branch is met by the sizing, which aims every sibling at the latest. The padded branches'
+       FF miss stands and is measured.
+     - ``build/msc_top/cts.log``; ``make clock-trees``; sign-off ``clocks``
+   * - R63
+     - Clock plan 1.6. The top could be aimed from a partition view and a target figure of different builds, which
+       moves the middle by up to 8.5 ps.
+     - moderate
+     - The partition's figures carry the digest of the final database that they were read from, and the top's clock
+       stage stops when it differs from that of the database beside the views.
+     - top clock stage; seen to stop on figures of another database (run record CB-5)
+   * - R64
+     - Clock plan 1.6. An SRAM's clock buffer goes to the nearer centre half, while registers that write the SRAM
+       can hang on the other half, with up to 26 ps between them by the plan's own spreads.
+     - moderate
+     - No change. Both halves aim at one arrival at both corners, and hold into the SRAMs is repaired and checked in
+       flat timing and sign-off at FF. The hold buffers into the SRAMs are counted apart.
+     - sign-off ``slack``; ``make flat-timing``; ``make hold-report`` (into SRAM)
+   * - R65
+     - Clock plan 1.6. Starting the partition's detailed router at M2 seemed to leave the requirements' M1 to M6 and
+       the CI check of the routing layers; the top's router still starts at M1.
+     - minor
+     - The set-up's range stays M1 to M6 and M1 carries the cells' pins, so the CI check is unchanged. The top keeps
+       M1, since its routed layouts have passed sign-off's DRC deck in every release.
+     - ``make check-floorplan-part``; sign-off ``drc`` at both levels

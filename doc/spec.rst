@@ -270,8 +270,8 @@ by the clock script and not by the tree builder:
    at most eight leaves within 40 um.
 #. The gates and drivers are clustered by place into groups of at most eight within 60 um, each driven by a BUFx16f
    placed at the group's mean place, and these buffers again into groups of eight for the next level. The number of
-   such levels is fixed per tree (one on every tree), so every register of a tree lies exactly the same number of
-   cells below its tap.
+   such levels is fixed per tree (one on every tree), so every register of a tree lies the same number of tree
+   levels below its tap. The buffers of the next step come on top of these levels.
 #. The tree is balanced from the leaves up by drive strength alone. Cells on one net are each given the strength
    that brings the mean late arrival of the registers below it nearest to the latest of their fastest arrivals, at
    SS and at FF together. The spill SRAMs' clock pins count as registers here, so their buffers are sized with the
@@ -612,13 +612,14 @@ Clock budgets
 The trunk is the root, one BUFx24 spine stage and about 185 um of M6 to each fork, then 56 um to each pin. Release
 1.3's trunk reached the west pins at 150.7 ps at SS in the router's extraction. Its cause was found at both ends of
 the root: feeds on the pin's net slowed the root's input (4.5 ps), and the root's west leg ran 80 nm above a VDD strap
-(5.3 ps). The west tree's first buffer stays on the pin's net, as in release 1.2, so part of the first 4.5 ps remains.
-The double spacing took 3.8 ps off the west pins and 7.5 ps off the east pins in a trial route of release 1.3's
-layout. In sign-off's extraction, which the trunk target now reads, release 1.3's trunk came to 154.5 ps, and the
-first build of this plan with LVT buffers to 150 to 151 ps once the feeds were capped at BUFx5. The SLVT root and
-spine bring it to about 136 ps, which leaves about 14 ps for a routed ECO and for the scatter of routing between
-builds (2 to 4 ps in CB-2). The four
-pins are reported apart, since the two legs are equal in length but not in their neighbours.
+(5.3 ps). From this release the pin's net drives the root alone, and no tree's first buffer sits on it. The double
+spacing took 3.8 ps off the west pins and 7.5 ps off the east pins in a trial route of release 1.3's layout. In
+sign-off's extraction, which the trunk target reads, release 1.3's trunk came to 154.5 ps, the first build of release
+1.5's plan with LVT buffers to 150 to 151 ps once the feeds on the pin's net were capped at BUFx5, and the SLVT root
+and spine brought it to 134.9 to 137.2 ps in release 1.5. The root's net now also carries the centre halves' first
+buffers, and the west fork the west tree's, which loads the west pins a little more than the east. The trunk target
+reads the four pins apart on sign-off's extraction of each build, against the 150 ps limit, and the plan of 140 ps
+leaves about 3 ps for a routed ECO and for the scatter of routing between builds (2 to 4 ps in CB-2).
 
 Neither the row nor the rule keeps the router's M6 track away from a strap, since double spacing (64 nm) is less than
 release 1.3's 80 nm. The trunk rule check therefore measures, on the routed DEF, the gap between each M6 run of 10 um
@@ -647,12 +648,17 @@ sets the ratio, and the first buffer's strength sets the arrival. At the clock s
 came 40 to 60 ps late at SS with ratios of 0.69 to 0.73, because the spine buffer and its 185 um come first. The
 root's net gains the two first buffers' inputs, which moved the partition pins about 1 ps later at the clock stage.
 
-With both sides near 0.68, the aim lands each tree within about 3 ps of the middle at both corners. With the
-partitions' port registers at about 15 ps (section Clock trees) and the top's boundary registers at up to about 20 ps
-on one tree, the bound is about 3 + 7.5 + 10 = 20.5 ps, and the plan is 25 ps at each corner, which leaves room for
-the routed ECO and the scatter between builds. The north trees keep their buffered lines at a ratio of about 0.66,
-since their boundary registers (the partition queues) lie 100 um and more from any trunk point, and they are aimed
-like the others.
+With both sides near 0.68, the aim lands each centre half within about 2 ps of the middle at both corners at the
+clock stage. The north trees keep their buffered lines at a ratio of about 0.66, since their boundary registers (the
+partition queues) lie 100 um and more from any point of the trunk, and the west tree comes to 0.65 with its padding,
+so at FF these trees come 5 to 7 ps early. The bound is therefore derived per tree, from the offset of its registers'
+middle from the partitions' port registers' middle, half of its own spread and half of the partitions' spread, which
+includes the skew between the four partition pins (up to 4 ps). With the port registers at about 15 ps and a tree's
+boundary registers at up to 20 ps, a centre half gives about 2 + 9.5 + 10 = 21.5 ps and a north tree about
+7 + 9.5 + 10 = 26.5 ps at FF. The plan is 25 ps at each corner for the centre halves, which hold most boundary
+registers, and the north and west trees' figures are read from flat timing of each build. The 30 ps limit leaves 3.5
+to 8.5 ps for the routed ECO and the scatter between builds. Per-tree figures at the clock stage and on the routed and
+extracted layout are in run record CB-5.
 
 Technology set-up and flow
 ==========================
