@@ -464,3 +464,14 @@ column.
      - 0
      - 17,727 / 35,979 placed cells
      - clean-signoff.rst, clock-budgets.rst
+   * - BS-1
+     - 0190500 RTL with abe564a's bench; a96258f
+     - both
+     - RTL simulation: the registers run's BUSY sweep fails 3 reads on release 1.5's RTL and none with the fix (cccfbf2); bench, coverage and mutants (default draw and seed 7) pass on both levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - busy-status.rst
