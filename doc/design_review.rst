@@ -474,7 +474,7 @@ sections, before the layout runs of the release.
        branch, and could take a BUFx2 that breaks the slew limit.
      - moderate
      - The level count is stated as tree levels, with the padding on top. Every size that the padding or the aim
-       takes is checked against the 70 ps slew limit at every clock pin below it, and the aim stops with an error if
+       takes is checked against the 70 ps slew limit at the pins that it drives, and the aim stops with an error if
        none passes. A late branch is met by the sizing, which aims every sibling at the latest. The padded branches'
        FF miss stands and is measured.
      - ``build/msc_top/cts.log``; ``make clock-trees``; sign-off ``clocks``

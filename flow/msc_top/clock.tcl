@@ -247,6 +247,19 @@ proc worst_clock_slew {net} {
   return $worst
 }
 
+# The worst slew at the input pins of a net's loads, which a change of its
+# driver moves most.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Mean late arrival at SS and at FF of the registers below a net, from an
 # even sample of at most 48 of them.
 proc register_arrivals {net} {
@@ -645,8 +658,8 @@ dict for {name net} $tree_nets {
 # cells' strength. From the tap down, a branch still more than the tolerance
 # before its siblings' mean at SS gets a buffer in front of it, sized to land
 # nearest that mean, and another while it stays early. A buffer that brings it
-# no nearer is taken out again, and no strength is taken that leaves a clock
-# pin below it slower than the tree's slew limit.
+# no nearer is taken out again, and no strength is taken that leaves the pin
+# that it drives slower than the tree's slew limit.
 proc pad_branch {inst goal tolerance sizes limit} {
   set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set pads 0
@@ -662,7 +675,7 @@ proc pad_branch {inst goal tolerance sizes limit} {
     set best ""
     foreach cell $sizes {
       $pad swapMaster [[ord::get_db] findMaster $cell]
-      if {[worst_clock_slew [output_net $pad]] > $::clock_slew_limit} {
+      if {[load_slew [output_net $pad]] > $::clock_slew_limit} {
         continue
       }
       set trial [lindex [register_arrivals [output_net $inst]] 0]
@@ -769,7 +782,7 @@ dict for {name net} $taps {
     }
     foreach cell $sizes {
       $feed swapMaster [[ord::get_db] findMaster $cell]
-      if {[worst_clock_slew [output_net $feed]] > $clock_slew_limit} {
+      if {[load_slew [output_net $feed]] > $clock_slew_limit} {
         continue
       }
       set arrivals [register_arrivals $net]
@@ -779,7 +792,7 @@ dict for {name net} $taps {
       }
     }
     if {$best eq ""} {
-      error "no first buffer of the $name tree keeps its clock pins within the slew limit"
+      error "no first buffer of the $name tree keeps the pins that it drives within the slew limit"
     }
     $feed swapMaster [[ord::get_db] findMaster $best]
     lassign $best_arrivals slow fast
