@@ -9,6 +9,16 @@ tech_bar_cells
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set block [ord::get_db_block]
 
+# The trees aim at the partition's port registers by its own figures, which
+# must come from the database that its views were written from.
+set channel [open [file join $::env(LAYOUT_DIR) .. targets $partition figures.txt]]
+set part_figures [read $channel]
+close $channel
+set part_db [file join $::env(PART_VIEWS) .. final.odb]
+if {![dict exists $part_figures source_db] || [dict get $part_figures source_db] ne [lindex [exec md5sum $part_db] 0]} {
+  error "the partition's figures do not come from $part_db, which its views come from"
+}
+
 # The partition's insertion delay at a corner for a given slew at its clock
 # pin, to its earliest and its latest register, from its timing view.
 proc view_insertion {corner slew} {
@@ -741,13 +751,6 @@ puts "cts: [block_output_lockups [instances_of $partition] clk $lockup_cell $loc
 # still comes early gets buffers in front of its tap. A miss at FF counts
 # less than one at SS, because both sides spread less at FF. A late tree is
 # not met by padding the forks, which would spend the trunk's budget.
-set channel [open [file join $::env(LAYOUT_DIR) .. targets $partition figures.txt]]
-set part_figures [read $channel]
-close $channel
-set part_db [file join $::env(PART_VIEWS) .. final.odb]
-if {![dict exists $part_figures source_db] || [dict get $part_figures source_db] ne [lindex [exec md5sum $part_db] 0]} {
-  error "the partition's figures do not come from $part_db, which its views come from"
-}
 read_built_constraints $::env(SDC)
 estimate_parasitics -placement
 set targets {}
