@@ -66,7 +66,7 @@ set_propagated_clock [all_clocks]
 # passed since the clock port, the local tree of the last cell named after one, and {arrival wire cells name} at the
 # first pin inside a partition copy. The copy's own clock pin is hierarchical and has no arrival, so the input of the
 # copy's root buffer stands for it.
-set tree_pattern "^(?:[join [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] |])_(\[a-z0-9\]+)_"
+set tree_pattern "^(?:[join [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] |])_(\[a-z0-9\]+(?:_\[a-z\]+)?)_(?:feed|tap|level|driver|pad)"
 set paths {}
 
 proc copy_of {name} {

@@ -168,7 +168,7 @@ proc clock_tree {inst} {
   if {$port ne ""} {
     set tree "$port port"
     foreach name $names {
-      if {[regexp "^[string map {\[ \\\[ \] \\\]} $port]_(\[a-z0-9\]+)_" $name -> found]} {
+      if {[regexp "^[string map {\[ \\\[ \] \\\]} $port]_(\[a-z0-9\]+(?:_\[a-z\]+)?)_(?:feed|tap|level|driver|pad)" $name -> found]} {
         set tree $found
         break
       }
