@@ -115,8 +115,8 @@ set local_trees {
   centre_west clk_core root 265.0 60.0 1 end 180.0
   centre_east clk_core root 330.0 60.0 1 end 424.0
   west        clk_core west  85.0 15.0 1 end -
-  north1      clk_core root 173.1 114.0 1 buffered -
-  north2      clk_core root 431.5 114.0 1 buffered -
+  north1      clk_core root 173.1 114.0 1 end 180.0
+  north2      clk_core root 431.5 114.0 1 end 424.0
   register    clk_reg  port   2.0 80.0 1 - -
 }                                        ;# name, clock, source, tap place in um, levels above the gates, line, feed's place on the source net
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
