@@ -230,7 +230,7 @@ The trunk runs on M6 along the strip, between pairs of M6 supply straps 5.76 um 
 widest gap between the straps inside the strip by querying the grid, places the root and the two spine buffers in the
 row nearest the middle of that gap, and holds them there (FIRM), so that legalization cannot move them next to a
 strap. The clock pin's net drives the root alone. The two halves of the centre tree and the north trees are fed from
-the root's net, and the west tree from the west fork. The root, the spine buffers and the BUFx24 stages of the trees'
+the root's net 122 um out along the spine, and the west tree from the west fork. The root, the spine buffers and the BUFx24 stages of the trees'
 lines are SLVT, from the set-up's list of balanced SLVT buffers, which took 14 ps off the trunk at SS (run record
 CB-2). The trunk's nets carry a non-default rule of double spacing on M4 to M7 at the default width. The kit's width
 tables allow only one and five times the least width on these layers, and the router writes any other width as a
@@ -249,8 +249,9 @@ centre halves   first buffer on the root's net 122 um out       first buffer BUF
                 x 265 and 330 um, y 60 um                       tree level
 west tree       fed from the west fork, tap at x 85, y 15 um    first buffer BUFx8 to BUFx24, one BUFx24
                                                                 SLVT tap, one tree level
-north trees     fed from the root, taps in the north strip at   first buffer BUFx2 to BUFx12f, BUFx24 SLVT
-                x 173 and 432 um (over P1 and P2), y 114 um     line, one tree level
+north trees     first buffer on the root's net 122 um out,      first buffer BUFx8 to BUFx24, one BUFx24
+                taps in the north strip at x 173 and 432 um     SLVT tap, one tree level
+                (over P1 and P2), y 114 um
 register tree   ``clk_reg`` pin in the west column              no tap, one tree level on the pin
 ==============  ==============================================  ==========================================
 
@@ -284,9 +285,8 @@ by the clock script and not by the tree builder:
 #. Each local tree of ``clk_core`` aims at the middle of the partitions' port registers' arrivals, at SS and at FF,
    with a miss at FF weighing 0.7 of one at SS. The partition's timing view gives its latest register behind each
    pin at the pin's slew, and the partition's own target check, run on its extracted layout, gives how far before
-   that register the middle lies at each corner. The first buffer of a north tree's line is sized from BUFx2 to
-   BUFx12f, and that of the centre halves and the west tree from BUFx8 to BUFx24 in LVT or SLVT, to land nearest at
-   both corners. A tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
+   that register the middle lies at each corner. The first buffer of each line is sized from BUFx8 to BUFx24 in
+   LVT or SLVT to land nearest at both corners. A tree still more than 10 ps early at SS gets BUFx4 buffers in front of its tap.
 
 The tree builder leaves the registers next to the partition's ports (the port registers, 511 flops) spread over
 22 ps at SS, from 172 to 194 ps after the clock pin. Ten of them, ungated, hang on one long branch and come about
@@ -618,8 +618,9 @@ sign-off's extraction, which the trunk target reads, release 1.3's trunk came to
 1.5's plan with LVT buffers to 150 to 151 ps once the feeds on the pin's net were capped at BUFx5, and the SLVT root
 and spine brought it to 134.9 to 137.2 ps in release 1.5. The root's net now also carries the centre halves' first
 buffers, and the west fork the west tree's, which loads the west pins a little more than the east. The trunk target
-reads the four pins apart on sign-off's extraction of each build, against the 150 ps limit, and the plan of 140 ps
-leaves about 3 ps for a routed ECO and for the scatter of routing between builds (2 to 4 ps in CB-2).
+reads the four pins apart on sign-off's extraction of each build, against the 150 ps limit. The plan was 140 ps, and
+the four first buffers on the root's net leave about 7 ps for a routed ECO and for the scatter of routing between
+builds (2 to 4 ps in CB-2).
 
 Neither the row nor the rule keeps the router's M6 track away from a strap, since double spacing (64 nm) is less than
 release 1.3's 80 nm. The trunk rule check therefore measures, on the routed DEF, the gap between each M6 run of 10 um
@@ -649,16 +650,18 @@ came 40 to 60 ps late at SS with ratios of 0.69 to 0.73, because the spine buffe
 root's net gains the two first buffers' inputs, which moved the partition pins about 1 ps later at the clock stage.
 
 With both sides near 0.68, the aim lands each centre half within about 2 ps of the middle at both corners at the
-clock stage. The north trees keep their buffered lines at a ratio of about 0.66, since their boundary registers (the
-partition queues) lie 100 um and more from any point of the trunk, and the west tree comes to 0.65 with its padding,
-so at FF these trees come 5 to 7 ps early. The bound is therefore derived per tree, from the offset of its registers'
-middle from the partitions' port registers' middle, half of its own spread and half of the partitions' spread, which
-includes the skew between the four partition pins (up to 4 ps). With the port registers at about 15 ps and a tree's
-boundary registers at up to 20 ps, a centre half gives about 2 + 9.5 + 10 = 21.5 ps and a north tree about
-7 + 9.5 + 10 = 26.5 ps at FF. The plan is 25 ps at each corner for the centre halves, which hold most boundary
-registers, and the north and west trees' figures are read from flat timing of each build. The 30 ps limit leaves 3.5
-to 8.5 ps for the routed ECO and the scatter between builds. Per-tree figures at the clock stage and on the routed and
-extracted layout are in run record CB-5.
+clock stage. The north trees were first kept on buffered lines from the root, at a ratio of 0.64 routed, and came
+about 15 ps early at FF, as the review foresaw (R60). Their lines now start on the root's net 122 um out as well and
+end at one tap each, which gives them 0.66 and 0.67. The west tree comes to 0.65 with its padding. The bound is
+derived per tree, from the offset of its registers' middle from the partitions' port registers' middle, half of its
+own spread and half of the partitions' spread, which includes the skew between the four partition pins (up to
+4 ps). With the port registers at about 15 ps and a tree's boundary registers at up to 20 ps, a centre half gives
+about 2 + 9.5 + 10 = 21.5 ps and a north tree about 5 + 9.5 + 10 = 24.5 ps at FF. The plan is 25 ps at each corner.
+The 30 ps limit leaves about 5 ps for the routed ECO and the scatter between builds. The clock stage aims on the
+placement estimate, which prices the spine a few ps below sign-off's extraction, so the routed trees sit a few ps
+early against the routed partitions. The four first buffers on the root's net also slow the trunk: the development
+build read 138.4 to 143.0 ps at SS, against the plan of 140 ps and the limit of 150 ps. Per-tree figures at the clock
+stage and on the routed and extracted layout are in run records CB-5 to CB-7.
 
 Technology set-up and flow
 ==========================
