@@ -458,9 +458,9 @@ sections, before the layout runs of the release.
      - Clock plan 1.6. The bound's 3 ps offset was not supported: the north trees run at 0.66 against 0.68, which is
        about 6 ps at FF, and the partition pins' skew was left out of the partitions' spread.
      - moderate
-     - The bound is derived per tree with the clock stage's offsets and the pins' skew included (section Clock
-       budgets). The plan of 25 ps holds for the centre halves; the north and west trees' figures are read from flat
-       timing.
+     - The bound is derived per tree with the offsets and the pins' skew included (section Clock budgets). Routed,
+       the north1 tree gave the worst pair at FF (27.7 ps), so the north trees' lines were moved onto the root's net
+       like the centre halves' (0.66 and 0.67, worst pair 25.2 ps at FF in CB-7).
      - flat boundary timing per partition and way; run record CB-5
    * - R61
      - Clock plan 1.6. The trunk figures and margin were those of release 1.5's feeds, and one passage still put the

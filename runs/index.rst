@@ -486,3 +486,36 @@ column.
      - \-
      - \-
      - busy-status.rst
+   * - CB-5
+     - cc73fa8 and variants
+     - msc_top
+     - clock stage only, on release 1.5's placement: eight tree plans; halves fed 122 um out on the root's net land within 1.3 ps of the partitions' middle at SS and FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - boundary-plans.rst
+   * - CB-6
+     - 145b91d
+     - both
+     - development build to the targets with the port-register group and the BUSY fix; boundary 22.9 / 27.7 ps at SS / FF; capacitance correlation 10.8% and 12.0%
+     - +90.3 / +74.5 (flat)
+     - 0
+     - +11.6 (FF, flat)
+     - 0
+     - \-
+     - 17,760 / 33,452 placed cells
+     - boundary-plans.rst
+   * - CB-7
+     - 4d7a04d
+     - msc_top
+     - CB-6 with the north trees' lines on the root's net; boundary 23.2 / 25.2 ps at SS / FF; trunk 143.0 ps
+     - +86.1 (flat)
+     - 0
+     - +11.6 (FF, flat)
+     - 0
+     - \-
+     - 33,512 placed cells
+     - boundary-plans.rst
