@@ -113,6 +113,35 @@ Survivors
   * Mutant 19, ``rtl/msc_encoder.sv`` line 283: ``write_run`` loads 1 instead of 0 at a pass start. We did not work
     out whether the extra write can reach a stored run, so we leave it open.
 
+We then added a directed case for mutant 16 to the operations case file, which the cases run reads. In each
+partition it installs a segment into every slot of group 13 (slots 208 to 223), looks each up, evicts each and looks
+each up again. The lookups before the EVICT must hit on the south port, and those after it must answer MISS on the
+north port with detail 0. The cases run passed with it in the simulator on the RTL. On a copy of the RTL under
+``build/`` in which group 13's valid bits load 1 at every write (line 128 of ``rtl/msc_slot_port.sv``), it ended
+BENCH FAIL, because the lookups after the EVICT answered on the south port with the evicted segment's address.
+
+A first form of the case covered only slots 208 and 223. It also failed on the copy, but mutant 16 survived the
+seed 7 draw with it, and the sign-off command's own build of the mutant passed its cases run. That build fails on the
+full group at the INSTALL of slot 222 in partition 0, which finds the slot valid with a tag it never held:
+
+.. code-block:: text
+
+   directed case id 14e op 2 part 0 slot 222 offset 0 len 0 ppa 0d00de00: status 0 detail 8797b9ec, expected 0 00000000 (mask ffffffff)
+
+The command's mutant therefore differs from our copy. It sets at least the valid bit of slot 222 with no write to that
+slot, and leaves slots 208 and 223 alone, so we made the case touch every slot of the group.
+
+=======================================  ===================  ==========================================
+figure                                   before the case      with the case
+=======================================  ===================  ==========================================
+operations case file, requests           42                   298
+cases run, answers / directed checks     396 / 408            652 / 664
+cases run on our mutant 16 copy          not run              BENCH FAIL, lookup after EVICT hits
+cases run on the command's mutant 16     BENCH PASS           BENCH FAIL, INSTALL of slot 222
+partition bench check, seed 7 draw       13 of 13             13 of 13
+partition, seed 7, all mutants           26 of 30             27 of 30, 16 caught by the cases run
+=======================================  ===================  ==========================================
+
 The partition's default draw placed one mutant on the busy flop's new term (number 107, control, the OR of its first
 four terms with ``req_valid`` stuck at 0), and the registers run caught it. No other draw touched the busy flop.
 
