@@ -174,6 +174,10 @@ Release 1.5 (run SO-12, commit bbb16a7) builds the top anew on revision 2's RTL 
 partition is release 1.4's, byte for byte. The top's global-route capacitance error is 11.8% (+2.0% signed) on 8,881
 nets over 20 um, and its slack correlation 20.0 ps (+1.2 ps signed). The partition's stay at 10.2% and 13.0 ps.
 
+Release 1.6 (run SO-13, commit 17eb58f) builds both levels anew, with the partition's port-register group and the
+top's new trees. The global-route capacitance error is 10.8% (-2.9% signed) on 1,735 of the partition's nets and
+12.0% (+1.5%) on 7,409 of the top's, and the slack correlation 10.7 ps (+3.1 ps) and 19.8 ps (-13.8 ps).
+
 Post-CTS estimate
 -----------------
 
@@ -425,7 +429,8 @@ SO-12 msc_part  10.0%            11.7%            11.8%
 SO-12 msc_top   11.7%            10.8%            11.2%
 ==============  ===============  ===============  ===============
 
-The flow is not changed. The global router counts tracks per gcell, while the coupling depends on the tracks that
+On the new build of release 1.6 (SO-13) the same fits give 10.6% and 11.7% (partition's fit) or 11.7% and 11.1%
+(top's fit), against 10.8% and 12.0% without a term. The flow is not changed. The global router counts tracks per gcell, while the coupling depends on the tracks that
 the detailed router picks and on what runs beside them. ``runs/coupling-estimate.rst`` has the figures per layer.
 
 What can bring it down

@@ -1,6 +1,6 @@
-===============================================
-Global-route capacitance and the router's usage
-===============================================
+=====================================================
+CE-1: global-route capacitance and the router's usage
+=====================================================
 
 Release 1.5's global-route capacitance misses extraction by 10.2% (partition) and 11.8% (top) on the nets over
 20 um (run SO-12), against the specification's 5%. The split in doc/correlation.rst puts most of that on each net's
@@ -74,6 +74,19 @@ In sample the usage term takes 0.2 points off the partition and 1.0 off the top.
 are positive on every layer but the top's M7 and the partition's M2, 0.018 to 0.073 fF/um per unit of usage over
 capacity. The neighbours term fits the noise of its own layout and fails on the other level. No term comes near 5%.
 
+The fits were then applied, unchanged, to release 1.6's layouts of run SO-13, a new build with another clock plan
+at the top and a rebuilt partition:
+
+==============  ======  ==================  ==================
+fitted on       term    SO-13 msc_part      SO-13 msc_top
+==============  ======  ==================  ==================
+\-              none    10.82% / -2.89%     11.96% / +1.46%
+SO-12 msc_part  usage   10.63% / -3.03%     11.71% / -1.18%
+SO-12 msc_top   usage   11.74% / +4.49%     11.08% / -2.63%
+==============  ======  ==================  ==================
+
+On the new build the term takes 0.2 to 0.9 points off, and the top's fit again makes the partition worse.
+
 Decision
 ========
 
@@ -99,12 +112,14 @@ Not run
 =======
 
 No layout was built with a term, so its effect on repair after global routing and on the slack correlation is
-unknown. Release 1.6's layouts were not measured. A term per gcell, rather than per net and layer, was not tried,
-because the estimate prices a layer's capacitance per micron with no hook for each gcell. The command was::
+unknown. A term per gcell, rather than per net and layer, was not tried, because the estimate prices a layer's
+capacitance per micron with no hook for each gcell. The command was::
 
    make fit-coupling COUPLING_FIT="SO-12:msc_part SO-12:msc_top" COUPLING_LAYOUTS="\
      SO-12:msc_part:REL15/msc_part/final.odb:REL15/timing/msc_part \
      SO-12:msc_top:REL15/msc_top/final.odb:REL15/timing/msc_top \
-     SO-11:msc_top:REL14/msc_top_eco/final.odb:REL14/timing/msc_top"
+     SO-11:msc_top:REL14/msc_top_eco/final.odb:REL14/timing/msc_top \
+     SO-13:msc_part:REL16/msc_part/final.odb:REL16/timing/msc_part \
+     SO-13:msc_top:REL16/msc_top/final.odb:REL16/timing/msc_top"
 
-with REL15 and REL14 the folders of release 1.5's and release 1.4's builds.
+with REL16, REL15 and REL14 the folders of releases 1.6, 1.5 and 1.4's builds.

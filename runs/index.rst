@@ -519,3 +519,14 @@ column.
      - \-
      - 33,512 placed cells
      - boundary-plans.rst
+   * - CE-1
+     - c85c128
+     - both
+     - the global router's usage along each net's guides against the capacitance error, on SO-12's layouts and SO-11's top; a per-layer usage term leaves 11.2 to 11.8% out of sample, not adopted
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - coupling-estimate.rst
