@@ -189,7 +189,8 @@ The worst pair at FF is still on north1 (``u_part0/rsp_valid`` to ``u_rspm``, 25
 partitions' ratio within 0.02, but it sits 13 ps early at SS and 17 ps early at FF against P0's routed port
 registers. The clock stage aimed it at the estimate's middle, and the estimate prices the spine below the extraction
 (the partition pins came 8 ps later routed than at the clock stage). The four first buffers on the root's net cost the
-trunk about 5 ps. CB-7's plan is the release's.
+trunk about 5 ps. CB-7's plan is the release's, and the release run SO-13 rebuilt both levels' final DEFs byte for
+byte, so every CB-7 figure above is also SO-13's.
 
 What failed and what was not checked
 ====================================

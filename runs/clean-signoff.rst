@@ -279,3 +279,33 @@ pass. The boundary rule at FF (41.0 ps) and the capacitance correlation (10.2% a
 ``signoff/pending``. The sign-off command recorded the top's new figures in ``runs/signoff.csv`` (``--record``). The
 checks on bad inputs (``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-12's build after it, and each
 failed on its broken input as it must.
+
+SO-13, commit 17eb58f
+=====================
+
+Release 1.6, from a fresh clone with an empty build folder: ``make -k all signoff`` (62 minutes, with CI running
+beside it for 13). The run was started without ``SIGNOFF_RUN``, so its excerpts were written again from the same
+reports under the run's name afterwards. Both levels are new: the RTL carries the partition's BUSY fix, the partition
+has its port-register group and routes from M2, and the top has release 1.6's trees. The final DEFs of both levels
+are byte for byte those of the development build CB-7. The sign-off command signed off both levels (excerpts in
+``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_top      func setup at SS:  +95.1  ftl_req_valid -> u_ingress.u_skid.g_entry[0].data_q[9]
+   msc_top      func hold at FF:   +11.6  u_spill.g_channel[0].u_fifo.g_entry[1].data_q[26] -> u_spill.g_channel[1]...
+   msc_top      targets: PASS trunk_slow: partition clock pins at 143.0, 142.8, 140.4, 138.4 ps, at most 150 ps
+   msc_top      targets: PASS port_clocks_clk_core_slow: 296 port registers 307.5 to 332.0 ps, spread 24.5 ps
+   msc_part     targets: PASS port_clocks_clk_core_slow: 511 port registers 177.9 to 193.5 ps, spread 15.6 ps
+   msc_top      trunk rule: PASS (root and spine runs 1.42 um or more from the M6 straps)
+   msc_top      hold buffers: 1730, 365 on scan shift paths, 1365 on functional paths
+   flat         SS setup +86.1, hold +28.2 ps; FF setup +279.4, hold +11.6 ps; boundary 23.2 ps SS, 25.2 ps FF
+
+Own checks: scan shift through 8 and 9 chains (1,029 and 4,846 bits), the chain check, the four-state reset check of
+both netlists, hold buffers, the trunk rule, every target, flat setup and hold, the boundary rule at SS and at FF,
+slack correlation 10.7 ps (partition) and 19.8 ps (top), the clock tree measurement and the read-back of the
+hand-off views pass. The capacitance correlation (10.8% and 12.0%) misses, as listed in ``signoff/pending``. The
+sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``).

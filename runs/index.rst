@@ -530,3 +530,14 @@ column.
      - \-
      - \-
      - coupling-estimate.rst
+   * - SO-13
+     - 17eb58f
+     - both
+     - clean make -k all signoff, release 1.6; SIGNOFF PASS on msc_part and msc_top; own checks pass but capacitance correlation; boundary 23.2 / 25.2 ps at SS / FF
+     - +90.3 / +95.1
+     - 0
+     - +12.9 / +11.6 (FF)
+     - 0
+     - 0
+     - 17,760 / 33,512 placed cells
+     - clean-signoff.rst, boundary-plans.rst
