@@ -8,13 +8,16 @@ their protocols and the ordering rules are in the interface document (Pompeianre
 Revision 2
 ==========
 
-Releases 1.4 and 1.5 ship revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest
+Releases 1.4 to 1.6 ship revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest
 number of spill chunks in use since the core reset or the last CLEAR, and ID reads 0x4D534302. Revision 1 (release
 1.3 and earlier) reads 0x4D534301 at ID and zero at 0x0C, so software can tell the two apart by ID alone. The register
 table with both revisions is in the interface document, section Registers. Release 1.4 made revision 2 as an ECO on
-release 1.3's final layout. Release 1.5 has it in the RTL and builds the top anew, with a changed clock plan, and the
-partition again with its port registers balanced as a group. The pins, the outline and the power grid are release
-1.3's, and the hand-off views of both levels are new.
+release 1.3's final layout, and release 1.5 has it in the RTL.
+
+Release 1.6 fixes STATUS.BUSY, which read 0 for one read about four core edges into a lone lookup or UPDATE in
+releases 1.0 to 1.5; it now follows the interface document's rule. The fix is in the partition, so both levels are
+built anew, with the partition's port registers balanced as a group and new clock trees at the top. The pins, the
+outline and the power grid are release 1.3's, and the hand-off views of both levels are new.
 
 Outline and pins
 ================
@@ -41,15 +44,15 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-12 at SS and FF.
+run SO-13 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   295.7 to 325.1 ps     182.5 to 197.6 ps
-top's port registers, ``clk_reg``                    108.6 to 121.6 ps     56.8 to 67.2 ps
-partition clock pins (the trunk)                     134.9 to 137.2 ps     101.5 to 103.9 ps
-partition port registers, after the partition pin    171.6 to 193.7 ps     99.0 to 122.0 ps
+top's port registers, ``clk_core``                   307.5 to 332.0 ps     209.8 to 225.3 ps
+top's port registers, ``clk_reg``                    112.8 to 123.1 ps     59.0 to 65.8 ps
+partition clock pins (the trunk)                     138.4 to 143.0 ps     106.6 to 111.3 ps
+partition port registers, after the partition pin    177.9 to 193.5 ps     104.0 to 116.4 ps
 ===================================================  ====================  ====================
 
 Port budgets
@@ -73,8 +76,8 @@ The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partiti
 be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
 alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
 The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-10 the static drop was 0.18% (VDD) and
-0.19% (VSS) in the partition and 1.35% and 0.96% in the top's grid, 1.53% and 1.15% together.
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-13 the static drop was 0.31% (VDD) and
+0.28% (VSS) in the partition and 1.49% and 1.44% in the top's grid, 1.81% and 1.72% together.
 
 Scan
 ====
@@ -120,21 +123,21 @@ SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` d
 Slack at the views
 ------------------
 
-Each view's session reports the level's own slack at its corner (run SO-10). The partition's figures at SS and FF rest
-on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
+Each view's session reports the level's own slack at its corner (run SO-13). The partition's figures at SS and FF
+rest on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
 estimates.
 
 =========  ======================================  ======================================
 corner     msc_part setup / hold (ps)              msc_top setup / hold (ps)
 =========  ======================================  ======================================
-SS         +75.2 / +31.9 (estimate)                +74.7 / +41.5 (estimate)
-TT         +204.6 / +16.3                          +233.8 / +25.8 (estimate)
-FF         +246.5 / +13.5 (estimate)               +309.2 / +14.1 (estimate)
+SS         +81.9 / +33.8 (estimate)                +78.4 / +22.7 (estimate)
+TT         +189.6 / +23.0                          +208.1 / +10.6 (estimate)
+FF         +240.7 / +14.1 (estimate)               +275.2 / +7.2 (estimate)
 =========  ======================================  ======================================
 
-The views' sessions read the partition's slack below the sign-off figures at SS (+75.2 against +90.6 ps of setup)
-and on them at FF (+13.5 against +13.6 ps of hold). They leave out the clock port's driving cell, use the flow's constraints and
-the router's own extraction; the difference was not analysed further.
+The views' sessions read the slack below the sign-off figures at SS (+81.9 against +90.3 ps of setup in the
+partition) and, at the top, below them at FF (+7.2 against +11.6 ps of hold). They leave out the clock port's
+driving cell, use the flow's constraints and the router's own extraction; the difference was not analysed further.
 
 Read-back checks
 ----------------
@@ -166,30 +169,30 @@ whose worst path takes an arc between two outputs of one cell are timed again (`
 missed at two ports, ``rsp_credit`` (setup, view 7.53 ps optimistic) and ``spill_rsp_data[67]`` (hold, view 12.69 ps
 pessimistic); ``runs/view-port-timing.rst`` gives the causes.
 
-The table gives the worst and mean difference in each port group in run SO-10, view slack minus flat slack in ps, so
+The table gives the worst and mean difference in each port group in run SO-13, view slack minus flat slack in ps, so
 that a positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures
 rests on the typical-only SRAM view.
 
 ======================  ========================  =====  ==============  ==============
 group                   arc                       ports  SS worst/mean   FF worst/mean
 ======================  ========================  =====  ==============  ==============
-requests and responses  setup at inputs           95     +0.72 / +0.69   +0.65 / +0.63
-requests and responses  hold at inputs            95     -1.04 / -0.96   -0.84 / -0.81
-requests and responses  clock to output, late     50     -1.52 / -1.42   -1.13 / -1.05
-requests and responses  clock to output, early    50     +0.60 / +0.58   +0.72 / +0.64
-translations and spill  setup at inputs           74     +0.71 / +0.65   +0.67 / +0.64
-translations and spill  hold at inputs            74     -1.02 / -0.99   -0.89 / -0.83
-translations and spill  clock to output, late     138    -1.52 / -1.40   -1.09 / -1.02
-translations and spill  clock to output, early    138    +0.66 / +0.61   +0.68 / +0.64
-status and reset        setup / hold at inputs    1      +0.64, -0.93    +0.64, -0.83
-status and reset        clock to output           6      -1.53, +0.62    -1.14, +0.64
-scan                    setup at inputs           9      +0.75 / +0.66   +0.73 / +0.63
-scan                    hold at inputs            9      -1.04 / -0.96   -0.86 / -0.81
-scan                    clock to output, late     8      -1.51 / -1.39   -1.15 / -1.02
-scan                    clock to output, early    8      +0.63 / +0.60   +0.71 / +0.59
+requests and responses  setup at inputs           95     +1.23 / +1.20   +1.26 / +1.22
+requests and responses  hold at inputs            95     -1.74 / -1.63   -1.73 / -1.60
+requests and responses  clock to output, late     50     -2.08 / -1.97   -2.08 / -1.84
+requests and responses  clock to output, early    50     +1.29 / +1.23   +1.32 / +1.27
+translations and spill  setup at inputs           74     +1.21 / +1.18   +1.28 / +1.22
+translations and spill  hold at inputs            74     -1.64 / -1.60   -1.69 / -1.58
+translations and spill  clock to output, late     138    -2.00 / -1.89   -1.88 / -1.79
+translations and spill  clock to output, early    138    +1.25 / +1.23   +1.29 / +1.24
+status and reset        setup / hold at inputs    1      +1.19, -1.59    +1.26, -1.70
+status and reset        clock to output           6      -2.07, +1.32    -1.96, +1.33
+scan                    setup at inputs           9      +1.26 / +1.16   +1.33 / +1.24
+scan                    hold at inputs            9      -1.75 / -1.63   -1.78 / -1.63
+scan                    clock to output, late     8      -2.00 / -1.92   -1.91 / -1.82
+scan                    clock to output, early    8      +1.30 / +1.21   +1.28 / +1.26
 ======================  ========================  =====  ==============  ==============
 
-Both views pass. What stays is a bias of about 1 ps in each arc, which comes from the driving cell at the ports: in
+Both views pass. What stays is a bias of 1.2 to 2.1 ps in each arc, which comes from the driving cell at the ports: in
 flat timing it drives the port's routed net, in the view one pin capacitance. Without driving cells on either side
 the views match flat timing within 0.62 ps.
 
@@ -202,6 +205,6 @@ Known limits
   full search would place (review finding R14).
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
   is high (interface document).
-* The items in ``signoff/pending`` are open: the capacitance correlation at both levels, the boundary rule of flat
-  timing, and the top's slack correlation. Their figures and causes stand there.
+* The item in ``signoff/pending`` is open: the capacitance correlation at both levels. Its figures and cause stand
+  there.
 * Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.
