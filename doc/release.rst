@@ -4,7 +4,146 @@ Releases
 
 Each release is named by its full commit hash. The committed RTL of releases 1.0 to 1.4 is frozen at
 bacde06978afeeca00199f4fe9455eed2b144585, and release 1.4 adds revision 2 as a patch in ``eco/`` on top of it. From
-release 1.5 the RTL is frozen at 0190500, which takes revision 2 into the sources.
+release 1.5 the RTL is frozen at 0190500, which takes revision 2 into the sources, and from release 1.6 at cccfbf2,
+which fixes STATUS.BUSY.
+
+Release 1.6
+===========
+
+Release 1.6 is commit 17eb58f2c40e48c038994774c860a16d2f0416ea. The whole sign-off run SO-13 was made from a fresh
+clone of it, and every figure below comes from that run unless a line names another. The commits after it change
+documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the top in SO-13.
+The boundary rule of flat timing is now met at both corners. One of the project's own checks misses: the capacitance
+correlation at both levels.
+
+What changed and why
+--------------------
+
+* STATUS.BUSY. A new part of the registers run checks timed STATUS reads against the interface document's BUSY rule,
+  read by read, through a lone lookup hit, a lookup miss, an UPDATE and an illegal request (commit abe564a). On
+  release 1.5's RTL it failed with one read of each kind that passes through a partition, four core edges after the
+  request was accepted. The partition's busy flop took its terms from its input register, one edge after the top's
+  queue stopped counting the request. The RTL fix (cccfbf2) adds the request at the partition's input, the RTL
+  freeze moved there, and both levels are built anew (run record BS-1, review row R57). ``tb/`` changed only by that
+  check. A directed case in ``tests/cases/operations.hex`` evicts and looks up every slot of group 13 (208 to 223)
+  in each partition, which catches a mutant that survived the seed 7 draw.
+* The top's clock plan (specification, sections Clock trees and Clock budgets; run records CB-5 to CB-7). The plan
+  went to one reviewer before the layout runs, with release 1.5's SLVT trunk and feed caps (R58 to R65).
+
+  * The centre tree is split into two halves. Each half's first buffer sits on the root's net 122 um out along the
+    spine, and its line runs back to one SLVT tap among its registers, with one tree level below. The wire share
+    rises from 13% to 29%, and FF over SS from 0.61 to 0.68, the partitions' port registers' ratio.
+  * The north trees' lines start on the root's net in the same way (0.66 and 0.67).
+  * The west tree is fed from the west fork, with its tap among the register port's counters instead of 80 um west
+    of them, and lands on its target at SS instead of 30 ps late.
+  * Early branches get buffers in front of them after the sizing, and every size that the padding and the aim take
+    is checked against the slew limit at the pins that it drives.
+  * The partition's figures carry the digest of its database, and the top's clock stage refuses figures of another
+    database.
+* The partition's port registers are balanced as a group again, with the late ungated ones moved onto buffers of
+  their own fed from an earlier net, and its detailed router starts at M2, which removes the V0.M1.AUX.3 marker that
+  took the first group balance out in release 1.5 (run record PG-1).
+* A fourth attempt at the capacitance correlation measured how much of each net's error the global router's usage
+  along its guides explains, and fitted a per-layer term on it (run record CE-1). It explains 1.6% (partition) and
+  7.1% (top) of the error and leaves 10.6 to 11.8% out of sample, SO-13 included, so the flow's estimate is not
+  changed.
+* ``make hold-report`` counts the hold buffers by class, path group, end tree and end module.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - BS-1, the BUSY check on release 1.5's RTL and on the fix
+     - three failing reads before, none after; coverage 100%; default draw 30 of 30 and 20 of 20 (top), 30 of 30 and
+       19 of 20 (partition); seed 7 draw 28 of 30 and 19 of 20 (top), 27 of 30 and 18 of 20 (partition) with the
+       evict case, survivors listed in BS-1
+   * - review of the clock plan, the SLVT trunk and the feed caps
+     - eight findings, R58 to R65, each fixed or answered
+   * - CB-5, eight tree plans at the clock stage on release 1.5's placement
+     - halves fed 122 um out on the root's net land within 1.3 ps of the target at SS and FF
+   * - PG-1, the partition's port-register group with the router from M2
+     - spread 22.1 to 15.9 ps at SS on release 1.5's RTL, SIGNOFF PASS on the partition
+   * - CB-6 and CB-7, development builds of the plan
+     - boundary 22.9 / 27.7 ps and, with the north trees' lines moved, 23.2 / 25.2 ps at SS / FF
+   * - CE-1, the global router's usage against the capacitance error
+     - not adopted (10.6 to 11.8% out of sample, SO-13 included)
+   * - SO-13, ``make -k all signoff`` from a fresh clone of 17eb58f
+     - SIGNOFF PASS on msc_part (28 passed) and msc_top (29 passed), both modes, every check. Own checks: scan shift (8
+       and 9 chains), the chain check, the four-state reset check of both netlists, hold buffers, the trunk rule, every
+       target, flat setup and hold, the boundary rule at SS (23.2 ps) and at FF (25.2 ps), both slack correlations
+       (10.7 and 19.8 ps), the clock tree measurement and the read-back pass; the capacitance correlation misses. The
+       final DEFs equal CB-7's byte for byte (62 minutes)
+   * - checks on bad inputs (``make targets-bad timing-bad readback-bad``) on SO-13's build, after it
+     - every check fails on its broken input, among them the targets on a partition moved to SLVT, the scan checks on
+       cut chains, the trunk rule on a taper, flat timing on a 900 ps clock, the clock tree measurement on a swapped
+       SPEF and the read-back on a mismatched view
+   * - CI, ``.ci/run`` from a fresh clone of 17eb58f with an empty HOME
+     - passed in 13 min 28 s, beside SO-13
+
+========================================  ===============================  ===============================
+figure (SO-13 against SO-12)              release 1.5                      release 1.6
+========================================  ===============================  ===============================
+setup / hold slack, sign-off, top         +110.1 / +14.0 ps                +95.1 / +11.6 ps
+setup / hold slack, sign-off, part        +90.6 / +13.6 ps                 +90.3 / +12.9 ps
+cells, synthesized / placed, top          24,849 / 35,979; block 106,887   24,849 / 33,512; block 104,552
+cells, synthesized / placed, part         15,456 / 17,727                  15,581 / 17,760
+cell area, sign-off, top / part           5,263.3 / 3,391.1 um2            5,129.0 / 3,380.7 um2 (-2.6%)
+wire length, sign-off, top / part         455,156 / 120,742 um             447,327 / 118,887 um (-1.7%)
+power, sign-off, top / part               95.16 / 20.54 mW                 95.14 / 20.56 mW
+SLVT share of the top's cells             4.3%                             2.9%
+hold buffers, top, shift / functional     374 / 1,127                      365 / 1,365 (1,730, +15%)
+hold buffers, part, shift / functional    124 / 569                        106 / 619 (725, +4.6%)
+trunk at the partition pins, SS           134.9 to 137.2 ps                138.4 to 143.0 ps; FF 106.6 to 111.3
+port registers of the top, SS             29.4 ps (clk_core), 13.0 ps      24.5 ps (clk_core), 10.3 ps
+                                          (clk_reg)                        (clk_reg)
+port registers of the partition, SS       22.1 ps, insertion 193.7 ps      15.6 ps, insertion 193.5 ps
+boundary registers, flat timing           27.4 ps SS, 41.0 ps FF (missed)  23.2 ps SS, 25.2 ps FF (met)
+flat setup / hold                         SS +90.5 / +31.9, FF +13.6 hold  SS +86.1 / +28.2, FF +11.6 hold
+capacitance correlation                   10.2% / 11.8% (missed)           10.8% / 12.0% (missed)
+slack correlation                         13.0 / 20.0 ps                   10.7 / 19.8 ps
+coverage, mutants (top)                   100% / 100%, 30/30 and 20/20     100% / 100%, 30/30 and 20/20
+========================================  ===============================  ===============================
+
+Two figures rise by more than 2%, both hold buffers. ``make hold-report`` counts them by path group (top, releases
+1.4 / 1.5 / 1.6, buffers): register to register 67 / 698 / 415, scan 233 / 362 / 351, from input ports 356 / 322 /
+338, into the spill SRAMs 109 / 111 / 288, out of the partitions 78 / 8 / 234, into output ports 116 / 0 / 104, into
+the partitions 32 / 0 / 0. Release 1.5's notes put its growth on paths into the partitions; the report shows that
+those fell to none, and that the growth lay on the north-strip queues (``u_reqq``), whose entries had been split
+between the centre and north2 trees, 22 ps apart at FF. Release 1.6 takes 283 of those back, and adds three kinds:
+
+* Writes into the west spill SRAM (285 buffers from registers of the centre west half). The SRAM's clock leaves its
+  writers' path at the half's tap and comes through a BUFx2 driver that the sizing chose, 10 ps after the half's
+  mean at FF. With on-chip variation on both unshared parts, its late arrival (223.1 ps) lies 49 ps after the
+  first-beat writers' early arrival (173.8 ps), on top of its 50 ps hold time.
+* Paths from the partitions' port registers into the centre west half (231). Release 1.4's top clocked 15 to 25 ps
+  before the partitions at FF, which gave these paths hold margin; the boundary rule now puts both sides together.
+* Paths from the centre halves into the north2 queues (183), where the north2 tree comes 6 ps before the centre
+  halves at FF.
+
+The count stays 75% above release 1.4's 991, against the aim of 10%, for these causes. The partition's 32 more come
+with its new port-register group and its RTL change, and were not traced further. The top's cell area falls 2.6%,
+its placed cells 6.9% and its SLVT share from 4.3% to 2.9%; these were not traced cell by cell. Power is unchanged
+within 0.1%.
+
+Open items
+----------
+
+* Capacitance correlation: 10.8% (partition) and 12.0% (top) against 5%, after four attempts.
+* Hold buffers of the top: 1,730 against release 1.4's 991, for the causes above.
+* The trunk is 143.0 ps at SS against the plan of 140 ps (limit 150), since four first buffers now sit on the root's
+  net.
+* The north1 tree sits 13 ps (SS) and 17 ps (FF) early against P0's port registers, routed, because the clock stage
+  aims on the placement estimate, which prices the spine below the extraction. It gives the worst boundary pair at FF.
+* Mutant survivors of the seed 7 draws that stay open are listed in run record BS-1; the judged default draw catches
+  every mutant.
+* The ECO's routed repair path with held start cells is still not exercised. Release 1.3's weaknesses stand: groups of
+  one in the clustering (R32), now padded at the clock stage, and the top's ``u_ingress`` endpoints.
 
 Release 1.5
 ===========
