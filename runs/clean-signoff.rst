@@ -308,4 +308,7 @@ Own checks: scan shift through 8 and 9 chains (1,029 and 4,846 bits), the chain 
 both netlists, hold buffers, the trunk rule, every target, flat setup and hold, the boundary rule at SS and at FF,
 slack correlation 10.7 ps (partition) and 19.8 ps (top), the clock tree measurement and the read-back of the
 hand-off views pass. The capacitance correlation (10.8% and 12.0%) misses, as listed in ``signoff/pending``. The
-sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``).
+sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). The checks on bad inputs
+(``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-13's build after it, and each failed on its broken
+input as it must. The hold buffer report (``make hold-report``) and the coupling study (``make fit-coupling`` with
+SO-13's layouts, run record CE-1) were run on the same build.
