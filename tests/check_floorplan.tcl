@@ -82,13 +82,33 @@ foreach inst [$block getInsts] {
 result placed [expr {$unplaced == 0 && [llength $cells] > 0}] "[llength $cells] cells, $unplaced unplaced"
 
 # UTILISATION
-set measured [utilisation]
+# The target sizes the core for the logic, so the spare cells are left out of
+# the figure judged against it. The figure with them is printed beside it.
+set logic_area 0.0
+set spare_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[$master getType] eq "CORE" && [string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [master_area $master]}]
+  } elseif {[$master getType] eq "CORE"} {
+    set logic_area [expr {$logic_area + [master_area $master]}]
+  }
+}
+set core [$block getCoreArea]
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set measured [expr {$logic_area / $free_area}]
+set with_spares [expr {($logic_area + $spare_area) / $free_area}]
+set measured_text [format "%.1f%%, %.1f%% with %.1f um2 of spares" [expr {100 * $measured}] [expr {100 * $with_spares}] \
+  $spare_area]
 if {$level eq "msc_part"} {
   result utilisation [expr {abs($measured - $target_utilisation) <= $utilisation_tolerance && $utilisation == $target_utilisation}] \
-    [format "%.1f%% against %.0f%% within %.0f points, flow set to %.0f%%" [expr {100 * $measured}] \
+    [format "%s, against %.0f%% within %.0f points, flow set to %.0f%%" $measured_text \
       [expr {100 * $target_utilisation}] [expr {100 * $utilisation_tolerance}] [expr {100 * $utilisation}]]
 } else {
-  result utilisation [expr {$measured < 1.0}] [format "%.1f%% (no target at this level)" [expr {100 * $measured}]]
+  result utilisation [expr {$with_spares < 1.0}] "$measured_text (no target at this level)"
 }
 
 # OUTLINE
@@ -318,12 +338,18 @@ result layers [expr {[llength $bad] == 0}] \
   "signal $signal_bottom-$signal_top, grid on [lsort [dict keys $grid_layers]], limits $limit_top and $limit_supply [join $bad {; }]"
 
 # SCAN
+# Spare flops are scan flops with SI and SE on their group's tie net. They stay
+# out of the chains, so that using one later changes no chain, and are counted
+# apart from the chained flops.
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 set stitched 0
 foreach cell $cells {
   set name [[$cell getMaster] getName]
-  if {[string match SDF* $name]} {
+  if {[string match SDF* $name] && [string match spare_* [$cell getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $name]} {
     incr scan_flops
     if {[[$cell findITerm SI] getNet] ne "NULL"} {
       incr stitched
@@ -333,7 +359,7 @@ foreach cell $cells {
   }
 }
 result scan_flops [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
-  "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+  "$scan_flops scan flops and $spare_flops spare scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
 
 if {$stitched == 0} {
   puts "NOTE scan_chains: not stitched yet, chain lengths not judged"

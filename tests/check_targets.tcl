@@ -1,6 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(CHECK_LEVEL)
 source [file join $root flow $level setup.tcl]
+source [file join $root tests hold_cells.tcl]
 
 # TARGETS
 set slvt_max_share 0.25
@@ -194,7 +195,7 @@ item hold_cells {
   set outside 0
   set count 0
   foreach inst [$block getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[is_hold_buffer $inst]} {
       incr count
       set master [[$inst getMaster] getName]
       if {![regexp {^(BUF|HB)} $master]} {
@@ -206,6 +207,289 @@ item hold_cells {
   }
   result hold_cells [expr {[llength $bad] == 0}] \
     "$count hold buffers, $outside of them outside the set-up's hold list, [llength $bad] neither buffer nor delay cell [lrange $bad 0 4]"
+}
+
+# SPARE CELLS
+# Group GG holds the tie cell spare_GG_tie and the members spare_GG_MM. Logic
+# cells are the other cells of type CORE.
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+proc is_logic {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE" && ![is_spare $inst]}
+}
+
+proc short_name {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {}
+}
+
+proc spare_groups {} {
+  set groups {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^spare_([0-9]{2})_([0-9]{2}|tie)$} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# The spares of the detail stage's database, where they were last placed, are
+# listed by a session of their own, since one session holds one database.
+proc placed_spares {} {
+  if {[info exists ::placed_spares]} {
+    return $::placed_spares
+  }
+  if {![info exists ::env(SPARE_START_DB)] || ![file exists $::env(SPARE_START_DB)]} {
+    error "no start database in SPARE_START_DB"
+  }
+  set script [file join $::root tests spare_places.tcl]
+  set ::env(SPARE_DB) $::env(SPARE_START_DB)
+  set text [exec [info nameofexecutable] -exit $script 2>@1]
+  set placed {}
+  foreach line [split $text "\n"] {
+    if {[string match "spare *" $line]} {
+      lassign $line - name master x y orient status
+      dict set placed $name [list $master $x $y $orient]
+    } elseif {[regexp {^spare_places: ([0-9]+) spares$} $line -> listed]} {
+      set total $listed
+    }
+  }
+  if {![info exists total] || $total != [dict size $placed] || $total == 0} {
+    error "no spares listed from $::env(SPARE_START_DB): [lrange [split $text "\n"] end-2 end]"
+  }
+  set ::placed_spares $placed
+  return $placed
+}
+
+item spare_cells {
+  set mix [dict create $spare_tie 1]
+  foreach {cell count} $spare_cells {
+    dict incr mix $cell $count
+  }
+  set groups [spare_groups]
+  set faults {}
+  set count 0
+  set area 0.0
+  set by_master {}
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    incr count
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+    dict incr by_master [short_name [[$inst getMaster] getName]]
+    if {![regexp {^spare_[0-9]{2}_([0-9]{2}|tie)$} [$inst getName]]} {
+      lappend faults "[$inst getName] in no group"
+    }
+  }
+  if {![dict size $groups]} {
+    error "no spare groups"
+  }
+
+  # Group numbers, and groups placed
+  set numbers [lsort [dict keys $groups]]
+  if {[scan [lindex $numbers end] %d] != [llength $numbers] - 1} {
+    lappend faults "groups 00 to [lindex $numbers end] with [llength $numbers] present"
+  }
+  set placed_groups {}
+  foreach name [dict keys [placed_spares]] {
+    if {[regexp {^spare_([0-9]{2})_} $name -> group]} {
+      dict set placed_groups $group 1
+    }
+  }
+  foreach group [lsort [dict keys $placed_groups]] {
+    if {$group ni $numbers} {
+      lappend faults "group $group placed but gone"
+    }
+  }
+
+  # Mix of each group
+  foreach group $numbers {
+    set insts [dict get $groups $group]
+    set found {}
+    foreach inst $insts {
+      dict incr found [[$inst getMaster] getName]
+    }
+    foreach master [lsort -unique [concat [dict keys $mix] [dict keys $found]]] {
+      set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+      set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+      if {$have != $want} {
+        lappend faults "spare_$group has $have [short_name $master], wants $want"
+      }
+    }
+
+    # Every input on the tie net but a flop's clock, which hangs on a leaf of the tree
+    set low spare_${group}_low
+    foreach inst $insts {
+      set flop [is_flop [$inst getMaster]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {[string match *_tie [$inst getName]]} {
+          if {[$iterm isOutputSignal] && $net_name ne $low} {
+            lappend faults "$pin drives [expr {$net_name eq "" ? "nothing" : $net_name}], not $low"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {$net ne "NULL"} {
+            lappend faults "$pin drives $net_name"
+          }
+        } elseif {$flop && [[$iterm getMTerm] getName] eq "CLK"} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+          set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+          if {$driver_master eq "" || (![is_tree_cell [[$driver getInst] getMaster]] && ![string match ICG* $driver_master])} {
+            lappend faults "$pin on [expr {$net_name eq "" ? "no net" : $net_name}], driven by no tree cell"
+          }
+        } elseif {$net_name ne $low} {
+          lappend faults "$pin on [expr {$net_name eq "" ? "no net" : $net_name}], not $low"
+        }
+      }
+    }
+  }
+
+  # Share of the logic
+  set logic_cells 0
+  set logic_area 0.0
+  foreach inst [$block getInsts] {
+    if {[is_logic $inst]} {
+      incr logic_cells
+      set logic_area [expr {$logic_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  foreach key {spare_groups spare_cells spare_area logic_cells logic_area} value \
+      [list [llength $numbers] $count [format %.1f $area] $logic_cells [format %.1f $logic_area]] {
+    dict set figures $key $value
+  }
+  set detail [format "%d groups, %d cells, %.1f um2, %.2f%% of the %d other logic cells and %.2f%% of their %.1f um2" \
+    [llength $numbers] $count $area [expr {100 * [share $count $logic_cells]}] $logic_cells \
+    [expr {100 * [share $area $logic_area]}] $logic_area]
+  if {$level eq "msc_top"} {
+    foreach key {spare_groups spare_cells spare_area logic_cells logic_area} {
+      if {![dict exists $part_figures $key]} {
+        error "$::env(PART_FIGURES) gives no $key"
+      }
+    }
+    set parts [llength $partitions]
+    set block_groups [expr {[llength $numbers] + $parts * [dict get $part_figures spare_groups]}]
+    set block_count [expr {$count + $parts * [dict get $part_figures spare_cells]}]
+    set block_area [expr {$area + $parts * [dict get $part_figures spare_area]}]
+    set block_logic [expr {$logic_cells + $parts * [dict get $part_figures logic_cells]}]
+    set block_logic_area [expr {$logic_area + $parts * [dict get $part_figures logic_area]}]
+    append detail [format ", with %d partitions %d groups, %d cells, %.1f um2, %.2f%% and %.2f%%" $parts $block_groups \
+      $block_count $block_area [expr {100 * [share $block_count $block_logic]}] [expr {100 * [share $block_area $block_logic_area]}]]
+  }
+  set masters [join [lmap {master number} [lsort -stride 2 $by_master] {format "%s %d" $master $number}] {, }]
+  if {[llength $faults]} {
+    append detail ", [llength $faults] faults [lrange $faults 0 4]"
+  }
+  result spare_cells [expr {[llength $faults] == 0}] \
+    "$detail, each group [tcl::mathop::+ {*}[dict values $mix]] cells, by master $masters"
+}
+
+# Every logic cell lies within reach of a group's centre, the mean of its members' centres.
+item spare_reach {
+  set centres {}
+  dict for {group insts} [spare_groups] {
+    set members [lmap inst $insts {expr {[string match *_tie [$inst getName]] ? [continue] : $inst}}]
+    if {![llength $members]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [box_of $inst] left bottom right top
+      set sum_x [expr {$sum_x + ($left + $right) / 2}]
+      set sum_y [expr {$sum_y + ($bottom + $top) / 2}]
+    }
+    lappend centres [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  if {![llength $centres]} {
+    error "no spare groups"
+  }
+  set worst -1.0
+  set cells 0
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![is_logic $inst]} {
+      continue
+    }
+    incr cells
+    lassign [box_of $inst] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre group centre_x centre_y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_group $group
+      }
+    }
+    if {$nearest > $spare_reach} {
+      incr far
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_detail [format "%s at %.1f %.1f, %.1f um from group %s" [$inst getName] $x $y $nearest $nearest_group]
+    }
+  }
+  if {!$cells} {
+    error "no logic cells"
+  }
+  result spare_reach [expr {$far == 0}] [format "%d logic cells and %d groups, worst %s, %d beyond %.0f um" \
+    $cells [llength $centres] $worst_detail $far $spare_reach]
+}
+
+# No spare is resized, moved, turned or taken out after detailed placement, and every one is held there.
+item spare_kept {
+  set placed [placed_spares]
+  set changes {}
+  set held {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
+      dict lappend changes unlocked "$name ([$inst getPlacementStatus])"
+    }
+    if {![dict exists $placed $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    dict set held $name 1
+    lassign [dict get $placed $name] master x y orient
+    set same 1
+    if {[[$inst getMaster] getName] ne $master} {
+      dict lappend changes resized "$name ([short_name $master] to [short_name [[$inst getMaster] getName]])"
+      set same 0
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [$inst getLocation] new_x new_y
+      dict lappend changes moved [format "%s (%.3f %.3f %s to %.3f %.3f %s)" $name [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] $orient [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] [$inst getOrient]]
+      set same 0
+    }
+    incr kept $same
+  }
+  foreach name [dict keys $placed] {
+    if {![dict exists $held $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  set counts [join [lmap kind {resized moved removed added unlocked} {
+    format "%d %s" [expr {[dict exists $changes $kind] ? [llength [dict get $changes $kind]] : 0}] $kind
+  }] {, }]
+  set examples [lrange [concat {*}[dict values $changes]] 0 4]
+  result spare_kept [expr {[dict size $changes] == 0}] \
+    "$kept of [dict size $placed] spares as placed in [file tail $::env(SPARE_START_DB)], $counts $examples"
 }
 
 # PARASITICS

@@ -1,6 +1,7 @@
 set level $::env(HOLD_LEVEL)
 set path $::env(HOLD_DB)
 set least [expr {[info exists ::env(HOLD_MIN)] ? $::env(HOLD_MIN) : 1}]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 proc verdict {ok text} {
   puts "hold_buffers: $text"
@@ -76,7 +77,7 @@ set functional 0
 set both 0
 set loose {}
 foreach inst [$block getInsts] {
-  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {![is_hold_buffer $inst]} {
     continue
   }
   incr count

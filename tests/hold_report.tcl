@@ -62,9 +62,7 @@ proc is_buffer {inst} {
   expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
 }
 
-proc is_hold {inst} {
-  regexp {(^|/)hold[0-9]+$} [$inst getName]
-}
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -226,7 +224,7 @@ proc net_starts {net} {
 # hold buffer that its outputs drive directly.
 set holds {}
 foreach inst [$block getInsts] {
-  if {[is_hold $inst]} {
+  if {[is_hold_buffer $inst]} {
     lappend holds $inst
   }
 }
@@ -241,7 +239,7 @@ foreach inst $holds {
     verdict 0 "hold buffer [$inst getName] has no input net"
   }
   set driver [driver_of [$input getNet]]
-  if {$driver ne "" && [is_hold [$driver getInst]]} {
+  if {$driver ne "" && [is_hold_buffer [$driver getInst]]} {
     continue
   }
   set members {}
@@ -255,7 +253,7 @@ foreach inst $holds {
       continue
     }
     foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal] && [is_hold [$iterm getInst]]} {
+      if {[$iterm isInputSignal] && [is_hold_buffer [$iterm getInst]]} {
         lappend pending [$iterm getInst]
       }
     }

@@ -16,9 +16,14 @@ TOP_IR_REPORT ?= $(BUILD)/signoff/msc_top/report.json
 PART_TARGET_PARASITICS ?= $(if $(filter final,$(PART_TARGET_STAGE)),slow $(TIMING_DIR)/msc_part/slow.spef fast $(TIMING_DIR)/msc_part/fast.spef)
 TOP_TARGET_PARASITICS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),slow $(TIMING_DIR)/msc_top/slow.spef fast $(TIMING_DIR)/msc_top/fast.spef)
 
+# The spares are held to their places in the detail stage's database, where they were last legalized.
+SPARE_START_STAGE := detail
+spare_start_db = $(BUILD)/$(1)/$(SPARE_START_STAGE).odb
+
 # $(call targets_env,LEVEL,DB,PARASITICS,IR_REPORT)
 targets_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) TECH=$(TECH_DIR)/$(1).tcl SDC=constraints/$(1).func.sdc \
-              LAYOUT_DIR=$(TARGETS_DIR)/$(1) PART_VIEWS=$(PART_VIEWS) PARASITICS="$(3)" IR_REPORT=$(4)
+              LAYOUT_DIR=$(TARGETS_DIR)/$(1) PART_VIEWS=$(PART_VIEWS) PARASITICS="$(3)" IR_REPORT=$(4) \
+              SPARE_START_DB=$(call spare_start_db,$(1))
 
 # $(call targets_run,LOG,COMMAND) keeps the log and prints the verdicts; only a clean final line passes.
 define targets_run
@@ -37,26 +42,45 @@ TOP_TARGETS_CMD = $(call targets_env,msc_top,$(TOP_TARGET_DB),$(TOP_TARGET_PARAS
                   PART_FIGURES=$(PART_FIGURES) PART_IR_REPORT=$(PART_IR_REPORT) $(PNR_RUN) tests/check_targets.tcl
 
 .PHONY: check-targets-part check-targets-top check-targets-bad-part
-check-targets-part: $(PART_TARGET_DB) $(filter %.spef,$(PART_TARGET_PARASITICS))
+check-targets-part: $(PART_TARGET_DB) $(call spare_start_db,msc_part) $(filter %.spef,$(PART_TARGET_PARASITICS))
 	$(call targets_run,$(TARGETS_DIR)/msc_part/check.log,$(PART_TARGETS_CMD))
 
 # The top counts the partitions' cells and flops from the partition's own figures, which are written whatever its
 # verdict.
-$(PART_FIGURES): $(PART_TARGET_DB) $(filter %.spef,$(PART_TARGET_PARASITICS)) tests/check_targets.tcl
+$(PART_FIGURES): $(PART_TARGET_DB) $(call spare_start_db,msc_part) $(filter %.spef,$(PART_TARGET_PARASITICS)) tests/check_targets.tcl
 	@mkdir -p $(@D)
 	$(PART_TARGETS_CMD) > $(TARGETS_DIR)/msc_part/figures.log 2>&1 || true
 	@test -s $@ || { tail -5 $(TARGETS_DIR)/msc_part/figures.log; exit 1; }
 
-check-targets-top: $(TOP_TARGET_DB) $(TOP_TARGET_VIEWS) $(PART_FIGURES) $(filter %.spef,$(TOP_TARGET_PARASITICS))
+check-targets-top: $(TOP_TARGET_DB) $(call spare_start_db,msc_top) $(TOP_TARGET_VIEWS) $(PART_FIGURES) \
+    $(filter %.spef,$(TOP_TARGET_PARASITICS))
 	$(call targets_run,$(TARGETS_DIR)/msc_top/check.log,$(TOP_TARGETS_CMD))
 
-# A copy of the partition moved to SLVT, with its flops taken off their clock gates, an outside cell in its tree and
-# among its hold buffers, and an IR report over the partition's share must fail every one of those items.
+# A copy of the partition moved to SLVT, with its flops taken off their clock gates, an outside cell in its tree,
+# two outside cells among its hold buffers (one of them inside a module), and an IR report over the partition's share
+# must fail every one of those items.
 TARGETS_BAD_DB := $(TARGETS_DIR)/msc_part/bad.odb
 TARGETS_BAD_CMD = $(call targets_env,msc_part,$(TARGETS_BAD_DB),,tests/cases/ir_report_over.json) \
                   $(PNR_RUN) tests/check_targets.tcl
 
-check-targets-bad-part: $(PART_TARGET_DB)
+# Two more copies break the spares alone. One without the group that is alone in reach of the most logic cells must
+# fail spare_cells and spare_reach, and one with a spare moved, another resized and a third no longer locked must
+# fail spare_kept.
+# $(call spares_bad,BREAK,ITEMS THAT MUST FAIL)
+define spares_bad
+	SPARE_BREAK=$(1) CHECK_LEVEL=msc_part TECH=$(TECH_DIR)/msc_part.tcl CHECK_DB=$(PART_TARGET_DB) \
+	  BAD_DB=$(TARGETS_DIR)/msc_part/spares_$(1).odb $(PNR_RUN) tests/cases/spares_bad.tcl \
+	  > $(TARGETS_DIR)/msc_part/spares_$(1).log 2>&1
+	if $(call targets_env,msc_part,$(TARGETS_DIR)/msc_part/spares_$(1).odb,,$(PART_IR_REPORT)) \
+	  $(PNR_RUN) tests/check_targets.tcl >> $(TARGETS_DIR)/msc_part/spares_$(1).log 2>&1; \
+	then echo "check_targets accepted msc_part with its spares broken ($(1))"; exit 1; fi
+	@for item in $(2); do \
+	  grep "^FAIL $$item:" $(TARGETS_DIR)/msc_part/spares_$(1).log | cut -c1-300 || \
+	    { echo "check_targets passed $$item on msc_part with its spares broken ($(1))"; exit 1; }; \
+	done
+endef
+
+check-targets-bad-part: $(PART_TARGET_DB) $(call spare_start_db,msc_part)
 	@mkdir -p $(TARGETS_DIR)/msc_part
 	CHECK_LEVEL=msc_part TECH=$(TECH_DIR)/msc_part.tcl CHECK_DB=$(PART_TARGET_DB) BAD_DB=$(TARGETS_BAD_DB) \
 	  $(PNR_RUN) tests/cases/targets_bad.tcl > $(TARGETS_DIR)/msc_part/bad.log 2>&1
@@ -66,6 +90,10 @@ check-targets-bad-part: $(PART_TARGET_DB)
 	  grep "^FAIL $$item:" $(TARGETS_DIR)/msc_part/bad.log | cut -c1-120 || \
 	    { echo "check_targets passed $$item on a broken msc_part"; exit 1; }; \
 	done
+	@grep "^FAIL hold_cells:" $(TARGETS_DIR)/msc_part/bad.log | grep -oE '[^ {]+/hold[0-9]+ \(INVx2_ASAP7_75t_R\)' || \
+	  { echo "check_targets passed a hold buffer inside a module"; exit 1; }
+	$(call spares_bad,group,spare_cells spare_reach)
+	$(call spares_bad,kept,spare_kept)
 
 # SCAN SHIFT
 # Each chain is traced in the netlist (length, clock, inversions) and then shifted in the simulator with scan_en
@@ -186,7 +214,7 @@ define hold_report_run
 endef
 
 .PHONY: hold-report hold-report-bad
-hold-report: $(HOLD_PART_DB) $(HOLD_TOP_DB) tests/hold_report.tcl tests/hold_buffers.tcl
+hold-report: $(HOLD_PART_DB) $(HOLD_TOP_DB) tests/hold_report.tcl tests/hold_buffers.tcl tests/hold_cells.tcl
 	$(call hold_report_run,msc_part,$(HOLD_PART_DB))
 	$(call hold_report_run,msc_top,$(HOLD_TOP_DB))
 

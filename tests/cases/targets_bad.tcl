@@ -3,10 +3,14 @@ read_db $::env(CHECK_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Move every cell that has an SLVT twin to it.
+# Move every cell that has an SLVT twin to it. Cells held dont_touch (the
+# spares) refuse a new master or net and are left as they are, here and below.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin_name] && [set twin [$db findMaster $twin_name]] ne "NULL"} {
     $inst swapMaster $twin
     incr swapped
@@ -19,7 +23,7 @@ set clock_port [dict get {msc_part clk msc_top clk_core} $::env(CHECK_LEVEL)]
 set root [[$block findBTerm $clock_port] getNet]
 set moved 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $root
@@ -53,6 +57,16 @@ foreach inst [$block getInsts] {
     $gate setLocation {*}$location
     $gate setPlacementStatus PLACED
     puts "targets_bad: $name is now AND2x2_ASAP7_75t_R"
+    break
+  }
+}
+
+# Turn one hold buffer inside a module into an inverter.
+source [file join [file dirname [info script]] .. hold_cells.tcl]
+foreach inst [$block getInsts] {
+  if {[is_hold_buffer $inst] && [string first / [$inst getName]] >= 0} {
+    $inst swapMaster [$db findMaster INVx2_ASAP7_75t_R]
+    puts "targets_bad: [$inst getName] is now INVx2_ASAP7_75t_R"
     break
   }
 }
