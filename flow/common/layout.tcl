@@ -325,6 +325,283 @@ proc row_fill {} {
   return [expr {$cell_area / $row_area}]
 }
 
+# SPARE CELLS
+# Groups of unused cells for later metal-only changes. The core is cut into
+# square tiles, and each tile that holds logic gets a group at the mean place
+# of its logic cells, moved off the macros, their halos and the blockages.
+# Further rounds add groups for the logic cells still out of reach. Every
+# input of a group is tied low by its own tie cell, and each spare flop's
+# clock pin joins the clock net, so that the tree builder gives it a leaf
+# near it. The flops stay free until the tree stands, because the tree
+# builder stops on a dont_touch sink.
+proc spare_instances {} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}
+}
+
+proc logic_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      lappend places [lrange [box_centre [box_of $inst]] 0 1]
+    }
+  }
+  return $places
+}
+
+proc box_centre {box} {
+  lassign $box left bottom right top
+  return [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+}
+
+proc spare_keepouts {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_of $inst] left bottom right top
+    set halo [$inst getHalo]
+    lassign {0 0 0 0} halo_left halo_bottom halo_right halo_top
+    if {$halo ne "NULL"} {
+      lassign [lmap value [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {expr {double($value) / $dbu}}] \
+        halo_left halo_bottom halo_right halo_top
+    }
+    lappend boxes [list [expr {$left - $halo_left - $margin}] [expr {$bottom - $halo_bottom - $margin}] \
+      [expr {$right + $halo_right + $margin}] [expr {$top + $halo_top + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    lassign [box_of $blockage] left bottom right top
+    lappend boxes [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
+      [expr {$top + $margin}]]
+  }
+  return $boxes
+}
+
+proc spare_place_free {x y keepouts core} {
+  lassign $core core_left core_bottom core_right core_top
+  if {$x < $core_left || $x > $core_right || $y < $core_bottom || $y > $core_top} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free place, searched on square rings of 0.5 um steps.
+proc spare_anchor {x y keepouts core} {
+  for {set ring 0} {$ring <= 200} {incr ring} {
+    set offset [expr {0.5 * $ring}]
+    set points [list [list $x $y]]
+    if {$ring > 0} {
+      set points {}
+      for {set step [expr {-$ring}]} {$step <= $ring} {incr step} {
+        set along [expr {0.5 * $step}]
+        lappend points [list [expr {$x + $along}] [expr {$y - $offset}]] [list [expr {$x + $along}] [expr {$y + $offset}]] \
+          [list [expr {$x - $offset}] [expr {$y + $along}]] [list [expr {$x + $offset}] [expr {$y + $along}]]
+      }
+    }
+    foreach point [lsort -real -index 2 [lmap point $points {
+      lassign $point px py
+      list $px $py [expr {abs($px - $x) + abs($py - $y)}]
+    }]] {
+      lassign $point px py
+      if {[spare_place_free $px $py $keepouts $core]} {
+        return [list $px $py]
+      }
+    }
+  }
+  error "no free place for a spare group within 100 um of $x $y"
+}
+
+# Global placement leaves a few cells of the top over the partitions, which
+# legalization then moves to the nearest free rows. Their places are taken to
+# the nearest edge of the box.
+proc outside_macros {place boxes} {
+  lassign $place x y
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$left - 0.1}] $y [expr {$x - $left}]] [list [expr {$right + 0.1}] $y [expr {$right - $x}]] \
+        [list $x [expr {$bottom - 0.1}] [expr {$y - $bottom}]] [list $x [expr {$top + 0.1}] [expr {$top - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Means of the given places by tile.
+proc tile_means {places tile} {
+  set sums {}
+  foreach place $places {
+    lassign $place x y
+    set key [list [expr {int(floor($x / $tile))}] [expr {int(floor($y / $tile))}]]
+    if {[dict exists $sums $key]} {
+      lassign [dict get $sums $key] sum_x sum_y count
+    } else {
+      lassign {0.0 0.0 0} sum_x sum_y count
+    }
+    dict set sums $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  }
+  set means {}
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $sums]]] {
+    lassign [dict get $sums $key] sum_x sum_y count
+    lappend means [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  return $means
+}
+
+proc out_of_reach {places anchors reach} {
+  set far {}
+  foreach place $places {
+    lassign $place x y
+    set near 0
+    foreach anchor $anchors {
+      lassign $anchor ax ay
+      if {abs($ax - $x) + abs($ay - $y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend far $place
+    }
+  }
+  return $far
+}
+
+# Places a group's cells in rows of at most the given width, centred on the
+# anchor, in the orientation of each row. Legalization moves them a little.
+proc place_spare_group {insts x y width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set lines {}
+  set line {}
+  set used 0.0
+  foreach inst $insts {
+    set cell_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    if {[llength $line] && $used + $cell_width > $width} {
+      lappend lines $line
+      set line {}
+      set used 0.0
+    }
+    lappend line $inst
+    set used [expr {$used + $cell_width}]
+  }
+  lappend lines $line
+  set bottom [expr {$y - [llength $lines] * $row_height / 2}]
+  foreach line $lines {
+    set row_y [expr {round($bottom * $dbu)}]
+    set orient R0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
+        set row_y [$box yMin]
+        set orient [$row getOrient]
+        break
+      }
+    }
+    set line_width [tcl::mathop::+ {*}[lmap inst $line {expr {double([[$inst getMaster] getWidth]) / $dbu}}]]
+    set left [expr {round(($x - $line_width / 2) * $dbu)}]
+    foreach inst $line {
+      $inst setOrient $orient
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus PLACED
+      incr left [[$inst getMaster] getWidth]
+    }
+    set bottom [expr {$bottom + $row_height}]
+  }
+}
+
+# cells: master and count pairs for one group; tile, reach and margin in um,
+# the groups laid out for the reach less the margin; the flops' clock pins join
+# clock_net.
+proc add_spare_groups {cells tie_cell tile reach margin clock_net} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [$block getCoreArea]
+  set core [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {expr {double($value) / $dbu}}]
+  set keepouts [spare_keepouts 2.0]
+  set places [lmap place [logic_places] {outside_macros $place [spare_keepouts 0.0]}]
+  set anchors {}
+  set far $places
+  for {set round 0} {$round < 4 && [llength $far]} {incr round} {
+    foreach mean [tile_means $far $tile] {
+      lappend anchors [spare_anchor {*}$mean $keepouts $core]
+    }
+    set far [out_of_reach $places $anchors [expr {$reach - $margin}]]
+  }
+  if {[llength $far]} {
+    error "[llength $far] logic cells lie over $reach um from a spare group, such as at [lindex $far 0]"
+  }
+
+  set clock [$block findNet $clock_net]
+  if {$clock eq "NULL"} {
+    error "no clock net $clock_net for the spare flops"
+  }
+  set group 0
+  set row_width 4.0                      ;# um, two or three rows a group
+  foreach anchor [lsort -real -index 0 $anchors] {
+    set prefix [format spare_%02d $group]
+    set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${prefix}_tie]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $low
+    set insts [list $tie]
+    set member 0
+    foreach {cell count} $cells {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} {
+        error "no spare cell $cell in the kit"
+      }
+      for {set copy 0} {$copy < $count} {incr copy} {
+        set inst [odb::dbInst_create $block $master [format %s_%02d $prefix $member]]
+        incr member
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          $iterm connect [expr {[[$iterm getMTerm] getName] eq "CLK" ? $clock : $low}]
+        }
+        lappend insts $inst
+      }
+    }
+    place_spare_group $insts {*}$anchor $row_width
+    incr group
+  }
+  global_connect
+
+  set count 0
+  set area 0.0
+  foreach inst [spare_instances] {
+    incr count
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+    if {![[$inst getMaster] isSequential]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  set_dont_touch [get_nets spare_*_low]
+  return [list $group $count $area]
+}
+
+# The spares are held in their legal places from detailed placement on.
+proc lock_spares {} {
+  foreach inst [spare_instances] {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Once the tree stands, the spare flops are held like the rest.
+proc hold_spares {} {
+  set_dont_touch [get_cells [lmap inst [spare_instances] {$inst getName}]]
+}
+
 # CORNERS
 # Each corner gets the cell and macro libraries of the set-up plus the block
 # views in block_libs, a dict of corner to files.
@@ -471,6 +748,36 @@ proc leaf_clock_nets {root_name} {
   return $leaves
 }
 
+# Clock pins of the registers whose outputs reach an SRAM's inputs.
+proc sram_writers {name} {
+  set clocks {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {[llength $cell] && [llength [set pin [get_pins -quiet [get_full_name $cell]/CLK]]]} {
+      dict set clocks [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $clocks]
+}
+
+# Nets above a leaf net that reach it through tree buffers alone.
+proc branch_feeds {net levels} {
+  set feeds {}
+  while {[llength $feeds] < $levels} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend feeds $net
+  }
+  return $feeds
+}
+
 # ECO ON THE ROUTED DESIGN
 proc extract_routed {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
@@ -504,7 +811,11 @@ proc repair_limit_nets {} {
   if {![dict size $broken]} {
     error "no net found for the limit violations in: $text"
   }
-  set held [lmap net [get_nets *] {expr {[dict exists $broken [get_full_name $net]] ? [continue] : $net}}]
+  # The spares' tie nets keep their own hold.
+  set held [lmap net [get_nets *] {
+    set name [get_full_name $net]
+    expr {[dict exists $broken $name] || [string match spare_* $name] ? [continue] : $net}
+  }]
   set_dont_touch $held
   repair_design
   unset_dont_touch $held
@@ -721,16 +1032,23 @@ proc global_route_reported {stage args} {
   }
 }
 
-# Logic cells, clock and repair buffers included, without taps and fill.
+# Logic cells, clock and repair buffers and spares included, without taps and
+# fill.
 proc report_stage_cells {stage} {
   set count 0
   set area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE"} {
       incr count
       set area [expr {$area + [master_area $master]}]
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + [master_area $master]}]
+      }
     }
   }
-  puts [format "%s: %d cells, %.1f um2" $stage $count $area]
+  puts [format "%s: %d cells, %.1f um2, of them %d spare cells, %.1f um2" $stage $count $area $spares $spare_area]
 }

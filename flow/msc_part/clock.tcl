@@ -109,23 +109,6 @@ proc median {values} {
   return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
 
-# Nets above a leaf net that reach it through tree buffers alone.
-proc branch_feeds {net levels} {
-  set feeds {}
-  while {[llength $feeds] < $levels} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    lappend feeds $net
-  }
-  return $feeds
-}
-
 proc port_miss {pins goals} {
   estimate_parasitics -placement
   set miss 0.0
@@ -306,6 +289,158 @@ puts [format "cts: port registers aimed at %.1f ps at SS and %.1f ps at FF, %d l
   leaves buffered" {*}$goals $moved $buffered [dict size $early]]
 report_port_registers $port_clocks after
 
+# SRAM CLOCKS
+# Each SRAM's clock comes ahead of the registers that write it, so that its
+# 50 ps hold time does not call for a buffer on every input. The lead at FF
+# covers the hold time and uncertainty over the shortest clock-to-pin path,
+# and the lead at SS stays inside the write paths' setup slack (specification,
+# section Clock trees). The tree is too shallow to give that lead from a net
+# below its root, and four SRAM buffers on the root's own net made every
+# register about 6 ps later and uneven. A feed buffer beside the root, its one
+# load on the root's net, therefore drives a net of its own to the SRAMs. Each
+# SRAM's buffer takes that net or a net up its branch, and the strength, that
+# land it nearest both leads, and the feed's strength is chosen for all four
+# together. A miss at SS weighs half of one at FF, because hold binds at FF.
+set sram_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# a larger one on the pin's net made every register 7 ps later
+set sram_feed_levels 2                   ;# nets up the branch tried besides the feed
+set sram_slow_weight 0.5
+
+proc sram_miss {pin goals} {
+  if {[get_property [get_pins $pin] slew_max] > $::clock_max_slew} {
+    return 1e6
+  }
+  set miss 0.0
+  foreach corner {slow fast} weight [list $::sram_slow_weight 1.0] goal $goals {
+    set miss [expr {$miss + $weight * abs([late_rise [get_pins $pin] $corner] - $goal)}]
+  }
+  return $miss
+}
+
+# The feed and its net, beside the root buffer.
+set block [ord::get_db_block]
+set root_net [[$block findBTerm clk] getNet]
+set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set root_output [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_feed_buffers end]] sram_clock_feed]
+set feed_net [odb::dbNet_create $block sram_clock]
+$feed_net setSigType CLOCK
+[$feed_buffer findITerm A] connect $root_net
+[$feed_buffer findITerm Y] connect $feed_net
+$feed_buffer setLocation {*}[$root getLocation]
+$feed_buffer setPlacementStatus PLACED
+global_connect
+
+set srams {}
+foreach entry $macro_clocks {
+  lassign $entry inst_name pin_name
+  set pin $inst_name/$pin_name
+  set writers [sram_writers $inst_name]
+  if {![llength $writers]} {
+    error "no register writes $inst_name"
+  }
+  set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+  set goals [lmap corner {slow fast} lead [dict get $sram_clock_leads $master] {
+    expr {[median [lmap writer $writers {late_rise [get_pins $writer] $corner}]] - $lead}
+  }]
+  set buffer [[net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]] getInst]
+  set start_feed [[$buffer findITerm A] getNet]
+  set before [lmap corner {slow fast} {late_rise [get_pins $pin] $corner}]
+  set feeds [concat [list $feed_net $start_feed] [branch_feeds $start_feed $sram_feed_levels]]
+  set feeds [lmap feed $feeds {expr {$feed in [list $root_output $root_net] ? [continue] : $feed}}]
+  lappend srams [list $pin $buffer $goals $feeds $before [llength $writers]]
+}
+
+# Each SRAM's best net and strength for a given feed strength, and the sum of
+# their misses.
+proc aim_srams {srams} {
+  set total 0.0
+  set choices {}
+  foreach sram $srams {
+    lassign $sram pin buffer goals feeds
+    set input [$buffer findITerm A]
+    set best {}
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      foreach cell $::sram_buffers {
+        set_master $buffer $cell
+        estimate_parasitics -placement
+        set miss [sram_miss $pin $goals]
+        if {![llength $best] || $miss < [lindex $best 2]} {
+          set best [list $feed $cell $miss]
+        }
+      }
+    }
+
+    # The SRAM straight on the feed's net, without a buffer of its own.
+    set clock_pin [sta::sta_to_db_pin [get_pins $pin]]
+    set own_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $feeds 0]
+    estimate_parasitics -placement
+    set miss [sram_miss $pin $goals]
+    if {$miss < [lindex $best 2]} {
+      set best [list [lindex $feeds 0] direct $miss]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $own_net
+
+    lassign $best feed cell miss
+    $input disconnect
+    $input connect $feed
+    if {$cell ne "direct"} {
+      set_master $buffer $cell
+    }
+    lappend choices $best
+    set total [expr {$total + $miss}]
+  }
+  return [list $total $choices]
+}
+
+set best {}
+foreach cell $sram_feed_buffers {
+  set_master $feed_buffer $cell
+  lassign [aim_srams $srams] total choices
+  if {![llength $best] || $total < [lindex $best 1]} {
+    set best [list $cell $total $choices]
+  }
+}
+lassign $best feed_cell total choices
+set_master $feed_buffer $feed_cell
+foreach sram $srams choice $choices {
+  lassign $sram pin buffer
+  lassign $choice feed cell
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  if {$cell eq "direct"} {
+    set clock_pin [sta::sta_to_db_pin [get_pins $pin]]
+    set own_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own_net
+  } else {
+    set_master $buffer $cell
+  }
+}
+if {![llength [lmap iterm [$feed_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+  odb::dbInst_destroy $feed_buffer
+  odb::dbNet_destroy $feed_net
+  set feed_cell none
+}
+detailed_placement
+estimate_parasitics -placement
+foreach sram $srams choice $choices {
+  lassign $sram pin buffer goals feeds before count
+  lassign $choice feed cell
+  puts [format "cts: %s clock at %.1f/%.1f ps (SS/FF) for %.1f/%.1f, %d writers, from %s by %s, was %.1f/%.1f" \
+    [file dirname $pin] {*}[lmap corner {slow fast} {late_rise [get_pins $pin] $corner}] {*}$goals $count \
+    [expr {$feed eq $feed_net ? "the SRAM feed ([regsub {_ASAP7.*} $feed_cell {}])" : [$feed getName]}] \
+    [expr {$cell eq "direct" ? "no buffer" : [regsub {_ASAP7.*} $cell {}]}] {*}$before]
+}
+
 # SCAN CHAINS BY CLOCK LEAF
 puts "cts: [stitch_by_leaf [list [port_segments [lindex $scan_ports 0]]] $sync_first_stage]"
 
@@ -315,6 +450,7 @@ estimate_parasitics -placement
 report_stage_clocks cts $corners
 report_stage_timing cts $corners
 
+hold_spares
 repair_design
 tech_free_slvt
 repair_timing -setup -setup_margin $tech_setup_margin(cts)

@@ -33,6 +33,10 @@ switch $stage {
         [$block findBTerm "$scan_out\[$chain\]"] $sync_first_stage
     }
     puts "global: [llength $chains] scan chains of [llength [lindex $chains 0]] to [llength [lindex $chains end]] flops"
+
+    # SPARE CELLS
+    lassign [add_spare_groups $spare_cells $spare_tie $spare_tile $spare_reach $spare_margin $spare_clock] groups count area
+    puts [format "global: %d spare groups, %d cells, %.1f um2" $groups $count $area]
     puts [format "global: utilisation %.1f%%, rows filled to %.1f%%" [expr {100 * [utilisation]}] [expr {100 * $row_fill}]]
     save_stage global
   }
@@ -46,6 +50,7 @@ switch $stage {
     repair_timing -setup -setup_margin $tech_setup_margin(place)
     detailed_placement
     optimize_mirroring
+    lock_spares
     check_placement -verbose
     check_power_grid -net VDD
     check_power_grid -net VSS

@@ -30,6 +30,21 @@ set scan_ports {scan_in scan_out}
 set scan_exempt {}                       ;# flops that stay out of the chains
 set sync_first_stage *stage1*            ;# no chain may end on one
 
+# SPARE CELLS
+# One group for each 30 um tile that holds logic, and every logic cell within
+# 30 um of a group along x and y.
+set spare_cells {
+  SDFHx1_ASAP7_75t_R 2  INVx2_ASAP7_75t_R 3  BUFx2_ASAP7_75t_R 1  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 2  AO32x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tile 30.0                      ;# um
+set spare_reach 30.0                     ;# um
+set spare_margin 5.0                     ;# um, cells added after placement land near the logic
+set spare_clock clk
+
 # CLOCK TREE
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_buffer_sizes {BUFx12f BUFx16f BUFx24}
@@ -40,6 +55,12 @@ set clock_cluster_size 30
 set clock_cluster_diameter 30            ;# um
 set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_macro_levels 2                 ;# above the leaf nets
+# SRAM clocks lead the median of their writing registers by these, in ps at
+# SS and FF.
+set sram_clock_leads {
+  fakeram_256x128 {60.0 40.0}
+  fakeram7_256x32 {50.0 30.0}
+}
 
 # ROUTE
 # The router starts at M2, as global routing does. Given M1, it joined two

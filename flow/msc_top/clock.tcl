@@ -837,6 +837,65 @@ foreach clock [list $core_clock $register_clock] {
   }
 }
 
+# SPILL SRAM CLOCKS
+# Each spill SRAM's clock comes ahead of the registers that write it, as in
+# the partition, since its 50 ps hold time otherwise calls for a buffer on
+# most of its inputs. Its buffer moves to the net up its branch, and takes the
+# strength, that land it nearest the leads at SS and FF. A miss at SS weighs
+# half of one at FF, because hold binds at FF.
+read_built_constraints $::env(SDC)
+foreach sram [instances_of $spill_macro] {
+  set name [$sram getName]
+  set pin [get_pins $name/clk]
+  set writers [sram_writers $name]
+  if {![llength $writers]} {
+    error "no register writes $name"
+  }
+  estimate_parasitics -placement
+  set goals {}
+  foreach corner {slow fast} lead $spill_clock_leads {
+    set arrivals [lsort -real [lmap writer $writers {late_rise [get_pins $writer] $corner}]]
+    lappend goals [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lead}]
+  }
+  set before [lmap corner {slow fast} {late_rise $pin $corner}]
+  set buffer [[net_driver [[$sram findITerm clk] getNet]] getInst]
+  set input [$buffer findITerm A]
+  set start [$input getNet]
+  set best {}
+  foreach feed [concat [list $start] [branch_feeds $start $spill_feed_levels]] {
+    $input disconnect
+    $input connect $feed
+    foreach cell $spill_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      if {[get_property $pin slew_max] > $clock_slew_limit} {
+        continue
+      }
+      set miss 0.0
+      foreach corner {slow fast} weight {0.5 1.0} goal $goals {
+        set miss [expr {$miss + $weight * abs([late_rise $pin $corner] - $goal)}]
+      }
+      if {![llength $best] || $miss < [lindex $best 2]} {
+        set best [list $feed $cell $miss]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no feed of $name keeps its clock pin within the slew limit"
+  }
+  lassign $best feed cell
+  $input disconnect
+  $input connect $feed
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  if {$feed ne $start} {
+    drop_unloaded $start
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clock at %.1f/%.1f ps (SS/FF) for %.1f/%.1f, %d writers, from %s by %s, was %.1f/%.1f" $name \
+    {*}[lmap corner {slow fast} {late_rise $pin $corner}] {*}$goals [llength $writers] [$feed getName] \
+    [regsub {_ASAP7.*} $cell {}] {*}$before]
+}
+
 # REPAIR
 # The port budgets now count from the mean clock arrival at the registers.
 read_built_constraints $::env(SDC)
@@ -844,6 +903,7 @@ estimate_parasitics -placement
 report_stage_clocks cts $corners
 report_stage_timing cts $corners
 
+hold_spares
 tech_free_slvt
 repair_timing -setup -setup_margin $tech_setup_margin(cts)
 tech_free_hold_cells

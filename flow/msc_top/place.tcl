@@ -116,6 +116,10 @@ switch $stage {
     stitch_chain [[$block findBTerm "$scan_in\[$core_chains\]"] getNet] [lindex [order_chains $register_flops 1] 0] \
       [$block findBTerm "$scan_out\[$core_chains\]"] $sync_first_stage
     puts "global: [llength $core_flops] core flops in $core_chains chains, [llength $register_flops] register port flops in one"
+
+    # SPARE CELLS
+    lassign [add_spare_groups $spare_cells $spare_tie $spare_tile $spare_reach $spare_margin $core_clock] groups count area
+    puts [format "global: %d spare groups, %d cells, %.1f um2" $groups $count $area]
     puts [format "global: utilisation %.1f%%, rows filled to %.1f%%" [expr {100 * [utilisation]}] [expr {100 * [row_fill]}]]
     save_stage global
   }
@@ -202,6 +206,7 @@ switch $stage {
     repair_timing -setup -setup_margin $tech_setup_margin(place)
     detailed_placement
     optimize_mirroring
+    lock_spares
     check_placement -verbose
     check_power_grid -net VDD
     check_power_grid -net VSS

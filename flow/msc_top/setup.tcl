@@ -82,6 +82,21 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# where buffer_ports leaves a port bar
 set scan_enable_fanout 24
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}   ;# leaves first
 
+# SPARE CELLS
+# The partition's group, one for each 60 um tile of the strips, the centre and
+# the west column that holds logic, and every logic cell within 50 um of a
+# group along x and y.
+set spare_cells {
+  SDFHx1_ASAP7_75t_R 2  INVx2_ASAP7_75t_R 3  BUFx2_ASAP7_75t_R 1  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 2  AO32x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tile 60.0                      ;# um
+set spare_reach 50.0                     ;# um
+set spare_margin 5.0                     ;# um, repair after the tree put a port buffer 0.8 um beyond the reach
+
 # CLOCK TREE
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
@@ -95,6 +110,9 @@ set clock_fanout 8                       ;# gates, drivers or buffers on one tre
 set clock_gate_sizes {ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
                       ICGx8DC_ASAP7_75t_L}   ;# the tree's buffers come from the set-up's clock list
 set clock_slew_limit 70                  ;# ps at SS on a register's clock pin, for sign-off's 60 at TT
+set spill_clock_leads {60.0 40.0}        ;# ps at SS and FF before the median of the writing registers
+set spill_feed_levels 3                  ;# nets up the branch tried
+set spill_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_macro_buffer BUFx4_ASAP7_75t_L ;# in front of a spill SRAM's clock pin
 set clock_macro_trees {centre_west centre_east}   ;# the trees of the spill logic that writes the SRAMs
 set clock_lone_buffer BUFx4_ASAP7_75t_L  ;# for a clock without a buffer
