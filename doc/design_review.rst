@@ -12,7 +12,9 @@ and R37 come from tracing release 1.2's hold buffers and the top's clock on the 
 (``runs/estimate-fit.rst``). R38 to R46 come from a review of revision 2 and its ECO plan (specification, section
 Revision 2) by one reviewer who had only the requirements and that plan, before the patch was written. R47 to R56 come
 from a review of release 1.5's clock plan (specification, sections Clock trees, Budgets and Clock budgets, and RTL
-freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release.
+freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release. R66 to R76 come from a review of release 1.7's spare cells and
+hold plan (specification, sections Spare cells, Clock trees and SRAM clocks) by one reviewer who had only the
+requirements and those sections, before the layout runs of the release.
 The SLVT trunk and line buffers and the cap on the lines' first buffers came later, from the trial builds of run
 record CB-2, and were not reviewed then. R57 is a defect that the bench found, not a review finding. R58 to R65 come
 from a review of release 1.6's clock plan (specification, sections Clock trees, Budgets and Clock budgets, with the
@@ -499,3 +501,77 @@ sections, before the layout runs of the release.
      - The set-up's range stays M1 to M6 and M1 carries the cells' pins, so the CI check is unchanged. The top keeps
        M1, since its routed layouts have passed sign-off's DRC deck in every release.
      - ``make check-floorplan-part``; sign-off ``drc`` at both levels
+   * - R66
+     - Spares and hold 1.7. The top's spill SRAM buffer is balanced as a register in steps 2 to 5 of the clock plan,
+       and the padding of step 5 would bring a branch 60 ps early back to its siblings' mean, undoing the lead.
+     - serious
+     - The spill SRAM buffers move to their leads only after the padding, and a driver left without a load is
+       removed.
+     - clock stage report of each spill SRAM against its leads; ``make hold-report`` (no buffer into an SRAM at the
+       top, run record HC-1)
+   * - R67
+     - Spares and hold 1.7. The plan aimed north2 later, at the centre halves, against the 183 hold buffers on the
+       broadcast into its queues. With the centre halves launching and north2 capturing, north2 coming 6 ps early
+       adds 6 ps of hold slack, so the move would add buffers.
+     - serious
+     - Dropped before any layout run. North2 keeps its aim at the partitions' middle, and the paths stay as a
+       recorded cause.
+     - ``make hold-report`` by path group and end tree (run record HC-1)
+   * - R68
+     - Spares and hold 1.7. The spare check compares only the spares, so a metal-only change whose repair added a
+       library buffer would pass it while the base layers changed.
+     - serious
+     - A metal-only change is judged by the sign-off command's frozen check with ``base_layers`` against the
+       release's routed database, which compares every cell, and runs no repair.
+     - rehearsal runs MR-1 and MR-2 (``runs/metal-rehearsal.rst``)
+   * - R69
+     - Spares and hold 1.7. The plan said a change of revision 2's size takes about five groups. Its ten flops and
+       ten NOR2 fill five groups alone, and OR2 and OA332 take two or three spares each, so it needs at least six,
+       about 120 um of a strip at the top.
+     - serious
+     - The specification states six groups and the wire length that a change of that size must budget. The mix is
+       kept, since more flops a group would raise the share over 2%.
+     - specification, section Spare cells
+   * - R70
+     - Spares and hold 1.7. The 30 ps lead of the scratch SRAMs at FF is 1 ps over the derived minimum, measured
+       from the writers' median, so a writer 5 ps before the median still needs a buffer.
+     - minor
+     - Kept. The clock stage's hold repair mends those paths, and the hold report counts what is left on the SRAM
+       inputs.
+     - ``make hold-report`` (run record HC-1)
+   * - R71
+     - Spares and hold 1.7. Nothing caps the lead at SS, and a miss at SS weighs half, so a choice 76 ps early at SS
+       could leave the scratch SRAM writes with negative setup slack.
+     - minor
+     - Setup slack at SS is repaired at the clock stage and signed off on the extracted layout, and no lead may leave
+       it negative (specification, section SRAM clocks).
+     - clock stage setup WNS at SS; sign-off ``slack`` at both levels
+   * - R72
+     - Spares and hold 1.7. The spare flops stay free until the tree is built, so the tree's legalization could move
+       them after the detailed placement that the check compares with.
+     - minor
+     - The flops are LOCKED with the other spares at the detail stage and only their dont_touch waits for the tree.
+     - targets check ``spare_kept``
+   * - R73
+     - Spares and hold 1.7. Counting spares by name cannot tell a used spare from a free one after an ECO.
+     - minor
+     - A spare is free while every input is on its tie net. The release's check holds every spare free, and a
+       change keeps the names of the spares that it takes.
+     - targets check ``spare_cells``
+   * - R74
+     - Spares and hold 1.7. A change that takes a spare flop into use and leaves it out of the chains breaks full
+       scan.
+     - minor
+     - The specification requires such a change to stitch the flop into the chain of its clock leaf.
+     - specification, section Spare cells; the change's own scan shift run
+   * - R75
+     - Spares and hold 1.7. With the planned 14,000 top cells, 60 um tiles give about 20 groups and 2.9% of the cells.
+     - minor
+     - The top places about 33,500 logic cells, so its groups are 1.8% of them (run record SP-1).
+     - targets check ``spare_cells``
+   * - R76
+     - Spares and hold 1.7. The partition had no margin at placement, so a hold buffer added after the spares could
+       land beyond the 30 um reach.
+     - minor
+     - Both levels lay out their groups for 5 um less than the reach.
+     - targets check ``spare_reach`` at both levels

@@ -313,6 +313,44 @@ partition 2, a lockup latch (DLLx1, transparent while its clock is low) holds th
 top owns all 32 of them, because a latch inside the partition in front of ``scan_out`` would launch at the falling
 edge, against the partition's 441 ps output budget.
 
+SRAM clocks
+^^^^^^^^^^^
+
+An SRAM has a hold time of 50 ps at every corner, against about 10 ps for a register, so an SRAM clocked with the
+registers that write it needs a hold buffer on most of its inputs. In release 1.6 that was 342 of the partition's
+725 hold buffers (283 at the two slot SRAMs) and 288 of the top's 1,730 (the writes into the west spill SRAM). Each
+SRAM's clock therefore leads the median late arrival of its writing registers, the registers whose outputs reach its
+inputs, by a set amount at each corner.
+
+* Lead at FF, for hold. The shortest path from a writing register to an SRAM input is the register's clock to QN
+  (about 39 ps at FF for SDFHx1) and a few ps of wire, about 44 ps. Hold needs 50 ps plus 8 ps of uncertainty plus
+  the clock stage's hold margin of 15 ps, so the lead is at least 50 + 8 + 15 - 44 = 29 ps. The plan is 30 ps for
+  the scratch SRAMs and 40 ps for the slot and spill SRAMs, whose writers spread wider.
+* Lead at SS, for setup. The lead comes off the setup slack of the write paths. The scratch SRAMs' write data had
+  74 ps at SS at release 1.6's clock stage with its hold buffers in place, so their lead is 50 ps at SS. The slot
+  SRAMs' writes had 338 ps, and their lead is 60 ps. The spill SRAMs take 60 ps.
+* A miss at SS weighs half of one at FF, because hold binds at FF. The lead is measured from the writers' median,
+  so a writer that comes before the median has less. The clock stage's hold repair mends such paths, and the hold
+  report counts what is left on the SRAM inputs (run record HC-1).
+* The setup slack of the write paths at SS is read after the clock stage's repair and on the extracted layout at
+  sign-off. No lead may leave it negative.
+
+The partition's tree is two buffers deep (root and leaf), so no net below the root gives the lead, and four SRAM
+buffers on the root's output made every register about 6 ps later and uneven. A feed buffer (BUFx4 or BUFx8) stands
+beside the root with its input on the clock pin's net and drives a net of its own. Each SRAM's clock buffer takes
+that net or a net up its branch, and the strength, that land it nearest its leads. A larger feed (BUFx12f) gave the
+slot SRAMs another 6 ps of lead at FF but loaded the pin's net enough to make every register 7 ps later, which the
+200 ps insertion budget cannot take.
+
+At the top, each spill SRAM's buffer is first balanced with the leaves beside it (steps 2 to 5 above). Only after the
+padding does it move up its centre half's branch to the net, and take the strength, that land it nearest its leads,
+so no later step brings it back to the registers' mean. A driver left without a load by the move is removed.
+
+The paths from the centre halves' request broadcast into the north2 queues took 183 hold buffers in release 1.6.
+Their data paths are a few ps of wire from a broadcast register to a queue entry. North2 comes about 5 ps before the
+centre halves at FF, which helps these paths, so aiming north2 later would add buffers rather than remove them. They
+stay as they are, with the other remaining causes in run record HC-1.
+
 Structure
 =========
 
@@ -662,6 +700,90 @@ placement estimate, which prices the spine a few ps below sign-off's extraction,
 early against the routed partitions. The four first buffers on the root's net also slow the trunk: the development
 build read 138.4 to 143.0 ps at SS, against the plan of 140 ps and the limit of 150 ps. Per-tree figures at the clock
 stage and on the routed and extracted layout are in run records CB-5 to CB-7.
+
+Spare cells
+===========
+
+Both levels carry groups of unused cells, so that a logic change after tape-out can be made in the metal layers
+alone. Each group holds one tie cell and 19 spares:
+
+==============  =====  ==============================================================================
+cell            count  use
+==============  =====  ==============================================================================
+SDFHx1          2      new registers; revision 2 of the top needed ten (``chunks_peak_q``)
+INVx2           3      inversions, a constant 1 from the tie net, and an inverter pair to delay a net
+BUFx2, BUFx4    1 + 1  buffers of two strengths, for a longer new net
+NAND2x1         2      AND and OR terms with an inverter
+NOR2x1          2      the read multiplexer's terms (revision 2 used ten NOR2)
+AOI21x1         1      and-or terms
+OAI21x1         1      or-and terms
+AOI22x1         1      two-way multiplexers
+OAI22x1         2      the most used complex gate of the netlists after AO32 (revision 2 used nine)
+AO32x1          1      the most used complex gate of both netlists (1,085 in the partition, 3,886 at the top)
+XOR2x1          1      compare and count
+XNOR2x1         1      compare and count
+TIELOx1         1      ties every input of the group low
+==============  =====  ==============================================================================
+
+The mix follows the cells of revision 2's patch in release 1.4 (74 cells: ten SDFHx1, nine OAI22, five AO32, three
+OA332, two OR2, NAND2, AOI21, ten NOR2, twelve inverters and others) and the functions that synthesis uses most in
+both netlists (inverters, AO32, buffers, NOR2, AND2, OAI22). AND, OR and the three-input AO and OA gates are made from
+two or three spares (an OA332 takes three). A change of revision 2's size therefore takes at least six groups, as
+its ten flops and ten NOR2 alone need five. At the top, six groups span about 120 um of a strip, and the revision's
+cones joined nets up to 124 um from its new cells, so such a change must budget its wires over that length. All
+spares are regular threshold, as the logic is, so that a spare changes no SLVT share.
+
+Placement
+---------
+
+Spares are added after global placement by a procedure of the flow library that both levels share. The core is cut
+into square tiles, and each tile that holds logic gets one group at the mean place of its logic cells, moved off the
+macros, their halos and the blockages. Further rounds add a group for any logic cell still out of reach. The detailed
+placement legalizes the groups with the rest, and from then on they are LOCKED and dont_touch, so timing repair, the
+tree builder, hold repair and the routed ECO neither use, resize nor move them. The spare flops are LOCKED with the
+rest but become dont_touch only once the tree is built, because the tree builder stops on a dont_touch sink.
+
+======================  ==============  ==============  ===================================================
+setting                 partition       top             reason
+======================  ==============  ==============  ===================================================
+tile                    30 um           60 um           about 1 to 2% of the cells and cell area
+reach                   30 um           50 um           every logic cell within this of a group's centre,
+                                                        along x and y
+margin at placement     5 um            5 um            cells added after placement (repair, the tree, hold
+                                                        buffers) land near the logic, but one port buffer
+                                                        at the top's south edge came 0.8 um beyond the
+                                                        reach without it
+======================  ==============  ==============  ===================================================
+
+The partition's groups lie in its logic between the SRAMs. At the top they lie along the north strip, the south strip,
+the centre, the channels and the west column, wherever logic is. A change then needs wires of at most 30 or 50 um
+from a group to the gates that it joins.
+
+Ties, clocks and scan
+---------------------
+
+Every input of a group, the flops' D, SI and SE included, is tied low by the group's own tie cell, and every output
+is left open. A metal-only change frees a pin by cutting its wire from the tie net and joining it to the new net. A
+constant 1 comes from a spare inverter on the tie net.
+
+Each spare flop's clock pin is on the level's core clock before the tree is built, so that the tree builder gives it
+a leaf near it. Using a spare flop later then changes no tree. The spare flops stay out of the scan chains, because a
+chain that ran through them would have to be stitched again when one is used, and a spare has no function to test.
+A change that takes a spare flop into use must also stitch it into the chain of its clock leaf (SI from the chain,
+SE from ``scan_en``), as revision 2 did with its ten new flops, because every functional register is scanned. The
+floorplan and scan check counts the spare flops apart from the chains, and the clock gating share counts them as
+ungated registers.
+
+Names
+-----
+
+Group ``GG`` (two digits, numbered from west to east) holds the tie cell ``spare_GG_tie`` on net ``spare_GG_low``
+and the spares ``spare_GG_MM``. The flow, the checks and a later ECO find them by these names. A spare is free while
+every input is on its group's tie net, and a change keeps the names of the spares that it takes. The targets check
+counts the spares of the final netlist by group and cell, holds every one free, checks the reach, and compares every
+spare's cell, place and orientation with the detailed placement's database. A metal-only change is judged by the
+sign-off command's frozen check against the release's routed database, which compares every cell, fill and taps
+included, so a buffer added by repair fails it. Such a change runs no repair.
 
 Technology set-up and flow
 ==========================
