@@ -22,7 +22,8 @@ file                                    role
 ======================================  =============================================================================
 ``flow/tech/make_tech.tcl``             the technology set-up, derived from the installed kit (below)
 ``flow/common/layout.tcl``              procedures that every level calls: reading the kit and constraints, scan
-                                        swap and stitching, pin groups, macro clock pins, stage reports
+                                        swap and stitching, pin groups, macro clock pins, spare cells, stage
+                                        reports
 ``flow/layout.mk``                      the make rule of a stage (``layout_stage``), the GDS merge (``gds_stage``)
                                         and the floorplan and scan check
 ``flow/common/views.tcl``               the re-timing of a view's check tables (see Timing views)
@@ -73,6 +74,28 @@ Adding a block
 
 A hardened block is used at the level above through its abstract, its timing view for each corner and its GDS, all
 written by the ``views`` and GDS stages of its own flow.
+
+Spare cells
+===========
+
+``add_spare_groups`` (``flow/common/layout.tcl``) adds the spare groups in the ``global`` stage of each level, right
+after global placement and the first scan stitching, so that the spares never join a chain. A level sets the group's
+mix (``spare_cells``), its tie cell, the tile, the reach and a margin in its ``setup.tcl``, and the procedure finds
+everything else by query: the logic cells' places, the macros with their halos and the blockages. The plan, the
+mix and the names are in the specification, section Spare cells.
+
+The spares are then held at every later step:
+
+* ``add_spare_groups`` sets every spare but the flops dont_touch, and the tie nets too.
+* The ``detail`` stage legalizes them with the rest and ``lock_spares`` sets them LOCKED, so no later legalization
+  moves them.
+* The clock stage gives each spare flop a leaf, and ``hold_spares`` then sets the flops dont_touch before any repair.
+* ``routed_eco`` locks only PLACED cells and frees them again, so the spares stay LOCKED, and
+  ``repair_limit_nets`` leaves the tie nets' hold in place.
+
+The targets check compares the final database with the ``detail`` stage's (items ``spare_cells``, ``spare_reach`` and
+``spare_kept``), and ``make check-targets-bad-part`` shows each item failing on a copy with one group taken out and
+one with a spare moved, resized and unlocked.
 
 Routing and ECO
 ===============

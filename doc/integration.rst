@@ -89,6 +89,27 @@ lockup latches sit where a chain leaves partitions 0 to 2 and where it enters pa
 only an inverted output, so a chain inverts at every flop; the chain tables written by ``make scan-shift-top`` give
 each chain's cells and the expected polarity.
 
+Spare cells
+===========
+
+From release 1.7 each level carries groups of spare cells for metal-only changes (specification, section Spare
+cells). A group is 19 spares and a TIELOx1 that ties every spare input low: two SDFHx1, three INVx2, BUFx2, BUFx4, two
+NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, two OAI22x1, AO32x1, XOR2x1 and XNOR2x1, all regular threshold. The
+partition holds 17 groups and the top 31, 99 groups and 1,980 cells in the block, 1.92% of its logic cells and 1.39%
+of their area (run SP-1). Every logic cell lies within 30 um of a group in a partition and 50 um at the top.
+
+What the integration sees of them:
+
+* Names. ``spare_GG_MM``, the tie cell ``spare_GG_tie`` and the tie net ``spare_GG_low`` at each level, and under
+  ``u_partN`` for the partitions. No port, view arc or timing path reaches them.
+* Netlists and power. The hand-off netlists hold the spares, with open outputs and tied inputs. The spare flops' clock
+  pins are on leaves of each level's tree (34 in a partition, 62 at the top), so they add a little clock power, and
+  every spare adds its leakage.
+* Scan. The spare flops are outside the chains, so the chain lengths and the expected patterns are as without them.
+* Changes. A metal-only change keeps every cell, fill and tap where the release put it. It is judged by the sign-off
+  command's frozen check against the release's routed database, as rehearsed in runs MR-1 and MR-2
+  (``runs/metal-rehearsal.rst``).
+
 Hand-off views
 ==============
 
