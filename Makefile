@@ -78,6 +78,7 @@ $(BUILD)/%/synth/done: $(BUILD)/%/synth/inputs.sha
 # LAYOUT
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/metal_eco.mk
 
 # EQUIVALENCE
 # The partition's last netlist of the CI flow is proved against its RTL.
