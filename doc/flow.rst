@@ -31,6 +31,9 @@ file                                    role
                                         checks
 ``flow/common/stream_gds.py``           the merge of a routed DEF with the cell and block layouts
 ``flow/common/picture.tcl``             the layout picture in ``runs/``
+``flow/common/metal_eco.tcl``           the metal-only ECO's choice of spares and net, the edit and the held wires
+``flow/common/splice_def.py``           the splice of the ECO's routes into the patched DEF, and the held check
+``flow/metal_eco.mk``                   the metal-only rehearsal of each level (see Metal-only ECO)
 ``flow/common/signoff_excerpt.tcl``     the summary and worst paths of a sign-off run in ``runs/signoff``
 ``tools/``                              the tool layer: make variables, the synthesis script, the layout tool's
                                         hook procedures and the equivalence job
@@ -149,6 +152,35 @@ describes, so a later ECO starts from a copy of release 1.4's ``eco/``, ``flow/m
 
 The whole ECO, from the patched netlist to GDS and views, takes under two minutes on the top, and the proof about
 half a minute (run EC-1, ``runs/eco-revision2.rst``).
+
+Metal-only ECO
+==============
+
+A change after the base layers are made uses the spare cells and the metal layers alone. The method has been run on
+copies of both levels' final layouts (``make metal-rehearsal-part`` and ``make metal-rehearsal-top``, run records
+MR-1 and MR-2), with a change that leaves the logic as it was: two spare inverters joined in series into one signal
+net. Neither ``make all`` nor ``make signoff`` runs it. A later functional change starts from it.
+
+* Start. The final database and DEF are copied to ``build/metal_eco/LEVEL`` and extracted as sign-off extracts, and
+  both corners are timed with the flow constraints.
+* Patch (``flow/LEVEL/metal_eco.tcl``, procedures in ``flow/common/metal_eco.tcl``). The spares' pins leave their tie
+  net and join the new nets. The spares and tie nets are dont_touch, so the mark is lifted for the edit and set again.
+  No cell is added, removed, moved or resized, and fill stays, so no legalization and no repair runs. The changed
+  nets lose their wires.
+* Route. A scratch session reads the patched DEF and turns every other net into a special net with its wires copied
+  shape for shape, so that the router cannot touch them, and routes only the changed nets, on M2 to M4.
+  ``flow/common/splice_def.py`` splices their wiring into the patched DEF and compares every other net and section
+  with the start. A plain incremental route on the routed database left every other wire as it was on these four-net
+  patches too, but with the top layer lowered it rerouted every net with wire above it.
+* Check. The result is extracted again, checked for router and antenna violations and opens, and timed at both
+  corners. Sign-off runs the level's ``signoff/LEVEL_metal.toml``, which includes the level's locked limits, with
+  ``--only frozen,equiv`` and then the routing, parasitics and slack checks. Its ``[frozen]`` table keeps the base
+  layers, placement, ports, pins, pin order, outline, logic and clock tree against the release's final DEF, and holds
+  V4 and every layer above, since the routes stay on M2 to M4.
+
+A functional change adds the synthesis of the changed RTL as the configuration's reference netlist, as the functional
+ECO above does, and keeps every other step. A spare flop that it takes into use must be stitched into the chain of
+its clock leaf (specification, section Spare cells).
 
 Timing views
 ============

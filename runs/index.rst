@@ -541,3 +541,36 @@ column.
      - 0
      - 17,760 / 33,512 placed cells
      - clean-signoff.rst, boundary-plans.rst
+   * - SP-1
+     - e02728c
+     - both
+     - spare groups after global placement: 17 in the partition and 31 at the top, 1.94% and 1.87% of the logic cells, every logic cell within 24.5 and 47.5 um of a group; targets, floorplan, chain and bad-input checks pass; sign-off structure, equivalence, RTL match and electrical pass at both levels
+     - +68.3 / +77.7
+     - 0
+     - +10.9 / +9.2 (FF)
+     - 0
+     - 0
+     - 17,873 / 33,770 placed cells
+     - spare-cells.rst
+   * - HC-1
+     - e02728c and clock-stage trials
+     - both
+     - SRAM clocks aimed ahead of their writers: hold buffers 725 to 529 in the partition and 1,730 to 1,441 at the top, none left on the top's SRAM inputs; boundary pairs within 26.4 ps at SS and 23.0 ps at FF in flat timing
+     - +68.3 / +77.7
+     - 0
+     - +10.9 / +9.2 (FF)
+     - 0
+     - 0
+     - 529 / 1,441 hold buffers
+     - hold-causes.rst
+   * - MR-1, MR-2
+     - scripts of 8e7dc71 on a development build of the first spare flow (12 groups in the partition, 28 at the top)
+     - both
+     - metal-only rehearsal: two spare inverters joined into one net, four nets routed in 1.9 s and 4.2 s with every other wire held; sign-off frozen, equivalence, routing, parasitics and slack pass
+     - +35.6 / +91.2 (sign-off)
+     - 0
+     - +13.7 / +10.1 (sign-off)
+     - \-
+     - 0
+     - 0 cells added
+     - metal-rehearsal.rst
