@@ -21,6 +21,7 @@ BUFFER = re.compile(r"^(BUFx|HB\dxp67|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
 LOCKUP = re.compile(r"^DLLx\d_")
+SPARE = re.compile(r"^(u_part\d+/)?spare_\d\d_\d\d$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -462,8 +463,13 @@ def trace(design, partition_name, partition_table, scan_in, scan_out):
                        "clock": sorted(str(clock) for clock in clocks)[0] if clocks else None,
                        "end": end, "members": flops})
 
+    # Spare flops (spare_GG_MM) stay out of the chains by design, with SI and
+    # SE tied low, and are counted apart.
     scan_flops = {name for name, master in design.master.items() if SCAN_FLOP.match(master)}
-    missing = sorted(scan_flops - on_chain)
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    if spares & on_chain:
+        problems.append(f"{len(spares & on_chain)} spare flops on a chain ({', '.join(sorted(spares & on_chain)[:3])})")
+    missing = sorted(scan_flops - spares - on_chain)
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain ({', '.join(missing[:3])})")
     return chains, problems
