@@ -526,6 +526,18 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # the tap and the gates are set per tree, and their buffers are placed at the
 # mean place of the clusters that they drive. Each spill SRAM's clock pin gets
 # a buffer of its own, which takes a leaf's place among the registers.
+# The spare flops leave the clock net while the trees are built and then join
+# the nearest ungated leaf. Two a group and far from other registers, they
+# took a leaf buffer and a driver of their own and stacked clock buffers in
+# the south strip, where the static drop rose over the top's share.
+set spare_clocks {}
+foreach iterm [$core_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 lassign [split_clock_leaves [list $core_net $register_net] $clock_gate_cell $clock_leaf_buffer $clock_leaf_size \
   $clock_leaf_span] gates leaves
 set macro_buffers {}
@@ -648,6 +660,30 @@ foreach {name clock source x y levels line feed_x} $local_trees {
     $name $clock $source [expr {[llength $gate_pins] - $drivers}] $drivers $levels [llength $inputs]]
 }
 detailed_placement
+
+# Each spare flop joins the nearest leaf of ungated registers.
+set spare_leaves [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match ${core_clock}_leaf* [$inst getName]] ? [$inst findITerm Y] : [continue]}
+}]
+if {[llength $spare_clocks] && ![llength $spare_leaves]} {
+  error "no ungated leaf of $core_clock for the spare flops"
+}
+set farthest 0.0
+foreach iterm $spare_clocks {
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  foreach leaf $spare_leaves {
+    lassign [iterm_centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  set farthest [expr {max($farthest, $best_distance)}]
+}
+puts [format "cts: %d spare flops on the nearest ungated leaves, at most %.1f um away" [llength $spare_clocks] $farthest]
 
 # From the leaves up, the cells that share a net are sized to meet, so each
 # tree balances without a level of its own being added.
