@@ -661,14 +661,18 @@ foreach {name clock source x y levels line feed_x} $local_trees {
 }
 detailed_placement
 
-# Each spare flop joins the nearest leaf of ungated registers.
+# Each spare flop joins the nearest leaf of ungated registers. A group whose
+# nearest leaf lies further than the spare leaf reach gets a small leaf buffer
+# of its own, fed from that leaf's input net, because a spare flop 171 um from
+# its leaf saw 89 ps of clock slew at TT against sign-off's 60.
 set spare_leaves [lmap inst [[ord::get_db_block] getInsts] {
   expr {[string match ${core_clock}_leaf* [$inst getName]] ? [$inst findITerm Y] : [continue]}
 }]
 if {[llength $spare_clocks] && ![llength $spare_leaves]} {
   error "no ungated leaf of $core_clock for the spare flops"
 }
-set farthest 0.0
+set joined 0
+set far_groups [dict create]
 foreach iterm $spare_clocks {
   lassign [iterm_centre $iterm] x y
   set best ""
@@ -680,10 +684,22 @@ foreach iterm $spare_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [$best getNet]
-  set farthest [expr {max($farthest, $best_distance)}]
+  if {$best_distance <= $spare_leaf_reach} {
+    $iterm connect [$best getNet]
+    incr joined
+  } else {
+    regexp {^spare_(\d\d)_} [[$iterm getInst] getName] -> group
+    dict lappend far_groups $group [list $iterm [[[$best getInst] findITerm A] getNet]]
+  }
 }
-puts [format "cts: %d spare flops on the nearest ungated leaves, at most %.1f um away" [llength $spare_clocks] $farthest]
+dict for {group entries} $far_groups {
+  set feed [lindex $entries 0 1]
+  set pins [lmap entry $entries {lindex $entry 0}]
+  set buffer [drive_cluster [[ord::get_db] findMaster $spare_leaf_buffer] ${core_clock}_spare_$group [list A $feed] Y \
+    [clock_sinks $pins]]
+}
+puts [format "cts: %d spare flops on the nearest ungated leaves within %.0f um, %d groups on leaf buffers of their own" \
+  $joined $spare_leaf_reach [dict size $far_groups]]
 
 # From the leaves up, the cells that share a net are sized to meet, so each
 # tree balances without a level of its own being added.

@@ -96,6 +96,8 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tile 60.0                      ;# um
 set spare_reach 50.0                     ;# um
 set spare_margin 5.0                     ;# um, repair after the tree put a port buffer 0.8 um beyond the reach
+set spare_leaf_reach 20.0                ;# um from a spare flop to the ungated leaf that it joins
+set spare_leaf_buffer BUFx4_ASAP7_75t_L  ;# a leaf of its own for a group further away
 
 # CLOCK TREE
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
