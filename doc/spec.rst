@@ -766,8 +766,14 @@ Every input of a group, the flops' D, SI and SE included, is tied low by the gro
 is left open. A metal-only change frees a pin by cutting its wire from the tie net and joining it to the new net. A
 constant 1 comes from a spare inverter on the tie net.
 
-Each spare flop's clock pin is on the level's core clock before the tree is built, so that the tree builder gives it
-a leaf near it. Using a spare flop later then changes no tree. The spare flops stay out of the scan chains, because a
+Each spare flop's clock pin is on a leaf of its level's core clock tree near it, so that using it later changes no
+tree. In the partition the pin is on the core clock before the tree is built, and the tree builder gives it a leaf.
+At the top the spare flops leave the clock while the trees are built. Each then joins the nearest leaf of ungated
+registers within 20 um, and a group further away gets a BUFx4 leaf of its own, fed from the nearest such leaf's input
+net. Left on the clock while the trees were built, two spare flops a group took a BUFx12f leaf and a BUFx12f driver
+each, and the west tree's buffers stacked in the south strip, where the static drop rose to 2.41% against the top's
+share of 2.25% (run SO-14). Joined to the nearest leaf at any distance, a flop 171 um from it saw 89 ps of clock
+slew at TT against sign-off's 60 ps. The spare flops stay out of the scan chains, because a
 chain that ran through them would have to be stitched again when one is used, and a spare has no function to test.
 A change that takes a spare flop into use must also stitch it into the chain of its clock leaf (SI from the chain,
 SE from ``scan_en``), as revision 2 did with its ten new flops, because every functional register is scanned. The

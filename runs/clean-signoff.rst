@@ -312,3 +312,31 @@ sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--reco
 (``targets-bad``, ``timing-bad``, ``readback-bad``) were run on SO-13's build after it, and each failed on its broken
 input as it must. The hold buffer report (``make hold-report``) and the coupling study (``make fit-coupling`` with
 SO-13's layouts, run record CE-1) were run on the same build.
+
+SO-14, commit eafa9c6
+=====================
+
+The first release candidate of 1.7, from a fresh clone with an empty build folder: ``make -k all signoff`` (75
+minutes, with CI running beside it for 14). Both levels carry the spare groups and the SRAM clock leads. The
+partition gave SIGNOFF PASS (28 passed). The top failed one check:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1367 s
+           fail drop/VDD: 2.4147 % (at most 2.25), 16.9 mV at clk_core_west_level1_2_pad012068 (65.421, 14.85)
+   SIGNOFF FAIL msc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst point sat among six BUFx12f leaf buffers and drivers of the west tree and one padding buffer, within 3 um
+of each other in the south strip near P0, where release 1.6 had one leaf buffer (its drop there was 8.3 mV). The top's
+spare flops, two a group and far from other registers, had each taken a leaf buffer and a driver, which raised the
+trees' leaf drivers from 22 to 40 (north2 from 1 to 10) and changed the west tree's clusters. The fix (89ad76b) takes
+the spare flops off the clock while the trees are built and joins each to the nearest leaf of ungated registers. On
+the development build that gave 1.33% (VDD) and 1.85% (VSS), but a spare flop 171 um from its leaf saw 89 ps of clock
+slew at TT against sign-off's 60 ps, so a group further than 20 um from a leaf now gets a BUFx4 leaf of its own.
+
+The project's own checks failed in two places. The targets check failed ``ir_share`` with the same figures, and the
+partition's scan trace failed with ``34 scan flops on no chain (spare_00_00, spare_00_01, spare_01_00)``: the spare
+flops, which stay out of the chains by design. The trace now counts them apart (62efb0e). Flat timing (boundary
+26.4 ps at SS, 23.0 ps at FF), the clock tree measurement, the targets of both levels but the drop, hold buffers,
+the reset checks and the slack correlation passed, and the capacitance correlation missed (10.5% and 12.1%), as in
+``signoff/pending``.
