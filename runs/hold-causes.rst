@@ -73,23 +73,31 @@ total                 693          725          529
 
 Top:
 
-====================  =====  =====  ===========  ======
-group                 1.4    1.5    1.6 (SO-13)  HC-1
-====================  =====  =====  ===========  ======
-register to register  67     698    415          485
-scan                  233    362    351          380
-from input port       356    322    338          281
-into SRAM             109    111    288          0
-out of partition      78     8      234          247
-into output port      116    \-     104          48
-into partition        32     \-     \-           \-
-total                 991    1,501  1,730        1,441
-====================  =====  =====  ===========  ======
+====================  =====  =====  ===========  ======  ===========
+group                 1.4    1.5    1.6 (SO-13)  HC-1    1.7 (SO-15)
+====================  =====  =====  ===========  ======  ===========
+register to register  67     698    415          485     524
+scan                  233    362    351          380     344
+from input port       356    322    338          281     193
+into SRAM             109    111    288          0       0
+out of partition      78     8      234          247     372
+into output port      116    \-     104          48      126
+into partition        32     \-     \-           \-      \-
+total                 991    1,501  1,730        1,441   1,559
+====================  =====  =====  ===========  ======  ===========
+
+After HC-1 the top's spare flops moved from leaves of their own to the nearest ungated leaf, or a BUFx4 leaf for a
+group further than 20 um (run record SO-14). That rebuilt every local tree, and release 1.7's top (run SO-15, the
+same layout as the development build of commit 59062b1) has 1,559 hold buffers. The partition is unchanged by it,
+and SO-15's partition is HC-1's byte for byte.
 
 Remaining causes
 ================
 
-The targets of 500 in the partition and 1,300 at the top are missed by 29 and 141.
+The targets of 500 in the partition and 1,300 at the top are missed by 29 and, in release 1.7, 259. Where the top's
+buffers end in SO-15 (``make hold-report``, by path group and end tree): register to register into the centre west
+half 372, from the partitions into the centre west half 371, scan into the centre west half 213, from input ports
+into the centre east half 179, into output ports 126, register to register into north2 78.
 
 * Partition, slot SRAMs (169). The feed that the insertion budget allows leaves the slot SRAMs about 10 ps short of
   their 40 ps lead at FF. A larger feed removed about 130 more at the clock stage but left the port registers about
@@ -97,9 +105,10 @@ The targets of 500 in the partition and 1,300 at the top are missed by 29 and 14
 * Partition, input ports (205). The partition's inputs have no minimum delay (0 ns), so every path from a pin to a
   port register meets the registers' own clock insertion at FF. The same build without the SRAM leads had 206, against
   143 in release 1.6, so the growth came with the spares' build. It was not traced.
-* Top, centre west half (304 register to register, 244 from the partitions). The paths from the partitions into the
-  centre west half stand as the cost of the boundary rule. The register-to-register paths into the centre west half
-  rose from 217 to 304. They were not traced.
-* Top, north2 queues (176). The broadcast's data paths are a few ps of wire, and north2 already comes before the
-  centre halves at FF.
-* Scan at both levels (128 and 380), where shift paths change leaf between neighbouring leaves.
+* Top, centre west half (372 register to register and 371 from the partitions in SO-15, 304 and 244 in HC-1). The
+  paths from the partitions into the centre west half stand as the cost of the boundary rule. The count swings by
+  more than 100 between builds whose trees differ only in where a few spare flops hang, so these paths sit close to
+  the hold margin. They were not traced further.
+* Top, north2 queues (78 in SO-15, 176 in HC-1). The broadcast's data paths are a few ps of wire, and north2 already
+  comes before the centre halves at FF.
+* Scan at both levels (128 and 344), where shift paths change leaf between neighbouring leaves.

@@ -574,3 +574,25 @@ column.
      - 0
      - 0 cells added
      - metal-rehearsal.rst
+   * - SO-14
+     - eafa9c6
+     - both
+     - clean make -k all signoff, first candidate of release 1.7: SIGNOFF PASS on msc_part; msc_top fails IR (VDD 2.41% against 2.25%, at the west tree's stacked buffers), the scan trace fails on the spare flops; boundary 26.4 / 23.0 ps at SS / FF
+     - +79.3 / +73.4
+     - 0
+     - +12.9 / +13.1 (FF)
+     - 0
+     - 0
+     - 529 / 1,441 hold buffers
+     - clean-signoff.rst
+   * - MR-3, MR-4
+     - 8e7dc71's scripts on the layouts of 59062b1 (byte for byte SO-15's)
+     - both
+     - metal-only rehearsal on release 1.7's layouts: four nets routed in 2.3 s and 6.7 s with every other wire held; sign-off frozen, equivalence, routing, parasitics and slack pass
+     - +79.2 / +140.2 (sign-off)
+     - 0
+     - +12.9 / +13.3 (sign-off)
+     - \-
+     - 0
+     - 0 cells added
+     - metal-rehearsal.rst

@@ -178,3 +178,34 @@ What failed or went unchecked
   partition views. MR-2 patched the top alone, over the unchanged partition views.
 * MR-2's net is the output of a hold buffer, which the criterion allows. The pair adds 26 ps at SS to a path with
   317 ps left.
+
+MR-3 and MR-4: the rehearsal on release 1.7's layouts
+=====================================================
+
+The committed scripts (commit 8e7dc71, unchanged in release 1.7) were run again with ``make metal-rehearsal`` on the
+development build of commit 59062b1, whose final DEFs of both levels are byte for byte those of release 1.7's run
+SO-15. MR-3 is the partition and MR-4 the top. Nothing in the method changed.
+
+========================================  ======================================  =====================================
+figure                                    MR-3, msc_part                          MR-4, msc_top
+========================================  ======================================  =====================================
+group, centre                             07, (41.5, 40.2) um                     15, (275.6, 65.2) um
+inverters                                 ``spare_07_02``, ``spare_07_03``        ``spare_15_02``, ``spare_15_03``
+net, load                                 ``g_engine[0].u_engine/u_encoder/``     ``_16422_`` to
+                                          ``_1182_`` to ``_2153_/D``              ``u_spill.g_bitmap[4].group_q[37]``
+nets held as special wiring               18,311 (357,295 shapes)                 34,585 (709,494 shapes)
+nets routed, route time                   4 in 2.3 s                              4 in 6.7 s
+router violations, wiring faults,         0, 0, 0                                 0, 0, 0
+antenna violations
+held check                                18,331 of 18,333 nets, 0 faults         34,631 of 34,633 nets, 0 faults
+frozen, equivalence                       12 of 12, 6 of 6                        18 of 18, 6 of 6
+sign-off routing, parasitics, slack       pass, pass, pass                        pass, pass, pass
+sign-off setup / hold slack after         +79.2 / +12.9 ps                        +140.2 / +13.3 ps
+SS setup / hold through the net           +727.4 / +147.9 ps before,              +252.0 / +135.7 ps before,
+                                          +702.7 / +165.9 ps after                +218.4 / +159.4 ps after
+whole make target                         about 3 minutes                         about 12 minutes
+========================================  ======================================  =====================================
+
+The held check rejected its one-nanometre copy at both levels again (``held: net _0001_ differs`` and ``held: net
+_00001_ differs``). GDS, DRC, LVS, power, IR drop and flat timing of the patched layouts were not run, as in MR-1 and
+MR-2.

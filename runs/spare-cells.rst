@@ -57,7 +57,11 @@ What the other checks see
 * Clock gating. The spare flops count as ungated registers: 95.5% of the partition's flops and 96.5% of the top's stay
   behind gates.
 * Clock tree. Each spare flop's clock pin is on a net driven by a tree cell (``spare_cells`` checks this), and
-  neither the partition's tree builder nor the top's clock script was stopped by them.
+  neither the partition's tree builder nor the top's clock script was stopped by them. At the top of this build each
+  spare group's flops took a BUFx12f leaf and a BUFx12f driver of their own, which raised the trees' leaf drivers
+  from 22 to 40. In the release candidate built from it (run SO-14) that failed the top's IR check, and the top's
+  spare flops now join the nearest ungated leaf within 20 um (30 flops) or a BUFx4 leaf of their own (16 groups), as
+  the specification's section Spare cells describes. Release 1.7 (run SO-15) has that form.
 * Sign-off's structure, equivalence, RTL match and electrical checks passed on this build's partition (``signoff
   run signoff/msc_part.toml --only structure,equiv,rtl,electrical``), with no entry for the spares. The tie nets of
   46 pins meet every limit, since neither Liberty nor the SDC limits fanout.
