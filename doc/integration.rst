@@ -8,7 +8,7 @@ their protocols and the ordering rules are in the interface document (Pompeianre
 Revision 2
 ==========
 
-Releases 1.4 to 1.6 ship revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest
+Releases 1.4 to 1.7 ship revision 2 of the top. It adds the read-only register CHUNKS_PEAK at 0x0C, the largest
 number of spill chunks in use since the core reset or the last CLEAR, and ID reads 0x4D534302. Revision 1 (release
 1.3 and earlier) reads 0x4D534301 at ID and zero at 0x0C, so software can tell the two apart by ID alone. The register
 table with both revisions is in the interface document, section Registers. Release 1.4 made revision 2 as an ECO on
@@ -18,6 +18,9 @@ Release 1.6 fixes STATUS.BUSY, which read 0 for one read about four core edges i
 releases 1.0 to 1.5; it now follows the interface document's rule. The fix is in the partition, so both levels are
 built anew, with the partition's port registers balanced as a group and new clock trees at the top. The pins, the
 outline and the power grid are release 1.3's, and the hand-off views of both levels are new.
+
+Release 1.7 keeps release 1.6's RTL. Both levels are built anew with spare cells (below) and SRAM clocks that lead
+the registers writing them, so their netlists, layouts and views are new again.
 
 Outline and pins
 ================
@@ -44,15 +47,15 @@ falls. The first request can be accepted in the first cycle in which ``ftl_req_r
 
 The port budgets in the constraints count from the mean clock arrival at the port registers, so the chip must bring
 its own registers at the block's edges to about the same arrival. Figures are from the extracted final layouts of
-run SO-13 at SS and FF.
+run SO-15 at SS and FF.
 
 ===================================================  ====================  ====================
 arrival after the clock pin                          SS                    FF
 ===================================================  ====================  ====================
-top's port registers, ``clk_core``                   307.5 to 332.0 ps     209.8 to 225.3 ps
-top's port registers, ``clk_reg``                    112.8 to 123.1 ps     59.0 to 65.8 ps
-partition clock pins (the trunk)                     138.4 to 143.0 ps     106.6 to 111.3 ps
-partition port registers, after the partition pin    177.9 to 193.5 ps     104.0 to 116.4 ps
+top's port registers, ``clk_core``                   294.4 to 330.7 ps     210.0 to 231.1 ps
+top's port registers, ``clk_reg``                    110.4 to 121.7 ps     58.0 to 65.7 ps
+partition clock pins (the trunk)                     137.8 to 148.0 ps     105.8 to 115.7 ps
+partition port registers, after the partition pin    169.3 to 186.9 ps     102.0 to 112.5 ps
 ===================================================  ====================  ====================
 
 Port budgets
@@ -76,8 +79,8 @@ The supplies are VDD and VSS. The top's grid runs M5 to M9 and joins the partiti
 be fed from bumps at the M9 points listed in ``signoff/msc_top.power.toml``: two rows at y = 34.535 and 84.535 um,
 alternating VDD and VSS every 6.48 um along the die, each bump covering two M9 straps of its net under a 16 um pad.
 The static IR limit is 3% per rail for the block, shared as 0.75% in each partition and 2.25% in the top's grid, with
-3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-13 the static drop was 0.31% (VDD) and
-0.28% (VSS) in the partition and 1.49% and 1.44% in the top's grid, 1.81% and 1.72% together.
+3 mW for each 256x128 SRAM and 1.5 mW for each 256x32 SRAM. In run SO-15 the static drop was 0.15% (VDD) and
+0.17% (VSS) in the partition and 1.33% and 1.81% in the top's grid, 1.49% and 1.98% together.
 
 Scan
 ====
@@ -144,7 +147,7 @@ SPEF with its instance path (``u_part0`` to ``u_part3``). ``make flat-timing`` d
 Slack at the views
 ------------------
 
-Each view's session reports the level's own slack at its corner (run SO-13). The partition's figures at SS and FF
+Each view's session reports the level's own slack at its corner (run SO-13; the table was not measured again for release 1.7). The partition's figures at SS and FF
 rest on the SRAMs' typical-only view, and every figure of the top rests on the partition's abstract, so those are
 estimates.
 
@@ -191,7 +194,8 @@ missed at two ports, ``rsp_credit`` (setup, view 7.53 ps optimistic) and ``spill
 pessimistic); ``runs/view-port-timing.rst`` gives the causes.
 
 The table gives the worst and mean difference in each port group in run SO-13, view slack minus flat slack in ps, so
-that a positive figure is an optimistic view. No port's worst path passes through an SRAM, so none of these figures
+that a positive figure is an optimistic view. In run SO-15 (release 1.7) the read-back passed with every port within
+2.07 ps at SS and 1.63 ps at FF. No port's worst path passes through an SRAM, so none of these figures
 rests on the typical-only SRAM view.
 
 ======================  ========================  =====  ==============  ==============

@@ -5,7 +5,137 @@ Releases
 Each release is named by its full commit hash. The committed RTL of releases 1.0 to 1.4 is frozen at
 bacde06978afeeca00199f4fe9455eed2b144585, and release 1.4 adds revision 2 as a patch in ``eco/`` on top of it. From
 release 1.5 the RTL is frozen at 0190500, which takes revision 2 into the sources, and from release 1.6 at cccfbf2,
-which fixes STATUS.BUSY.
+which fixes STATUS.BUSY. Release 1.7 keeps that RTL.
+
+Release 1.7
+===========
+
+Release 1.7 is commit 59062b17b3c2c62a475b56a107cdf559a85628bd. The whole sign-off run SO-15 was made from a fresh
+clone of it, and every figure below comes from that run unless a line names another. The commits after it change
+documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the top in SO-15.
+Two of the project's own checks miss: the capacitance correlation at both levels, and the spread of the top's
+``clk_core`` port registers at SS (36.2 ps against 30), which this release's spare flops caused.
+
+What changed and why
+--------------------
+
+* Spare cells (specification, section Spare cells; run record SP-1). Both levels carry groups of 19 spares and a tie
+  cell for metal-only changes, from the functions that revision 2's patch and the netlists use most. The flow
+  library adds them after global placement, one group for each tile of logic, and holds them dont_touch and LOCKED
+  from the detailed placement on. The targets check counts them by group and cell, checks that every logic cell lies
+  within reach of a group, and compares every spare with the detailed placement. The partition holds 17 groups and the
+  top 31. The top's spare flops first took leaf buffers and drivers of their own, which stacked the west tree's
+  buffers in the south strip and failed the top's IR check in the first candidate (run SO-14). They now join the
+  nearest ungated leaf, or a BUFx4 leaf of their own beyond 20 um.
+* SRAM clocks (specification, section SRAM clocks; run record HC-1). Each SRAM's clock leads the median of the
+  registers that write it by amounts derived from its 50 ps hold time and the write paths' setup slack. The partition
+  feeds its SRAM buffers from a feed buffer on the clock pin's net, because its tree is only two buffers deep, and the
+  top moves each spill SRAM buffer up its centre half's branch after the balance.
+* One definition of a hold buffer for the targets check, the hold buffer count and the hold report. The targets check
+  had counted 382 of release 1.6's 725 partition hold buffers, missing those whose names carry a module prefix.
+* Metal-only ECO (``doc/flow.rst``, run record MR-1 to MR-4). ``make metal-rehearsal-part`` and
+  ``metal-rehearsal-top`` join two spare inverters into one net on a copy of the final layout, route the changed
+  nets with every other wire held as special wiring, and run sign-off's frozen and equivalence checks against the
+  unchanged database. Neither ``make all`` nor ``make signoff`` runs them.
+* The spares and the hold plan went to one reviewer before the layout runs (R66 to R76). The plan to aim north2 later
+  was dropped before any run, because its sign was wrong (R67).
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - review of the spare cells and the hold plan
+     - eleven findings, R66 to R76, each fixed or answered; the plan to aim north2 later was dropped
+   * - SP-1, the spare groups on a development build of e02728c
+     - 17 groups in the partition and 31 at the top, every logic cell within 24.5 and 47.5 um of a group; the targets
+       check's spare items pass and fail on their bad inputs; sign-off's structure, equivalence, RTL match and
+       electrical checks pass with the spares
+   * - HC-1, the SRAM clock leads, on the same build and in clock-stage trials
+     - hold buffers 725 to 529 in the partition and 1,730 to 1,441 at the top, none left on the top's SRAM inputs
+   * - MR-1 and MR-2, the metal-only rehearsal on a development build
+     - four nets routed in 1.9 s and 4.2 s with every other wire held; sign-off frozen and equivalence pass
+   * - SO-14, ``make -k all signoff`` from a fresh clone of eafa9c6, the first candidate
+     - SIGNOFF PASS on the partition; the top failed sign-off's IR check (2.41% against 2.25%) at west-tree buffers
+       stacked by the spare flops' own leaves, and the scan trace failed on the spare flops (run record SO-14)
+   * - SO-15, ``make -k all signoff`` from a fresh clone of 59062b1
+     - SIGNOFF PASS on msc_part (28 passed) and msc_top (29 passed), both modes, every check. Own checks: scan shift (8
+       and 9 chains), the chain check, the reset checks, hold buffers, the trunk rule, flat setup and hold, the
+       boundary rule (28.6 ps at SS, 25.9 ps at FF), both slack correlations (11.3 and 21.9 ps), the clock tree
+       measurement, the read-back and every target but the top's port-register spread at SS pass; the capacitance
+       correlation misses (about 80 minutes, with CI beside it)
+   * - MR-3 and MR-4, the metal-only rehearsal on release 1.7's layouts
+     - four nets routed in 2.3 s and 6.7 s with every other wire held; sign-off frozen, equivalence, routing,
+       parasitics and slack pass
+   * - CI, ``.ci/run`` from a fresh clone of 59062b1 with an empty HOME
+     - passed in 15 min 57 s, beside SO-15
+
+========================================  ===============================  ===============================
+figure (SO-15 against SO-13)              release 1.6                      release 1.7
+========================================  ===============================  ===============================
+setup / hold slack, sign-off, top         +95.1 / +11.6 ps                 +140.2 / +13.3 ps
+setup / hold slack, sign-off, part        +90.3 / +12.9 ps                 +79.3 / +12.9 ps
+placed cells, top                         33,512                           33,321 and 620 spares
+placed cells, part                        17,760                           17,550 and 340 spares
+placed cells, block                       104,552                          103,521 and 1,980 spares (1.91%)
+cell area, sign-off, top                  5,129.0 um2                      5,202.5 um2, of it 80.9 of spares
+cell area, sign-off, part                 3,380.7 um2                      3,426.9 um2, of it 44.4 of spares
+utilisation of the partition, placed      54.6%                            54.9%, 55.6% with the spares
+wire length, sign-off, top / part         447,327 / 118,887 um             450,230 / 119,194 um
+power, sign-off, top / part               95.14 / 20.56 mW                 95.90 / 20.68 mW
+static IR drop, top / part (worst rail)   1.49% / 0.31%                    1.81% / 0.17%
+SLVT share of the top's cells             2.9%                             4.1%
+hold buffers, top, shift / functional     365 / 1,365 (1,730)              364 / 1,195 (1,559, -10%)
+hold buffers, part, shift / functional    106 / 619 (725)                  129 / 400 (529, -27%)
+trunk at the partition pins, SS           138.4 to 143.0 ps                137.8 to 148.0 ps; FF 105.8 to 115.7
+port registers of the top, SS             24.5 ps (clk_core), 10.3 ps      36.2 ps (clk_core, missed),
+                                          (clk_reg)                        11.3 ps (clk_reg)
+port registers of the partition, SS       15.6 ps, insertion 193.5 ps      17.6 ps, insertion 186.9 ps
+boundary registers, flat timing           23.2 ps SS, 25.2 ps FF           28.6 ps SS, 25.9 ps FF (met)
+flat setup / hold                         SS +86.1 / +28.2, FF +11.6 hold  SS +79.3 / +27.6, FF +13.0 hold
+capacitance correlation                   10.8% / 12.0% (missed)           10.5% / 12.1% (missed)
+slack correlation                         10.7 / 19.8 ps                   11.3 / 21.9 ps
+========================================  ===============================  ===============================
+
+Without the spares, the cell area of both levels is within 0.2% of release 1.6's, and wire length and power rise by
+under 1%. Four other figures move by more than 2%:
+
+* The top's SLVT share, 2.9% to 4.1% (976 to 1,391 cells). Setup repair after the clock tree takes SLVT cells where it
+  is short, and the top's new trees changed which paths that is. It was not traced cell by cell.
+* The top's IR drop, 1.49% to 1.81% (VSS), within its 2.25% share. The top's trees were rebuilt around the spare
+  flops; the change was not traced. The partition's fell from 0.31% to 0.17%.
+* The trunk, 143.0 to 148.0 ps at the two west pins, within 150 ps but 8 ps over the plan of 140. The top's trees were
+  rebuilt, and the root's net drives the same four first buffers; the cause of the 5 ps was not traced.
+* The top's ``clk_core`` port registers, 24.5 to 36.2 ps at SS, over the 30 ps limit. The latest are ungated
+  registers on three leaves that took spare flops within 20 um: the core reset synchroniser's hold flop (330.7 ps),
+  the response merge's output valid and skid (328.0 ps) and the ingress skid's count and ready (326.7 ps). Those
+  leaves carry the spare flops' wires, and the balance counts the spare flops among their registers. The share of
+  each was not traced. It stands in ``signoff/pending``.
+
+The hold buffers by path group, against releases 1.4, 1.5 and 1.6, are in run record HC-1. In the partition the SRAM
+leads took the buffers into SRAMs from 342 to 169, and at the top from 288 to none. The targets of 500 and 1,300 are
+missed by 29 and 259, for the causes that HC-1 lists: the slot SRAMs' lead, held short by the insertion budget, the
+partition's input ports, and at the top the centre west half's paths from the partitions (the cost of the boundary
+rule) and its register-to-register paths, whose count swings by more than 100 between builds.
+
+Open items
+----------
+
+* Capacitance correlation: 10.5% (partition) and 12.1% (top) against 5%, after four attempts.
+* The top's ``clk_core`` port registers spread over 36.2 ps at SS against 30, from the spare flops on three of their
+  leaves. The next step is to give every spare group a leaf of its own that no leaf of port registers feeds.
+* Hold buffers: 529 in the partition and 1,559 at the top, against aims of 500 and 1,300.
+* The trunk is 148.0 ps at SS against the plan of 140 ps (limit 150).
+* The boundary rule is met at 28.6 ps at SS, against the plan of 25 ps.
+* The spares' use in a functional change is rehearsed only with an inverter pair. GDS, DRC, LVS, power and IR drop of
+  a patched layout have not been run.
+* Seed-7 mutant survivors (run record BS-1), the ECO repair path with held start cells, R32 and the ``u_ingress``
+  weaknesses stand as in release 1.6.
 
 Release 1.6
 ===========

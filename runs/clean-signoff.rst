@@ -340,3 +340,37 @@ flops, which stay out of the chains by design. The trace now counts them apart (
 26.4 ps at SS, 23.0 ps at FF), the clock tree measurement, the targets of both levels but the drop, hold buffers,
 the reset checks and the slack correlation passed, and the capacitance correlation missed (10.5% and 12.1%), as in
 ``signoff/pending``.
+
+SO-15, commit 59062b1
+=====================
+
+Release 1.7, from a fresh clone with an empty build folder: ``make -k all signoff`` (75 minutes, with CI running
+beside it for 16). It carries SO-14's two fixes: the top's spare flops on the nearest ungated leaf or a BUFx4 leaf of
+their own, and the scan trace counting spare flops apart. The final DEFs of both levels are byte for byte those of the
+development build of the same commit, on which the rehearsals MR-3 and MR-4 ran. The sign-off command signed off both
+levels (excerpts in ``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_top      func setup at SS:  +140.2  u_part2_lockup_in_1 -> u_part2
+   msc_top      func hold at FF:   +13.3  u_regs.reg_rdata[1] -> u_regs.u_ack_sync.stage2
+   msc_top      targets: PASS trunk_slow: partition clock pins at 148.0, 148.0, 139.7, 137.8 ps, at most 150 ps
+   msc_top      targets: FAIL port_clocks_clk_core_slow: 296 port registers 294.4 to 330.7 ps after the clock pin, spread 36.2 ps (at most 30)
+   msc_top      targets: PASS spare_cells: 31 groups, 620 cells, 80.9 um2, 1.86% of the 33321 other logic cells ...
+   msc_part     targets: PASS port_clocks_clk_core_slow: 511 port registers 169.3 to 186.9 ps after the clock pin, spread 17.6 ps
+   msc_part     targets: PASS spare_cells: 17 groups, 340 cells, 44.4 um2, 1.94% of the 17550 other logic cells ...
+   hold buffers msc_part 529 (129 shift, 400 functional), msc_top 1559 (364 shift, 1195 functional)
+   flat         SS setup +79.3, hold +27.6 ps; FF setup +314.2, hold +13.0 ps; boundary 28.6 ps SS, 25.9 ps FF
+
+Own checks: scan shift through 8 and 9 chains (1,029 and 4,846 bits), the chain check, the reset checks of both
+netlists, hold buffers, the trunk rule, flat setup and hold, the boundary rule, slack correlation 11.3 ps (partition)
+and 21.9 ps (top), the clock tree measurement and the read-back of the hand-off views (every port within 2.07 ps at
+SS and 1.63 ps at FF) pass, and every target but one. Two miss, as listed in ``signoff/pending``: the capacitance
+correlation (10.5% and 12.1%), and the spread of the top's ``clk_core`` port registers at SS, 36.2 ps against 30
+(21.0 ps at FF). The latest of them are ungated registers on three leaves that took spare flops in the fix for SO-14.
+The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). CI (``.ci/run``, fresh
+clone of 59062b1, empty HOME) passed in 15 min 57 s. The checks on bad inputs were run on the development build of
+e02728c (run record SP-1), not on SO-15's build.

@@ -596,3 +596,14 @@ column.
      - 0
      - 0 cells added
      - metal-rehearsal.rst
+   * - SO-15
+     - 59062b1
+     - both
+     - clean make -k all signoff, release 1.7; SIGNOFF PASS on msc_part and msc_top; own checks pass but the capacitance correlation and the top's clk_core port-register spread at SS (36.2 ps); boundary 28.6 / 25.9 ps at SS / FF
+     - +79.3 / +140.2
+     - 0
+     - +12.9 / +13.3 (FF)
+     - 0
+     - 0
+     - 17,550 / 33,321 placed cells and 340 / 620 spares
+     - clean-signoff.rst, spare-cells.rst, hold-causes.rst
