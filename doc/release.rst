@@ -72,6 +72,9 @@ What was run
    * - MR-3 and MR-4, the metal-only rehearsal on release 1.7's layouts
      - four nets routed in 2.3 s and 6.7 s with every other wire held; sign-off frozen, equivalence, routing,
        parasitics and slack pass
+   * - checks on bad inputs (``make targets-bad timing-bad readback-bad``) on SO-15's build, after it
+     - every check fails on its broken input, among them the spare items on a partition without one group and with
+       a spare moved, resized and unlocked, and the hold cell item on a prefixed buffer of an outside master
    * - CI, ``.ci/run`` from a fresh clone of 59062b1 with an empty HOME
      - passed in 15 min 57 s, beside SO-15
 

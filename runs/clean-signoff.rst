@@ -372,5 +372,6 @@ SS and 1.63 ps at FF) pass, and every target but one. Two miss, as listed in ``s
 correlation (10.5% and 12.1%), and the spread of the top's ``clk_core`` port registers at SS, 36.2 ps against 30
 (21.0 ps at FF). The latest of them are ungated registers on three leaves that took spare flops in the fix for SO-14.
 The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). CI (``.ci/run``, fresh
-clone of 59062b1, empty HOME) passed in 15 min 57 s. The checks on bad inputs were run on the development build of
-e02728c (run record SP-1), not on SO-15's build.
+clone of 59062b1, empty HOME) passed in 15 min 57 s. The checks on bad inputs (``make targets-bad timing-bad
+readback-bad``) were run on SO-15's build after it, and each failed on its broken input as it must, the spare items
+and the prefixed hold buffer among them. ``make hold-report`` on the same build gives 529 and 1,559 hold buffers.
