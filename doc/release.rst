@@ -16,7 +16,7 @@ documents and run records only.
 
 **The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the top in SO-15.
 Two of the project's own checks miss: the capacitance correlation at both levels, and the spread of the top's
-``clk_core`` port registers at SS (36.2 ps against 30), which this release's spare flops caused.
+``clk_core`` port registers at SS (36.2 ps against 30), which came with this release's trees.
 
 What changed and why
 --------------------
@@ -116,9 +116,11 @@ under 1%. Four other figures move by more than 2%:
   rebuilt, and the root's net drives the same four first buffers; the cause of the 5 ps was not traced.
 * The top's ``clk_core`` port registers, 24.5 to 36.2 ps at SS, over the 30 ps limit. The latest are ungated
   registers on three leaves that took spare flops within 20 um: the core reset synchroniser's hold flop (330.7 ps),
-  the response merge's output valid and skid (328.0 ps) and the ingress skid's count and ready (326.7 ps). Those
-  leaves carry the spare flops' wires, and the balance counts the spare flops among their registers. The share of
-  each was not traced. It stands in ``signoff/pending``.
+  the response merge's output valid and skid (328.0 ps) and the ingress skid's count and ready (326.7 ps). The spare
+  flops on those leaves are not the cause: a trial on the development build after SO-15, with every spare group on a
+  BUFx4 leaf of its own (``spare_leaf_reach`` 0), gave 293.9 to 330.4 ps, a spread of 36.6 ps. The spread was 23.3 ps
+  on the build of e02728c, whose trees were built with the spare flops on the clock, so it appeared when the
+  trees were first built without them. The cause was not found. It stands in ``signoff/pending``.
 
 The hold buffers by path group, against releases 1.4, 1.5 and 1.6, are in run record HC-1. In the partition the SRAM
 leads took the buffers into SRAMs from 342 to 169, and at the top from 288 to none. The targets of 500 and 1,300 are
@@ -130,8 +132,8 @@ Open items
 ----------
 
 * Capacitance correlation: 10.5% (partition) and 12.1% (top) against 5%, after four attempts.
-* The top's ``clk_core`` port registers spread over 36.2 ps at SS against 30, from the spare flops on three of their
-  leaves. The next step is to give every spare group a leaf of its own that no leaf of port registers feeds.
+* The top's ``clk_core`` port registers spread over 36.2 ps at SS against 30. The spare flops on three of their leaves
+  were ruled out by a trial; the trees built without the spare flops are the next place to look.
 * Hold buffers: 529 in the partition and 1,559 at the top, against aims of 500 and 1,300.
 * The trunk is 148.0 ps at SS against the plan of 140 ps (limit 150).
 * The boundary rule is met at 28.6 ps at SS, against the plan of 25 ps.

@@ -370,7 +370,9 @@ netlists, hold buffers, the trunk rule, flat setup and hold, the boundary rule, 
 and 21.9 ps (top), the clock tree measurement and the read-back of the hand-off views (every port within 2.07 ps at
 SS and 1.63 ps at FF) pass, and every target but one. Two miss, as listed in ``signoff/pending``: the capacitance
 correlation (10.5% and 12.1%), and the spread of the top's ``clk_core`` port registers at SS, 36.2 ps against 30
-(21.0 ps at FF). The latest of them are ungated registers on three leaves that took spare flops in the fix for SO-14.
+(21.0 ps at FF). The latest of them are ungated registers on three leaves that took spare flops in the fix for SO-14,
+but a trial after the run with every spare group on a leaf of its own gave 36.6 ps, so the spare flops on those leaves
+are not the cause, which was not found.
 The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). CI (``.ci/run``, fresh
 clone of 59062b1, empty HOME) passed in 15 min 57 s. The checks on bad inputs (``make targets-bad timing-bad
 readback-bad``) were run on SO-15's build after it, and each failed on its broken input as it must, the spare items
