@@ -67,33 +67,33 @@ A segment owns a chunk exactly when it holds more than two exceptions.
 Encoding rule
 =============
 
-The encoder walks offsets 0 to 63 once per pass and decides each entry in one cycle. Let ``v[o]`` be the new address
-of offset ``o`` and ``k[o] = v[o] - o`` modulo 2^32. A pass has a look-ahead ``L``. The continuation flag
-``cont[o]`` is true when ``o + L <= 63`` and ``v[o+j] = v[o] + j`` for every ``j`` from 1 to ``L``. It is therefore
-false at offset 63, and also at offset 62 when ``L = 2``.
+Let ``v[o]`` be the new address of offset ``o`` and ``k[o] = v[o] - o`` modulo 2^32 its key. A run's key is
+``base - start``, and every offset that the run covers is predicted as ``v[o]`` = run key + ``o``. An offset whose key
+differs from its run's key is an exception, and its delta ``k[o]`` - run key, read as a signed 32-bit number, must lie
+in -32768 to 32767. A mapping fits when some encoding holds it in at most four runs, run 0 starting at offset 0, and at
+most seven exceptions. The base is free, so a run may also hold exceptions only. An UPDATE is answered NOFIT with cause
+0 exactly when its result does not fit.
 
-Offset 0 opens run 0 with base ``v[0]`` and sets the run key ``K = k[0]``. For each offset ``o`` from 1 to 63, the
-first rule that applies is taken:
+The encoder takes, among the encodings that fit:
 
-#. ``k[o] = K``: the entry follows the current run.
-#. Fewer than four runs are open and ``cont[o]`` is true: a run opens with base ``v[o]`` and start ``o``, and
-   ``K = k[o]``.
-#. Fewer than seven exceptions are held and ``d = k[o] - K``, read as a signed 32-bit number, lies in -32768 to 32767:
-   the exception ``(o, d)`` is recorded.
-#. Fewer than four runs are open: a run opens with base ``v[o]`` and start ``o``, and ``K = k[o]``.
-#. Otherwise the pass overflows at ``o``.
+#. the fewest exceptions,
+#. then the fewest runs,
+#. then the one that keeps the highest offsets exact: compared from offset 63 down, the first offset at which two
+   such encodings differ is not an exception in the one taken.
 
-Pass 1 uses ``L = 1``. Only when pass 1 overflows, pass 2 runs over the same entries with ``L = 2``. When pass 2
-overflows too, the update does not fit and is not applied. A result with more than two exceptions needs a spill chunk.
+That fixes which offsets are exceptions. A piece is a longest range of consecutive offsets with one key. The offsets
+that are not exceptions always form whole pieces, the exact pieces, and each run that is not made of exceptions alone
+takes the key of its exact pieces. The exceptions between two exact pieces, or before the first or after the last,
+are placed from the right: they belong to the run of the exact piece on their right as long as they fit its key, then
+to as few runs of exceptions alone as the rest needs, each reaching as far down as it can, and the rest to the run of
+the exact piece on their left. A run of exceptions alone takes the key 32768 above its lowest key, the one from which
+every other key of the run lies 1 to 65535 higher modulo 2^32. Every run starts at its lowest offset, and INSTALL
+writes one run with base ``ppa``. A result with more than two exceptions needs a spill chunk.
 
-Pass 2 exists because pass 1 opens a run for every pair of consecutive new addresses. Two ordinary two-page writes
-into a one-run segment (pages 10 and 11, then 20 and 21) use all four runs in pass 1, after which the resumed old
-sequence can only take exceptions and overflows at offset 29. Pass 2 records the four written pages as exceptions and
-keeps one run. The two passes do not find every encoding that fits the slot: a segment that needs runs for some short
-bursts and exceptions for others can still be refused while a fitting encoding exists. The script
-``tests/encoder_gap.py`` measures that gap against an exhaustive search over all choices of runs and exceptions. On
-200 segments with twelve short FTL-like writes each (seed 1, run on the committed script), the two passes refused
-1,801 updates, of which 50 had a fitting encoding; pass 1 alone refused 1,814, of which 64 fitted.
+Two two-page writes close to the old addresses into a one-run segment (pages 10 and 11, then 20 and 21) are therefore
+held as three runs (0, 20, 22) and two exceptions (10 and 11). With pages 20 to 22 moved 100 up and then pages 40 and
+41 written far away, the result is three runs (0, 40, 42) and three exceptions (20, 21 and 22). The script ``tests/encoder_gap.py`` compares this rule, written as the encoder computes it, with an exhaustive
+search of the slot format on random short writes.
 
 Operations
 ==========
@@ -132,13 +132,12 @@ A north response holds ``id`` (12 bits), ``status`` (4) and ``detail`` (32). Bit
 status      code    sent for            detail
 ==========  ======  ==================  ===================================================================
 OK          0       UPDATE applied      [1:0] runs - 1, [4:2] exceptions, [5] chunk used, [14:6] chunk
-                                        (0 when none), [15] encoded by pass 2
+                                        (0 when none)
 OK          0       INSTALL             [31] slot was valid, [26:0] its previous tag (0 when not valid)
 OK          0       EVICT               [31] 1, [26:0] the evicted tag
 MISS        1       LOOKUP, UPDATE,     [31] slot valid, [26:0] stored tag (0 when not valid)
                     EVICT
-NOFIT       2       UPDATE not applied  [31] cause (0 format, 1 no chunk), [5:0] offset at which pass 2
-                                        overflowed (cause 0)
+NOFIT       2       UPDATE not applied  [31] cause (0 format, 1 no chunk)
 ERR_OP      3       illegal op          [2:0] op
 ERR_RANGE   4       UPDATE past 63      [5:0] offset, [11:6] len
 ==========  ======  ==================  ===================================================================
