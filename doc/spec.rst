@@ -197,8 +197,9 @@ a new access only after the acknowledge it sees is low.
 Each reset pin must stay low for at least 40 ns, which is four ``clk_reg`` cycles or 34 ``clk_core`` cycles. The core
 needs four edges to assert its internal reset and one more at each partition, and the register port needs two
 ``clk_reg`` edges to see the core's acknowledge fall through its synchroniser. The handshake outputs stay low for at
-least four edges after the pin rises. The first request can be accepted in the first cycle in which ``ftl_req_ready``
-is high, and the first register access in the first cycle after ``reg_ack`` and the reset are low.
+least four edges after the pin rises (edges of ``clk_core`` for the core ports and of ``clk_reg`` for ``reg_ack``).
+The first request can be accepted in the first cycle in which ``ftl_req_ready`` is high, and the first register
+access in the first cycle after ``reg_ack`` and the reset are low.
 
 Scan
 ----
@@ -369,15 +370,16 @@ msc_spill_client  u_spillc      one ordered channel to the spill area
 
 The partition's input stage holds four requests. It sends lookups to ``u_lookup`` and changes to ``u_updq`` in
 request order, and stops only when the unit that its oldest request needs cannot take it. A change that waits for its
-slot therefore never holds up lookups or changes of other slots.
+slot therefore never holds up lookups or changes of other slots while the update queue has room. When its four
+entries all hold waiting changes, the input stage stops at the next change until one is dispatched.
 
 ``u_updq`` dispatches to an idle engine the oldest change whose slot no engine holds and that no older queued change
-names. An engine holds its slot from dispatch until its response has been taken.
+names. An engine holds its slot from dispatch until the partition has passed its response to the top.
 
 ``u_slot`` grants one access per cycle. An engine's request wins over the lookup, which waits one cycle for each
 engine access (two when both engines ask at once), and engines take turns between themselves. Each change takes one or two slot-port cycles (a read, and a write when it changes the
-slot), so a stream of one request per cycle to one partition that includes changes loses those cycles, and
-``ftl_req_ready`` can fall for them.
+slot), so a stream of one request per cycle to one partition that includes changes loses those cycles while the update
+queue has room, and ``ftl_req_ready`` can fall for them.
 
 Lookup pipeline
 ^^^^^^^^^^^^^^^
