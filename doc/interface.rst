@@ -85,11 +85,19 @@ The register port is a four-phase handshake on ``clk_reg``:
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-Every address that the register table below does not list for the block's revision is unmapped, unaligned ones
-(such as 0x05) included: it reads zero and ignores writes, and the access is acknowledged. ``reg_ack`` is low while
-either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the core reset ends and is
-then acknowledged, so a read returns the freshly reset value. An access aborted by ``rst_reg_n`` may or may not have
-been performed; the host repeats it.
+Every address that the register table below does not list for the block's revision is unmapped, unaligned ones (such
+as 0x05) included: it reads zero and ignores writes, and the access is acknowledged. While neither reset pin is low,
+``reg_ack`` rises at the fourth ``clk_reg`` edge after the first edge that samples ``reg_req`` high, so an access is
+acknowledged within four ``clk_reg`` cycles of ``reg_req`` rising. An access raised in the first four ``clk_reg``
+cycles after a reset pin rises waits for the internal reset on ``clk_reg`` to end, and is acknowledged within eight
+``clk_reg`` cycles of the pin rising.
+
+``reg_ack`` is low while either reset pin is low. An access pending when ``rst_core_n`` falls is performed after the
+core reset ends and is then acknowledged, so a read returns the freshly reset value. A pending write lands two core
+edges after ``ftl_req_ready`` rises, so up to three requests can be accepted before a write of ENABLE = 0 takes
+effect. An access aborted by ``rst_reg_n`` may or may not have been performed before the reset. A request that the
+host keeps up through ``rst_reg_n`` is performed after the reset as a new access and acknowledged. A host that lowers
+``reg_req`` during the reset repeats the access itself.
 
 The core samples an access at one core edge. Two accesses are sampled at least three ``clk_reg`` periods apart
 (more than 25 core edges), because each one waits for the acknowledge of the one before to rise and fall through the
@@ -122,6 +130,8 @@ address  name             access  revision  reset         contents
 0x24     ERRORS           RO      1, 2      0             ERR_OP and ERR_RANGE answers
 =======  ===============  ======  ========  ============  ====================================================
 
+Bits that the table does not list read zero and ignore writes.
+
 CHUNKS_PEAK follows CHUNKS_USED with a lag of one core edge. Where it meets allocations, frees, CLEAR and the resets is
 given in the specification (Pompeianred-MSC specification, section Revision 2).
 
@@ -148,14 +158,17 @@ north response for everything else.
 * Two changes that need chunks from an almost full spill area are served in the order in which their allocations
   reach the spill area, which is free across partitions. A first spill that finds no chunk outside the reserve of
   eight is answered NOFIT with cause 1; a change that replaces the chunk its slot owns always gets one.
+* An allocation can get any free chunk, and response detail [14:6] shows which. It is never a chunk that another
+  segment holds, and a replacement never gets the chunk that it replaces.
 * Register reads of counters and STATUS see a value sampled at one core edge during the access; events of that edge
-  may or may not be counted. An event is counted when its partition decides it, which can be before or shortly
-  after its answer leaves the block, so a read taken while answers are in flight may or may not include them. Once
-  the block is idle the counters are exact. The events of the cycle in which a CLEAR takes effect are dropped.
+  may or may not be counted. An event is counted when its partition decides it, at least one core edge before its
+  answer leaves the block. A read therefore includes every answer that left before ``reg_req`` rose, and may or may
+  not include answers still in flight. Once the block is idle the counters are exact. The events of the cycle in
+  which a CLEAR takes effect are dropped.
 * STATUS.BUSY is 1 while a request is held anywhere between the ingress and the output pins, or a chunk free is still
   on its way to the spill area, and it follows that state with a lag of up to three core cycles. CHUNKS_USED counts
-  chunks that are allocated and not yet freed; a chunk freed after an answer leaves can be counted for a few more
-  cycles.
+  chunks that are allocated and not yet freed; a chunk freed after an answer leaves can be counted for at most 21
+  more core cycles.
 
 Timing at the pins
 ==================
@@ -181,15 +194,19 @@ lookup latency                    9 cycles   no contention, no spill chunk read,
                                              the edge after which fbe_valid is high (designed: 8)
 lookup accept interval            1 cycle    steady state, one partition alone and all four evenly
 update completion interval        20 cycles  steady state, segments spread evenly over the partitions, N = 2
-south wait behind other           3 cycles   fbe_ready high, from the cycle in which the translation is
-partitions                                   waiting at the south merge at the top
+south wait behind other           3          translations of other partitions that leave first, with
+partitions                                   fbe_ready high in the cycle before the translation is waiting
+                                             at the south merge at the top
+south wait behind other           4          the same with fbe_ready low in that cycle, when the pin register
+partitions after a stall                     and its skid entry can hold translations chosen before the wait
 ================================  =========  ================================================================
 
 The four partitions take turns at the south port. While fbe_ready is high, a translation leaves in every cycle in
 which one is waiting, and a partition with a translation waiting at the merge sends one within every four that
-leave. A translation
-therefore waits behind at most three translations of other partitions, and no partition can be starved by the
-others. Its wait behind earlier translations of its own partition comes on top.
+leave. A translation therefore waits behind at most three translations of other partitions, and no partition can be
+starved by the others. After fbe_ready has been low, up to two translations chosen before the wait began (in the pin
+register and its skid entry) leave first, so the wait is then at most four translations of other partitions. A
+translation's wait behind earlier translations of its own partition comes on top in both cases.
 
 From the pins, a partition has a translation waiting at the merge whenever it holds more than 15 accepted lookup hits
 that need no spill chunk and have no answer yet. The path above the merge holds at most 15 of them: two in the
