@@ -229,7 +229,9 @@ Known limits
 * The encoder refuses some updates that would fit: ``make encoder-gap`` found 50 of 1,801 refused updates that a
   full search would place (review finding R14).
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
-  is high (interface document).
-* The item in ``signoff/pending`` is open: the capacitance correlation at both levels. Its figures and cause stand
-  there.
+  is high, and at most four after ``fbe_ready`` has been low, because the pin register and its skid entry can then
+  hold two translations chosen before the wait began (interface document).
+* The two items in ``signoff/pending`` are open: the capacitance correlation at both levels, and the spread of the
+  top's ``clk_core`` port registers (36.2 ps against 30 ps at SS in run SO-15). Their figures and what is known of
+  their causes stand there.
 * Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.
