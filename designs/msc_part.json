@@ -9,6 +9,7 @@
   "rtl/msc_reset_sync.sv",
   "rtl/msc_fifo.sv",
   "rtl/msc_encoder.sv",
+  "rtl/msc_trace.sv",
   "rtl/msc_engine.sv",
   "rtl/msc_lookup.sv",
   "rtl/msc_update_queue.sv",
@@ -40,6 +41,7 @@
    "rtl/msc_reset_sync.sv",
    "rtl/msc_fifo.sv",
    "rtl/msc_encoder.sv",
+   "rtl/msc_trace.sv",
    "rtl/msc_engine.sv",
    "rtl/msc_lookup.sv",
    "rtl/msc_update_queue.sv",

@@ -1,4 +1,4 @@
-// Run and exception recurrence that re-encodes a segment one entry per cycle.
+// Exact search for the cheapest encoding of a segment, one piece of equal keys a cycle.
 module msc_encoder
   import msc_pkg::*;
 (
@@ -6,365 +6,519 @@ module msc_encoder
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // PASS CONTROL
-  input  logic        start,             // clears the pass and the fields
-  input  logic        lookahead_two,     // taken with start
-
-  // ENTRIES, OFFSETS 0 TO 63 ON CONSECUTIVE CYCLES
+  // KEYS, OFFSETS 0 TO 63 IN ORDER
+  input  logic        start,             // clears the search
   input  logic        in_valid,
   input  logic        in_last,
   input  logic [5:0]  in_offset,
-  input  logic [31:0] in_value,          // new address of the offset
+  input  logic [31:0] in_key,            // new address minus offset
+
+  // DECISION RECORD OF EACH PIECE
+  output logic        row_write,
+  output logic [6:0]  row_index,
+  output logic [ROW_W-1:0] row_data,
 
   // RESULT
-  output logic        done,              // fields final from the next cycle
-  output logic        overflow,
-  output logic [5:0]  overflow_offset,
+  output logic        done,
+  output logic        fits,
   output logic [1:0]  run_last,
   output logic [2:0]  exc_total,
-  output run_t [3:0]  runs,
-  output exc_t [6:0]  excs
+  output logic [6:0]  end_index          // index of the end record
 );
 
-  // LOOK-AHEAD STAGE 1
-  logic        s1_valid;
-  logic        s1_last;
-  logic [5:0]  s1_offset;
-  logic [31:0] s1_value;
-  logic [31:0] s1_key;
-  logic [31:0] s1_next;
-  logic        s1_clk;
+  localparam int WINDOW = 8;             // a gap holds at most seven pieces
+  localparam int LEAD = WINDOW;          // option index of the first exact piece
+  localparam logic [3:0] NONE = 4'd15;   // no encoding, any cost above 7
 
-  msc_clock_gate u_gate_s1 (
+  // PIECE STAGE
+  // A piece opens at offset 0 and wherever the key changes. The end of the
+  // segment follows as a piece without a key that starts at 64.
+  logic [31:0] prev_key;
+  logic        prev_clk;
+  logic        new_piece;
+  logic        last_seen;
+  logic [6:0]  piece_count;
+
+  assign new_piece = in_valid & ((in_offset == 6'd0) | (in_key != prev_key));
+
+  msc_clock_gate u_gate_prev (
     .clk         (clk),
     .enable      (in_valid | !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (s1_clk)
+    .gated_clk   (prev_clk)
   );
 
-  always_ff @(posedge s1_clk) begin
+  always_ff @(posedge prev_clk) begin
     if (!rst_n) begin
-      s1_offset <= '0;
-      s1_value <= '0;
-      s1_key <= '0;
-      s1_next <= '0;
+      prev_key <= '0;
     end else begin
-      s1_offset <= in_offset;
-      s1_value <= in_value;
-      s1_key <= in_value - {26'd0, in_offset};
-      s1_next <= in_value + 32'd1;
+      prev_key <= in_key;
     end
   end
 
-  // Adjacency of the stage 1 entry. The input is idle after the last entry,
-  // so offset 63 never continues.
-  logic adjacent;
+  logic        p_valid;
+  logic        p_end;
+  logic [31:0] p_key;
+  logic [6:0]  p_start;
+  logic [6:0]  p_index;
+  logic        p_clk;
 
-  assign adjacent = in_valid & (in_value == s1_next);
-
-  // LOOK-AHEAD STAGE 2
-  logic        s2_valid;
-  logic        s2_last;
-  logic [5:0]  s2_offset;
-  logic [31:0] s2_value;
-  logic [31:0] s2_key;
-  logic        s2_adjacent;
-  logic        s2_step_zero;             // key equals the previous key
-  logic        s2_step_fits;
-  logic [15:0] s2_step_low;
-  logic        s2_clk;
-
-  // key step from the entry before, for a run opened there
-  logic [31:0] step;
-
-  assign step = s1_key - s2_key;
-
-  msc_clock_gate u_gate_s2 (
-    .clk         (clk),
-    .enable      (s1_valid | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (s2_clk)
-  );
-
-  always_ff @(posedge s2_clk) begin
-    if (!rst_n) begin
-      s2_offset <= '0;
-      s2_value <= '0;
-      s2_key <= '0;
-      s2_adjacent <= 1'b0;
-      s2_step_zero <= 1'b0;
-      s2_step_fits <= 1'b0;
-      s2_step_low <= '0;
-    end else begin
-      s2_offset <= s1_offset;
-      s2_value <= s1_value;
-      s2_key <= s1_key;
-      s2_adjacent <= adjacent;
-      s2_step_zero <= (s1_key == s2_key);
-      s2_step_fits <= (step[31:15] == '0) | (step[31:15] == '1);
-      s2_step_low <= step[15:0];
-    end
-  end
-
-  // LOOP INPUT STAGE
-  logic        s3_valid;
-  logic        s3_last;
-  logic [5:0]  s3_offset;
-  logic [31:0] s3_value;
-  logic [31:0] s3_key;
-  logic        s3_continues;
-  logic        s3_clk;
-  logic        pass_two;
-
-  msc_clock_gate u_gate_s3 (
-    .clk         (clk),
-    .enable      (s2_valid | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (s3_clk)
-  );
-
-  always_ff @(posedge s3_clk) begin
-    if (!rst_n) begin
-      s3_offset <= '0;
-      s3_value <= '0;
-      s3_key <= '0;
-      s3_continues <= 1'b0;
-    end else begin
-      s3_offset <= s2_offset;
-      s3_value <= s2_value;
-      s3_key <= s2_key;
-      s3_continues <= s2_adjacent & (adjacent | !pass_two);
-    end
-  end
-
-  // STAGE VALIDS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s1_last <= 1'b0;
-      s2_valid <= 1'b0;
-      s2_last <= 1'b0;
-      s3_valid <= 1'b0;
-      s3_last <= 1'b0;
+      p_valid <= 1'b0;
+      p_end <= 1'b0;
+      last_seen <= 1'b0;
+      piece_count <= '0;
     end else if (start) begin
-      s1_valid <= 1'b0;
-      s1_last <= 1'b0;
-      s2_valid <= 1'b0;
-      s2_last <= 1'b0;
-      s3_valid <= 1'b0;
-      s3_last <= 1'b0;
+      p_valid <= 1'b0;
+      p_end <= 1'b0;
+      last_seen <= 1'b0;
+      piece_count <= '0;
     end else begin
-      s1_valid <= in_valid;
-      s1_last <= in_valid & in_last;
-      s2_valid <= s1_valid;
-      s2_last <= s1_last;
-      s3_valid <= s2_valid;
-      s3_last <= s2_last;
+      p_valid <= new_piece | last_seen;
+      p_end <= last_seen;
+      last_seen <= in_valid & in_last;
+      if (new_piece) begin
+        piece_count <= piece_count + 7'd1;
+      end
     end
   end
 
-  // DECISION
-  logic        key_same;                 // loop input key equals the run key
-  logic        key_fits;                 // and their difference fits a delta
-  logic [15:0] key_delta;
-  logic        run_any;
-  logic        run_full;
-  logic        active;
-  logic        take_exception;
-  logic        open_run;
-  logic        record;
-  logic        fail;
+  msc_clock_gate u_gate_p (
+    .clk         (clk),
+    .enable      (new_piece | last_seen | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
 
-  assign active = s3_valid & !overflow;
-  assign take_exception = (exc_total != 3'd7) & key_fits;
-  assign open_run = active & (!run_any | (!key_same & !run_full & (s3_continues | !take_exception)));
-  assign record = active & run_any & !key_same & !(s3_continues & !run_full) & take_exception;
-  assign fail = active & run_any & !key_same & run_full & !take_exception;
-
-  // LOOP STATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p_clk) begin
     if (!rst_n) begin
-      pass_two <= 1'b0;
-      run_any <= 1'b0;
-      run_full <= 1'b0;
-      run_last <= '0;
-      exc_total <= '0;
-      overflow <= 1'b0;
-      overflow_offset <= '0;
-      done <= 1'b0;
-    end else if (start) begin
-      pass_two <= lookahead_two;
-      run_any <= 1'b0;
-      run_full <= 1'b0;
-      run_last <= '0;
-      exc_total <= '0;
-      overflow <= 1'b0;
-      overflow_offset <= '0;
-      done <= 1'b0;
+      p_key <= '0;
+      p_start <= '0;
+      p_index <= '0;
     end else begin
-      done <= s3_last;
-      if (open_run) begin
-        run_any <= 1'b1;
-        run_full <= run_any & (run_last == 2'd2);
-        run_last <= run_last + {1'b0, run_any};
-      end
-      if (record) begin
-        exc_total <= exc_total + 3'd1;
-      end
-      if (fail) begin
-        overflow <= 1'b1;
-        overflow_offset <= s3_offset;
-      end
+      p_key <= in_key;
+      p_start <= last_seen ? 7'd64 : {1'b0, in_offset};
+      p_index <= piece_count;
     end
   end
 
-  // RUN KEY
-  logic [31:0] run_key;
+  // KEY WINDOW
+  // Entry a holds the key of the piece a places before the one in the piece
+  // stage.
+  logic [31:0] key_window [1:WINDOW];
   logic        key_clk;
+  logic        key_shift;
+
+  assign key_shift = p_valid & !p_end;
 
   msc_clock_gate u_gate_key (
     .clk         (clk),
-    .enable      (open_run | !rst_n),
+    .enable      (key_shift | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
     if (!rst_n) begin
-      run_key <= '0;
+      for (int a = 1; a <= WINDOW; a++) begin
+        key_window[a] <= '0;
+      end
     end else begin
-      run_key <= s3_key;
+      key_window[1] <= p_key;
+      for (int a = 2; a <= WINDOW; a++) begin
+        key_window[a] <= key_window[a - 1];
+      end
     end
   end
 
-  // Compare the stage 2 entry with the key that holds after this decision.
-  // A run opened now makes the precomputed step the answer, which keeps the
-  // subtraction off the decision path.
-  logic [31:0] key_diff;
-  logic        diff_clk;
+  // KEY COMPARE
+  logic [WINDOW:1]   same;
+  logic [WINDOW-1:1] near;               // difference fits a delta
+  logic [WINDOW-2:1] close;              // one run of exceptions alone can hold both
 
-  assign key_diff = s2_key - run_key;
-
-  msc_clock_gate u_gate_diff (
-    .clk         (clk),
-    .enable      (s2_valid | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (diff_clk)
-  );
-
-  always_ff @(posedge diff_clk) begin
-    if (!rst_n) begin
-      key_same <= 1'b0;
-      key_fits <= 1'b0;
-      key_delta <= '0;
-    end else if (open_run) begin
-      key_same <= s2_step_zero;
-      key_fits <= s2_step_fits;
-      key_delta <= s2_step_low;
-    end else begin
-      key_same <= (s2_key == run_key);
-      key_fits <= (key_diff[31:15] == '0) | (key_diff[31:15] == '1);
-      key_delta <= key_diff[15:0];
+  always_comb begin
+    for (int a = 1; a <= WINDOW; a++) begin
+      logic [31:0] diff;
+      logic        present;
+      diff = p_key - key_window[a];
+      present = !p_end & (p_index >= 7'(a));
+      same[a] = present & (diff == '0);
+      if (a < WINDOW) begin
+        near[a] = present & ((diff[31:15] == '0) | (diff[31:15] == '1));
+      end
+      if (a < WINDOW - 1) begin
+        close[a] = present & ((diff[31:16] == '0) | ((diff[31:16] == '1) & (diff[15:0] != '0)));
+      end
     end
   end
 
-  // FIELD WRITE STAGE
-  logic        write_run;
-  logic        write_exception;
-  logic [5:0]  write_offset;
-  logic [31:0] write_value;
-  logic [15:0] write_delta;
-  logic        write_clk;
+  logic            c_valid;
+  logic            c_end;
+  logic [6:0]      c_start;
+  logic [6:0]      c_index;
+  logic [WINDOW:1] c_same;
+  logic [WINDOW-1:1] c_near;
+  logic [WINDOW-2:1] c_close;
+  logic            c_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_run <= 1'b0;
-      write_exception <= 1'b0;
+      c_valid <= 1'b0;
+      c_end <= 1'b0;
     end else if (start) begin
-      write_run <= 1'b0;
-      write_exception <= 1'b0;
+      c_valid <= 1'b0;
+      c_end <= 1'b0;
     end else begin
-      write_run <= open_run;
-      write_exception <= record;
+      c_valid <= p_valid;
+      c_end <= p_end;
     end
   end
 
-  msc_clock_gate u_gate_write (
+  msc_clock_gate u_gate_c (
     .clk         (clk),
-    .enable      (open_run | record | !rst_n),
+    .enable      (p_valid | !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (write_clk)
+    .gated_clk   (c_clk)
   );
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge c_clk) begin
     if (!rst_n) begin
-      write_offset <= '0;
-      write_value <= '0;
-      write_delta <= '0;
+      c_start <= '0;
+      c_index <= '0;
+      c_same <= '0;
+      c_near <= '0;
+      c_close <= '0;
     end else begin
-      write_offset <= s3_offset;
-      write_value <= s3_value;
-      write_delta <= key_delta;
+      c_start <= p_start;
+      c_index <= p_index;
+      c_same <= same;
+      c_near <= near;
+      c_close <= close;
     end
   end
 
-  // RUN FIELDS
-  // The counters already hold the new field's index in this stage.
-  for (genvar r = 0; r < MAX_RUNS; r++) begin : g_run
-    logic run_write;
-    logic run_clk;
-    run_t run_field;
+  // PIECE WINDOW
+  // For the piece a places back: its start, whether each older piece's key
+  // lies within a delta of its own (near_window[a][w] for the piece a + w),
+  // and whether the pieces a to a + n - 1 fit one run of exceptions alone
+  // (alone_window[a][n]).
+  logic [6:0]        start_window [1:WINDOW];
+  logic [WINDOW-1:1] near_window [1:WINDOW];
+  logic [WINDOW-1:1] alone_window [1:WINDOW];
+  logic              window_clk;
+  logic              window_shift;
+  logic [WINDOW-1:1] alone_new;
 
-    assign run_write = write_run & (run_last == 2'(r));
+  assign window_shift = c_valid & !c_end;
 
-    msc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (start | run_write | !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (run_clk)
-    );
-
-    always_ff @(posedge run_clk) begin
-      if (!rst_n) begin
-        run_field <= '0;
-      end else if (start) begin
-        run_field <= '0;
-      end else begin
-        run_field.base <= write_value;
-        run_field.start <= write_offset;
+  always_comb begin
+    alone_new = '0;
+    alone_new[1] = 1'b1;
+    for (int n = 2; n < WINDOW; n++) begin
+      logic all_close;
+      all_close = 1'b1;
+      for (int a = 1; a < n; a++) begin
+        all_close = all_close & c_close[a];
       end
+      alone_new[n] = alone_window[1][n - 1] & all_close;
     end
-
-    assign runs[r] = run_field;
   end
 
-  // EXCEPTION FIELDS
-  for (genvar i = 0; i < MAX_EXC; i++) begin : g_exc
-    logic exc_write;
-    logic exc_clk;
-    exc_t exc_field;
+  msc_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (window_shift | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
 
-    assign exc_write = write_exception & (exc_total == 3'(i + 1));
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      for (int a = 1; a <= WINDOW; a++) begin
+        start_window[a] <= '0;
+        near_window[a] <= '0;
+        alone_window[a] <= '0;
+      end
+    end else begin
+      start_window[1] <= c_start;
+      near_window[1] <= c_near;
+      alone_window[1] <= alone_new;
+      for (int a = 2; a <= WINDOW; a++) begin
+        start_window[a] <= start_window[a - 1];
+        near_window[a] <= near_window[a - 1];
+        alone_window[a] <= alone_window[a - 1];
+      end
+    end
+  end
 
-    msc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (start | exc_write | !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (exc_clk)
-    );
+  // RUNS OF EXCEPTIONS ALONE
+  // Fewest such runs that hold the pieces lo to hi places back, 4 for more
+  // than three.
+  function automatic logic [2:0] alone_runs(input int lo, input int hi,
+                                            input logic [WINDOW-1:1] alone [1:WINDOW]);
+    logic one;
+    logic two;
+    logic three;
+    one = alone[lo][hi - lo + 1];
+    two = 1'b0;
+    three = 1'b0;
+    for (int t = lo; t < hi; t++) begin
+      two = two | (alone[lo][t - lo + 1] & alone[t + 1][hi - t]);
+      for (int u = t + 1; u < hi; u++) begin
+        three = three | (alone[lo][t - lo + 1] & alone[t + 1][u - t] & alone[u + 1][hi - u]);
+      end
+    end
+    return one ? 3'd1 : two ? 3'd2 : three ? 3'd3 : 3'd4;
+  endfunction
 
-    always_ff @(posedge exc_clk) begin
-      if (!rst_n) begin
-        exc_field <= '0;
-      end else if (start) begin
-        exc_field <= '0;
-      end else begin
-        exc_field.delta <= write_delta;
-        exc_field.offset <= write_offset;
+  logic [2:0] alone_cover [1:WINDOW-1][1:WINDOW-1];
+
+  always_comb begin
+    for (int lo = 1; lo < WINDOW; lo++) begin
+      for (int hi = 1; hi < WINDOW; hi++) begin
+        alone_cover[lo][hi] = (hi >= lo) ? alone_runs(lo, hi, alone_window) : 3'd0;
+      end
+    end
+  end
+
+  // TRANSITIONS
+  // Option g takes the piece g + 1 places back as the exact piece before this
+  // one, with g pieces of exceptions between. The gap's exceptions go to this
+  // piece's run from the right while they fit its key, to the earlier piece's
+  // run from the left while they fit that key, and the rest to runs of
+  // exceptions alone. The last option takes this piece as the first exact one.
+  logic [2:0] suffix;                    // pieces back from this one within a delta of its key
+  logic [LEAD:0] option_ok;
+  logic [1:0]    option_changes [0:LEAD];
+  logic [2:0]    option_entries [0:LEAD];
+
+  always_comb begin
+    suffix = 3'd0;
+    for (int a = 1; a < WINDOW; a++) begin
+      if (c_near[a] & (suffix == 3'(a - 1))) begin
+        suffix = 3'(a);
       end
     end
 
-    assign excs[i] = exc_field;
+    for (int g = 0; g < WINDOW; g++) begin
+      int          prefix;
+      int          right;
+      int          lo;
+      int          hi;
+      logic [2:0]  alone;
+      logic [3:0]  changes;
+      logic [7:0]  entries;
+      logic        chain;
+
+      prefix = 0;
+      chain = 1'b1;
+      for (int t = 1; t <= g; t++) begin
+        chain = chain & near_window[g + 1 - t][t];
+        if (chain) begin
+          prefix = t;
+        end
+      end
+      right = (int'(suffix) < g) ? int'(suffix) : g;
+      lo = right + 1;
+      hi = g - prefix;
+      alone = 3'd0;
+      if (lo <= hi) begin
+        alone = alone_cover[lo][hi];
+      end
+      entries = (g == 0) ? 8'd0 : {1'b0, c_start} - {1'b0, start_window[g]};
+      if (c_end) begin
+        changes = {1'b0, alone};
+      end else begin
+        changes = {1'b0, alone} + {3'd0, (alone != 3'd0) | !c_same[g + 1]};
+      end
+      option_ok[g] = (c_index >= 7'(g + 1)) & (alone != 3'd4) & (entries <= 8'd7) & (changes <= 4'd3);
+      option_changes[g] = changes[1:0];
+      option_entries[g] = entries[2:0];
+    end
+
+    begin
+      int         right;
+      logic [2:0] alone;
+      right = (int'(suffix) < int'(c_index)) ? int'(suffix) : int'(c_index);
+      alone = 3'd0;
+      for (int j = 1; j < WINDOW; j++) begin
+        if ((c_index == 7'(j)) & (right < j)) begin
+          alone = alone_cover[right + 1][j];
+        end
+      end
+      option_ok[LEAD] = !c_end & (c_index < 7'(WINDOW)) & (c_start <= 7'd7) & (alone != 3'd4);
+      option_changes[LEAD] = alone[1:0];
+      option_entries[LEAD] = c_start[2:0];
+    end
+  end
+
+  logic          t_valid;
+  logic          t_end;
+  logic [6:0]    t_start;
+  logic [6:0]    t_index;
+  logic [LEAD:0] t_ok;
+  logic [1:0]    t_changes [0:LEAD];
+  logic [2:0]    t_entries [0:LEAD];
+  logic          t_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      t_end <= 1'b0;
+    end else if (start) begin
+      t_valid <= 1'b0;
+      t_end <= 1'b0;
+    end else begin
+      t_valid <= c_valid;
+      t_end <= c_end;
+    end
+  end
+
+  msc_clock_gate u_gate_t (
+    .clk         (clk),
+    .enable      (c_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (t_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
+    if (!rst_n) begin
+      t_start <= '0;
+      t_index <= '0;
+      t_ok <= '0;
+      for (int k = 0; k <= LEAD; k++) begin
+        t_changes[k] <= '0;
+        t_entries[k] <= '0;
+      end
+    end else begin
+      t_start <= c_start;
+      t_index <= c_index;
+      t_ok <= option_ok;
+      for (int k = 0; k <= LEAD; k++) begin
+        t_changes[k] <= option_changes[k];
+        t_entries[k] <= option_entries[k];
+      end
+    end
+  end
+
+  // COST WINDOW
+  // Fewest exceptions up to and including the piece a places back when it is
+  // exact and the runs have changed c times, NONE when no encoding reaches it.
+  logic [3:0] cost_window [1:WINDOW][0:MAX_RUNS-1];
+  logic       cost_clk;
+  logic       cost_shift;
+  logic [3:0] cost_new [0:MAX_RUNS-1];
+
+  assign cost_shift = t_valid & !t_end;
+
+  msc_clock_gate u_gate_cost (
+    .clk         (clk),
+    .enable      (start | cost_shift | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    if (!rst_n | start) begin
+      for (int a = 1; a <= WINDOW; a++) begin
+        for (int c = 0; c < MAX_RUNS; c++) begin
+          cost_window[a][c] <= NONE;
+        end
+      end
+    end else begin
+      for (int c = 0; c < MAX_RUNS; c++) begin
+        cost_window[1][c] <= cost_new[c];
+      end
+      for (int a = 2; a <= WINDOW; a++) begin
+        cost_window[a] <= cost_window[a - 1];
+      end
+    end
+  end
+
+  // CHEAPEST OPTION
+  // Ties go to the nearest earlier exact piece, which keeps the highest
+  // offsets exact. Options are paired in a tree to keep the path short.
+  function automatic logic [7:0] cheaper(input logic [7:0] left, input logic [7:0] right);
+    return (left[7:4] <= right[7:4]) ? left : right;
+  endfunction
+
+  logic [2:0] pick_gap [0:MAX_RUNS-1];
+  logic [1:0] pick_changes [0:MAX_RUNS-1];
+
+  always_comb begin
+    for (int c = 0; c < MAX_RUNS; c++) begin
+      logic [7:0] candidate [0:LEAD];
+      logic [7:0] level1 [0:3];
+      logic [7:0] level2 [0:1];
+      logic [7:0] best;
+      for (int g = 0; g < WINDOW; g++) begin
+        logic [3:0] prior;
+        logic [3:0] sum;
+        prior = NONE;
+        for (int b = 0; b < MAX_RUNS; b++) begin
+          if (b + int'(t_changes[g]) == c) begin
+            prior = cost_window[g + 1][b];
+          end
+        end
+        sum = prior[3] ? NONE : prior + {1'b0, t_entries[g]};
+        candidate[g] = {(t_ok[g] & (t_changes[g] <= 2'(c))) ? sum : NONE, 4'(g)};
+      end
+      candidate[LEAD] = {(t_ok[LEAD] & (t_changes[LEAD] == 2'(c))) ? {1'b0, t_entries[LEAD]} : NONE, 4'(LEAD)};
+      for (int k = 0; k < 4; k++) begin
+        level1[k] = cheaper(candidate[2 * k], candidate[2 * k + 1]);
+      end
+      level2[0] = cheaper(level1[0], level1[1]);
+      level2[1] = cheaper(level1[2], level1[3]);
+      best = cheaper(cheaper(level2[0], level2[1]), candidate[LEAD]);
+      cost_new[c] = best[7:4];
+      pick_gap[c] = (best[3:0] == 4'(LEAD)) ? t_index[2:0] : best[2:0];
+      pick_changes[c] = t_changes[best[3:0]];
+    end
+  end
+
+  // DECISION RECORD
+  always_comb begin
+    row_data = '0;
+    row_data[6:0] = t_start;
+    for (int c = 0; c < MAX_RUNS; c++) begin
+      row_data[7 + 5 * c +: 5] = {pick_changes[c], pick_gap[c]};
+    end
+  end
+
+  assign row_write = t_valid;
+  assign row_index = t_index;
+
+  // RESULT
+  // The fewest exceptions, then the fewest runs.
+  function automatic logic [5:0] fewer(input logic [5:0] left, input logic [5:0] right);
+    return (left[5:2] <= right[5:2]) ? left : right;
+  endfunction
+
+  logic [5:0] final_best;
+
+  assign final_best = fewer(fewer({cost_new[0], 2'd0}, {cost_new[1], 2'd1}),
+                            fewer({cost_new[2], 2'd2}, {cost_new[3], 2'd3}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      fits <= 1'b0;
+      run_last <= '0;
+      exc_total <= '0;
+      end_index <= '0;
+    end else if (start) begin
+      done <= 1'b0;
+      fits <= 1'b0;
+      run_last <= '0;
+      exc_total <= '0;
+      end_index <= '0;
+    end else if (t_valid & t_end) begin
+      done <= 1'b1;
+      fits <= !final_best[5];
+      run_last <= final_best[1:0];
+      exc_total <= final_best[4:2];
+      end_index <= t_index;
+    end
   end
 
 endmodule

@@ -50,10 +50,10 @@ module msc_engine
     S_READ    = 4'd1,                    // slot read request
     S_LOAD    = 4'd2,                    // slot data returns
     S_CHECK   = 4'd3,
-    S_DECODE  = 4'd4,
-    S_DRAIN   = 4'd5,                    // last write, old chunk
-    S_ENCODE  = 4'd6,                    // scratch reads
-    S_FINISH  = 4'd7,
+    S_CHUNK_IN = 4'd4,                   // old chunk beats
+    S_STREAM  = 4'd5,                    // keys of offsets 0 to 63 into the search
+    S_SEARCH  = 4'd6,
+    S_TRACE   = 4'd7,                    // fields from the decision records
     S_ALLOC   = 4'd8,
     S_CHUNK   = 4'd9,                    // new chunk, two beats
     S_WRITE   = 4'd10,                   // slot write request
@@ -94,7 +94,6 @@ module msc_engine
     .gated_clk   (req_clk)
   );
 
-  // An install patches offset 0 alone with its ppa, so its offset is cleared.
   always_ff @(posedge req_clk) begin
     if (!rst_n) begin
       req_op <= '0;
@@ -109,7 +108,7 @@ module msc_engine
       req_id <= disp_data.id;
       req_tag <= disp_data.tag;
       req_slot <= disp_data.slot;
-      req_offset <= (disp_data.op == POP_INSTALL) ? 6'd0 : disp_data.offset;
+      req_offset <= disp_data.offset;
       req_len <= disp_data.len;
       req_ppa <= disp_data.ppa;
     end
@@ -167,93 +166,6 @@ module msc_engine
   assign old_hit = old_valid & (old_tag == req_tag);
   assign old_owned = old_valid & old_spill_valid;
 
-  // DECODE SELECT
-  logic        decode_active;
-  logic [5:0]  decode_offset;
-  logic [3:1]  covers;                   // run 0 is the default
-  logic [1:0]  run_select;
-  logic [15:0] inline_delta;
-
-  assign decode_active = ((state == S_CHECK) & is_update & old_hit) | (state == S_DECODE);
-
-  for (genvar r = 1; r < MAX_RUNS; r++) begin : g_cover
-    assign covers[r] = (2'(r) <= old_run_last) & (old_runs[r].start <= decode_offset);
-  end
-
-  // last covering run
-  always_comb begin
-    if (covers[3]) begin
-      run_select = 2'd3;
-    end else if (covers[2]) begin
-      run_select = 2'd2;
-    end else if (covers[1]) begin
-      run_select = 2'd1;
-    end else begin
-      run_select = 2'd0;
-    end
-  end
-
-  // Unused exception fields are zero and offset 0 never carries an
-  // exception, so a match on an unused field adds nothing and the counts
-  // need no check.
-  always_comb begin
-    inline_delta = '0;
-    for (int i = 0; i < INLINE_EXC; i++) begin
-      inline_delta = inline_delta | ({16{old_excs[i].offset == decode_offset}} & old_excs[i].delta);
-    end
-  end
-
-  // DECODE REGISTER
-  logic        select_valid;
-  logic [5:0]  select_offset;
-  logic [31:0] select_base;
-  logic [5:0]  select_step;
-  logic [15:0] select_delta;
-  logic        select_clk;
-
-  msc_clock_gate u_gate_select (
-    .clk         (clk),
-    .enable      (decode_active | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
-
-  always_ff @(posedge select_clk) begin
-    if (!rst_n) begin
-      select_offset <= '0;
-      select_base <= '0;
-      select_step <= '0;
-      select_delta <= '0;
-    end else begin
-      select_offset <= decode_offset;
-      select_base <= old_runs[run_select].base;
-      select_step <= decode_offset - old_runs[run_select].start;
-      select_delta <= inline_delta;
-    end
-  end
-
-  // SCRATCH SRAM
-  // Decoded entries are written straight from the adder.
-  logic        fetch;
-  logic [5:0]  fetch_offset;
-  logic [5:0]  fetch_last;
-  logic [31:0] scratch_rdata;
-
-  logic [31:0] decoded;
-
-  assign fetch = (state == S_ENCODE);
-  assign fetch_last = is_install ? 6'd0 : 6'd63;
-  assign decoded = select_base + {26'd0, select_step} + {{16{select_delta[15]}}, select_delta};
-
-  msc_sram_256x32 u_scratch (
-    .clk    (clk),
-    .enable (select_valid | fetch),
-    .write  (select_valid),
-    .addr   ({2'b00, select_valid ? select_offset : fetch_offset}),
-    .wdata  (decoded),
-    .rdata  (scratch_rdata)
-  );
-
   // OLD CHUNK
   logic        chunk_wait;               // old chunk beats still to come
   logic        chunk_beat;
@@ -298,55 +210,58 @@ module msc_engine
 
   assign chunk_excs = {chunk_high_bits, chunk_low_bits};
 
-  // FETCH STAGE
-  // The patch is worked out in the read cycle, so one add and one mux
-  // follow the SRAM output.
-  logic        read_valid;
-  logic        read_last;
-  logic [5:0]  read_offset;
-  logic        read_patch;
-  logic [31:0] read_patch_value;
-  logic        read_clk;
-  logic        restart;                  // pass 1 overflowed, pass 2 begins
-  logic [6:0]  patch_step;
-
-  assign patch_step = {1'b0, fetch_offset} - {1'b0, req_offset};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_last <= 1'b0;
-    end else begin
-      read_valid <= fetch & !restart;
-      read_last <= fetch & (fetch_offset == fetch_last);
-    end
-  end
-
-  msc_clock_gate u_gate_read (
-    .clk         (clk),
-    .enable      (fetch | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      read_offset <= '0;
-      read_patch <= 1'b0;
-      read_patch_value <= '0;
-    end else begin
-      read_offset <= fetch_offset;
-      read_patch <= !patch_step[6] & (patch_step[5:0] <= req_len);
-      read_patch_value <= req_ppa + {26'd0, patch_step[5:0]};
-    end
-  end
-
-  // SPILLED EXCEPTIONS
+  // KEY PIPE
+  // The stream and the trace both read keys of the new mapping by offset:
+  // the old run and its inline or spilled delta are selected in the first
+  // stage, the key is added in the second, or the request's key replaces it
+  // inside the patched range.
+  logic        stream;
+  logic [5:0]  stream_offset;
+  logic        trace_key_read;
+  logic [5:0]  trace_key_offset;
+  logic        key_read;
+  logic [5:0]  key_offset;
+  logic [3:1]  covers;                   // run 0 is the default
+  logic [1:0]  run_select;
+  logic [15:0] inline_delta;
   logic [4:0]  chunk_match;
   logic [15:0] chunk_delta;
+  logic [6:0]  patch_step;
+  logic [31:0] patch_key;
+
+  assign stream = (state == S_STREAM);
+  assign key_read = stream | trace_key_read;
+  assign key_offset = stream ? stream_offset : trace_key_offset;
+
+  for (genvar r = 1; r < MAX_RUNS; r++) begin : g_cover
+    assign covers[r] = (2'(r) <= old_run_last) & (old_runs[r].start <= key_offset);
+  end
+
+  // last covering run
+  always_comb begin
+    if (covers[3]) begin
+      run_select = 2'd3;
+    end else if (covers[2]) begin
+      run_select = 2'd2;
+    end else if (covers[1]) begin
+      run_select = 2'd1;
+    end else begin
+      run_select = 2'd0;
+    end
+  end
+
+  // Unused exception fields are zero and offset 0 never carries an
+  // exception, so a match on an unused field adds nothing and the counts
+  // need no check.
+  always_comb begin
+    inline_delta = '0;
+    for (int i = 0; i < INLINE_EXC; i++) begin
+      inline_delta = inline_delta | ({16{old_excs[i].offset == key_offset}} & old_excs[i].delta);
+    end
+  end
 
   for (genvar i = 0; i < SPILL_EXC; i++) begin : g_chunk_match
-    assign chunk_match[i] = old_owned & (chunk_excs[i].offset == read_offset);
+    assign chunk_match[i] = old_owned & (chunk_excs[i].offset == key_offset);
   end
 
   always_comb begin
@@ -356,16 +271,52 @@ module msc_engine
     end
   end
 
-  // ENCODER INPUT STAGE
-  logic        entry_valid;
-  logic        entry_last;
+  assign patch_step = {1'b0, key_offset} - {1'b0, req_offset};
+  assign patch_key = req_ppa - {26'd0, req_offset};
+
+  logic        select_valid;
+  logic        select_last;
+  logic        select_trace;
+  logic [5:0]  select_offset;
+  logic        select_patch;
+  logic [31:0] select_base;
+  logic [5:0]  select_start;
+  logic [15:0] select_delta;
+  logic        select_clk;
+
+  msc_clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (key_read | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      select_offset <= '0;
+      select_patch <= 1'b0;
+      select_base <= '0;
+      select_start <= '0;
+      select_delta <= '0;
+    end else begin
+      select_offset <= key_offset;
+      select_patch <= is_update & !patch_step[6] & (patch_step[5:0] <= req_len);
+      select_base <= old_runs[run_select].base;
+      select_start <= old_runs[run_select].start;
+      select_delta <= inline_delta | chunk_delta;
+    end
+  end
+
+  logic        key_valid;
+  logic        key_last;
+  logic        key_trace;
   logic [5:0]  entry_offset;
-  logic [31:0] entry_value;
+  logic [31:0] entry_key;
   logic        entry_clk;
 
   msc_clock_gate u_gate_entry (
     .clk         (clk),
-    .enable      (read_valid | !rst_n),
+    .enable      (select_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
@@ -373,60 +324,118 @@ module msc_engine
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       entry_offset <= '0;
-      entry_value <= '0;
+      entry_key <= '0;
     end else begin
-      entry_offset <= read_offset;
-      entry_value <= read_patch ? read_patch_value : scratch_rdata + {{16{chunk_delta[15]}}, chunk_delta};
+      entry_offset <= select_offset;
+      entry_key <= select_patch ? patch_key
+                                : select_base - {26'd0, select_start} + {{16{select_delta[15]}}, select_delta};
     end
   end
 
-  // PIPELINE VALIDS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
-      entry_valid <= 1'b0;
-      entry_last <= 1'b0;
+      select_last <= 1'b0;
+      select_trace <= 1'b0;
+      key_valid <= 1'b0;
+      key_last <= 1'b0;
+      key_trace <= 1'b0;
     end else begin
-      select_valid <= decode_active;
-      entry_valid <= read_valid & !restart;
-      entry_last <= read_last;
+      select_valid <= key_read;
+      select_last <= stream & (stream_offset == 6'd63);
+      select_trace <= trace_key_read;
+      key_valid <= select_valid;
+      key_last <= select_last;
+      key_trace <= select_trace;
     end
   end
 
-  // ENCODER
-  logic        encode_start;
-  logic        pass_two;
-  logic        encode_done;
-  logic        encode_overflow;
-  logic [5:0]  overflow_offset;
+  // SEARCH
+  logic        search_start;
+  logic        row_write;
+  logic [6:0]  row_write_index;
+  logic [ROW_W-1:0] row_write_data;
+  logic        search_done;
+  logic        search_fits;
+  logic [1:0]  search_run_last;
+  logic [2:0]  search_exc_total;
+  logic [6:0]  search_end;
+
+  msc_encoder u_encoder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .start     (search_start),
+    .in_valid  (key_valid & !key_trace),
+    .in_last   (key_last),
+    .in_offset (entry_offset),
+    .in_key    (entry_key),
+    .row_write (row_write),
+    .row_index (row_write_index),
+    .row_data  (row_write_data),
+    .done      (search_done),
+    .fits      (search_fits),
+    .run_last  (search_run_last),
+    .exc_total (search_exc_total),
+    .end_index (search_end)
+  );
+
+  // DECISION RECORDS
+  // The scratch SRAM holds one record a piece, written by the search and
+  // read back by the trace.
+  logic        row_read;
+  logic [6:0]  row_read_index;
+  logic [31:0] scratch_rdata;
+  logic [31:0] scratch_wdata;
+
+  assign scratch_wdata = {{(32 - ROW_W){1'b0}}, row_write_data};
+
+  // Record bits above ROW_W are written as zero and never read.
+  logic unused_record;
+
+  assign unused_record = ^scratch_rdata[31:ROW_W];
+
+  msc_sram_256x32 u_scratch (
+    .clk    (clk),
+    .enable (row_write | row_read),
+    .write  (row_write),
+    .addr   ({1'b0, row_write ? row_write_index : row_read_index}),
+    .wdata  (scratch_wdata),
+    .rdata  (scratch_rdata)
+  );
+
+  // TRACE
+  logic        trace_start;
+  logic        trace_install;
+  logic        trace_done;
   logic [1:0]  new_run_last;
   logic [2:0]  new_exc_total;
   run_t [3:0]  new_runs;
   exc_t [6:0]  new_excs;
-  logic        overflow_seen;
 
-  msc_encoder u_encoder (
+  msc_trace u_trace (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .start           (encode_start),
-    .lookahead_two   (pass_two),
-    .in_valid        (entry_valid),
-    .in_last         (entry_last),
-    .in_offset       (entry_offset),
-    .in_value        (entry_value),
-    .done            (encode_done),
-    .overflow        (encode_overflow),
-    .overflow_offset (overflow_offset),
+    .start           (trace_start),
+    .start_run_last  (search_run_last),
+    .start_exc_total (search_exc_total),
+    .start_end       (search_end),
+    .install         (trace_install),
+    .install_key     (req_ppa),
+    .row_read        (row_read),
+    .row_index       (row_read_index),
+    .row_data        (scratch_rdata[ROW_W-1:0]),
+    .key_read        (trace_key_read),
+    .key_offset      (trace_key_offset),
+    .key_valid       (key_valid & key_trace),
+    .key_data        (entry_key),
+    .done            (trace_done),
     .run_last        (new_run_last),
     .exc_total       (new_exc_total),
     .runs            (new_runs),
     .excs            (new_excs)
   );
-
-  // The encoder clears its flag at the end of the start cycle.
-  assign overflow_seen = encode_overflow & !encode_start;
-  assign restart = overflow_seen & !pass_two & ((state == S_ENCODE) | (state == S_FINISH));
 
   // NEW CHUNK
   logic        chunk_used;
@@ -498,36 +507,32 @@ module msc_engine
       end
       S_CHECK: begin
         if (is_install) begin
-          state_next = S_ENCODE;
+          state_next = S_TRACE;
         end else if (!old_hit) begin
           state_next = S_RESPOND;
         end else if (is_update) begin
-          state_next = S_DECODE;
+          state_next = old_owned ? S_CHUNK_IN : S_STREAM;
         end else begin
           state_next = S_WRITE;
         end
       end
-      S_DECODE: begin
-        if (decode_offset == 6'd63) begin
-          state_next = S_DRAIN;
-        end
-      end
-      S_DRAIN: begin
+      S_CHUNK_IN: begin
         if (!chunk_wait) begin
-          state_next = S_ENCODE;
+          state_next = S_STREAM;
         end
       end
-      S_ENCODE: begin
-        if (overflow_seen & pass_two) begin
-          state_next = S_RESPOND;
-        end else if (!restart & (fetch_offset == fetch_last)) begin
-          state_next = S_FINISH;
+      S_STREAM: begin
+        if (stream_offset == 6'd63) begin
+          state_next = S_SEARCH;
         end
       end
-      S_FINISH: begin
-        if (overflow_seen) begin
-          state_next = pass_two ? S_RESPOND : S_ENCODE;
-        end else if (encode_done) begin
+      S_SEARCH: begin
+        if (search_done) begin
+          state_next = search_fits ? S_TRACE : S_RESPOND;
+        end
+      end
+      S_TRACE: begin
+        if (trace_done) begin
           state_next = chunk_used ? S_ALLOC : S_WRITE;
         end
       end
@@ -572,17 +577,15 @@ module msc_engine
 
   // COUNTERS AND CONTROL
   logic read_chunk;
-  logic enter_encode;
 
   assign read_chunk = (state == S_CHECK) & is_update & old_hit & old_owned;
-  assign enter_encode = (state_next == S_ENCODE) & ((state != S_ENCODE) | restart);
+  assign search_start = dispatch;
+  assign trace_start = (state == S_SEARCH) & search_done & search_fits;
+  assign trace_install = (state == S_CHECK) & is_install;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decode_offset <= '0;
-      fetch_offset <= '0;
-      encode_start <= 1'b0;
-      pass_two <= 1'b0;
+      stream_offset <= '0;
       chunk_wait <= 1'b0;
       new_chunk <= '0;
       slot_req <= 1'b0;
@@ -591,23 +594,9 @@ module msc_engine
       spill_op <= '0;
       spill_beat <= 1'b0;
     end else begin
-      encode_start <= dispatch | enter_encode;
-
       // wraps to 0 after offset 63
-      if (decode_active) begin
-        decode_offset <= decode_offset + 6'd1;
-      end
-
-      if (enter_encode) begin
-        fetch_offset <= '0;
-      end else if (fetch) begin
-        fetch_offset <= fetch_offset + 6'd1;
-      end
-
-      if (dispatch) begin
-        pass_two <= 1'b0;
-      end else if (restart) begin
-        pass_two <= 1'b1;
+      if (stream) begin
+        stream_offset <= stream_offset + 6'd1;
       end
 
       if (dispatch) begin
@@ -666,16 +655,15 @@ module msc_engine
 
   assign enter_respond = (state != S_RESPOND) & (state_next == S_RESPOND);
   assign respond_full = (state == S_ALLOC);
-  assign respond_nofit = (state == S_ENCODE) | (state == S_FINISH) | respond_full;
+  assign respond_nofit = (state == S_SEARCH) | respond_full;
 
   assign slot_detail = {old_valid, 4'd0, old_valid ? old_tag : 27'd0};
-  assign update_detail = {16'd0, pass_two, new_chunk, chunk_used, new_exc_total, new_run_last};
+  assign update_detail = {17'd0, new_chunk, chunk_used, new_exc_total, new_run_last};
 
-  // The overflow offset is zero after a pass that fits.
   always_comb begin
     if (respond_nofit) begin
       respond_status = ST_NOFIT;
-      respond_detail = {respond_full, 25'd0, overflow_offset};
+      respond_detail = {respond_full, 31'd0};
     end else if (state == S_CHECK & !is_install) begin
       respond_status = ST_MISS;
       respond_detail = slot_detail;

@@ -82,6 +82,7 @@ package msc_pkg;
   localparam int INLINE_EXC = 2;
   localparam int SPILL_EXC = 5;
   localparam int MAX_EXC = INLINE_EXC + SPILL_EXC;
+  localparam int ROW_W = 27;             // encoder decision record: start, then gap and run changes per run count
   localparam int DELTA_W = 16;
 
   typedef struct packed {
