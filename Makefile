@@ -116,8 +116,9 @@ early-top: $(TOP_EARLY_INPUT)
 # Unit benches of the encoder and the engine, and the four-state reset check of the whole block. Each passes only
 # with a last line of BENCH PASS.
 SIM_MODELS := tests/models/kit_models.sv
-UNIT_ENCODER := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_encoder.sv $(SIM_MODELS) tests/unit/msc_encoder_tb.sv
-UNIT_ENGINE := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_sram_256x32.sv rtl/msc_encoder.sv rtl/msc_engine.sv \
+UNIT_ENCODER := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_sram_256x32.sv rtl/msc_encoder.sv rtl/msc_trace.sv \
+                $(SIM_MODELS) tests/unit/msc_encoder_tb.sv
+UNIT_ENGINE := rtl/msc_pkg.sv rtl/msc_clock_gate.sv rtl/msc_sram_256x32.sv rtl/msc_encoder.sv rtl/msc_trace.sv rtl/msc_engine.sv \
                $(SIM_MODELS) tests/unit/msc_engine_tb.sv
 XCHECK := $(RTL_msc_top) $(SIM_MODELS) tests/reset_xcheck_tb.sv
 
@@ -130,7 +131,7 @@ endef
 
 .PHONY: unit xcheck encoder-gap
 unit:
-	$(call bench_pass,msc_encoder_tb,$(UNIT_ENCODER),+seed=1)
+	$(call bench_pass,msc_encoder_tb,$(UNIT_ENCODER),+vectors=$(CURDIR)/tests/cases/encoder_vectors.txt)
 	$(call bench_pass,msc_engine_tb,$(UNIT_ENGINE),+seed=1)
 
 xcheck:

@@ -6,6 +6,8 @@ import sys
 MASK = (1 << 32) - 1
 MAX_RUNS = 4
 MAX_EXC = 7
+WINDOW = 8
+INFINITY = 99
 
 
 def signed32(value):
@@ -14,37 +16,15 @@ def signed32(value):
 
 
 def fits16(delta):
-    return -32768 <= delta <= 32767
+    return -32768 <= signed32(delta) <= 32767
 
 
-def encode_pass(v, lookahead):
-    keys = [(v[o] - o) & MASK for o in range(64)]
-    runs = [(v[0], 0)]
-    exceptions = []
-    key = keys[0]
-    for o in range(1, 64):
-        if keys[o] == key:
-            continue
-        cont = o + lookahead <= 63 and all(v[o + j] == (v[o] + j) & MASK for j in range(1, lookahead + 1))
-        delta = signed32(keys[o] - key)
-        if len(runs) < MAX_RUNS and cont:
-            runs.append((v[o], o))
-            key = keys[o]
-        elif len(exceptions) < MAX_EXC and fits16(delta):
-            exceptions.append((o, delta))
-        elif len(runs) < MAX_RUNS:
-            runs.append((v[o], o))
-            key = keys[o]
-        else:
-            return None
-    return runs, exceptions
+def spans17(delta):
+    return -65535 <= signed32(delta) <= 65535
 
 
-def encode(v, passes=2):
-    result = encode_pass(v, 1)
-    if result is None and passes == 2:
-        result = encode_pass(v, 2)
-    return result
+def keys_of(v):
+    return [(v[o] - o) & MASK for o in range(64)]
 
 
 def decode(runs, exceptions):
@@ -59,59 +39,279 @@ def decode(runs, exceptions):
     return out
 
 
+# ENCODER AS BUILT
+# A window of the last eight pieces, a cost for each piece taken exact and each count of run changes, one decision
+# record a piece, and a trace back from the end that places the fields from the right.
+
+def pieces_of(keys):
+    starts = [0] + [o for o in range(1, 64) if keys[o] != keys[o - 1]]
+    return starts, [keys[s] for s in starts]
+
+
+def cover(keys, first, last):
+    """Fewest runs of exceptions alone that hold pieces first..last, or INFINITY."""
+    if first > last:
+        return 0
+    best = [INFINITY] * (last - first + 2)
+    best[0] = 0
+    for end in range(first, last + 1):
+        for begin in range(end, first - 1, -1):
+            if not all(spans17(keys[m] - keys[n]) for m in range(begin, end + 1) for n in range(begin, end + 1)):
+                break
+            best[end - first + 1] = min(best[end - first + 1], best[begin - first] + 1)
+    return best[last - first + 1] if best[last - first + 1] <= MAX_RUNS - 1 else INFINITY
+
+
+def transition(piece_keys, starts, pred, cur, count):
+    """Gap entries, added run changes and runs of exceptions alone for pred exact, then cur exact."""
+    gap_first = pred + 1
+    gap_last = cur - 1
+    left = 0
+    if pred >= 0:
+        while gap_first + left <= gap_last and fits16(piece_keys[gap_first + left] - piece_keys[pred]):
+            left += 1
+    right = 0
+    if cur < count:
+        while gap_last - right >= gap_first + left and fits16(piece_keys[gap_last - right] - piece_keys[cur]):
+            right += 1
+    alone = cover(piece_keys, gap_first + left, gap_last - right)
+    if alone >= INFINITY:
+        return None
+    entries = starts[cur] - (starts[pred + 1] if pred >= 0 else 0)
+    if pred >= 0 and cur < count:
+        changes = alone + (1 if alone > 0 or piece_keys[pred] != piece_keys[cur] else 0)
+    else:
+        changes = alone
+    return entries, changes
+
+
+def encode(v):
+    keys = keys_of(v)
+    starts, piece_keys = pieces_of(keys)
+    count = len(starts)
+    starts.append(64)
+    cost = []
+    record = []
+    for cur in range(count + 1):
+        row = [INFINITY] * MAX_RUNS
+        choice = [None] * MAX_RUNS
+        options = [cur - 1 - gap for gap in range(WINDOW) if cur - 1 - gap >= 0]
+        if cur < count:
+            options.append(-1)
+        for pred in options:
+            found = transition(piece_keys, starts, pred, cur, count)
+            if found is None:
+                continue
+            entries, changes = found
+            for total in range(MAX_RUNS):
+                before = total - changes
+                if before < 0:
+                    continue
+                base = 0 if pred < 0 else cost[pred][before]
+                if pred < 0 and before != 0:
+                    continue
+                if base + entries < row[total] and base + entries <= MAX_EXC:
+                    row[total] = base + entries
+                    choice[total] = (pred, changes)
+        cost.append(row)
+        record.append(choice)
+    final = min(range(MAX_RUNS), key=lambda total: (cost[count][total], total))
+    if cost[count][final] > MAX_EXC:
+        return None
+    exceptions = [None] * cost[count][final]
+    runs = [None] * (final + 1)
+    slot_exc = len(exceptions) - 1
+    slot_run = final
+    cur = count
+    total = final
+    while True:
+        pred, changes = record[cur][total]
+        first = starts[pred + 1] if pred >= 0 else 0
+        offset = starts[cur] - 1
+        real = pred >= 0 and cur < count
+        alone = max(changes - 1, 0) if real else changes
+        if cur < count:
+            while offset >= first and fits16(keys[offset] - piece_keys[cur]):
+                exceptions[slot_exc] = (offset, signed32(keys[offset] - piece_keys[cur]))
+                slot_exc -= 1
+                offset -= 1
+            if changes > 0 or pred < 0:
+                runs[slot_run] = ((piece_keys[cur] + offset + 1) & MASK, offset + 1)
+                slot_run -= 1
+        for _ in range(alone):
+            low = high = offset
+            while low - 1 >= first and all(spans17(keys[low - 1] - keys[m]) for m in range(low, high + 1)):
+                low -= 1
+            lowest = min(range(low, high + 1), key=lambda m: signed32(keys[m] - keys[high]))
+            key = (keys[lowest] + 32768) & MASK
+            for o in range(high, low - 1, -1):
+                exceptions[slot_exc] = (o, signed32(keys[o] - key))
+                slot_exc -= 1
+            runs[slot_run] = ((key + low) & MASK, low)
+            slot_run -= 1
+            offset = low - 1
+        while offset >= first:
+            exceptions[slot_exc] = (offset, signed32(keys[offset] - piece_keys[pred]))
+            slot_exc -= 1
+            offset -= 1
+        if pred < 0:
+            break
+        cur = pred
+        total -= changes
+    return runs, exceptions
+
+
+# EXHAUSTIVE SEARCH OF THE SLOT FORMAT
+# Runs may start at any offset and take any base; a run's best key is one of its own keys, or any key when every
+# offset of the run is an exception.
+
 def interval_cost(keys, first, last):
-    """Fewest exceptions for offsets first..last under one run, or None when no key works."""
-    best = None
-    for key in set(keys[first:last + 1]):
-        cost = 0
-        for o in range(first, last + 1):
-            if keys[o] != key:
-                if not fits16(signed32(keys[o] - key)):
-                    cost = None
-                    break
-                cost += 1
-        if cost is not None and (best is None or cost < best):
-            best = cost
+    best = INFINITY
+    span = keys[first:last + 1]
+    for key in set(span):
+        if all(k == key or fits16(k - key) for k in span):
+            best = min(best, sum(1 for k in span if k != key))
+    if len(span) <= MAX_EXC and all(spans17(a - b) for a in span for b in span):
+        best = min(best, len(span))
     return best
 
 
-def fits_exhaustive(v):
-    keys = [(v[o] - o) & MASK for o in range(64)]
+def fewest(v):
+    """(exceptions, runs) of the best fitting encoding, or None."""
+    keys = keys_of(v)
     cost = {}
     for first in range(64):
         for last in range(first, 64):
             cost[first, last] = interval_cost(keys, first, last)
-    infinity = 10 ** 6
-    best = [[infinity] * 65 for _ in range(MAX_RUNS + 1)]
+    best = [[INFINITY] * 65 for _ in range(MAX_RUNS + 1)]
     best[0][0] = 0
     for runs in range(1, MAX_RUNS + 1):
         for end in range(1, 65):
             for start in range(end):
-                if best[runs - 1][start] >= infinity:
-                    continue
-                interval = cost[start, end - 1]
-                if interval is not None:
-                    best[runs][end] = min(best[runs][end], best[runs - 1][start] + interval)
-    return min(best[runs][64] for runs in range(1, MAX_RUNS + 1)) <= MAX_EXC
+                if best[runs - 1][start] < INFINITY and cost[start, end - 1] < INFINITY:
+                    best[runs][end] = min(best[runs][end], best[runs - 1][start] + cost[start, end - 1])
+    options = [(best[runs][64], runs) for runs in range(1, MAX_RUNS + 1) if best[runs][64] <= MAX_EXC]
+    return min(options) if options else None
+
+
+def valid(v, result):
+    runs, exceptions = result
+    if runs[0][1] != 0 or len(runs) > MAX_RUNS or len(exceptions) > MAX_EXC:
+        return False
+    if any(runs[r][1] >= runs[r + 1][1] for r in range(len(runs) - 1)):
+        return False
+    if any(exceptions[e][0] >= exceptions[e + 1][0] for e in range(len(exceptions) - 1)):
+        return False
+    if any(delta == 0 or not -32768 <= delta <= 32767 for _, delta in exceptions):
+        return False
+    return decode(runs, exceptions) == v
 
 
 def self_test():
     install = [(1000 + o) & MASK for o in range(64)]
-    first = list(install)
-    first[10:12] = [5000, 5001]
-    second = list(first)
-    second[20:22] = [5002, 5003]
-    if encode_pass(second, 1) is not None:
-        return "pass 1 was expected to overflow on the two-writes case"
-    result = encode(second)
-    if result is None or len(result[0]) != 1 or len(result[1]) != 4:
-        return "pass 2 did not give one run and four exceptions on the two-writes case"
-    if decode(*result) != second:
-        return "the two-writes encoding does not decode to its addresses"
+    two = list(install)
+    two[10:12] = [5000, 5001]
+    two[20:22] = [5002, 5003]
+    result = encode(two)
+    if result is None or [start for _, start in result[0]] != [0, 20, 22] or [o for o, _ in result[1]] != [10, 11]:
+        return "two close two-page writes were not held as runs at 0, 20, 22 and exceptions 10, 11"
+    base = 0x887BFF87
+    far = [(base + o) & MASK for o in range(64)]
+    far[20:23] = [(base + 120 + o) & MASK for o in range(3)]
+    far[40:42] = [(base + 0x40000000 + o) & MASK for o in range(2)]
+    result = encode(far)
+    if result is None or [start for _, start in result[0]] != [0, 40, 42] or [o for o, _ in result[1]] != [20, 21, 22]:
+        return "the far write after a moved range was not held as runs at 0, 40, 42 and exceptions 20 to 22"
+    alone = [(base + o) & MASK for o in range(64)]
+    for o, key in ((10, base + 0x10000000 - 30000), (11, base + 0x10000000 + 30000),
+                   (62, base + 0x20000000 - 30000), (63, base + 0x20000000 + 30000)):
+        alone[o] = (key + o) & MASK
+    result = encode(alone)
+    if result is None or not valid(alone, result) or len(result[0]) != 4:
+        return "two pairs that only runs of exceptions alone can hold were refused"
     scattered = [random.Random(7).getrandbits(32) for _ in range(64)]
-    if encode(scattered) is not None or fits_exhaustive(scattered):
+    if encode(scattered) is not None or fewest(scattered) is not None:
         return "64 unrelated addresses were taken as fitting"
     return None
+
+
+# VECTORS FOR THE ENCODER'S UNIT BENCH
+# One line a segment: the 64 keys, then fits, runs minus one, exceptions, the four runs as base and start and the
+# seven exceptions as offset and delta, unused fields zero. Each result is checked against the exhaustive search first.
+
+def special_cases():
+    base = 0x887BFF87
+    far = [(base + o) & MASK for o in range(64)]
+    far[20:23] = [(base + 120 + o) & MASK for o in range(3)]
+    far[40:42] = [(base + 0x40000000 + o) & MASK for o in range(2)]
+    yield far
+    for pairs in (((10, 11), (62, 63)), ((0, 1), (40, 41)), ((0, 1), (2, 3), (4, 5)), ((57, 58), (59, 60), (61, 62))):
+        mapping = [(base + o) & MASK for o in range(64)]
+        for number, (low, high) in enumerate(pairs):
+            key = base + 0x10000000 * (number + 1)
+            mapping[low] = (key - 30000 + low) & MASK
+            mapping[high] = (key + 30000 + high) & MASK
+        yield mapping
+    for gap in range(1, 8):
+        mapping = [(base + o) & MASK for o in range(64)]
+        for o in range(20, 20 + gap):
+            mapping[o] = (base + 100 * (o - 19) + o) & MASK
+        mapping[20 + gap:30 + gap] = [(base + 0x20000000 + o) & MASK for o in range(20 + gap, 30 + gap)]
+        yield mapping
+    yield [(base + o) & MASK for o in range(64)]
+    yield [random.Random(7).getrandbits(32) for _ in range(64)]
+
+
+def random_cases(rng, count):
+    pointer = rng.getrandbits(30)
+    made = 0
+    while made < count:
+        base = rng.getrandbits(32)
+        mapping = [(base + o) & MASK for o in range(64)]
+        for _ in range(12):
+            offset = rng.randrange(64)
+            length = min(rng.choice([1, 1, 2, 2, 3, 4, 8]), 64 - offset)
+            candidate = list(mapping)
+            near = rng.random() < 0.5
+            start = (mapping[offset] + rng.randrange(-300, 300)) & MASK if near else pointer
+            for page in range(length):
+                candidate[offset + page] = (start + page) & MASK
+            if not near:
+                pointer += length + rng.choice([0, 0, 5, 40000])
+            yield candidate
+            made += 1
+            if encode(candidate) is not None:
+                mapping = candidate
+
+
+def vector_line(v):
+    result = encode(v)
+    best = fewest(v)
+    if result is None:
+        if best is not None:
+            raise SystemExit("VECTOR FAIL: a fitting segment was refused")
+        fields = [0] * (3 + 8 + 14)
+    else:
+        runs, exceptions = result
+        if not valid(v, result) or best != (len(exceptions), len(runs)):
+            raise SystemExit("VECTOR FAIL: an encoding that is not the fewest")
+        fields = [1, len(runs) - 1, len(exceptions)]
+        for r in range(MAX_RUNS):
+            fields += list(runs[r]) if r < len(runs) else [0, 0]
+        for e in range(MAX_EXC):
+            fields += [exceptions[e][0], exceptions[e][1] & 0xFFFF] if e < len(exceptions) else [0, 0]
+    keys = keys_of(v)
+    return " ".join(f"{k:08x}" for k in keys) + " " + " ".join(f"{x:x}" for x in fields)
+
+
+def write_vectors(path, count, seed):
+    rng = random.Random(seed)
+    cases = list(special_cases()) + list(random_cases(rng, count))
+    with open(path, "w") as out:
+        out.write(f"// generated by tests/encoder_gap.py --vectors {path} --count {count} --seed {seed}\n")
+        for v in cases:
+            out.write(vector_line(v) + "\n")
+    print(f"{len(cases)} vectors written to {path}")
 
 
 def main():
@@ -119,17 +319,21 @@ def main():
     parser.add_argument("--segments", type=int, default=300)
     parser.add_argument("--updates", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--passes", type=int, choices=[1, 2], default=2)
+    parser.add_argument("--vectors", help="write vectors for the encoder's unit bench to this file and stop")
+    parser.add_argument("--count", type=int, default=400)
     args = parser.parse_args()
 
     failure = self_test()
     if failure:
         print("SELF-TEST FAIL:", failure)
         return 1
+    if args.vectors:
+        write_vectors(args.vectors, args.count, args.seed)
+        return 0
 
     rng = random.Random(args.seed)
     pointer = rng.getrandbits(30)
-    applied = refused = gap = 0
+    applied = refused = gap = wrong = 0
     for _ in range(args.segments):
         base = rng.getrandbits(32)
         mapping = [(base + o) & MASK for o in range(64)]
@@ -137,22 +341,27 @@ def main():
             offset = rng.randrange(64)
             length = min(rng.choice([1, 1, 2, 2, 3, 4, 8, 16]), 64 - offset)
             candidate = list(mapping)
+            near = rng.random() < 0.3
+            start = (mapping[offset] + rng.randrange(-300, 300)) & MASK if near else pointer
             for page in range(length):
-                candidate[offset + page] = (pointer + page) & MASK
-            pointer += length + rng.choice([0, 0, 0, 5, 40000])
-            result = encode(candidate, args.passes)
-            if result is not None:
-                if decode(*result) != candidate:
-                    print("DECODE MISMATCH")
-                    return 1
-                applied += 1
-                mapping = candidate
-            else:
+                candidate[offset + page] = (start + page) & MASK
+            if not near:
+                pointer += length + rng.choice([0, 0, 0, 5, 40000])
+            result = encode(candidate)
+            best = fewest(candidate)
+            if result is None:
                 refused += 1
-                if fits_exhaustive(candidate):
+                if best is not None:
                     gap += 1
-    print(f"updates applied {applied}, refused {refused}, refused although a fitting encoding exists {gap}")
-    return 0
+                continue
+            if not valid(candidate, result) or best != (len(result[1]), len(result[0])):
+                wrong += 1
+                continue
+            applied += 1
+            mapping = candidate
+    print(f"updates applied {applied}, refused {refused}, refused although a fitting encoding exists {gap}, "
+          f"applied with a wrong or not the fewest encoding {wrong}")
+    return 0 if gap == 0 and wrong == 0 else 1
 
 
 if __name__ == "__main__":

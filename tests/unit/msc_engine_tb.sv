@@ -6,8 +6,9 @@ module msc_engine_tb;
   localparam logic [1:0] PART = 2'd2;
   localparam int INDEX = 1;
   localparam int SLOTS = 6;
-  localparam int UPDATE_CYCLES = 140;
-  localparam int UPDATE_CHUNK_CYCLES = 149;
+  localparam int UPDATE_CYCLES = 104;          // runs only
+  localparam int UPDATE_EXC_CYCLES = 138;      // runs and exceptions, no chunk
+  localparam int UPDATE_CHUNK_CYCLES = 198;    // a new chunk beside an old one
   localparam int unsigned CYCLE_LIMIT = 2_000_000;
   localparam int SPILL_RSP_W = $bits(spill_rsp_t);
   localparam int PART_REQ_W = $bits(part_req_t);
@@ -236,24 +237,62 @@ module msc_engine_tb;
   int          ref_exc_offset [7];
   logic [15:0] ref_exc_delta [7];
   bit          ref_overflow;
-  int          ref_overflow_offset;
 
-  function automatic bit continues(int o, int look);
-    if (o + look > 63) return 1'b0;
-    for (int j = 1; j <= look; j++) begin
-      if (seg[o + j] != seg[o] + 32'(j)) return 1'b0;
+  // REFERENCE ENCODER
+  // The search as the encoder computes it: a cost for each piece of equal keys
+  // taken exact and each count of run changes, then a trace back from the end
+  // that places the gaps from the right (specification, section Encoding rule).
+  localparam int NONE = 99;
+
+  function automatic logic [31:0] key_at(int o);
+    return seg[o] - 32'(o);
+  endfunction
+
+  function automatic bit fits16(logic [31:0] d);
+    return ($signed(d) >= -32768) && ($signed(d) <= 32767);
+  endfunction
+
+  function automatic bit spans17(logic [31:0] d);
+    return ($signed(d) >= -65535) && ($signed(d) <= 65535);
+  endfunction
+
+  int          piece_start [65];
+  logic [31:0] piece_key [64];
+  int          pieces;
+
+  function automatic bit alone_ok(int first, int last);
+    for (int m = first; m <= last; m++) begin
+      for (int n = first; n <= last; n++) begin
+        if (!spans17(piece_key[m] - piece_key[n])) return 1'b0;
+      end
     end
     return 1'b1;
   endfunction
 
-  task automatic reference(int look);
-    logic [31:0] key;
-    logic [31:0] k;
-    logic [31:0] d;
-    ref_runs = 1;
-    ref_excs = 0;
+  function automatic int alone_runs(int first, int last);
+    int best [9];
+    if (first > last) return 0;
+    for (int i = 0; i < 9; i++) best[i] = NONE;
+    best[0] = 0;
+    for (int e = first; e <= last; e++) begin
+      for (int b = e; b >= first; b--) begin
+        if (!alone_ok(b, e)) break;
+        if (best[b - first] + 1 < best[e - first + 1]) best[e - first + 1] = best[b - first] + 1;
+      end
+    end
+    return (best[last - first + 1] <= 3) ? best[last - first + 1] : NONE;
+  endfunction
+
+  task automatic reference();
+    int cost [65][4];
+    int pick_pred [65][4];
+    int pick_changes [65][4];
+    int total;
+    int cur;
+    int slot_e;
+    int slot_r;
+
     ref_overflow = 1'b0;
-    ref_overflow_offset = 0;
     for (int i = 0; i < 4; i++) begin
       ref_base[i] = '0;
       ref_start[i] = 0;
@@ -262,31 +301,137 @@ module msc_engine_tb;
       ref_exc_offset[i] = 0;
       ref_exc_delta[i] = '0;
     end
-    ref_base[0] = seg[0];
-    key = seg[0];
-    for (int o = 1; o < 64; o++) begin
-      k = seg[o] - 32'(o);
-      d = k - key;
-      if (k == key) continue;
-      if (ref_runs < 4 && continues(o, look)) begin
-        ref_base[ref_runs] = seg[o];
-        ref_start[ref_runs] = o;
-        ref_runs++;
-        key = k;
-      end else if (ref_excs < 7 && ($signed(d) >= -32768) && ($signed(d) <= 32767)) begin
-        ref_exc_offset[ref_excs] = o;
-        ref_exc_delta[ref_excs] = d[15:0];
-        ref_excs++;
-      end else if (ref_runs < 4) begin
-        ref_base[ref_runs] = seg[o];
-        ref_start[ref_runs] = o;
-        ref_runs++;
-        key = k;
-      end else begin
-        ref_overflow = 1'b1;
-        ref_overflow_offset = o;
-        break;
+
+    pieces = 0;
+    for (int o = 0; o < 64; o++) begin
+      if (o == 0 || key_at(o) != key_at(o - 1)) begin
+        piece_start[pieces] = o;
+        piece_key[pieces] = key_at(o);
+        pieces++;
       end
+    end
+    piece_start[pieces] = 64;
+
+    for (int j = 0; j <= pieces; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        cost[j][c] = NONE;
+        pick_pred[j][c] = 0;
+        pick_changes[j][c] = 0;
+      end
+      for (int option = 0; option <= 8; option++) begin
+        int pred;
+        int left;
+        int right;
+        int alone;
+        int entries;
+        int changes;
+        if (option == 8) begin
+          if (j == pieces) continue;
+          pred = -1;
+        end else begin
+          pred = j - 1 - option;
+          if (pred < 0) continue;
+        end
+        left = 0;
+        if (pred >= 0) begin
+          while (pred + 1 + left <= j - 1 && fits16(piece_key[pred + 1 + left] - piece_key[pred])) left++;
+        end
+        right = 0;
+        if (j < pieces) begin
+          while (j - 1 - right >= pred + 1 + left && fits16(piece_key[j - 1 - right] - piece_key[j])) right++;
+        end
+        alone = alone_runs(pred + 1 + left, j - 1 - right);
+        if (alone == NONE) continue;
+        entries = piece_start[j] - ((pred >= 0) ? piece_start[pred + 1] : 0);
+        if (pred >= 0 && j < pieces) begin
+          changes = alone + ((alone > 0 || piece_key[pred] != piece_key[j]) ? 1 : 0);
+        end else begin
+          changes = alone;
+        end
+        for (int c = 0; c < 4; c++) begin
+          int prior;
+          if (c - changes < 0) continue;
+          if (pred < 0) prior = (c == changes) ? 0 : NONE;
+          else prior = cost[pred][c - changes];
+          if (prior + entries < cost[j][c] && prior + entries <= 7) begin
+            cost[j][c] = prior + entries;
+            pick_pred[j][c] = pred;
+            pick_changes[j][c] = changes;
+          end
+        end
+      end
+    end
+
+    total = 0;
+    for (int c = 1; c < 4; c++) begin
+      if (cost[pieces][c] < cost[pieces][total]) total = c;
+    end
+    if (cost[pieces][total] > 7) begin
+      ref_overflow = 1'b1;
+      return;
+    end
+    ref_runs = total + 1;
+    ref_excs = cost[pieces][total];
+
+    // trace back, fields from the top
+    slot_e = ref_excs - 1;
+    slot_r = total;
+    cur = pieces;
+    forever begin
+      int pred = pick_pred[cur][total];
+      int changes = pick_changes[cur][total];
+      int first = (pred >= 0) ? piece_start[pred + 1] : 0;
+      int o = piece_start[cur] - 1;
+      int alone = (pred >= 0 && cur < pieces) ? ((changes > 0) ? changes - 1 : 0) : changes;
+      if (cur < pieces) begin
+        while (o >= first && fits16(key_at(o) - piece_key[cur])) begin
+          ref_exc_offset[slot_e] = o;
+          ref_exc_delta[slot_e] = 16'(key_at(o) - piece_key[cur]);
+          slot_e--;
+          o--;
+        end
+        if (changes > 0 || pred < 0) begin
+          ref_start[slot_r] = o + 1;
+          ref_base[slot_r] = piece_key[cur] + 32'(o + 1);
+          slot_r--;
+        end
+      end
+      for (int a = 0; a < alone; a++) begin
+        int low = o;
+        int high = o;
+        logic [31:0] lowest;
+        logic [31:0] key;
+        bit grow = 1'b1;
+        while (grow && low - 1 >= first) begin
+          for (int m = low; m <= high; m++) begin
+            if (!spans17(key_at(low - 1) - key_at(m))) grow = 1'b0;
+          end
+          if (grow) low--;
+        end
+        lowest = key_at(high);
+        for (int m = low; m <= high; m++) begin
+          if ($signed(key_at(m) - key_at(high)) < $signed(lowest - key_at(high))) lowest = key_at(m);
+        end
+        key = lowest + 32'd32768;
+        for (int m = high; m >= low; m--) begin
+          ref_exc_offset[slot_e] = m;
+          ref_exc_delta[slot_e] = 16'(key_at(m) - key);
+          slot_e--;
+        end
+        ref_start[slot_r] = low;
+        ref_base[slot_r] = key + 32'(low);
+        slot_r--;
+        o = low - 1;
+      end
+      while (o >= first) begin
+        ref_exc_offset[slot_e] = o;
+        ref_exc_delta[slot_e] = 16'(key_at(o) - piece_key[pred]);
+        slot_e--;
+        o--;
+      end
+      if (pred < 0) break;
+      cur = pred;
+      total -= changes;
     end
   endtask
 
@@ -344,7 +489,7 @@ module msc_engine_tb;
   // STATISTICS
   int count_ok_update = 0;
   int count_chunk = 0;
-  int count_pass_two = 0;
+  int count_mixed = 0;                   // three or four runs beside exceptions
   int count_nofit = 0;
   int count_full = 0;
   int count_miss = 0;
@@ -381,7 +526,6 @@ module msc_engine_tb;
     int nofit_before;
     int full_before;
     bit hit = ref_valid[slot] && ref_tag[slot] == tag;
-    bit passed_two = 1'b0;
     logic [3:0] want_status;
     logic [31:0] want_detail;
     slot_t old_slot = slot_mem[slot];
@@ -394,14 +538,10 @@ module msc_engine_tb;
     for (int o = 0; o < 64; o++) seg[o] = ref_map[slot][o];
     if (op == POP_UPDATE && hit) begin
       for (int o = offset; o <= offset + len; o++) seg[o] = ppa + 32'(o - offset);
-      reference(1);
-      if (ref_overflow) begin
-        passed_two = 1'b1;
-        reference(2);
-      end
+      reference();
     end else if (op == POP_INSTALL) begin
       for (int o = 0; o < 64; o++) seg[o] = ppa + 32'(o);
-      reference(1);
+      reference();
     end
 
     step();
@@ -445,7 +585,7 @@ module msc_engine_tb;
       kind = "evict";
     end else if (ref_overflow) begin
       want_status = ST_NOFIT;
-      want_detail = {26'd0, 6'(ref_overflow_offset)};
+      want_detail = '0;
       kind = "nofit";
     end else if (ref_excs > 2 && refusals != refusals_before) begin
       want_status = ST_NOFIT;
@@ -453,10 +593,10 @@ module msc_engine_tb;
       kind = "spill full";
     end else begin
       want_status = ST_OK;
-      want_detail = {16'd0, passed_two, (ref_excs > 2) ? 9'(last_alloc) : 9'd0, ref_excs > 2,
+      want_detail = {17'd0, (ref_excs > 2) ? 9'(last_alloc) : 9'd0, ref_excs > 2,
                      3'(ref_excs), 2'(ref_runs - 1)};
       kind = (ref_excs > 2) ? "update, new chunk" : "update";
-      if (passed_two) kind = {kind, ", pass 2"};
+      if (ref_runs > 2 && ref_excs > 0) kind = {kind, ", runs and exceptions"};
     end
     if (op == POP_UPDATE && hit && ref_chunk[slot] >= 0) kind = {kind, ", old chunk"};
 
@@ -514,7 +654,7 @@ module msc_engine_tb;
           if (old_chunk >= 0) count_replace++;
         end else begin
           count_ok_update++;
-          if (passed_two) count_pass_two++;
+          if (ref_runs > 2 && ref_excs > 0) count_mixed++;
         end
       end
     end
@@ -639,18 +779,24 @@ module msc_engine_tb;
 
     // The cycle budget of the specification, with an idle port
     if (!timed_max.exists("update") || timed_max["update"] > UPDATE_CYCLES) begin
-      fail($sformatf("update without a chunk must take at most %0d cycles", UPDATE_CYCLES));
+      fail($sformatf("update with runs only must take at most %0d cycles", UPDATE_CYCLES));
     end
-    if (!timed_max.exists("update, new chunk") || timed_max["update, new chunk"] > UPDATE_CHUNK_CYCLES) begin
-      fail($sformatf("update with a new chunk must take at most %0d cycles", UPDATE_CHUNK_CYCLES));
+    foreach (timed_max[k]) begin
+      if (k.substr(0, 5) == "update" && timed_max[k] > ((k.len() > 20 && k.substr(8, 16) == "new chunk")
+                                                         ? UPDATE_CHUNK_CYCLES : UPDATE_EXC_CYCLES)) begin
+        fail($sformatf("%s took %0d cycles, over its budget", k, timed_max[k]));
+      end
+    end
+    if (!timed_max.exists("update, new chunk, runs and exceptions, old chunk")) begin
+      fail("no timed update with a new chunk beside an old one");
     end
     foreach (timed_max[k]) $display("idle port, %s: %0d cycles", k, timed_max[k]);
 
     foreach (lat_min[k]) $display("%s: %0d to %0d cycles", k, lat_min[k], lat_max[k]);
-    $display("updates %0d (new chunk %0d, pass 2 %0d), no fit %0d, spill full %0d, miss %0d, install %0d (over a chunk %0d), evict %0d",
-             count_ok_update, count_chunk, count_pass_two, count_nofit, count_full, count_miss, count_install,
+    $display("updates %0d (new chunk %0d, runs beside exceptions %0d), no fit %0d, spill full %0d, miss %0d, install %0d (over a chunk %0d), evict %0d",
+             count_ok_update, count_chunk, count_mixed, count_nofit, count_full, count_miss, count_install,
              count_replace, count_evict);
-    if (errors == 0 && count_chunk > 0 && count_pass_two > 0 && count_nofit > 0 && count_full > 0 && count_replace > 0) begin
+    if (errors == 0 && count_chunk > 0 && count_mixed > 0 && count_nofit > 0 && count_full > 0 && count_replace > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
