@@ -176,13 +176,29 @@ def interval_cost(keys, first, last):
     return best
 
 
-def fewest(v):
-    """(exceptions, runs) of the best fitting encoding, or None."""
+def constrained_cost(keys, first, last, exact, exception):
+    best = INFINITY
+    span = keys[first:last + 1]
+    for key in set(span):
+        fits = all((k == key and not exception[o]) or (k != key and not exact[o] and fits16(k - key))
+                   for o, k in enumerate(span, first))
+        if fits:
+            best = min(best, sum(1 for k in span if k != key))
+    if len(span) <= MAX_EXC and not any(exact[first:last + 1]) and all(spans17(a - b) for a in span for b in span):
+        best = min(best, len(span))
+    return best
+
+
+def fewest(v, exact=None, exception=None):
+    """(exceptions, runs) of the best fitting encoding, or None; exact and exception pin offsets."""
     keys = keys_of(v)
     cost = {}
     for first in range(64):
         for last in range(first, 64):
-            cost[first, last] = interval_cost(keys, first, last)
+            if exact is None:
+                cost[first, last] = interval_cost(keys, first, last)
+            else:
+                cost[first, last] = constrained_cost(keys, first, last, exact, exception)
     best = [[INFINITY] * 65 for _ in range(MAX_RUNS + 1)]
     best[0][0] = 0
     for runs in range(1, MAX_RUNS + 1):
@@ -192,6 +208,21 @@ def fewest(v):
                     best[runs][end] = min(best[runs][end], best[runs - 1][start] + cost[start, end - 1])
     options = [(best[runs][64], runs) for runs in range(1, MAX_RUNS + 1) if best[runs][64] <= MAX_EXC]
     return min(options) if options else None
+
+
+def rule_exceptions(v):
+    """The exception offsets that the rule's third criterion gives, fixed from offset 63 down."""
+    target = fewest(v)
+    if target is None:
+        return None
+    exact = [False] * 64
+    exception = [False] * 64
+    for o in range(63, -1, -1):
+        exact[o] = True
+        if fewest(v, exact, exception) != target:
+            exact[o] = False
+            exception[o] = True
+    return [o for o in range(64) if exception[o]]
 
 
 def valid(v, result):
@@ -321,6 +352,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", help="write vectors for the encoder's unit bench to this file and stop")
     parser.add_argument("--count", type=int, default=400)
+    parser.add_argument("--choices", type=int, default=0,
+                        help="also check this many applied updates against the rule's choice of exceptions (slow)")
     args = parser.parse_args()
 
     failure = self_test()
@@ -333,7 +366,7 @@ def main():
 
     rng = random.Random(args.seed)
     pointer = rng.getrandbits(30)
-    applied = refused = gap = wrong = 0
+    applied = refused = gap = wrong = chosen = 0
     for _ in range(args.segments):
         base = rng.getrandbits(32)
         mapping = [(base + o) & MASK for o in range(64)]
@@ -357,10 +390,15 @@ def main():
             if not valid(candidate, result) or best != (len(result[1]), len(result[0])):
                 wrong += 1
                 continue
+            if chosen < args.choices:
+                chosen += 1
+                if rule_exceptions(candidate) != [o for o, _ in result[1]]:
+                    wrong += 1
+                    continue
             applied += 1
             mapping = candidate
     print(f"updates applied {applied}, refused {refused}, refused although a fitting encoding exists {gap}, "
-          f"applied with a wrong or not the fewest encoding {wrong}")
+          f"applied with a wrong or not the fewest encoding {wrong}, checked against the rule's choice {chosen}")
     return 0 if gap == 0 and wrong == 0 else 1
 
 
