@@ -4,7 +4,7 @@ source [file join $root flow $level setup.tcl]
 read_db $::env(CHECK_DB)
 
 # TARGETS
-set target_utilisation 0.53              ;# partition, at the first placement
+set target_utilisation 0.71              ;# partition, at the first placement
 set utilisation_tolerance 0.02
 set target_aspect 5.0                    ;# top, width over height
 set aspect_tolerance 0.03
