@@ -50,7 +50,6 @@ module msc_engine
     S_READ    = 4'd1,                    // slot read request
     S_LOAD    = 4'd2,                    // slot data returns
     S_CHECK   = 4'd3,
-    S_CHUNK_IN = 4'd4,                   // old chunk beats
     S_STREAM  = 4'd5,                    // keys of offsets 0 to 63 into the search
     S_SEARCH  = 4'd6,
     S_TRACE   = 4'd7,                    // fields from the decision records
@@ -229,7 +228,9 @@ module msc_engine
   logic [6:0]  patch_step;
   logic [31:0] patch_key;
 
-  assign stream = (state == S_STREAM);
+  // The old chunk's exceptions lie above the second inline one, so the
+  // stream goes that far before the chunk is back.
+  assign stream = (state == S_STREAM) & (!chunk_wait | (stream_offset <= old_excs[1].offset));
   assign key_read = stream | trace_key_read;
   assign key_offset = stream ? stream_offset : trace_key_offset;
 
@@ -261,7 +262,7 @@ module msc_engine
   end
 
   for (genvar i = 0; i < SPILL_EXC; i++) begin : g_chunk_match
-    assign chunk_match[i] = old_owned & (chunk_excs[i].offset == key_offset);
+    assign chunk_match[i] = old_owned & !chunk_wait & (chunk_excs[i].offset == key_offset);
   end
 
   always_comb begin
@@ -470,11 +471,20 @@ module msc_engine
   // SPILL REQUEST
   logic [2:0]  spill_op;
   logic        spill_beat;
+  // A new chunk is asked for as soon as the search knows that the result
+  // needs one, and its answer is kept while the trace runs.
+  logic        alloc_wait;
   logic        alloc_answer;
   logic        alloc_granted;
+  logic        alloc_granted_q;
+  logic        alloc_refused_q;
+  logic        alloc_ok;
+  logic        alloc_refused;
 
-  assign alloc_answer = (state == S_ALLOC) & spill_rsp_valid & (spill_rsp_data.kind == SR_ALLOC);
+  assign alloc_answer = alloc_wait & spill_rsp_valid & (spill_rsp_data.kind == SR_ALLOC);
   assign alloc_granted = spill_rsp_data.data[9];
+  assign alloc_ok = alloc_granted_q | (alloc_answer & alloc_granted);
+  assign alloc_refused = alloc_refused_q | (alloc_answer & !alloc_granted);
 
   always_comb begin
     spill_req_data = '0;
@@ -511,18 +521,13 @@ module msc_engine
         end else if (!old_hit) begin
           state_next = S_RESPOND;
         end else if (is_update) begin
-          state_next = old_owned ? S_CHUNK_IN : S_STREAM;
+          state_next = S_STREAM;
         end else begin
           state_next = S_WRITE;
         end
       end
-      S_CHUNK_IN: begin
-        if (!chunk_wait) begin
-          state_next = S_STREAM;
-        end
-      end
       S_STREAM: begin
-        if (stream_offset == 6'd63) begin
+        if (stream & (stream_offset == 6'd63)) begin
           state_next = S_SEARCH;
         end
       end
@@ -533,12 +538,22 @@ module msc_engine
       end
       S_TRACE: begin
         if (trace_done) begin
-          state_next = chunk_used ? S_ALLOC : S_WRITE;
+          if (!chunk_used) begin
+            state_next = S_WRITE;
+          end else if (alloc_ok) begin
+            state_next = S_CHUNK;
+          end else if (alloc_refused) begin
+            state_next = S_RESPOND;
+          end else begin
+            state_next = S_ALLOC;
+          end
         end
       end
       S_ALLOC: begin
-        if (alloc_answer) begin
-          state_next = alloc_granted ? S_CHUNK : S_RESPOND;
+        if (alloc_ok) begin
+          state_next = S_CHUNK;
+        end else if (alloc_refused) begin
+          state_next = S_RESPOND;
         end
       end
       S_CHUNK: begin
@@ -577,16 +592,21 @@ module msc_engine
 
   // COUNTERS AND CONTROL
   logic read_chunk;
+  logic alloc_request;
 
   assign read_chunk = (state == S_CHECK) & is_update & old_hit & old_owned;
   assign search_start = dispatch;
   assign trace_start = (state == S_SEARCH) & search_done & search_fits;
+  assign alloc_request = trace_start & (search_exc_total > 3'd2);
   assign trace_install = (state == S_CHECK) & is_install;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_offset <= '0;
       chunk_wait <= 1'b0;
+      alloc_wait <= 1'b0;
+      alloc_granted_q <= 1'b0;
+      alloc_refused_q <= 1'b0;
       new_chunk <= '0;
       slot_req <= 1'b0;
       slot_write <= 1'b0;
@@ -601,8 +621,20 @@ module msc_engine
 
       if (dispatch) begin
         new_chunk <= '0;
-      end else if (alloc_answer & alloc_granted) begin
-        new_chunk <= spill_rsp_data.data[8:0];
+        alloc_granted_q <= 1'b0;
+        alloc_refused_q <= 1'b0;
+      end else if (alloc_answer) begin
+        alloc_granted_q <= alloc_granted;
+        alloc_refused_q <= !alloc_granted;
+        if (alloc_granted) begin
+          new_chunk <= spill_rsp_data.data[8:0];
+        end
+      end
+
+      if (alloc_request) begin
+        alloc_wait <= 1'b1;
+      end else if (alloc_answer) begin
+        alloc_wait <= 1'b0;
       end
 
       // slot port
@@ -627,7 +659,7 @@ module msc_engine
       if (read_chunk) begin
         spill_req <= 1'b1;
         spill_op <= SP_EREAD;
-      end else if ((state != S_ALLOC) & (state_next == S_ALLOC)) begin
+      end else if (alloc_request) begin
         spill_req <= 1'b1;
         spill_op <= SP_ALLOC;
       end else if (state_next == S_CHUNK) begin
@@ -654,7 +686,7 @@ module msc_engine
   logic        rsp_clk;
 
   assign enter_respond = (state != S_RESPOND) & (state_next == S_RESPOND);
-  assign respond_full = (state == S_ALLOC);
+  assign respond_full = ((state == S_TRACE) | (state == S_ALLOC)) & alloc_refused;
   assign respond_nofit = (state == S_SEARCH) | respond_full;
 
   assign slot_detail = {old_valid, 4'd0, old_valid ? old_tag : 27'd0};

@@ -35,13 +35,13 @@ module msc_trace
 
   typedef enum logic [3:0] {
     T_IDLE       = 4'd0,
-    T_ROW        = 4'd1,
-    T_ROW_DATA   = 4'd2,
-    T_FIRST      = 4'd3,                 // record of the first piece of the gap
-    T_FIRST_DATA = 4'd4,
-    T_PRED       = 4'd5,                 // key of the exact piece on the left
-    T_PRED_WAIT  = 4'd6,
-    T_GAP        = 4'd7,
+    T_ROW        = 4'd1,                 // record of the end
+    T_ROW_DATA   = 4'd2,                 // record of the exact piece on the right
+    T_FIRST_DATA = 4'd3,                 // record of the first piece of the gap
+    T_PRED       = 4'd4,                 // key of the exact piece on the left
+    T_STREAM     = 4'd5,                 // gap keys back to back
+    T_DRAIN      = 4'd6,
+    T_GAP        = 4'd7,                 // gap keys one at a time
     T_GAP_WAIT   = 4'd8,
     T_ALONE_KEY  = 4'd9,
     T_ALONE_RUN  = 4'd10,
@@ -73,6 +73,12 @@ module msc_trace
   logic        lead;                     // cur is the first exact piece
   logic [6:0]  first;                    // lowest offset of the gap
   logic [6:0]  next_offset;              // one above the offset to place next
+  logic [6:0]  issue_offset;             // one above the offset to read next
+  logic [1:0]  in_flight;
+  logic        pred_due;                 // the next key back is the left piece's
+  logic        next_row_valid;
+  logic [ROW_W-1:0] next_row;            // record of the left piece, read ahead
+  logic        next_row_due;
   logic [31:0] key_cur;                  // right run's key, or the run of exceptions alone
   logic [31:0] key_pred;
   logic [16:0] alone_low;                // keys of the run of exceptions alone against its first
@@ -83,13 +89,18 @@ module msc_trace
   logic [2:0]  slot_exc;
 
   // RECORD FIELDS
+  // After the first gap the record of cur was read ahead.
+  logic [ROW_W-1:0] record;
   logic [2:0]  row_gap;
   logic [1:0]  row_changes;
   logic        row_lead;
+  logic [6:0]  row_pred;
 
-  assign row_gap = row_data[7 + 5 * changes_left +: 3];
-  assign row_changes = row_data[10 + 5 * changes_left +: 2];
+  assign record = next_row_valid ? next_row : row_data;
+  assign row_gap = record[7 + 5 * changes_left +: 3];
+  assign row_changes = record[10 + 5 * changes_left +: 2];
   assign row_lead = (cur[6:3] == 4'd0) & (cur[2:0] == row_gap);
+  assign row_pred = cur - 7'd1 - {4'd0, gap};
 
   // KEY ARITHMETIC
   logic [31:0] diff_cur;
@@ -101,6 +112,8 @@ module msc_trace
   logic        span_ok;
   logic        gap_done;
   logic [5:0]  offset;
+  logic        fast;                     // right or left run, keys back to back
+  logic        take;                     // a gap key to place this cycle
 
   assign diff_cur = key_data - key_cur;
   assign diff_pred = key_data[15:0] - key_pred[15:0];
@@ -111,6 +124,8 @@ module msc_trace
   assign span_ok = ((diff_cur[31:16] == '0) | (diff_cur[31:16] == '1)) & !span[17] & (span <= 18'd65535);
   assign gap_done = (next_offset == first);
   assign offset = 6'(next_offset - 7'd1);
+  assign fast = (place == P_RIGHT) | (place == P_LEFT);
+  assign take = key_valid & !pred_due & (((state == T_STREAM) & fast) | (state == T_GAP_WAIT));
 
   // FIELD WRITES
   logic        write_run;
@@ -121,30 +136,28 @@ module msc_trace
     write_run = 1'b0;
     write_exc = 1'b0;
     write_delta = diff_cur[15:0];
-    case (state)
-      T_GAP_WAIT: begin
-        if (key_valid) begin
-          case (place)
-            P_RIGHT: begin
-              write_exc = 1'b1;
-              if (!fit_cur) begin
-                write_run = 1'b1;
-                write_exc = (alone_left == 2'd0);
-                write_delta = diff_pred;
-              end
-            end
-            P_ALONE_WRITE: begin
-              write_exc = 1'b1;
-            end
-            P_LEFT: begin
-              write_exc = 1'b1;
-              write_delta = diff_pred;
-            end
-            default: begin
-            end
-          endcase
+    if (take) begin
+      case (place)
+        P_RIGHT: begin
+          write_exc = 1'b1;
+          if (!fit_cur) begin
+            write_run = 1'b1;
+            write_exc = (alone_left == 2'd0);
+            write_delta = diff_pred;
+          end
         end
-      end
+        P_ALONE_WRITE: begin
+          write_exc = 1'b1;
+        end
+        P_LEFT: begin
+          write_exc = 1'b1;
+          write_delta = diff_pred;
+        end
+        default: begin
+        end
+      endcase
+    end
+    case (state)
       T_ALONE_RUN, T_INSTALL: begin
         write_run = 1'b1;
       end
@@ -155,6 +168,18 @@ module msc_trace
       end
     endcase
   end
+
+  // READS
+  logic row_ahead;                       // read the left piece's record
+
+  assign row_ahead = !lead & (((state == T_FIRST_DATA)) | ((state == T_PRED) & (gap == 3'd0) & !next_row_due));
+  assign row_read = (state == T_ROW) | ((state == T_ROW_DATA) & !row_lead & (row_gap != 3'd0)) | row_ahead;
+  assign row_index = (state == T_ROW) ? cur : (state == T_ROW_DATA) ? cur - {4'd0, row_gap} : row_pred;
+  assign key_read = ((state == T_PRED) & !lead) |
+                    ((state == T_STREAM) & fast & (issue_offset != first)) |
+                    ((state == T_GAP) & !gap_done);
+  assign key_offset = (state == T_PRED) ? 6'(first - 7'd1) :
+                      (state == T_STREAM) ? 6'(issue_offset - 7'd1) : offset;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -171,6 +196,12 @@ module msc_trace
       lead <= 1'b0;
       first <= '0;
       next_offset <= '0;
+      issue_offset <= '0;
+      in_flight <= '0;
+      pred_due <= 1'b0;
+      next_row_valid <= 1'b0;
+      next_row <= '0;
+      next_row_due <= 1'b0;
       key_cur <= '0;
       key_pred <= '0;
       alone_low <= '0;
@@ -199,6 +230,10 @@ module msc_trace
       slot_exc <= start_exc_total - 3'd1;
       run_last <= start_run_last;
       exc_total <= start_exc_total;
+      next_row_valid <= 1'b0;
+      next_row_due <= 1'b0;
+      in_flight <= '0;
+      pred_due <= 1'b0;
       done <= 1'b0;
     end else begin
       if (write_run) begin
@@ -206,6 +241,65 @@ module msc_trace
       end
       if (write_exc) begin
         slot_exc <= slot_exc - 3'd1;
+      end
+      in_flight <= in_flight + {1'b0, key_read} - {1'b0, key_valid};
+
+      // record read ahead, back the cycle after its read
+      next_row_due <= row_ahead;
+      if (next_row_due) begin
+        next_row <= row_data;
+        next_row_valid <= 1'b1;
+      end
+      if (state == T_ROW_DATA) begin
+        next_row_valid <= 1'b0;
+      end
+
+      if (key_valid & pred_due) begin
+        key_pred <= key_data;
+        pred_due <= 1'b0;
+      end
+
+      // placing a gap key
+      if (take) begin
+        case (place)
+          P_RIGHT: begin
+            if (fit_cur) begin
+              next_offset <= next_offset - 7'd1;
+            end else if (alone_left != 2'd0) begin
+              place <= P_ALONE_FIRST;
+            end else begin
+              place <= P_LEFT;
+              next_offset <= next_offset - 7'd1;
+            end
+          end
+          P_ALONE_FIRST: begin
+            key_cur <= key_data;
+            alone_low <= '0;
+            alone_high <= '0;
+            alone_top <= offset;
+            next_offset <= next_offset - 7'd1;
+            place <= P_ALONE_SCAN;
+          end
+          P_ALONE_SCAN: begin
+            if (span_ok) begin
+              alone_low <= span_low;
+              alone_high <= span_high;
+              next_offset <= next_offset - 7'd1;
+            end
+          end
+          P_ALONE_WRITE: begin
+            if (next_offset == alone_bottom + 7'd1) begin
+              alone_left <= alone_left - 2'd1;
+              place <= (alone_left == 2'd1) ? P_LEFT : P_ALONE_FIRST;
+              next_offset <= alone_bottom;
+            end else begin
+              next_offset <= next_offset - 7'd1;
+            end
+          end
+          default: begin
+            next_offset <= next_offset - 7'd1;
+          end
+        endcase
       end
 
       case (state)
@@ -223,20 +317,22 @@ module msc_trace
           end else begin
             alone_left <= row_changes;
           end
+          if (cur == end_index) begin
+            place <= (row_changes != 2'd0) ? P_ALONE_FIRST : P_LEFT;
+          end else begin
+            place <= P_RIGHT;
+          end
+          next_offset <= record[6:0];
+          issue_offset <= record[6:0];
           if (row_lead) begin
             first <= '0;
-            state <= T_GAP;
+            state <= T_PRED;
           end else if (row_gap == 3'd0) begin
-            first <= row_data[6:0];
+            first <= record[6:0];
             state <= T_PRED;
           end else begin
-            state <= T_FIRST;
+            state <= T_FIRST_DATA;
           end
-          next_offset <= row_data[6:0];
-        end
-
-        T_FIRST: begin
-          state <= T_FIRST_DATA;
         end
 
         T_FIRST_DATA: begin
@@ -245,12 +341,26 @@ module msc_trace
         end
 
         T_PRED: begin
-          state <= T_PRED_WAIT;
+          pred_due <= !lead;
+          state <= T_STREAM;
         end
 
-        T_PRED_WAIT: begin
-          if (key_valid) begin
-            key_pred <= key_data;
+        // Keys come back in the order they were read. A run of exceptions
+        // alone needs its keys twice, so it drops what is in flight and goes
+        // on one key at a time.
+        T_STREAM: begin
+          if (key_read) begin
+            issue_offset <= issue_offset - 7'd1;
+          end
+          if (!fast) begin
+            state <= T_DRAIN;
+          end else if (gap_done & !pred_due & !(key_valid & pred_due)) begin
+            state <= T_CLOSE;
+          end
+        end
+
+        T_DRAIN: begin
+          if ((in_flight == 2'd0) | ((in_flight == 2'd1) & key_valid)) begin
             state <= T_GAP;
           end
         end
@@ -265,48 +375,7 @@ module msc_trace
 
         T_GAP_WAIT: begin
           if (key_valid) begin
-            state <= T_GAP;
-            case (place)
-              P_RIGHT: begin
-                if (fit_cur) begin
-                  next_offset <= next_offset - 7'd1;
-                end else if (alone_left != 2'd0) begin
-                  place <= P_ALONE_FIRST;
-                end else begin
-                  place <= P_LEFT;
-                  next_offset <= next_offset - 7'd1;
-                end
-              end
-              P_ALONE_FIRST: begin
-                key_cur <= key_data;
-                alone_low <= '0;
-                alone_high <= '0;
-                alone_top <= offset;
-                next_offset <= next_offset - 7'd1;
-                place <= P_ALONE_SCAN;
-              end
-              P_ALONE_SCAN: begin
-                if (span_ok) begin
-                  alone_low <= span_low;
-                  alone_high <= span_high;
-                  next_offset <= next_offset - 7'd1;
-                end else begin
-                  state <= T_ALONE_KEY;
-                end
-              end
-              P_ALONE_WRITE: begin
-                if (next_offset == alone_bottom + 7'd1) begin
-                  alone_left <= alone_left - 2'd1;
-                  place <= (alone_left == 2'd1) ? P_LEFT : P_ALONE_FIRST;
-                  next_offset <= alone_bottom;
-                end else begin
-                  next_offset <= next_offset - 7'd1;
-                end
-              end
-              default: begin
-                next_offset <= next_offset - 7'd1;
-              end
-            endcase
+            state <= ((place == P_ALONE_SCAN) & !span_ok) ? T_ALONE_KEY : T_GAP;
           end
         end
 
@@ -326,10 +395,10 @@ module msc_trace
           if (lead) begin
             state <= T_DONE;
           end else begin
-            cur <= cur - 7'd1 - {4'd0, gap};
+            cur <= row_pred;
             changes_left <= changes_left - changes;
             key_cur <= key_pred;
-            state <= T_ROW;
+            state <= T_ROW_DATA;
           end
         end
 
@@ -345,21 +414,8 @@ module msc_trace
           state <= T_IDLE;
         end
       endcase
-
-      if ((state == T_ROW_DATA) | (state == T_CLOSE)) begin
-        place <= P_RIGHT;
-      end
-      if ((state == T_ROW_DATA) & (cur == end_index)) begin
-        place <= (row_changes != 2'd0) ? P_ALONE_FIRST : P_LEFT;
-      end
     end
   end
-
-  // READS
-  assign row_read = (state == T_ROW) | (state == T_FIRST);
-  assign row_index = (state == T_FIRST) ? cur - {4'd0, gap} : cur;
-  assign key_read = (state == T_PRED) | (state == T_GAP) & !gap_done;
-  assign key_offset = (state == T_PRED) ? 6'(first - 7'd1) : offset;
 
   // RUN FIELDS
   logic [31:0] run_base;

@@ -6,9 +6,9 @@ module msc_engine_tb;
   localparam logic [1:0] PART = 2'd2;
   localparam int INDEX = 1;
   localparam int SLOTS = 6;
-  localparam int UPDATE_CYCLES = 104;          // runs only
-  localparam int UPDATE_EXC_CYCLES = 138;      // runs and exceptions, no chunk
-  localparam int UPDATE_CHUNK_CYCLES = 198;    // a new chunk beside an old one
+  localparam int UPDATE_CYCLES = 102;          // runs only
+  localparam int UPDATE_EXC_CYCLES = 119;      // runs and exceptions, no new chunk
+  localparam int UPDATE_CHUNK_CYCLES = 154;    // a new chunk beside an old one
   localparam int unsigned CYCLE_LIMIT = 2_000_000;
   localparam int SPILL_RSP_W = $bits(spill_rsp_t);
   localparam int PART_REQ_W = $bits(part_req_t);
