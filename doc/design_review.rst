@@ -14,7 +14,12 @@ Revision 2) by one reviewer who had only the requirements and that plan, before 
 from a review of release 1.5's clock plan (specification, sections Clock trees, Budgets and Clock budgets, and RTL
 freeze) by one reviewer who had only the requirements and those sections, before the layout runs of the release. R66 to R76 come from a review of release 1.7's spare cells and
 hold plan (specification, sections Spare cells, Clock trees and SRAM clocks) by one reviewer who had only the
-requirements and those sections, before the layout runs of the release.
+requirements and those sections, before the layout runs of the release. R77 to R82 come from a review of the exact
+encoder (specification, sections Encoding rule, Update engine, the floorplan's utilization and Budgets) by one
+reviewer who had only the requirements and those sections, after the first unit benches and before the release's
+layout runs. The reviewer checked the rule and the search against an exact search of the slot format on 24,200
+random mappings (6,921 fitting, 119 of them needing runs of exceptions alone) and on hand-built cases, and found no
+mismatch.
 The SLVT trunk and line buffers and the cap on the lines' first buffers came later, from the trial builds of run
 record CB-2, and were not reviewed then. R57 is a defect that the bench found, not a review finding. R58 to R65 come
 from a review of release 1.6's clock plan (specification, sections Clock trees, Budgets and Clock budgets, with the
@@ -114,9 +119,10 @@ sections, before the layout runs of the release.
      - INSTALL at PPA 1000, then updates of pages 10-11 and 20-21. The plan's greedy rule opens runs for both pairs,
        runs out of runs and overflows at offset 29, although one run with four exceptions fits.
      - serious
-     - A second encode pass with a look-ahead of two runs when the first overflows. Not every fitting segment is
-       found; the remaining gap is measured on the workload's segments.
-     - directed two-writes case, bench ``cases``; encoder unit test
+     - The encoder searches every encoding of the slot format and takes the one that the encoding rule names, so an
+       update is refused only when none fits.
+     - directed cases, bench ``cases``; bench ``encoder_search`` against an exact fit search; encoder unit bench;
+       ``make encoder-gap``
    * - R15
      - Only reserved chunks are free and an update creates a third exception. The plan stores the slot as
        incompressible, losing 63 mappings that exist nowhere else.
@@ -575,3 +581,45 @@ sections, before the layout runs of the release.
      - minor
      - Both levels lay out their groups for 5 um less than the reach.
      - targets check ``spare_reach`` at both levels
+   * - R77
+     - Exact encoder. An update that reads an old chunk and writes a new one took up to 198 cycles in the engine's
+       unit bench, and 198 over eight engines is one update every 24.75 cycles against 20. The interval figure was
+       not stated.
+     - serious
+     - The trace reads gap keys back to back and the next record ahead, the keys run while the old chunk is read,
+       and the new chunk is asked for when the search ends: 154 cycles at most in the unit bench's timed cases. The
+       interval comes from the workload run.
+     - engine unit bench, per-kind cycle budgets; bench ``workload``
+   * - R78
+     - Exact encoder. The cycle table did not add up to the measured figures (at most 135 with a chunk against 198).
+     - minor
+     - The table gives the trace per exact piece and per exception and leaves out the steps that now overlap.
+     - engine unit bench
+   * - R79
+     - Exact encoder. The requirements' starting utilization of 53% is a target, and the plan moves the partition
+       to 71%. At 53% the partition is 122 um wide and the die about 682 x 120 um, 5.7:1.
+     - serious
+     - None in the design: the outline is held by the die-area goals and the 5:1 target, so the utilization target
+       is missed at 72% and stands in ``signoff/pending``, which the floorplan check reads.
+     - floorplan check ``utilisation`` (open); layout runs of both levels
+   * - R80
+     - Exact encoder. With 2 x 4 um halos around 84 um SRAMs the cells' local density reaches about 84% before the
+       tree and hold buffers, beside the search loop and the 256-bit slot buses.
+     - serious
+     - The layout runs judge it: the partition routed without overflow or router violations and met setup and
+       hold at both corners (run record EX-1).
+     - layout runs of the partition; sign-off timing and routing
+   * - R81
+     - Exact encoder. The third criterion, read literally, picks neither of two encodings that first differ at an
+       offset that is an exception in both (run 1 starting at 20 or 21 around the exception at 20).
+     - minor
+     - The criterion compares the first offset that is an exception in one encoding and not in the other; the
+       placement sentence then fixes the run start.
+     - bench ``encoder_search``; ``make encoder-gap``
+   * - R82
+     - Exact encoder. "For an UPDATE of a slot that owns a chunk, a new chunk is allocated" also covers a result
+       with two exceptions or fewer, which owns no chunk.
+     - minor
+     - A new chunk is allocated when the result needs one; a chunk that the slot owned is freed either way. Which
+       free chunk is taken is free (interface document).
+     - engine unit bench; directed cases of tests/cases/spill_alloc.hex, bench ``cases``

@@ -224,10 +224,9 @@ the views match flat timing within 0.62 ps.
 Known limits
 ============
 
-* An update that does not fit its slot, or that finds no free chunk, is answered NOFIT and leaves the slot unchanged
-  (interface document). The FTL must keep such a segment itself.
-* The encoder refuses some updates that would fit: ``make encoder-gap`` found 50 of 1,801 refused updates that a
-  full search would place (review finding R14).
+* An update whose result no encoding in the slot format holds, or whose first spill finds no free chunk, is answered
+  NOFIT and leaves the slot unchanged (interface document). The FTL must keep such a segment itself. The encoder takes
+  the encoding that the specification's encoding rule names, so every other update is applied.
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
   is high, and at most four after ``fbe_ready`` has been low, because the pin register and its skid entry can then
   hold two translations chosen before the wait began (interface document).

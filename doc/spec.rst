@@ -78,8 +78,8 @@ The encoder takes, among the encodings that fit:
 
 #. the fewest exceptions,
 #. then the fewest runs,
-#. then the one that keeps the highest offsets exact: compared from offset 63 down, the first offset at which two
-   such encodings differ is not an exception in the one taken.
+#. then the one that keeps the highest offsets exact: compared from offset 63 down, the first offset that is an
+   exception in one of two such encodings and not in the other is not an exception in the one taken.
 
 That fixes which offsets are exceptions. A piece is a longest range of consecutive offsets with one key. The offsets
 that are not exceptions always form whole pieces, the exact pieces, and each run that is not made of exceptions alone
@@ -92,8 +92,9 @@ writes one run with base ``ppa``. A result with more than two exceptions needs a
 
 Two two-page writes close to the old addresses into a one-run segment (pages 10 and 11, then 20 and 21) are therefore
 held as three runs (0, 20, 22) and two exceptions (10 and 11). With pages 20 to 22 moved 100 up and then pages 40 and
-41 written far away, the result is three runs (0, 40, 42) and three exceptions (20, 21 and 22). The script ``tests/encoder_gap.py`` compares this rule, written as the encoder computes it, with an exhaustive
-search of the slot format on random short writes.
+41 written far away, the result is three runs (0, 40, 42) and three exceptions (20, 21 and 22). The script
+``tests/encoder_gap.py`` compares the rule, computed as the encoder computes it, with an exhaustive search of the slot
+format on random short writes.
 
 Operations
 ==========
@@ -362,8 +363,9 @@ unit              instance      role
 ================  ============  ==================================================================================
 msc_lookup        u_lookup      lookup pipeline, one translation per cycle, 8-entry side queue for spill reads
 msc_update_queue  u_updq        4 changes; dispatches the oldest one whose slot is free
-msc_engine        u_engine[n]   decodes into its 256x32 scratch SRAM and re-encodes with the change applied
-msc_encoder       (in engine)   the per-entry recurrence
+msc_engine        u_engine[n]   re-encodes a segment with the change applied, using a 256x32 scratch SRAM
+msc_encoder       (in engine)   the search for the encoding that the rule takes, one piece a cycle
+msc_trace         (in engine)   writes the chosen encoding's fields from the search's records
 msc_slot_port     u_slot        two 256x128 slot SRAMs, slot-valid flops, port arbiter
 msc_spill_client  u_spillc      one ordered channel to the spill area
 ================  ============  ==================================================================================
@@ -410,31 +412,51 @@ which covers the spill round trip plus two, so a stream of such lookups to one p
 Update engine
 ^^^^^^^^^^^^^
 
-=================================================================  ==========
+=================================================================  =====================================
 step                                                               cycles
-=================================================================  ==========
-dispatch and slot read                                             3
-decode 64 entries into scratch (chunk read overlaps)               64
-encode 64 entries with look-ahead                                  66
-second encode pass, only when the first overflows                  66
-allocate and write a new chunk in two beats, when needed           9
+=================================================================  =====================================
+dispatch, slot read and hit check                                  4
+keys of offsets 0 to 63 into the search                            64
+search pipeline                                                    6
+trace back and field writes                                        4 to 9 an exact piece, 1 an exception
+write a new chunk in two beats, when needed                        2
 slot write and response                                            3
-=================================================================  ==========
+=================================================================  =====================================
 
-The plan's budget is 136 cycles without a chunk and 145 with one. The engine as built takes 140 and 149 cycles,
-measured from dispatch to the response in the engine's unit bench with a slot port that grants at once and spill
-answers five cycles after the request; the four extra cycles are pipeline stages around the scratch SRAM. A second
-pass adds the first pass's cycles up to its overflow plus about 71. With eight engines in the block and segments
-spread evenly, one update completes every 17.5 cycles (18.6 with a chunk), against one every 20 required with N = 2.
+The engine reads the keys of the new mapping by offset through a two-stage key pipe: the old run that covers the
+offset and its inline or spilled delta are selected in the first stage and added in the second, and the request's key
+``ppa - offset`` replaces them inside the written range. Nothing is decoded into scratch. The old chunk's exceptions
+all lie above the second inline exception, so the keys run up to that offset while the chunk is read and wait there
+only if it is not yet back. When the search's result needs a chunk, the new chunk is asked for at once, and its answer
+is kept while the trace runs.
 
-For an UPDATE of a slot that owns a chunk, the engine reads the old chunk while it decodes and applies its exceptions
-on the encode pass. A new chunk is allocated and written before the slot is written, and the old chunk is freed
-afterwards. INSTALL and EVICT of a slot that owns a chunk free it after the slot write.
+The search takes the keys in offset order and works on pieces. It keeps a window of the last eight pieces (their keys,
+starts, which pairs of them lie within a delta of each other, and which ranges of them one run of exceptions alone can
+hold) and, for each of them and each count of run changes from 0 to 3, the fewest exceptions of an encoding of the
+offsets up to that piece with the piece exact. Eight are enough, because the exceptions between two exact pieces are
+at most seven. A new piece compares its key with the window's eight, then works out each way to reach it (from each
+of the eight pieces before it, with the gap between placed by the rule, or as the first exact piece), and keeps the
+cheapest for each count of run changes, the nearest earlier piece on a tie, which keeps the highest offsets exact.
+The three steps have a pipeline stage each, so the only loop is the last one's 4-bit minimum over nine ways. The end
+of the segment is taken as a last piece that starts at 64, and the fewest exceptions over the four counts, then the
+fewest runs, give the result. Each piece's choices go into the scratch SRAM as one 27-bit record.
 
-The encoder's loop holds the run and exception counters, the run key, the slot field pointer and the overflow flag,
-and cannot be pipelined. Everything that does not depend on that state is computed one stage ahead (``k[o]``, the
-continuation flags and the patched address). Field writes into the 256-bit slot register use one-hot enables from
-registered counters, one stage after the decision.
+The trace then walks the records back from the end of the segment. For each gap it reads the record of the gap's
+lowest piece and, ahead, that of the exact piece on its left, fetches the keys of the gap and of that piece through
+the key pipe back to back, and writes the exceptions and runs from the highest field down, placing each gap from the
+right. A run of exceptions alone needs its keys twice, once for its lowest key and once to write its deltas, and is
+read one key at a time.
+
+Measured in the engine's unit bench from dispatch to the response, with a slot port that grants at once and spill
+answers five cycles after the request, an update that needs runs only takes 102 cycles, one with exceptions and no new
+chunk up to 119, and one that reads an old chunk and writes a new one up to 154, against 160 for one update every 20
+cycles over eight engines. INSTALL takes 9 cycles and an update that does not fit 76. With eight engines in the block
+and segments spread evenly, one update completes every UPDATE_INTERVAL cycles in the workload's update phase, against
+one every 20 required with N = 2.
+
+When an UPDATE's result needs a chunk, a new chunk is allocated and written before the slot is written. A chunk that
+the slot owned is freed after the slot write, whether or not the result needs one. INSTALL and EVICT of a slot that
+owns a chunk free it after the slot write.
 
 Spill area and channel
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -541,7 +563,7 @@ compete. The message model leaves out the update queue, misses, lookups that nee
 lookup in flight per partition, and the choice of chunk (any free chunk may be granted, which covers every next-free
 rule). The pipeline model leaves out the other partitions (the arbiter's grant is a free input), INSTALL, EVICT and
 the slot-valid flops, updates that drop their chunk or do not fit, lookups that need no chunk, back-pressure on the
-north and south ports, the lengths of decode, encode and the spill round trip (one cycle each), the full queue sizes
+north and south ports, the lengths of the search, the trace and the spill round trip (one cycle each), the full queue sizes
 (an input stage of one, a side queue of two, a channel of two credits) and runs of more than four changes. A run
 that adds updates dropping their chunk passed with 1,328,771 states in 7.4 minutes, too long for the make target.
 
@@ -609,14 +631,19 @@ south    two translation buses, two spill request paths with 64-bit data, 64-bit
 Channels P0-P1 and P2-P3 are at most 12 um. A column of about 10 um at the west end holds the register-port pins and
 the ``clk_reg`` logic.
 
-The partition is about 92 um tall (84 um SRAM plus halos), and its width follows from its area. The two slot SRAMs sit
+The partition is about 92 um tall (84 um SRAM plus halos), and its width follows from its area at the flow's utilization. The two slot SRAMs sit
 at its west and east edges, mirrored so that both pin edges face inward, with the lookup datapath and the encoder slot
 registers between them. The scratch SRAMs sit beside their engines with their pins toward the logic. No macro pin edge
 faces another macro or the partition edge. Requests and responses enter and leave at the partition's north edge,
 translations and the spill channel at its south edge, and the clock pin is at the middle of the south edge. The four
 copies are placed R0 or MY.
 
-Utilization is standard-cell area over core area less macro area, measured at the first placement: 53% in partitions.
+Utilization is standard-cell area over core area less macro area, measured at the first placement. The target is
+53% in partitions, and it is missed. The exact encoder's search and trace brought a partition's cells from 3,088 to
+4,198 um2 (synthesis, with the scan flops' area). At 53% the partition would be 124 um wide and 11,500 um2, against
+its die-area goal of 9,425 um2, and the top would grow by about 90 um to 5.7:1 against 5:1 and its goal of
+70,900 um2. The flow therefore sets 72%, which keeps the outline at 101.736 by 92.610 um and the top's floorplan as
+it was, and the miss stands in ``signoff/pending``.
 
 Budgets
 =======
@@ -627,7 +654,7 @@ item                    budget              derivation
 partition cells         24,000              planned; limit 48,000 (1.5 times is allowed to synthesis)
 top cells               14,000              planned; limit 28,000
 partition macro area    3,511 um2           2 x 1,404.5 + 2 x 351.1
-partition core          about 9,900 um2     3,400 um2 of cells at 53% plus macros
+partition core          about 9,400 um2     4,200 um2 of cells at 72% plus macros; target 53%, missed
 die                     about 600 x 120 um  5:1; 92 um partitions, 10 and 16 um strips, margins
 north pins to flop      611 ps              1176 - 530 - 35
 south pins to flop      671 ps              1176 - 470 - 35
@@ -640,7 +667,7 @@ IR drop                 0.75% / 2.25%       partition / top; drops add, and the 
 macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
 lookup latency          8 cycles            limit 9
 lookup interval         1 cycle             limit 1.0, single partition and even spread
-update interval         18.6 cycles         limit 20 with N = 2; 149 cycles over 8 engines
+update interval         UPDATE_INTERVAL       limit 20 with N = 2; the workload's update phase over 8 engines
 ======================  ==================  ==========================================================================
 
 Figures that rest on the fakeram models, which have a typical view only, are estimates.
