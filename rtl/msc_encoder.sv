@@ -133,8 +133,11 @@ module msc_encoder
   end
 
   // KEY COMPARE
+  // A delta is the exception's key less its run's key, and its range is
+  // one wider below than above, so each direction has its own flag.
   logic [WINDOW:1]   same;
-  logic [WINDOW-1:1] near;               // difference fits a delta
+  logic [WINDOW-1:1] near;               // this piece's key within a delta of the older one's
+  logic [WINDOW-1:1] near_back;          // the older piece's key within a delta of this one's
   logic [WINDOW-2:1] close;              // one run of exceptions alone can hold both
 
   always_comb begin
@@ -146,6 +149,8 @@ module msc_encoder
       same[a] = present & (diff == '0);
       if (a < WINDOW) begin
         near[a] = present & ((diff[31:15] == '0) | (diff[31:15] == '1));
+        near_back[a] = present & ((diff[31:15] == '0) | ((diff[31:15] == '1) & (diff[14:0] != '0)) |
+                                  (diff == 32'h0000_8000));
       end
       if (a < WINDOW - 1) begin
         close[a] = present & ((diff[31:16] == '0) | ((diff[31:16] == '1) & (diff[15:0] != '0)));
@@ -159,6 +164,7 @@ module msc_encoder
   logic [6:0]      c_index;
   logic [WINDOW:1] c_same;
   logic [WINDOW-1:1] c_near;
+  logic [WINDOW-1:1] c_near_back;
   logic [WINDOW-2:1] c_close;
   logic            c_clk;
 
@@ -188,12 +194,14 @@ module msc_encoder
       c_index <= '0;
       c_same <= '0;
       c_near <= '0;
+      c_near_back <= '0;
       c_close <= '0;
     end else begin
       c_start <= p_start;
       c_index <= p_index;
       c_same <= same;
       c_near <= near;
+      c_near_back <= near_back;
       c_close <= close;
     end
   end
@@ -295,7 +303,7 @@ module msc_encoder
   always_comb begin
     suffix = 3'd0;
     for (int a = 1; a < WINDOW; a++) begin
-      if (c_near[a] & (suffix == 3'(a - 1))) begin
+      if (c_near_back[a] & (suffix == 3'(a - 1))) begin
         suffix = 3'(a);
       end
     end

@@ -289,6 +289,18 @@ def special_cases():
             mapping[o] = (base + 100 * (o - 19) + o) & MASK
         mapping[20 + gap:30 + gap] = [(base + 0x20000000 + o) & MASK for o in range(20 + gap, 30 + gap)]
         yield mapping
+    # deltas at the edges of their range, in both directions from a run and for runs of exceptions alone
+    for first, second in ((32767, -32768), (32768, -32769), (-32768, 32767), (-32769, 32768), (65535, -1),
+                          (65536, 0), (-65535, 1)):
+        mapping = [(base + o) & MASK for o in range(64)]
+        for o, shift in ((30, first), (40, second), (50, first), (60, second), (61, first)):
+            mapping[o] = (base + o + shift) & MASK
+        yield mapping
+        mapping = [(base + o) & MASK for o in range(64)]
+        mapping[20:30] = [(base + 0x30000000 + o) & MASK for o in range(20, 30)]
+        mapping[19] = (base + 0x30000000 + 19 + first) & MASK
+        mapping[30] = (base + 0x30000000 + 30 + second) & MASK
+        yield mapping
     yield [(base + o) & MASK for o in range(64)]
     yield [random.Random(7).getrandbits(32) for _ in range(64)]
 
