@@ -84,11 +84,14 @@ The encoder takes, among the encodings that fit:
 That fixes which offsets are exceptions. A piece is a longest range of consecutive offsets with one key. The offsets
 that are not exceptions always form whole pieces, the exact pieces, and each run that is not made of exceptions alone
 takes the key of its exact pieces. The exceptions between two exact pieces, or before the first or after the last,
-are placed from the right: they belong to the run of the exact piece on their right as long as they fit its key, then
-to as few runs of exceptions alone as the rest needs, each reaching as far down as it can, and the rest to the run of
-the exact piece on their left. A run of exceptions alone takes the key 32768 above its lowest key, the one from which
-every other key of the run lies 1 to 65535 higher modulo 2^32. Every run starts at its lowest offset, and INSTALL
-writes one run with base ``ppa``. A result with more than two exceptions needs a spill chunk.
+are placed from the right. Counted down from the exact piece on their right, they belong to its run up to the first
+one that does not fit its key. The rest go to as few runs of exceptions alone as they need, each reaching as far down
+as it can, also over exceptions that the run on the left could hold, and what is left to the run of the exact piece
+on their left. Before the first exact piece there is no run on the left, so runs of exceptions alone reach offset 0.
+Two exact pieces of one key share a run unless the exceptions between them need a run of exceptions alone. A run of
+exceptions alone takes the key 32768 above its lowest key, the one from which every other key of the run lies at
+most 65535 higher modulo 2^32. Every run starts at its lowest offset, and INSTALL writes one run with base ``ppa``. A
+result with more than two exceptions needs a spill chunk.
 
 Two two-page writes close to the old addresses into a one-run segment (pages 10 and 11, then 20 and 21) are therefore
 held as three runs (0, 20, 22) and two exceptions (10 and 11). With pages 20 to 22 moved 100 up and then pages 40 and
