@@ -72,7 +72,8 @@
    "+test=registers +seed=8 +verilator+rand+reset+2 +verilator+seed+18",
    "+test=cases +seed=9 +verilator+rand+reset+2 +verilator+seed+19",
    "+test=reset +seed=10 +verilator+rand+reset+2 +verilator+seed+20",
-   "+test=chunks_peak +seed=11 +peak_case=tests/cases/chunks_peak.hex +verilator+rand+reset+2 +verilator+seed+21"
+   "+test=chunks_peak +seed=11 +peak_case=tests/cases/chunks_peak.hex +verilator+rand+reset+2 +verilator+seed+21",
+   "+test=encoder_search +seed=12 +verilator+rand+reset+2 +verilator+seed+22"
   ]
  },
  "spec": "doc/spec.rst",
