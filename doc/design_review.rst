@@ -599,8 +599,9 @@ sections, before the layout runs of the release.
      - Exact encoder. The requirements' starting utilization of 53% is a target, and the plan moves the partition
        to 71%. At 53% the partition is 122 um wide and the die about 682 x 120 um, 5.7:1.
      - serious
-     - None in the design: the outline is held by the die-area goals and the 5:1 target, so the utilization target
-       is missed at 72% and stands in ``signoff/pending``, which the floorplan check reads.
+     - None in the design: the outline is held by the die-area goals and the 5:1 target, so the flow sizes the
+       partition at 53% but holds its width, the utilization target is missed at about 75% and stands in
+       ``signoff/pending``, which the floorplan check reads.
      - floorplan check ``utilisation`` (open); layout runs of both levels
    * - R80
      - Exact encoder. With 2 x 4 um halos around 84 um SRAMs the cells' local density reaches about 84% before the

@@ -643,10 +643,11 @@ copies are placed R0 or MY.
 
 Utilization is standard-cell area over core area less macro area, measured at the first placement. The target is
 53% in partitions, and it is missed. The exact encoder's search and trace brought a partition's cells from 3,088 to
-4,198 um2 (synthesis, with the scan flops' area). At 53% the partition would be 124 um wide and 11,500 um2, against
-its die-area goal of 9,425 um2, and the top would grow by about 90 um to 5.7:1 against 5:1 and its goal of
-70,900 um2. The flow therefore sets 72%, which keeps the outline at 101.736 by 92.610 um and the top's floorplan as
-it was, and the miss stands in ``signoff/pending``.
+4,269 um2 (synthesis, with the scan flops' area). At 53% the partition would be 126 um wide and 11,700 um2, against
+its die-area goal of 9,425 um2, and the top would grow by about 95 um to 5.8:1 against 5:1 and its goal of
+70,900 um2. The flow therefore sizes the partition at 53% but holds it to 1,884 sites, the outline of 101.736 by
+92.610 um, so the top's floorplan is as it was, the utilization comes to about 75%, and the miss stands in
+``signoff/pending``.
 
 Budgets
 =======
@@ -657,7 +658,7 @@ item                    budget              derivation
 partition cells         24,000              planned; limit 48,000 (1.5 times is allowed to synthesis)
 top cells               14,000              planned; limit 28,000
 partition macro area    3,511 um2           2 x 1,404.5 + 2 x 351.1
-partition core          about 9,400 um2     4,200 um2 of cells at 72% plus macros; target 53%, missed
+partition core          about 9,400 um2     4,270 um2 of cells at about 75% plus macros; target 53%, missed
 die                     about 600 x 120 um  5:1; 92 um partitions, 10 and 16 um strips, margins
 north pins to flop      611 ps              1176 - 530 - 35
 south pins to flop      671 ps              1176 - 470 - 35

@@ -52,6 +52,13 @@ set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 # A row of 8k+4 sites is an odd number of half M5 pitches wide, so a mirrored
 # copy keeps its pins on the top's M5 tracks.
 set sites [expr {$sites + (12 - $sites % 8) % 8}]
+
+# The outline that the die-area goal and the top's floorplan hold caps the
+# width, and the utilisation then rises above the setting.
+if {$sites > $max_sites} {
+  puts [format "floorplan: %d sites at %.0f%% utilisation, held to %d" $sites [expr {100 * $utilisation}] $max_sites]
+  set sites $max_sites
+}
 set width [format %.3f [expr {$sites * $site_width}]]
 
 # An empty row at the north and south edges keeps the rails' vias inside the

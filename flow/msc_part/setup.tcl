@@ -7,7 +7,8 @@ set_thread_count 4
 set pin_layers {M4 M5}                   ;# horizontal, vertical
 
 # FLOORPLAN
-set utilisation 0.72
+set utilisation 0.53
+set max_sites 1884                       ;# 101.736 um, the outline held by the die-area goal
 set edge_rows 1                          ;# empty rows at the north and south edges
 set macro_halo {2.0 4.0}                 ;# x y, also the slot SRAMs' margin to the north and south edges
 set pin_clearance 8.0                    ;# free depth in front of a macro's pin edge
