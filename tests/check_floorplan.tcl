@@ -24,13 +24,13 @@ set judged {}
 # A missed item that stands in signoff/pending as NAME_LEVEL is reported as
 # open and does not fail the check, as sign-off treats its own pending items.
 set pending {}
-set channel [open [file join $root signoff pending]]
-foreach line [split [read $channel] \n] {
+set pending_file [open [file join $root signoff pending]]
+foreach line [split [read $pending_file] \n] {
   if {[regexp {^(\S+)\s} $line -> key]} {
     lappend pending $key
   }
 }
-close $channel
+close $pending_file
 
 # A database after the clock tree is judged on the scan items alone, named in
 # CHECK_ONLY, because the floorplan targets hold at the first placement.
