@@ -53,7 +53,7 @@ attach_macro_clocks $macro_clocks $clock_macro_buffer [expr {[lindex $macro_halo
 # while on time at SS, since wire delay barely shrinks from SS to FF. Each
 # leaf's early ones get a buffer below the leaf, where that lands them nearer.
 # A move that does not narrow the miss is undone.
-set port_window 12.0                     ;# ps at SS by the placement estimate, about 15 ps extracted
+set port_window 8.0                      ;# ps at SS by the placement estimate, about 20 ps extracted
 set port_exempt {scan_* rst_core_n rst_reg_n clk}   ;# no budget in function mode, asynchronous, or the clock
 set port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_feed_levels 3                   ;# earlier nets of a branch tried for its late registers
