@@ -357,6 +357,278 @@ def write_vectors(path, count, seed):
     print(f"{len(cases)} vectors written to {path}")
 
 
+# TARGET MAPPINGS FOR THE TOP'S BENCH
+# Mappings led from an INSTALL by writes whose answers fit, one answer at a time. Runs are scarce in each, so that its
+# exceptions are forced: runs of exceptions alone (one to three, each for a pair of keys 32769 to 65535 apart that no
+# single run key holds) before the first exact piece, between two and after the last; gaps of 0 to 7 pieces held as
+# exceptions between exact pieces reached after 0 to 3 run changes; and pairs of keys at the edges of a delta and of a
+# run of exceptions alone, in both orders and across the wrap, the last write of which may be refused. One line a
+# mapping: the INSTALL ppa, the number of writes, then each write as offset, len, ppa, runs minus one and exceptions
+# of its answer (ff ff for NOFIT).
+
+NOFIT = 0xFF
+
+
+class Layout:
+    def __init__(self, rng, base):
+        self.rng = rng
+        self.base = base & MASK
+        self.keys = [self.base] * 64
+        self.pieces = []
+        self.probe = None                        # last write, kept when refused
+        self.offset = 0
+        self.used = 0
+
+    def far(self):
+        self.used += 1
+        return (self.base + 0x10000000 * self.used + self.rng.randrange(1 << 20)) & MASK
+
+    def put(self, key, length=1):
+        key &= MASK
+        start = self.offset
+        end = min(64, start + length)
+        for o in range(start, end):
+            self.keys[o] = key
+        self.pieces.append((start, end - start, key))
+        self.offset = end
+
+    def near(self, key):
+        """A key that a run of key holds as an exception, not that of the piece before"""
+        while True:
+            near = (key + self.rng.choice([-32768, 32767, -1, 1, self.rng.randrange(-32768, 32768)])) & MASK
+            if near != key and (not self.pieces or near != self.pieces[-1][2]):
+                return near
+
+    def pair(self, span=None, width=1):
+        low = self.far()
+        span = span if span is not None else self.rng.choice([32769, 65535, self.rng.randrange(32770, 65535)])
+        keys = [low, (low + span) & MASK]
+        if self.rng.random() < 0.5:
+            keys.reverse()
+        for key in keys:
+            self.put(key, width)
+
+    def runs(self, count, length):
+        for _ in range(count):
+            self.put(self.far(), length)
+
+    def last_exact(self):
+        return ([key for _, length, key in self.pieces if length > 2] or [self.base])[-1]
+
+    def finish(self):
+        """Offsets left out take the key of the exact piece before them, or of the INSTALL."""
+        pieces = sorted(self.pieces)
+        filled = []
+        offset = 0
+        key = self.base
+        for start, length, piece_key in pieces + [(64, 0, None)]:
+            if start > offset:
+                filled.append((offset, start - offset, key))
+            if piece_key is not None:
+                filled.append((start, length, piece_key))
+                if length > 2:
+                    key = piece_key
+            offset = max(offset, start + length)
+        self.pieces = filled
+        for start, length, piece_key in filled:
+            for o in range(start, start + length):
+                self.keys[o] = piece_key
+        return self
+
+
+def target_leading(rng, base, pairs, right):
+    layout = Layout(rng, base)
+    for _ in range(pairs):
+        layout.pair()
+    for _ in range(right):
+        layout.put(layout.near(layout.base))
+    layout.put(layout.base, 6)
+    layout.runs(3 - pairs, 6)
+    return layout
+
+
+def target_trailing(rng, base, pairs, left):
+    layout = Layout(rng, base)
+    layout.put(layout.base, 6)
+    layout.runs(3 - pairs, 6)
+    last = layout.last_exact()
+    layout.offset = 64 - 2 * pairs - left
+    for _ in range(left):
+        layout.put(layout.near(last))
+    for _ in range(pairs):
+        layout.pair()
+    return layout
+
+
+def target_between(rng, base, pairs, left, right, same):
+    layout = Layout(rng, base)
+    layout.put(layout.base, 4)
+    layout.runs(2 - pairs, 4)
+    layout.offset += rng.randrange(0, 12)
+    last = layout.last_exact()
+    for _ in range(left):
+        layout.put(layout.near(last))
+    for _ in range(pairs):
+        layout.pair()
+    exact = last if same else layout.far()
+    for _ in range(right):
+        layout.put(layout.near(exact))
+    layout.put(exact, 64)
+    return layout
+
+
+def target_gap(rng, base, gap, before, changes):
+    """A gap of gap pieces between exact pieces, reached after before run changes, that takes changes of its own."""
+    layout = Layout(rng, base)
+    layout.put(layout.base, 4)
+    layout.runs(before, 4)
+    left = layout.last_exact()
+    pairs = max(0, changes - 1)
+    if 2 * pairs > gap or (changes == 0 and gap == 0):
+        return None
+    right = left if changes == 0 else layout.far()
+    singles = gap - 2 * pairs
+    split = rng.randrange(0, singles + 1)
+    for _ in range(split):
+        layout.put(layout.near(left))
+    for _ in range(pairs):
+        layout.pair()
+    for _ in range(singles - split):
+        layout.put(layout.near(right))
+    layout.put(right, 4)
+    layout.runs(3 - before - changes, 4)
+    if layout.offset < 64 and rng.random() < 0.5:
+        layout.put(layout.last_exact(), 64)
+    return layout
+
+
+def target_end_gap(rng, base, gap, before):
+    """A gap of gap pieces up to offset 63 after the last exact piece, held by its run."""
+    layout = Layout(rng, base)
+    layout.put(layout.base, 6)
+    layout.runs(before, 6)
+    last = layout.last_exact()
+    layout.offset = 64 - gap
+    for _ in range(gap):
+        layout.put(layout.near(last))
+    return layout
+
+
+def target_edge(rng, base, span, descending, wrap, place):
+    """A pair of keys span apart where one run of exceptions alone, or none, holds them, with runs scarce. The
+    second key is written last, over the run of the exact piece before the pair."""
+    layout = Layout(rng, base)
+    layout.put(layout.base, 4)
+    layout.runs(1, 4)
+    low = ((1 << 32) - span // 2) & MASK if wrap else layout.far()
+    keys = [low, (low + span) & MASK]
+    if descending:
+        keys.reverse()
+    layout.offset = place if place is not None else layout.offset + rng.randrange(0, 40)
+    layout.put(keys[0])
+    layout.probe = (layout.offset, 1, keys[1])
+    return layout
+
+
+def target_restore(rng, base):
+    """Pages moved away and written back, so the last answer is the INSTALL's one run again."""
+    layout = Layout(rng, base)
+    layout.put(layout.base, 20)
+    layout.put(layout.far(), 3)
+    layout.put(layout.base, 64)
+    layout.probe = (20, 3, layout.base)
+    return layout
+
+
+def apply(mapping, write):
+    start, length, key = write
+    candidate = list(mapping)
+    for o in range(start, start + length):
+        candidate[o] = (key + o) & MASK
+    return candidate
+
+
+def answer(candidate):
+    result = encode(candidate)
+    return (NOFIT, NOFIT) if result is None else (len(result[0]) - 1, len(result[1]))
+
+
+def path_of(rng, layout):
+    """Writes in an order in which every answer fits, or None; a probe write is kept even when refused."""
+    writes = [w for w in layout.pieces if w[2] != layout.base and w != layout.probe]
+    for _ in range(60):
+        pending = list(writes)
+        rng.shuffle(pending)
+        mapping = [(layout.base + o) & MASK for o in range(64)]
+        steps = []
+        while pending:
+            for index, write in enumerate(pending):
+                candidate = apply(mapping, write)
+                if encode(candidate) is not None:
+                    mapping = candidate
+                    steps.append((write[0], write[1], (write[2] + write[0]) & MASK) + answer(candidate))
+                    del pending[index]
+                    break
+            else:
+                break
+        if not pending:
+            if layout.probe is not None:
+                write = layout.probe
+                steps.append((write[0], write[1], (write[2] + write[0]) & MASK) + answer(apply(mapping, write)))
+            return steps if steps else None
+    return None
+
+
+def targets(seed):
+    rng = random.Random(seed)
+    shapes = []
+    for pairs in (1, 2, 3):
+        for right in range(0, 8 - 2 * pairs):
+            shapes.append(lambda b, p=pairs, r=right: target_leading(rng, b, p, r))
+        for left in range(0, 8 - 2 * pairs):
+            shapes.append(lambda b, p=pairs, l=left: target_trailing(rng, b, p, l))
+    for pairs in (1, 2):
+        for left in range(0, 8 - 2 * pairs):
+            for same in (0, 1):
+                right = rng.randrange(0, 8 - 2 * pairs - left)
+                shapes.append(lambda b, p=pairs, l=left, r=right, m=same: target_between(rng, b, p, l, r, m))
+    for gap in range(0, 8):
+        for before in range(0, 4):
+            for changes in range(0, 4 - before):
+                shapes.append(lambda b, g=gap, f=before, c=changes: target_gap(rng, b, g, f, c))
+        for before in range(0, 4):
+            if gap > 0:
+                shapes.append(lambda b, g=gap, f=before: target_end_gap(rng, b, g, f))
+    for span in (32767, 32768, 32769, 65472, 65535, 65536):
+        for descending in (0, 1):
+            for wrap in (0, 1):
+                for place in (None, 62):
+                    shapes.append(lambda b, s=span, d=descending, w=wrap, p=place: target_edge(rng, b, s, d, w, p))
+    shapes.append(lambda b: target_restore(rng, b))
+    made = []
+    for shape in shapes:
+        for _ in range(40):
+            layout = shape(rng.getrandbits(32))
+            if layout is None:
+                break
+            layout.finish()
+            steps = path_of(rng, layout)
+            if steps:
+                made.append((layout.base, steps))
+                break
+    return made
+
+
+def write_targets(path, seed):
+    made = targets(seed)
+    with open(path, "w") as out:
+        out.write(f"// generated by tests/encoder_gap.py --targets {path} --seed {seed}\n")
+        for base, steps in made:
+            fields = [base, len(steps)] + [x for step in steps for x in step]
+            out.write(" ".join(f"{x:x}" for x in fields) + "\n")
+    print(f"{len(made)} target mappings, {sum(len(steps) for _, steps in made)} writes, written to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--segments", type=int, default=300)
@@ -364,6 +636,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", help="write vectors for the encoder's unit bench to this file and stop")
     parser.add_argument("--count", type=int, default=400)
+    parser.add_argument("--targets", help="write target mappings for the top's bench to this file and stop")
     parser.add_argument("--choices", type=int, default=0,
                         help="also check this many applied updates against the rule's choice of exceptions (slow)")
     args = parser.parse_args()
@@ -374,6 +647,9 @@ def main():
         return 1
     if args.vectors:
         write_vectors(args.vectors, args.count, args.seed)
+        return 0
+    if args.targets:
+        write_targets(args.targets, args.seed)
         return 0
 
     rng = random.Random(args.seed)
