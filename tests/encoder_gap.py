@@ -85,7 +85,7 @@ def transition(piece_keys, starts, pred, cur, count):
     return entries, changes
 
 
-def encode(v):
+def encode(v, ways=None):
     keys = keys_of(v)
     starts, piece_keys = pieces_of(keys)
     count = len(starts)
@@ -130,6 +130,9 @@ def encode(v):
         offset = starts[cur] - 1
         real = pred >= 0 and cur < count
         alone = max(changes - 1, 0) if real else changes
+        if ways is not None:
+            ways.append((cur - 1 - pred if pred >= 0 else -1, total - changes, changes, cur if pred < 0 else -1,
+                         cur == count))
         if cur < count:
             while offset >= first and fits16(keys[offset] - piece_keys[cur]):
                 exceptions[slot_exc] = (offset, signed32(keys[offset] - piece_keys[cur]))
@@ -359,12 +362,14 @@ def write_vectors(path, count, seed):
 
 # TARGET MAPPINGS FOR THE TOP'S BENCH
 # Mappings led from an INSTALL by writes whose answers fit, one answer at a time. Runs are scarce in each, so that its
-# exceptions are forced: runs of exceptions alone (one to three, each for a pair of keys 32769 to 65535 apart that no
-# single run key holds) before the first exact piece, between two and after the last; gaps of 0 to 7 pieces held as
+# exceptions are forced: runs of exceptions alone (one to three, each for two or three keys within 65535 of which no
+# one holds the others as deltas) before the first exact piece, between two and after the last; gaps of 0 to 7 pieces held as
 # exceptions between exact pieces reached after 0 to 3 run changes; and pairs of keys at the edges of a delta and of a
-# run of exceptions alone, in both orders and across the wrap, the last write of which may be refused. One line a
-# mapping: the INSTALL ppa, the number of writes, then each write as offset, len, ppa, runs minus one and exceptions
-# of its answer (ff ff for NOFIT).
+# run of exceptions alone, in both orders and across the wrap, the last write of which may be refused. A mapping is
+# kept when one of its answers reaches a way of the search (a gap size with the run changes before and in it, or the
+# first exact piece at a piece index) that no earlier answer reached; the edge pairs and the mappings with a group
+# of three keys are all kept. One line a mapping: the INSTALL ppa, the number of writes, then each write as offset,
+# len, ppa, runs minus one and exceptions of its answer (ff ff for NOFIT).
 
 NOFIT = 0xFF
 
@@ -399,12 +404,14 @@ class Layout:
             if near != key and (not self.pieces or near != self.pieces[-1][2]):
                 return near
 
-    def pair(self, span=None, width=1):
+    def pair(self, span=None, width=1, size=2):
+        """Keys for one run of exceptions alone, none of which holds all the others as deltas"""
         low = self.far()
         span = span if span is not None else self.rng.choice([32769, 65535, self.rng.randrange(32770, 65535)])
         keys = [low, (low + span) & MASK]
-        if self.rng.random() < 0.5:
-            keys.reverse()
+        if size == 3:
+            keys = [low, (low + self.rng.randrange(32769, 40000)) & MASK, (low + 65535) & MASK]
+        self.rng.shuffle(keys)
         for key in keys:
             self.put(key, width)
 
@@ -429,6 +436,13 @@ class Layout:
                 if length > 2:
                     key = piece_key
             offset = max(offset, start + length)
+        merged = []
+        for start, length, piece_key in filled:
+            if merged and merged[-1][2] == piece_key and merged[-1][0] + merged[-1][1] == start:
+                merged[-1] = (merged[-1][0], merged[-1][1] + length, piece_key)
+            else:
+                merged.append((start, length, piece_key))
+        filled = merged
         self.pieces = filled
         for start, length, piece_key in filled:
             for o in range(start, start + length):
@@ -436,10 +450,10 @@ class Layout:
         return self
 
 
-def target_leading(rng, base, pairs, right):
+def target_leading(rng, base, pairs, right, triple=-1):
     layout = Layout(rng, base)
-    for _ in range(pairs):
-        layout.pair()
+    for n in range(pairs):
+        layout.pair(size=3 if n == triple else 2)
     for _ in range(right):
         layout.put(layout.near(layout.base))
     layout.put(layout.base, 6)
@@ -447,16 +461,16 @@ def target_leading(rng, base, pairs, right):
     return layout
 
 
-def target_trailing(rng, base, pairs, left):
+def target_trailing(rng, base, pairs, left, triple=-1):
     layout = Layout(rng, base)
     layout.put(layout.base, 6)
     layout.runs(3 - pairs, 6)
     last = layout.last_exact()
-    layout.offset = 64 - 2 * pairs - left
+    layout.offset = 64 - 2 * pairs - left - (triple >= 0)
     for _ in range(left):
         layout.put(layout.near(last))
-    for _ in range(pairs):
-        layout.pair()
+    for n in range(pairs):
+        layout.pair(size=3 if n == triple else 2)
     return layout
 
 
@@ -599,14 +613,20 @@ def targets(seed):
         for before in range(0, 4):
             if gap > 0:
                 shapes.append(lambda b, g=gap, f=before: target_end_gap(rng, b, g, f))
+    edges = len(shapes)
     for span in (32767, 32768, 32769, 65472, 65535, 65536):
         for descending in (0, 1):
             for wrap in (0, 1):
-                for place in (None, 62):
+                for place in ((None,) if wrap else (62,)):
                     shapes.append(lambda b, s=span, d=descending, w=wrap, p=place: target_edge(rng, b, s, d, w, p))
-    shapes.append(lambda b: target_restore(rng, b))
+    for triple in range(3):
+        shapes.append(lambda b, t=triple: target_leading(rng, b, 3, 0, t))
+        shapes.append(lambda b, t=triple: target_trailing(rng, b, 3, 0, t))
+    shapes.insert(0, lambda b: target_restore(rng, b))
+    edges += 1
     made = []
-    for shape in shapes:
+    taken = set()
+    for number, shape in enumerate(shapes):
         for _ in range(40):
             layout = shape(rng.getrandbits(32))
             if layout is None:
@@ -614,7 +634,20 @@ def targets(seed):
             layout.finish()
             steps = path_of(rng, layout)
             if steps:
-                made.append((layout.base, steps))
+                # kept when an answer takes a way of the search that no earlier answer took, edge pairs always
+                ways = set()
+                mapping = [(layout.base + o) & MASK for o in range(64)]
+                for start, length, ppa, runs_less, _ in steps:
+                    candidate = list(mapping)
+                    for o in range(start, start + length):
+                        candidate[o] = (ppa + o - start) & MASK
+                    found = []
+                    if encode(candidate, found) is not None:
+                        mapping = candidate
+                        ways.update(found)
+                if number >= edges or not ways <= taken:
+                    taken |= ways
+                    made.append((layout.base, steps))
                 break
     return made
 
