@@ -6,32 +6,6 @@ Sign-off's mutant check draws mutants of the RTL and counts those that some benc
 for each survivor that no test can catch, why not. A survivor that a test catches is not listed here; its test is
 named in the commit that added it.
 
-Last flag of the encoder's second look-ahead stage kept at a pass start
-=======================================================================
-
-Mutant: ``rtl/msc_encoder.sv`` line 149 in ``u_part0.g_engine[1].u_engine.u_encoder``, ``start`` stuck at 0 as the
-condition that clears ``s2_last`` when a pass starts. The other stage flags are still cleared; ``s2_last`` then
-loads ``s1_last`` at a start edge instead of 0. It changes no output:
-
-* ``s2_last`` feeds only ``s3_last`` and that only ``done``, so the mutant can add one pulse of ``done``, two edges
-  after a start edge ``E`` (``done`` high in the cycle after ``E + 2``), when ``s1_last`` was high before ``E``.
-  The run and exception fields, the counters, the overflow flag and the key do not read the stage flags.
-* The engine reads ``done`` only in ``S_FINISH``. A pass starts in the cycle after the engine dispatches a change
-  or enters ``S_ENCODE``. After a dispatch at edge ``D`` the engine needs a slot grant, the slot data and a check
-  before it can be in ``S_ENCODE`` at ``D + 3`` and in ``S_FINISH`` at ``D + 4``, so the extra pulse, in the cycle
-  after ``D + 3``, finds it elsewhere. After entering ``S_ENCODE`` for an UPDATE, first pass or second, the engine
-  fetches 64 entries before ``S_FINISH``, far later than the pulse.
-* After entering ``S_ENCODE`` for an INSTALL, which fetches offset 0 alone, the engine is in ``S_FINISH`` from the
-  next edge and would take the pulse. But that start comes at least three edges after the dispatch start, which
-  cleared ``s1_last``, and in between the engine fetched nothing (it fetches only in ``S_ENCODE``), so
-  ``s1_last`` is low at this start and ``s2_last`` loads 0 as in the RTL.
-
-The engine therefore takes the same ``done`` in every state that reads it, and its slot, spill and response
-traffic is that of the RTL. Simulation agrees: every bench run gives the same pins cycle for cycle, from the
-first reset on, with the RTL and with a copy that carries this mutant. The directed case file ``tests/cases/pass_two.hex`` exercises what
-the clear guards (pass 2 starting while entries of pass 1 are still in flight, in both engines of each partition at
-once) and catches the wider mutant that keeps all six stage flags at a pass start, but it cannot catch this one.
-
 Request synchroniser of the register port without its reset
 ===========================================================
 
@@ -82,3 +56,29 @@ document sets a rule for the tie or a bound on how long a spilled lookup may wai
 partition stays at one request a cycle for mixed streams with the mutant too. A test that catches this mutant would
 have to fix the RTL's choice of tie order, which the specification leaves open, so none is added. If the turn order
 is meant to be part of the function, the specification should state it first.
+
+Scratch SRAM written on every access
+====================================
+
+Mutant: ``rtl/msc_sram_256x32.sv`` line 11 in ``u_part3.g_engine[0].u_engine.u_scratch``, the write enable of the
+macro stuck at 1 (``u_encoder.t_valid`` at pin ``we_in``). The engine uses the scratch SRAM for the search's records
+alone: the search writes one record a piece, and the trace then reads them back. With the mutant, each of the trace's
+reads also writes the search's last record into the row that it reads. It changes no output:
+
+* The macro returns a row's old contents on the cycle after a read, also when it writes the row in the same access,
+  so every read returns what the RTL reads.
+* The trace reads each row at most once in an update. It starts at the end record and, for each gap, reads the
+  record of the gap's lowest piece and then that of the exact piece on its left, so the rows it reads fall strictly
+  from one read to the next. A row that the mutant overwrites is therefore not read again in that update.
+* The next update's search writes the record of every piece it finds before its trace reads any, and its trace reads
+  only those rows. INSTALL, EVICT and a miss do not use the scratch SRAM.
+
+Reset value of the search's start window
+========================================
+
+Mutant: ``rtl/msc_encoder.sv``, a bit of the reset value of ``start_window`` in ``u_part0.g_engine[0].u_engine
+.u_encoder`` inverted. The window holds the starts of the last eight pieces and shifts one in with each piece. A
+start is read only by a way to reach a piece from the piece ``g + 1`` places before it, which the search considers
+only when at least ``g + 1`` pieces of the same update have been seen, and it reads the start of the piece ``g``
+places back, which is then one of that update's own. The reset value, and any start left from an earlier update,
+is never read, so no output changes.
