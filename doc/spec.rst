@@ -454,8 +454,8 @@ Measured in the engine's unit bench from dispatch to the response, with a slot p
 answers five cycles after the request, an update that needs runs only takes 102 cycles, one with exceptions and no new
 chunk up to 119, and one that reads an old chunk and writes a new one up to 154, against 160 for one update every 20
 cycles over eight engines. INSTALL takes 9 cycles and an update that does not fit 76. With eight engines in the block
-and segments spread evenly, one update completes every UPDATE_INTERVAL cycles in the workload's update phase, against
-one every 20 required with N = 2.
+and segments spread evenly, one update completes every 11.81 cycles in the workload's update phase (run SO-17),
+against one every 20 required with N = 2.
 
 When an UPDATE's result needs a chunk, a new chunk is allocated and written before the slot is written. A chunk that
 the slot owned is freed after the slot write, whether or not the result needs one. INSTALL and EVICT of a slot that
@@ -655,7 +655,7 @@ Budgets
 ======================  ==================  ==========================================================================
 item                    budget              derivation
 ======================  ==================  ==========================================================================
-partition cells         24,000              planned; limit 48,000 (1.5 times is allowed to synthesis)
+partition cells         24,000              planned, 24,723 in synthesis (run SO-17); limit 48,000
 top cells               14,000              planned; limit 28,000
 partition macro area    3,511 um2           2 x 1,404.5 + 2 x 351.1
 partition core          about 9,400 um2     4,270 um2 of cells at about 75% plus macros; target 53%, missed
@@ -671,7 +671,7 @@ IR drop                 0.75% / 2.25%       partition / top; drops add, and the 
 macro power for IR      3 / 1.5 mW          per 256x128 / per 256x32 macro
 lookup latency          8 cycles            limit 9
 lookup interval         1 cycle             limit 1.0, single partition and even spread
-update interval         UPDATE_INTERVAL       limit 20 with N = 2; the workload's update phase over 8 engines
+update interval         11.81 cycles        limit 20 with N = 2; the workload's update phase, run SO-17
 ======================  ==================  ==========================================================================
 
 Figures that rest on the fakeram models, which have a typical view only, are estimates.
@@ -837,13 +837,15 @@ The flow library is Tcl, with setup, floorplan, clock and ECO files for each lev
 RTL freeze
 ==========
 
-The RTL is frozen at commit cccfbf2. It makes the partition's BUSY flag count a request from the edge that brings it
-in, because the registers run's BUSY sweep found STATUS.BUSY reading 0 for one read four core edges into a lone
-lookup or UPDATE, against the interface document's rule. Release 1.5 was frozen at 0190500, which takes revision 2
-into the RTL. Up to release 1.4 it was frozen at bacde06, the RTL with which both levels first passed the sign-off
-command. A later change of the RTL cites the report line, review finding or failing test that asks for it, and goes
-through the ECO procedure when the layout is kept. The BUSY fix changes the partition, so both levels are built anew
-from it.
+The RTL is frozen at commit 1f44cfc. It replaces the encoder's two greedy passes by the exact search of section
+Encoding rule, because an update whose result the slot format holds was refused (INSTALL at ``B``, pages 20 to 22
+moved 100 up, then pages 40 and 41 written far away, answered NOFIT with detail 0x2A; bench run ``encoder_search``
+found 235 such refusals in 1,600 updates on the RTL before it). Release 1.6 was frozen at cccfbf2, which makes the
+partition's BUSY flag count a request from the edge that brings it in, release 1.5 at 0190500, which takes revision 2
+into the RTL, and up to release 1.4 at bacde06, the RTL with which both levels first passed the sign-off command. A
+later change of the RTL cites the report line, review finding or failing test that asks for it, and goes through the
+ECO procedure when the layout is kept. The encoder's change is in the partition, so both levels are built anew from
+it, as they were for the BUSY fix.
 
 A released ECO is taken back into the sources before the next full build. Its patches are applied to ``rtl/``,
 ``tb/`` and ``tests/`` in commits of their own, and the merged files are compared with the patched copy that the ECO
