@@ -5,7 +5,112 @@ Releases
 Each release is named by its full commit hash. The committed RTL of releases 1.0 to 1.4 is frozen at
 bacde06978afeeca00199f4fe9455eed2b144585, and release 1.4 adds revision 2 as a patch in ``eco/`` on top of it. From
 release 1.5 the RTL is frozen at 0190500, which takes revision 2 into the sources, and from release 1.6 at cccfbf2,
-which fixes STATUS.BUSY. Release 1.7 keeps that RTL.
+which fixes STATUS.BUSY. Release 1.7 keeps that RTL. From release 1.8 the RTL is frozen at 1f44cfc, with the exact
+encoder.
+
+Release 1.8
+===========
+
+Release 1.8 is commit 754f0f4b85faa194dff1e913a66ceacfc32e353e. The whole sign-off run SO-17 was made from a clone of it (``make -k all
+signoff``), and every figure below comes from that run unless a line names another. Its layouts were built in the same folder at 49a7d00, whose layout inputs are those of the release (run record SO-17). The commits after it change documents and run records only.
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the partition and on the top in SO-17.
+Four of the project's own checks miss: the partition's utilisation (75.0% against 53%), the boundary rule in flat
+timing at SS (34.1 ps against 30), the partition's slack correlation (35.9 ps against 30) and the capacitance
+correlation at both levels. The top's ``clk_core`` port registers, which missed in release 1.7, pass.
+
+What changed and why
+--------------------
+
+* The exact encoder (specification, sections Encoding rule and Update engine; run record EX-1). The two greedy
+  passes refused updates whose result the slot format holds (INSTALL at ``B``, pages 20 to 22 moved 100 up, then pages
+  40 and 41 written far away, answered NOFIT with detail 0x2A). The encoder now searches every encoding of the slot
+  format and takes the one that the rule names: the fewest exceptions, then the fewest runs, then the highest offsets
+  exact, with each gap placed from the right. An UPDATE is answered NOFIT with cause 0 only when nothing fits, and the
+  response detail loses the pass-2 flag and the NOFIT offset. The search takes one piece of equal keys a cycle with a
+  window of eight pieces and writes one record a piece into the scratch SRAM, from which a trace writes the fields;
+  the engine reads keys through a two-stage pipe, so the decode pass is gone, and an update takes 102 to 154 cycles
+  in the engine's unit bench against 140 and 149.
+* The reference model, the bench and the case files that hold UPDATE outcomes follow the new rule, with the new run
+  ``encoder_search``, the failing case as a directed case, 97 target mappings on both engines of every partition,
+  and bursts of lookup misses (run record EX-1 lists each change). ``tests/encoder_gap.py`` models the search as
+  built against an exhaustive search and writes the vectors of the new encoder unit bench.
+* The partition's cells grew from 3,088 to 4,269 um2 in synthesis. The outline is held at 101.736 x 92.610 um by its
+  die-area goal and the top's floorplan, so the partition is sized at 53% but held to 1,884 sites, and its utilisation
+  target of 53% is missed at 75.0% (``signoff/pending``). The floorplan check reads that list and reports the item as
+  open. The port registers are balanced to within 8 ps instead of 12, since the denser partition's extraction put the
+  latest one 0.5 ps over its 200 ps budget in the first candidate (SO-16).
+* The documents say ten more things that they left open (the south merge after a stall, the update queue's limit,
+  unlisted register bits, which clock counts the edges after a reset, a write pending across a core reset, bounds for
+  three loose terms, which chunk an allocation gets, when an engine lets go of its slot, a request held through the
+  register-port reset, and both pending items in the integration notes).
+* The exact encoder went to one reviewer before the release's layout runs (R77 to R82).
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - review of the exact encoder
+     - six findings, R77 to R82, each fixed or answered; the rule and the search matched an exact search of the slot
+       format on 24,200 random mappings
+   * - the bench's new runs on the RTL of release 1.7
+     - the failing case answered NOFIT 0x2A, and ``encoder_search`` found 235 refused updates that fit in 1,600
+   * - unit benches, ``make encoder-gap``, ``make rules rules-bad xcheck``
+     - pass; the encoder unit bench checks 436 vectors from the exhaustive search, and the engine unit bench holds each
+       update kind to its cycle budget
+   * - EX-1, development builds of the exact encoder
+     - the partition routes at 75% utilisation with 0 violations and meets setup and hold at both corners
+   * - SO-16, the first candidate (f92517c)
+     - the partition failed its mutants only (22 of 30); its port registers reached 200.5 ps against 200
+   * - SO-17, ``make -k all signoff`` of the release
+     - SIGNOFF PASS on msc_part (28 passed) and msc_top (29 passed); own checks as above
+   * - CI, ``.ci/run`` from a clone of the release with an empty HOME
+     - passed in 18 min 43 s, beside SO-17
+
+Not run for this release: the protocol models (``make model``), the metal-only rehearsal on the new layouts, and the
+checks on bad inputs of the targets, timing and read-back scripts (``make targets-bad timing-bad readback-bad``).
+
+========================================  ===============================  ===============================
+figure (SO-17 against SO-15)              release 1.7                      release 1.8
+========================================  ===============================  ===============================
+refused updates that fit                  235 of 1,600 in encoder_search   0
+update completion interval                17.22 cycles                     11.81 cycles
+setup / hold slack, sign-off, top         +140.2 / +13.3 ps                +92.5 / +12.5 ps
+setup / hold slack, sign-off, part        +79.3 / +12.9 ps                 +66.9 / +12.9 ps
+placed cells, part / top                  17,550 / 33,321                  27,025 / 32,735
+cell area, sign-off, part / top           3,426.9 / 5,202.5 um2            4,567.6 / 5,180.5 um2
+utilisation of the partition, placed      54.9%                            75.0% (target 53%, missed)
+power, sign-off, top / part               95.90 / 20.68 mW                 97.78 / 21.12 mW
+static IR drop with the partition         1.98%                            1.82%
+SLVT share, part / top                    0.0% / 4.1%                      10.2% / 2.9%
+hold buffers, part / top                  529 / 1,559                      530 / 810
+port registers of the partition, SS       169.3 to 186.9 ps                175.3 to 199.5 ps
+port registers of the top, SS             36.2 ps (missed)                 21.7 ps
+trunk at the partition pins, SS           137.8 to 148.0 ps                136.7 to 144.7 ps
+boundary registers, flat timing           28.6 ps SS, 25.9 ps FF           34.1 ps SS (missed), 24.5 ps FF
+slack correlation, part / top             11.3 / 21.9 ps                   35.9 (missed) / 8.1 ps
+capacitance correlation, part / top       10.5% / 12.1% (missed)           12.1% / 11.7% (missed)
+========================================  ===============================  ===============================
+
+The partition's figures follow from its 54% more cells in the same outline. Its slack falls by 12 ps, its clock tree
+comes later (the latest port register 12.6 ps later) and it takes SLVT cells in repair where it had none. The top's
+hold buffers fell from 1,559 to 810 and its setup slack from +140.2 to +92.5 ps with the new partition views; neither
+was traced path by path. The boundary rule misses because the partition's input registers now come later than the
+top's registers that launch to them.
+
+Open items
+----------
+
+* The partition's utilisation, 75.0% against the 53% target, held by the outline.
+* The boundary rule at SS, 34.1 ps against 30.
+* The partition's slack correlation, 35.9 ps against 30.
+* Capacitance correlation: 12.1% (partition) and 11.7% (top) against 5%, after four attempts.
+* Mutant survivors that better tests can catch: keys 65,472 to 65,536 apart across more than one piece of the window,
+  for the search's runs of exceptions alone.
 
 Release 1.7
 ===========

@@ -377,3 +377,52 @@ The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--
 clone of 59062b1, empty HOME) passed in 15 min 57 s. The checks on bad inputs (``make targets-bad timing-bad
 readback-bad``) were run on SO-15's build after it, and each failed on its broken input as it must, the spare items
 and the prefixed hold buffer among them. ``make hold-report`` on the same build gives 529 and 1,559 hold buffers.
+
+SO-16, commit f92517c
+=====================
+
+The first candidate of release 1.8, with the exact encoder (run record EX-1): ``make all`` in a clone of f92517c with
+an empty build folder, then ``make -k signoff``. It was stopped during the top's sign-off, after the partition's had
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL msc_part (not signed off): 27 passed; failed: mutants
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   msc_part     targets: FAIL port_clocks_clk_core_slow: 511 port registers 178.3 to 200.5 ps after the clock pin,
+                spread 22.2 ps (at most 30), insertion 200.5 ps (at most 200)
+
+Every other check of the partition passed. The surviving mutants lay in the search's runs of exceptions alone, its
+ways to reach a piece and the trace, most of them in the second engine of each partition, which the bench's
+one-at-a-time cases did not reach. The bench gained target mappings that run on both engines of every partition and
+bursts of lookup misses, and the partition's port registers were balanced to within 8 ps instead of 12.
+
+SO-17, commit 754f0f4
+=====================
+
+Release 1.8: ``make -k all signoff`` in a clone of 754f0f4. Its layouts were built by ``make all`` in the same folder
+at 49a7d00, whose layout inputs are those of 754f0f4 (the commits between change the bench, the case files and
+documents), so ``make -k all signoff`` redid no layout stage. The sign-off command signed off both levels (excerpts in
+``runs/signoff/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS msc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   msc_part     mutants all 27 of 30, control 19 of 20; coverage lines 1,087 of 1,089, branches 417 of 418
+   msc_top      mutants all 26 of 30, control 20 of 20; coverage lines 1,464 of 1,464, branches 563 of 563
+   msc_part     targets: PASS port_clocks_clk_core_slow: 511 port registers 175.3 to 199.5 ps after the clock pin
+   msc_top      targets: PASS port_clocks_clk_core_slow: 296 port registers 305.9 to 327.6 ps, spread 21.7 ps
+   msc_top      targets: PASS trunk_slow: partition clock pins at 144.6, 144.7, 138.2, 136.7 ps, at most 150 ps
+   hold buffers msc_part 530 (135 shift, 395 functional), msc_top 810 (353 shift, 457 functional)
+   flat         SS setup +66.8, hold +33.7 ps; FF setup +288.3, hold +12.5 ps; boundary 34.1 ps SS, 24.5 ps FF
+
+Own checks: scan shift through 8 and 9 chains (1,029 and 5,326 bits), the chain check, the reset checks of both
+netlists, hold buffers, the trunk rule, flat setup and hold, the top's slack correlation (8.1 ps), the clock tree
+measurement and the read-back of the hand-off views pass. The floorplan check reports the partition's utilisation,
+75.0% against 53%, as open. Three checks miss and stand in ``signoff/pending``: the boundary rule at SS (34.1 ps,
+u_part3's inputs, and 30.8 and 30.9 ps at u_part0 and u_part1), the partition's slack correlation (35.9 ps) and the
+capacitance correlation (12.1% and 11.7%). The top's ``clk_core`` port registers, pending since SO-15, pass at
+21.7 ps. The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). CI
+(``.ci/run``, a clone of 754f0f4 with an empty HOME) passed in 18 min 43 s beside the run.

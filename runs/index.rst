@@ -607,3 +607,36 @@ column.
      - 0
      - 17,550 / 33,321 placed cells and 340 / 620 spares
      - clean-signoff.rst, spare-cells.rst, hold-causes.rst
+   * - EX-1
+     - 23bfd49 to 1f44cfc, development builds
+     - both
+     - exact encoder: unit benches against the search as built and an exhaustive search, the delta-sign fault found by the bench's delta-limit case and fixed, partition at 53% held to 1,884 sites; partition routed at 75% utilisation, 0 violations
+     - +38.2 (flow, part)
+     - 0
+     - +13.9 (FF, flow, part)
+     - 0
+     - 0
+     - 26,747 placed cells in the partition
+     - exact-encoder.rst
+   * - SO-16
+     - f92517c
+     - both
+     - make all and make -k signoff, first candidate of release 1.8, stopped in the top's sign-off: msc_part fails mutants only (22 of 30), partition port registers 200.5 ps against 200
+     - +66.9 (sign-off, part)
+     - 0
+     - +12.9 (FF, part)
+     - 0
+     - 0
+     - 24,723 synthesized cells in the partition
+     - clean-signoff.rst
+   * - SO-17
+     - 754f0f4
+     - both
+     - make -k all signoff, release 1.8; SIGNOFF PASS on msc_part and msc_top; own checks pass but the boundary rule at SS (34.1 ps), the partition's slack correlation (35.9 ps) and the capacitance correlation; utilisation 75.0% open
+     - +66.9 / +92.5
+     - 0
+     - +12.9 / +12.5 (FF)
+     - 0
+     - 0
+     - 27,025 / 32,735 placed cells and 360 / 640 spares
+     - clean-signoff.rst, exact-encoder.rst
