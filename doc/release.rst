@@ -68,11 +68,12 @@ What was run
      - the partition failed its mutants only (22 of 30); its port registers reached 200.5 ps against 200
    * - SO-17, ``make -k all signoff`` of the release
      - SIGNOFF PASS on msc_part (28 passed) and msc_top (29 passed); own checks as above
+   * - checks on bad inputs (``make targets-bad timing-bad readback-bad``) on SO-17's build, after it
+     - every check fails on its broken input
    * - CI, ``.ci/run`` from a clone of the release with an empty HOME
-     - passed in 18 min 43 s, beside SO-17
+     - passed in 18 min 43 s, beside SO-17, and again in 17 min 9 s on 98c8749, after the release's records
 
-Not run for this release: the protocol models (``make model``), the metal-only rehearsal on the new layouts, and the
-checks on bad inputs of the targets, timing and read-back scripts (``make targets-bad timing-bad readback-bad``).
+Not run for this release: the protocol models (``make model``) and the metal-only rehearsal on the new layouts.
 
 ========================================  ===============================  ===============================
 figure (SO-17 against SO-15)              release 1.7                      release 1.8

@@ -425,4 +425,6 @@ measurement and the read-back of the hand-off views pass. The floorplan check re
 u_part3's inputs, and 30.8 and 30.9 ps at u_part0 and u_part1), the partition's slack correlation (35.9 ps) and the
 capacitance correlation (12.1% and 11.7%). The top's ``clk_core`` port registers, pending since SO-15, pass at
 21.7 ps. The sign-off command recorded both levels' figures in ``runs/signoff.csv`` (``--record``). CI
-(``.ci/run``, a clone of 754f0f4 with an empty HOME) passed in 18 min 43 s beside the run.
+(``.ci/run``, a clone of 754f0f4 with an empty HOME) passed in 18 min 43 s beside the run, and in 17 min 9 s on
+98c8749, which adds this run's records. The checks on bad inputs (``make targets-bad timing-bad readback-bad``) were
+run on SO-17's build after it, and each failed on its broken input as it must.
