@@ -230,8 +230,9 @@ Known limits
 * A translation waits behind at most three translations of other partitions at the south merge while ``fbe_ready``
   is high, and at most four after ``fbe_ready`` has been low, because the pin register and its skid entry can then
   hold two translations chosen before the wait began (interface document).
-* Three items in ``signoff/pending`` are open: the capacitance correlation at both levels, the partition's
-  utilisation (75.0% against the 53% target, since the exact encoder's cells are held in the same outline), and the
-  boundary rule in flat timing at SS (the partitions' input registers up to 34.1 ps after the top's registers that
-  launch to them, against 30 ps, in run SO-17). Their figures and what is known of their causes stand there.
+* Four items in ``signoff/pending`` are open, with these figures from run SO-17: the capacitance correlation (12.1%
+  at the partition and 11.7% at the top against 5%), the partition's utilisation (75.0% against the 53% target, since
+  the exact encoder's cells are held in the same outline), the boundary rule in flat timing at SS (the partitions'
+  input registers up to 34.1 ps after the top's registers that launch to them, against 30 ps), and the partition's
+  post-CTS slack correlation (35.9 ps against 30 ps). What is known of their causes stands there.
 * Figures that rest on the SRAMs' typical-only timing views or on the partition's abstract are estimates.

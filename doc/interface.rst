@@ -87,7 +87,7 @@ The register port is a four-phase handshake on ``clk_reg``:
 
 Every address that the register table below does not list for the block's revision is unmapped, unaligned ones (such
 as 0x05) included: it reads zero and ignores writes, and the access is acknowledged. While neither reset pin is low,
-``reg_ack`` rises at the fourth ``clk_reg`` edge after the first edge that samples ``reg_req`` high, so an access is
+``reg_ack`` rises at the third ``clk_reg`` edge after the first edge that samples ``reg_req`` high, so an access is
 acknowledged within four ``clk_reg`` cycles of ``reg_req`` rising. An access raised in the first four ``clk_reg``
 cycles after a reset pin rises waits for the internal reset on ``clk_reg`` to end, and is acknowledged within eight
 ``clk_reg`` cycles of the pin rising.
